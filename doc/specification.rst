@@ -1,0 +1,475 @@
+.. ===========================================================================
+.. specification.rst -- Bixbyite-DAS specification
+.. ===========================================================================
+
+==========================
+Bixbyite-DAS Specification
+==========================
+
+1. Design
+=========
+
+Bixbyite-DAS demodulates four fibers of a phase-sensitive OTDR in IHP SG13G2.
+The core clock ``clk`` runs at 125 MHz, half the 250 MS/s ADC rate, and the
+register ring runs on its own 25 MHz clock ``ring_clk``. For each fiber the
+block takes two coherent I/Q range samples a cycle, forms the differential
+phase over a gauge length, averages it over space, unwraps it from pulse to
+pulse and high-pass filters it per channel. The top removes the common-mode
+phase of each fiber's reference-coil section and passes a raw-sample bus of
+another block through two pipeline stations.
+
+The design has two levels. The partition ``das_fiber`` holds one fiber's
+datapath and four 512x64 single-port SRAMs. It is hardened once and placed
+four times (``u_fiber0`` to ``u_fiber3``, fiber N in ``u_fiberN``). The top
+``das_top`` holds the west-column sample registers, the raw-bus stations, the
+result path with the reference subtraction, and the last node of the register
+ring. Ports and registers are listed in the Bixbyite-DAS Interface document.
+
+The parameter ``LANES`` sets the samples a cycle (1 or 2). This document is
+written for ``LANES = 2``, the planned value. With one lane, lane 1 and every
+rule that names it are absent.
+
+The units of a partition follow the data flow in this order.
+
+=============== ============== ==================================================
+Unit            Module         Function
+=============== ============== ==================================================
+Input register  fiber_input    registers the sample port, tracks pulses
+Gauge delay     gauge_delay    delay line of 32 + LANES samples, delayed copy
+Product         conj_product   z(n) times the conjugate of z(n - G), per lane
+Averager        spatial_avg    sums M = 1, 2, 4 or 8 adjacent products
+Arctangent      cordic_atan    vectoring CORDIC per lane, 16-bit phase
+Phase engine    phase_engine   unwrap and high-pass per channel, in SRAM
+Output          fiber_output   pairs channels into result beats
+Ring node       ring_node      partition registers on ``ring_clk``
+Registers       fiber_regs     register file and transfer to ``clk``
+=============== ============== ==================================================
+
+2. Samples, pulses and channels
+===============================
+
+2.1 Sample format
+-----------------
+
+A beat on the sample port carries ``LANES`` complex samples when
+``smp_valid`` is high. Lane l occupies ``smp_iq[28l+27:28l]``, with I in the
+low 14 bits and Q in the high 14 bits, both signed two's complement. Within a
+beat, lane 0 holds the earlier sample. ``smp_pulse`` marks the beat whose lane
+0 sample is the first of a new pulse, and is ignored while ``smp_valid`` is
+low. A cycle with ``smp_valid`` low is a valid gap and carries no sample.
+
+2.2 Pulses
+----------
+
+A pulse start is accepted when ``smp_pulse`` is high on a valid beat and
+either no pulse has been accepted since the last core reset, or at least 64
+samples (32 beats) have arrived since the last accepted pulse start. A pulse
+start that comes earlier is ignored: its beat continues the current pulse as
+an ordinary beat, and the sticky status bit ``SHORT_PULSE`` is set.
+
+Sample n of a pulse is the n-th sample since its accepted start, counted from
+0, so lane l of beat b carries sample ``2b + l``. Samples that arrive before
+the first accepted pulse after a reset are dropped.
+
+2.3 Configuration at the pulse start
+------------------------------------
+
+The core domain holds the configuration that is in use: gauge length G, the
+averaging length M, the number of channel pairs per pulse and the filter
+shift K (Interface, section 3). A configuration that arrives over the ring is
+held pending and applied at the next accepted pulse start, which then runs
+entirely under it. Applying a configuration resets the priming mark (section
+4.5) and clears ``SHORT_PULSE``.
+
+2.4 Channels
+------------
+
+Channel c of a pulse is the sum of the M products of samples ``cM`` to
+``cM + M - 1``. The pulse has ``2 x PAIRS`` channels, where PAIRS (1 to 1,024)
+is the number of channel pairs set by register. Samples after the last
+channel of a pulse are dropped until the next accepted pulse start. A pulse
+start that arrives before a window of M samples is complete discards that
+partial window.
+
+Every channel is handled by slot ``c mod 2``, so lane 0 of the arctangent and
+slot 0 of the engine carry even channels and lane 1 and slot 1 odd ones. At
+M = 1 a beat completes two channels (2b and 2b + 1), at M = 2 one channel (b),
+at M = 4 one channel every second beat and at M = 8 one every fourth.
+
+3. Datapath
+===========
+
+3.1 Gauge delay
+---------------
+
+The delay line holds the last 32 + LANES samples in reset flops and shifts by
+one beat on every valid beat. For sample n of a pulse the delayed copy is
+sample ``n - G`` (G from 1 to 32) of the same pulse, or zero when ``n < G``.
+Zero is used so that no sample of an earlier pulse, and no value from before a
+reset, reaches a channel.
+
+3.2 Conjugate product
+---------------------
+
+With ``z1 = I1 + jQ1`` the sample and ``z0 = I0 + jQ0`` its delayed copy, the
+product ``z1 x conj(z0)`` is
+
+.. code-block:: text
+
+   re = I1 * I0 + Q1 * Q0
+   im = Q1 * I0 - I1 * Q0
+
+Both parts are exact in 29-bit signed arithmetic.
+
+3.3 Averager
+------------
+
+The averager adds the M products of a channel exactly, in 32-bit signed
+arithmetic, and passes the sums (x = re, y = im) to the arctangent lane of the
+channel's slot. No scaling is applied.
+
+3.4 Arctangent
+--------------
+
+Each lane computes the phase of (x, y) as a 16-bit angle in which 65,536 is
+one turn. The computation is fixed bit for bit, in 34-bit signed x and y and a
+20-bit angle z (2^20 is one turn), all modulo their width:
+
+.. code-block:: text
+
+   if x < 0:  x = -x, y = -y, z = 2^19        (half a turn)
+   else:      z = 0
+   for i in 0 .. 15:
+       if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+       else:       x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+   phase = ((z + 8) >> 4) mod 2^16
+
+Here ``>>>`` is an arithmetic shift, both updates of one step use the old x
+and y, and ``A[i] = round(2^20 x atan(2^-i) / (2 pi))`` rounds half away from
+zero. The table is
+
+.. code-block:: text
+
+   A[0..7]   = 131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304
+   A[8..15]  = 652, 326, 163, 81, 41, 20, 10, 5
+
+The magnitude grows by at most 1.65 times sqrt(2) from the 32-bit inputs, so
+34 bits never overflow. For x = y = 0 the result is the fixed value that the
+steps give (every step takes the ``y >= 0`` branch).
+
+3.5 Phase engine
+----------------
+
+Every channel has a 64-bit state word in SRAM.
+
+=========== ======= ============================================================
+Field       Bits    Meaning
+=========== ======= ============================================================
+P           [15:0]  phase of the last update, 2^-16 turn
+O           [39:16] unwrapped phase since priming, 2^-16 turn, modulo 2^24
+S           [63:40] filter state, 2^-20 turn, modulo 2^24
+=========== ======= ============================================================
+
+For a primed channel with new phase p the update is, with K the filter shift
+(0 to 15):
+
+.. code-block:: text
+
+   d  = (p - P) mod 2^16, as a signed 16-bit value      (wrapped difference)
+   O' = (O + d) mod 2^24
+   y  = ((O' << 4) - S) mod 2^24, as a signed 24-bit value
+   S' = (S + (y >>> K)) mod 2^24
+   r  = saturate to [-32768, 32767] of ((y + 8) >>> 4)
+   P' = p
+
+The result r is the filter output rounded to 2^-16 turn. The filter is a
+first-order high-pass with its pole at ``1 - 2^-K``. O counts turns modulo
+256 and y is formed modulo 16 turns, so neither an overflow of O nor one of S
+causes a step in r, as long as the filter output stays within half a turn.
+
+A channel that is primed (section 4.5) is written with ``P' = p``, ``O' = 0``
+and ``S' = 0`` and gives no result. Its next update then starts from the
+phase it had, so a channel at rest gives zero from its first result on.
+
+3.6 Result beats
+----------------
+
+A result beat carries channels 2j (lane 0, ``res_phase[15:0]``) and 2j + 1
+(lane 1, ``res_phase[31:16]``) of one pulse, pair j. A pair gives a beat only
+when both of its channels give a result. Pairing restarts at every pulse
+start, so a lone last channel of a cut pulse gives no result (its update
+still stands unless section 4.4 cancels it). ``res_pulse`` is high on the
+beat of pair 0. Because a channel gives a result exactly when it lies below
+the mark that held at its pulse start, the beats of a pulse are always pairs
+0, 1, 2 and so on without a gap, and a pulse whose pair 0 gives no result
+gives no beat at all.
+
+The beats leave in channel order. The latency from the sample port to the
+result port is fixed, and the order of results is never changed by valid gaps.
+
+4. Memories and the engine schedule
+===================================
+
+4.1 Bank map
+------------
+
+Channel c lives in bank ``2 x (c mod 2) + ((c div 2) mod 2)`` at address
+``c div 4``. Slot 0 owns banks 0 and 1, slot 1 owns banks 2 and 3, and the
+four banks hold exactly 2,048 channels.
+
+4.2 Read and write timing
+-------------------------
+
+Each bank is a ``RM_IHPSG13_1P_512x64_c2_bm_bist`` behind the wrapper
+``sram_512x64``. All bank inputs come from registers. A read is issued by
+loading the bank's input registers at edge 0, the bank is clocked at edge 1,
+and ``A_DOUT`` is captured at edge 2 in a register placed at the bank's pins,
+with nothing between them. The update takes three stages (edges 3 to 5) and
+the write registers are loaded at edge 5, so the bank is written at edge 6,
+L = 5 cycles after its read. A_DLY is tied high and the BIST port is unused.
+
+4.3 Write buffer
+----------------
+
+With a continuous stream at M = 1 each slot reads its two banks in turn and
+every write, L (odd) cycles later, finds the slot's other bank free. A valid
+gap or a pulse start can put a due write on a bank that is being read. In
+every cycle and bank the order of service is: the read, then the oldest
+buffered write, then the write that is due. A write that does not get its
+bank enters the slot's write buffer, which holds two entries and retires each
+into the first cycle in which its bank is free.
+
+The reference model searches every pattern of reads (valid gaps, pulse starts
+and changes of M, over the lengths given in section 10) and finds that the
+buffer never holds more than the depth above. With the cancel rule of section
+4.4 removed, the same search finds a pattern that overflows any depth. The
+testbench asserts that the buffer never overflows and that no read meets a
+pending write of its own channel.
+
+4.4 Cancelled beat
+------------------
+
+Within a pulse a slot never reads one bank in two consecutive cycles. Across
+a pulse start it can: at M = 1, a pulse of an odd number of beats that is
+followed at once by the next pulse reads bank 0 in its last beat and again in
+the first beat of the next pulse. The write of the earlier read would then
+find its bank busy in every later cycle of a continuous stream. So whenever a
+slot reads the same bank in two consecutive cycles, the beat of the earlier
+read is cancelled: none of its channels is written or gives a result, and
+they keep their earlier state. A cancelled channel is not primed, so the mark
+does not move past it. A pulse start after a valid gap, or after the dropped
+samples that follow a complete pulse, never cancels a beat.
+
+4.5 Priming
+-----------
+
+After a core reset and after a configuration is applied, the state in SRAM
+is not trusted. A priming mark (0 to 2,048) starts at channel 0. At each
+accepted pulse start the mark in force for that pulse is taken, or 0 if a
+configuration is applied at that start. During the pulse a channel at or
+above that mark is primed, and every channel written moves the mark past it.
+A pulse that is cut short leaves its remaining channels to be primed by the
+next pulse that reaches them, so no SRAM content from before the reset or the
+change is ever read into a result.
+
+4.6 Minimum pulse spacing
+-------------------------
+
+With pulses at least 64 samples apart, the next read of a channel comes at
+least 32 cycles after its previous read, long after its write has retired
+from the buffer. The engine therefore needs no forwarding from its own
+arithmetic or from the buffer.
+
+5. Top level
+============
+
+5.1 Sample path
+---------------
+
+Each fiber's sample port ``smpN_*`` is registered once in the west column and
+then enters partition N, whose input register is the second stage. The
+latency from the west port to the partition's sample input register is 2
+cycles for every fiber.
+
+5.2 Raw-sample bus
+------------------
+
+``raw_in`` passes through station A in the west column and station B in the
+east column, 232 plain flops each, and leaves as ``raw_out`` exactly 2 cycles
+later. The stations have no reset and no enable. They belong to the bus's
+owner, so no reset of this block affects them.
+
+5.3 Result path and reference subtraction
+-----------------------------------------
+
+The top captures each partition's result beat in the east column, subtracting
+the reference as it does so, and drives ``resN_*`` from an output register.
+The latency from the partition's result register to the east port is 2 cycles
+for every fiber, and the top never delays, drops or adds a beat.
+
+The top counts the beats of each pulse from the one with ``res_pulse``, so
+beat j is pair j. For fiber N the register ``REF_CTRL`` enables the reference
+and gives a window of ``2^W`` pairs (W = 0 to 7) starting at pair ``REF_START``.
+The sum of the 2^(W+1) results in the window (both lanes) is kept with full
+precision, and the mean is
+
+.. code-block:: text
+
+   mean = (sum + 2^W) >>> (W + 1)
+
+Every result of a later pair of the same pulse is replaced by
+``saturate16(r - mean)``. The window's own pairs and the pairs before it pass
+unchanged, as does every pair when the reference is disabled or the window is
+not complete. The sum restarts at each beat with ``res_pulse``. Results are
+linear values, so the mean of results on both sides of half a turn is their
+true average and not a wrapped one.
+
+6. Register ring
+================
+
+6.1 Ring and nodes
+------------------
+
+The ring carries a byte ``ring_*_data`` and a frame bit ``ring_*_frame`` on
+``ring_clk``. It enters partition 0 at the west edge, passes partitions 1, 2
+and 3, returns east to the top node and leaves at the east edge. Every node
+delays the stream by exactly 2 ring cycles, so a byte at ``ring_in`` appears
+at ``ring_out`` 10 cycles later. Between frames a node drives frame low and
+data 0x00.
+
+6.2 Frames
+----------
+
+A frame is the run of bytes with the frame bit high. Frames must be separated
+by at least one cycle with the frame bit low, or they form one frame.
+
+============ ======================================================================
+Byte         Content
+============ ======================================================================
+0            hop count H
+1            bit 7 high for a write, low for a read; bits 6:0 register address
+2            write data, or any value for a read
+============ ======================================================================
+
+Every node decrements byte 0 by one (modulo 256) as it passes. The node that
+receives H = 0 is the target, so H = 0 addresses partition 0, H = 3
+partition 3 and H = 4 the top node. A frame with H of 5 or more passes every
+node untouched apart from the count, and leaves with ``H - 5``.
+
+The target of a read replaces byte 2 with the register's value (0x00 at an
+unmapped address) as it forwards the frame. The target of a write forwards
+the frame unchanged and writes the register once the frame has ended, and
+only if the frame had exactly 3 bytes. Frames of 1 or 2 bytes, and frames of
+more than 3 bytes, change no register. Bytes after the third are forwarded
+unchanged, and a read still returns its value in byte 2 of an over-long frame.
+
+6.3 Transfer to the core domain
+-------------------------------
+
+The registers live in the ring domain. After a write to a configuration
+register, the node copies all of its configuration into a holding register
+and passes it to the core domain by a four-phase handshake, a request level
+through a two-stage synchronizer into ``clk`` and an acknowledge level back
+through a two-stage synchronizer into ``ring_clk``. The holding register does
+not change between request and acknowledge. A write that comes during a
+transfer starts another one when the first has finished. ``STATUS.BUSY``
+reads 1 from the write until the core domain holds the new configuration,
+which it then applies at the next accepted pulse start (the top node's
+configuration at the next ``res_pulse`` of each fiber).
+
+``SHORT_PULSE`` is set in the core domain and reaches ``STATUS`` through a
+two-stage synchronizer.
+
+7. Clocks, resets and modes
+===========================
+
+7.1 Clocks
+----------
+
+=========== ========= ========== ==============================================
+Clock       Frequency Period     Use
+=========== ========= ========== ==============================================
+clk         125 MHz   8 ns       samples, datapath, SRAMs, results, raw bus
+ring_clk    25 MHz    40 ns      register ring, asynchronous to clk
+=========== ========= ========== ==============================================
+
+Every crossing between the two uses one of the schemes of section 6.3: a
+two-stage synchronizer on a level, with data held stable until acknowledged.
+
+7.2 Resets
+----------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
+active low, asserted asynchronously, and released through a two-stage reset
+synchronizer in each level. If k is the first rising edge at which the
+synchronizer samples its reset input high, the domain's registers leave reset
+after edge k + 1, and the first sample or ring byte that is accepted is the
+one present at the port at edge k + 2.
+
+A core reset alone empties the datapath and the engine, drops any buffered
+write, sets the mark to 0, clears ``SHORT_PULSE``, returns the core copy of
+the configuration to its reset values and requests a fresh copy from the ring
+domain, which sends its current registers by the handshake of section 6.3.
+While it lasts, samples are ignored and ``res_valid`` is low. The ring domain
+and the raw-bus stations carry on. A core reset must last at least 2 clk
+cycles.
+
+A ring reset alone returns every register to its reset value and drops the
+frame in progress. While it lasts no frame is accepted or forwarded, and
+frames arriving at a node that has just left reset are ignored until the
+frame bit has been seen low. After it, every node sends its reset values to
+the core domain, which applies them at the next accepted pulse start. The
+core domain carries on with its current configuration until then.
+
+7.3 Modes
+---------
+
+In function mode (``func``) ``scan_en`` and ``test_mode`` are low. In scan
+shift mode (``shift``) both clocks run at 25 MHz, ``scan_en`` is high and
+the chains shift, the clock gates are held open by ``scan_en``, and the banks
+are disabled by ``test_mode``. Every flop is a scan flop. Each partition has
+one chain on ``clk`` and one on ``ring_clk``, and the top has one of each for
+its own flops (Interface, section 2).
+
+8. Throughput and latency
+=========================
+
+A partition accepts two samples every cycle without stall and updates up to
+two channels a cycle. With channels streaming at M = 1 and pulses long
+enough that no beat is cancelled, every fiber gives two result channels a
+cycle.
+
+=============================================== =========== ==================
+Path                                            Cycles      Limit
+=============================================== =========== ==================
+West port to partition sample input register    2           at most 4
+Partition result register to east port          2           at most 4
+``raw_in`` to ``raw_out``                       exactly 2   exactly 2
+=============================================== =========== ==================
+
+9. Floorplan and size
+=====================
+
+The die is a 3.5:1 rectangle with its long axis west to east. The partitions
+are rows stacked from south (``u_fiber0``) to north (``u_fiber3``) with 40 um
+channels between them and 20 um margins, so every fiber enters its own
+partition at the west edge and leaves at the east edge. The top's own cells
+stand in a west column and an east column. The derivation of the partition
+and die sizes from the synthesized cell area at 63% utilization, the pin
+plan, the power grid and the bus plan are in the Bixbyite-DAS Floorplan
+documents.
+
+10. Verification
+================
+
+The reference model (``model/``) computes the results of one fiber and of the
+top bit for bit from the rules above, and schedules the banks of one slot
+cycle by cycle. It writes the test cases that the testbench reads from
+``tests/cases/``. The search of the write buffer covers valid-gap patterns and
+pulses of 32 to 40 beats, odd and even, back to back and after gaps, under
+every value of M and every change of M at a pulse start.
+
+The self-checking testbench drives the top and compares every result beat of
+every fiber with the model. Its workload run prints
+``FIGURE fiber_channels_per_cycle X``, the lowest over the four fibers of the
+result channels a cycle while channels stream at M = 1, which must reach 2.0.
