@@ -1,0 +1,144 @@
+#------------------------------------------------------------------------------
+# flow.mk: das_fiber synthesis and layout with gatesyn and laypnr
+#------------------------------------------------------------------------------
+
+FIBER_TOP     := das_fiber
+FIBER_BUILD   ?= build/das_fiber
+FIBER_DESIGN  ?= designs/das_fiber.json
+FIBER_LANES   ?= 2
+FIBER_SDC     := constraints/das_fiber.sdc
+FIBER_FLOW    := flow/fiber
+FIBER_THREADS := 8
+
+FIBER_RTL ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FIBER_DESIGN))
+
+GATESYN := gatesyn
+LAYPNR  := laypnr -threads $(FIBER_THREADS) -no_splash -exit
+
+FIBER_STAGES := 1_floorplan 2_macros 3_pins 4_scan_swap 5_grid 6_global 7_scan_stitch 8_place
+FIBER_COMMON := $(FIBER_FLOW)/settings.tcl $(FIBER_FLOW)/load.tcl $(FIBER_SDC)
+FIBER_STAMPS := $(FIBER_BUILD)/stamps
+
+.PHONY: synth-fiber floorplan-fiber place-fiber fiber report-fiber check-floorplan-fiber \
+        check-floorplan-fiber-fails pictures-fiber clean-fiber FORCE
+FORCE:
+
+#------------------------------------------------------------------------------
+# Input stamps
+#------------------------------------------------------------------------------
+
+# A stamp holds the sums of a step's inputs and is rewritten only when one
+# of them changes, so a step reruns on a change of content, never of date.
+# $(call fiber_stamp,NAME,FILES,WORDS)
+define fiber_stamp
+$(FIBER_STAMPS)/$(1).sha: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+
+#------------------------------------------------------------------------------
+# Synthesis
+#------------------------------------------------------------------------------
+
+FIBER_NETLIST := $(FIBER_BUILD)/synth/$(FIBER_TOP).v
+
+$(eval $(call fiber_stamp,synth,$(FIBER_RTL) $(FIBER_SDC) tools/synth.tcl,LANES=$(FIBER_LANES) $(FIBER_RTL)))
+
+$(FIBER_NETLIST): $(FIBER_STAMPS)/synth.sha
+	@mkdir -p $(FIBER_BUILD)/synth $(FIBER_BUILD)/logs
+	printf '%s\n' $(FIBER_RTL) > $(FIBER_BUILD)/synth/rtl.f
+	$(GATESYN) tools/synth.tcl -top $(FIBER_TOP) -files $(FIBER_BUILD)/synth/rtl.f \
+	    -sdc $(FIBER_SDC) -out $(FIBER_BUILD)/synth -parameter LANES=$(FIBER_LANES) \
+	    > $(FIBER_BUILD)/logs/0_synth.log 2>&1 || { tail -20 $(FIBER_BUILD)/logs/0_synth.log; exit 1; }
+	@grep -h "^cells\|^area\|worst slack" $(FIBER_BUILD)/synth/results.rpt
+
+synth-fiber: $(FIBER_NETLIST)
+
+#------------------------------------------------------------------------------
+# Layout stages
+#------------------------------------------------------------------------------
+
+# Each stage reads the database of the one before it, runs its script and
+# saves a database and a DEF under the stage's name.
+# $(call fiber_stage,STAGE,SCRIPT,INPUT)
+define fiber_stage
+$(eval $(call fiber_stamp,$(1),$(FIBER_FLOW)/$(2).tcl $(FIBER_COMMON) $(3),$(1)))
+
+$(FIBER_BUILD)/$(1).odb: $(FIBER_STAMPS)/$(1).sha
+	@mkdir -p $(FIBER_BUILD)/logs
+	FLOW_INPUT=$(3) FLOW_OUTPUT=$(FIBER_BUILD)/$(1) FLOW_SDC=$(FIBER_SDC) \
+	FLOW_REPORTS=$(FIBER_BUILD)/reports \
+	    $(LAYPNR) $(FIBER_FLOW)/$(2).tcl > $(FIBER_BUILD)/logs/$(1).log 2>&1 \
+	    || { tail -30 $(FIBER_BUILD)/logs/$(1).log; exit 1; }
+	@test -s $(FIBER_BUILD)/$(1).def
+endef
+
+$(eval $(call fiber_stage,1_floorplan,floorplan,$(FIBER_NETLIST)))
+$(eval $(call fiber_stage,2_macros,macros,$(FIBER_BUILD)/1_floorplan.odb))
+$(eval $(call fiber_stage,3_pins,pins,$(FIBER_BUILD)/2_macros.odb))
+$(eval $(call fiber_stage,4_scan_swap,scan_swap,$(FIBER_BUILD)/3_pins.odb))
+$(eval $(call fiber_stage,5_grid,grid,$(FIBER_BUILD)/4_scan_swap.odb))
+$(eval $(call fiber_stage,6_global,global,$(FIBER_BUILD)/5_grid.odb))
+$(eval $(call fiber_stage,7_scan_stitch,scan_stitch,$(FIBER_BUILD)/6_global.odb))
+$(eval $(call fiber_stage,8_place,place,$(FIBER_BUILD)/7_scan_stitch.odb))
+
+floorplan-fiber: $(FIBER_BUILD)/5_grid.odb
+place-fiber: $(FIBER_BUILD)/8_place.odb report-fiber
+fiber: place-fiber
+
+#------------------------------------------------------------------------------
+# Reports
+#------------------------------------------------------------------------------
+
+FIBER_REPORTED := 8_place
+
+$(eval $(call fiber_stamp,report,$(FIBER_FLOW)/report.tcl $(FIBER_COMMON) $(FIBER_BUILD)/$(FIBER_REPORTED).odb,$(FIBER_REPORTED)))
+
+$(FIBER_BUILD)/reports/$(FIBER_REPORTED).timing.rpt: $(FIBER_STAMPS)/report.sha
+	@mkdir -p $(FIBER_BUILD)/reports $(FIBER_BUILD)/logs
+	FLOW_INPUT=$(FIBER_BUILD)/$(FIBER_REPORTED).odb FLOW_OUTPUT=$(FIBER_BUILD)/reports/$(FIBER_REPORTED) \
+	FLOW_SDC=$(FIBER_SDC) \
+	    $(LAYPNR) $(FIBER_FLOW)/report.tcl > $(FIBER_BUILD)/logs/report_$(FIBER_REPORTED).log 2>&1 \
+	    || { tail -30 $(FIBER_BUILD)/logs/report_$(FIBER_REPORTED).log; exit 1; }
+	@grep -h "^summary" $(FIBER_BUILD)/reports/$(FIBER_REPORTED).summary.rpt
+
+report-fiber: $(FIBER_BUILD)/reports/$(FIBER_REPORTED).timing.rpt
+
+#------------------------------------------------------------------------------
+# Floorplan targets
+#------------------------------------------------------------------------------
+
+FIBER_LEFS  := --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+               --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+FIBER_CHECK := python3 scripts/check_floorplan.py --settings $(FIBER_FLOW)/settings.tcl $(FIBER_LEFS)
+
+check-floorplan-fiber: $(FIBER_BUILD)/8_place.odb
+	$(FIBER_CHECK) $(FIBER_BUILD)/8_place.def
+
+# The check must refuse the placed partition once a bank is flipped and a
+# pin is moved, and say so for both.
+FIBER_BAD := $(FIBER_BUILD)/bad_floorplan
+
+check-floorplan-fiber-fails: $(FIBER_BUILD)/8_place.odb
+	sed -f tests/cases/das_fiber_bad_floorplan.sed $(FIBER_BUILD)/8_place.def > $(FIBER_BAD).def
+	@if $(FIBER_CHECK) $(FIBER_BAD).def > $(FIBER_BAD).log; then \
+	    cat $(FIBER_BAD).log; echo "check-floorplan-fiber-fails: the bad floorplan passed"; exit 1; \
+	fi
+	@grep "^FAIL" $(FIBER_BAD).log
+	@grep -q "^FAIL u_bank2.* orientation FS" $(FIBER_BAD).log
+	@grep -q "^FAIL .* scan pins on the east edge.*scan_out\[0\]" $(FIBER_BAD).log
+	@echo "check-floorplan-fiber-fails: the flipped bank and the moved pin were refused"
+
+# OpenROAD draws the placement, since laypnr draws no pictures.
+pictures-fiber: $(FIBER_BUILD)/8_place.odb
+	@mkdir -p $(FIBER_BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen FLOW_INPUT=$(FIBER_BUILD)/8_place.def FLOW_OUTPUT=$(FIBER_BUILD)/pictures/8_place \
+	    openroad -no_splash -exit $(FIBER_FLOW)/picture.tcl > $(FIBER_BUILD)/logs/pictures.log 2>&1 \
+	    || { tail -20 $(FIBER_BUILD)/logs/pictures.log; exit 1; }
+	python3 scripts/density_map.py $(FIBER_LEFS) $(FIBER_BUILD)/8_place.def $(FIBER_BUILD)/pictures/8_place.density.png
+
+clean-fiber:
+	rm -rf $(FIBER_BUILD)
+
+CLEAN_TARGETS += clean-fiber
