@@ -1,0 +1,38 @@
+//------------------------------------------------------------------------------
+// sram_512x64.sv: wrapper of one 512x64 single-port bank
+//------------------------------------------------------------------------------
+
+module sram_512x64 (
+    input  logic        clk,
+    input  logic        test_mode,
+    input  logic        enable,
+    input  logic        write,
+    input  logic        read,
+    input  logic [8:0]  address,
+    input  logic [63:0] write_data,
+    output logic [63:0] read_data
+);
+
+    // The datasheet asks for A_DLY high. The BIST port is unused and test
+    // mode parks the bank, so that scan shift never writes it.
+    RM_IHPSG13_1P_512x64_c2_bm_bist u_sram (
+        .A_CLK       (clk),
+        .A_MEN       (enable & ~test_mode),
+        .A_WEN       (write),
+        .A_REN       (read),
+        .A_ADDR      (address),
+        .A_DIN       (write_data),
+        .A_DLY       (1'b1),
+        .A_DOUT      (read_data),
+        .A_BM        ({64{1'b1}}),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (9'h000),
+        .A_BIST_DIN  (64'h0),
+        .A_BIST_BM   (64'h0)
+    );
+
+endmodule
