@@ -1,0 +1,239 @@
+.. ===========================================================================
+.. model.rst -- reference model, buffer search and test cases
+.. ===========================================================================
+
+============================
+Bixbyite-DAS Reference Model
+============================
+
+1. Design
+=========
+
+The reference model computes, bit for bit from the Bixbyite-DAS
+Specification, the result beats of all four fibers and the data returned by
+ring reads, for any stimulus given on the ``clk`` timeline. It advances one
+``clk`` cycle (one stimulus line) at a time. The banks of each partition are
+scheduled cycle by cycle with the write buffer and the cancel rule, so the
+content of every bank and of both write buffers is known at every line, and a
+read returns what the bank holds at that cycle. The latency LAT from a beat's
+last sample to its result at the east port is a parameter, because the RTL
+fixes it.
+
+The model is the Python package ``model/das_model``. It needs Python 3.11
+and NumPy, and pytest for its tests. Its modules are listed below.
+
+=============== ==============================================================
+Module          Contents
+=============== ==============================================================
+cordic.py       arctangent, 34-bit x and y, 20-bit angle (section 3.4)
+engine.py       state word, update and priming, bank map, bank schedule of both
+                slots with the write buffer and the cancel rule
+fiber.py        one partition: pulse rules, configuration at the pulse start,
+                gauge delay, product, averager, priming mark, pairing
+top.py          register ring, transfers to the core domain, core and ring
+                resets, reference subtraction, stimulus line format
+stimulus.py     fiber scenes and per-fiber line tracks for the case generator
+=============== ==============================================================
+
+The model flags three errors: a write buffer holding more than two entries, a
+read of an unprimed channel while a write of the same channel is pending, and
+a channel read into a result whose state was never primed since the last core
+reset. After a core reset every bank word is taken as unknown.
+
+2. Readings of the specification
+================================
+
+Where the specification leaves a choice, the model takes the reading in the
+table below. The RTL and the testbench must take the same one.
+
+=========================== ==================================================
+Subject                     Reading
+=========================== ==================================================
+Reads of primed channels    Every channel that reaches the engine is read,
+                            primed or not, and these reads count for the
+                            cancel rule.
+Cancelled beat              When either slot reads one bank in two
+                            consecutive cycles, every channel read in the
+                            earlier cycle is cancelled, in both slots.
+Mark                        A written channel c sets the mark to the larger
+                            of the mark and c + 1. The mark taken at a pulse
+                            start excludes the cancelled last beat of the
+                            pulse before.
+Result rounding             y + 8 is formed one bit wider than y, so a filter
+                            output just under +8 turns gives 32767.
+Stale read at a new M       After M changes at a pulse start, a channel can be
+                            read while its write from the previous pulse is
+                            pending (M = 8 to M = 1 back to back, channel 7
+                            read four cycles apart). The channel is primed, so
+                            the data read is not used, and the writes of one
+                            bank retire in order.
+Transfer timing             A configuration reaches the core domain between
+                            the earliest and latest line of section 4.2 and is
+                            applied at the first accepted pulse start at or
+                            after it. For the top node it is applied at the
+                            first ``res_pulse`` beat leaving at or after it.
+Fresh copy                  After a core reset it holds the ring registers as
+                            they stand at the release, and is applied like any
+                            transfer.
+Ring reset                  No transfer arrives before 10 lines after the
+                            release, so a pulse start on the release line runs
+                            under the old configuration.
+=========================== ==================================================
+
+3. Write buffer search
+======================
+
+3.1 Coverage
+------------
+
+``model/search_write_buffer.py`` explores every input pattern of one
+partition's engine and follows both slots together through the bank schedule
+of the model. In each cycle the input is a valid gap, a beat of the current
+pulse, or an accepted pulse start with M of 1, 2, 4 or 8. Pulse starts come
+32 to 48 beats apart, odd and even, back to back or after any gaps, and a
+pulse's channels may end after any even count, which stands for every value of
+PAIRS. A start with a new M applies a configuration, so its channels are
+primed. A start with the same M is taken as unprimed, which is the stricter
+case. Identical states are merged, and the search ends when no new state is
+reached, so its result holds for patterns of any length.
+
+Pulses from 32 to 48 beats give every position of the slowest read pattern
+(M = 8 repeats its banks every 16 beats) at the end of a pulse, so a longer
+pulse meets the next start in a state already found. With at most one entry
+buffered, a write lands within L + 2 cycles of its read, far less than the 32
+cycles before a channel is read again at the same M.
+
+The search leaves out core resets, which empty the engine, ignored pulse
+starts, which do not change the schedule, and G and K, which do not affect
+it. It does not follow a channel number through pulses longer than 48 beats.
+``LANES = 1`` is not searched.
+
+3.2 Results
+-----------
+
+The results at L = 5 are given below. The cancel rule is taken out with
+``--no-cancel``.
+
+=================== ============== ============== ==============================
+Run                 States         Time           Result
+=================== ============== ============== ==============================
+cancel rule in      40,985         2 s            closed after 86 cycles,
+                                                  largest occupancy 1, no stale
+                                                  read of an unprimed channel
+cancel rule out     426,190        21 s           occupancy 9 after 298 cycles,
+                                                  one entry more every 33
+                                                  cycles, search cut at 8
+=================== ============== ============== ==============================
+
+The depth of two entries is therefore enough, with one entry of margin. The
+first buffered write comes from a gap of three cycles at M = 1 (``S1 _x3
+.x2``). Without the cancel rule, back-to-back pulses of 33 beats at M = 1 add
+one entry per pulse without end, and with ``--cap 20`` (3.5 minutes) a read of
+an unprimed channel meets its own pending write after 495 cycles. At L = 3 and
+L = 7 the search also closes with one entry.
+
+4. Test cases
+=============
+
+4.1 Files
+---------
+
+The cases are written by ``model/generate_cases.py`` into ``tests/cases``,
+one folder for each case. Stimulus line i is applied after rising edge i - 1
+of ``clk`` and sampled at edge i. The files are listed below.
+
+=============== ==============================================================
+File            Contents
+=============== ==============================================================
+stimulus.hex    one line per cycle, 59 hex digits: bits 58N+57 to 58N hold
+                {``smpN_valid``, ``smpN_pulse``, ``smpN_iq``}, bit 232 holds
+                ``rst_n`` low, bit 233 ``ring_rst_n`` low
+ring.txt        ``LINE HOP ADDRESS DATA KIND`` (LINE decimal, the rest hex,
+                KIND ``w`` or ``r``): the frame starts at the first
+                ``ring_clk`` edge after line LINE, and for a read DATA is the
+                byte expected in byte 2 at ``ring_out``
+expect_fN.txt   ``PULSE PHASE LINE`` for each result beat of fiber N: PHASE
+                after the reference subtraction, LINE the line that carried
+                the last sample of the beat's later channel
+case.txt        ``lines=``, ``measure=`` (1 for the run that prints the
+                throughput figure) and ``about=``
+=============== ==============================================================
+
+A beat leaves at line LINE + LAT. A core reset asserted from line r keeps
+only the beats with LINE + LAT at most r - 1.
+
+4.2 Checks at generation
+------------------------
+
+The generator runs the model three times, with every transfer arriving as
+early as the crossing allows, 200 lines and 400 lines after its event, and
+writes a case only when all runs give the same beats and ring reads. The earliest
+arrivals are 15 lines after a write, 10 lines after a ring reset and at once
+after a core reset. It also refuses a case in which the model flags an error,
+ring entries lie less than 60 lines apart, an accepted pulse start of an
+affected fiber falls within 400 lines after a configuration write, a
+``STATUS`` read lies within 100 lines of a change of ``SHORT_PULSE``, or a
+ring entry lies near a reset. A write that must be dropped is placed at least
+25 lines inside a ring reset.
+
+4.3 Case list
+-------------
+
+The twelve cases hold 33,852 lines in all. Each fiber has its own data, with
+phases that drift by up to a third of a turn per pulse, vibrate and wrap
+through half a turn, and with fading, noise and occasional full-scale samples.
+
+=============== ====== ========================================================
+Case            Lines  Content
+=============== ====== ========================================================
+workload        3,750  M = 1, 1,024 pairs, pulses of 1,024 beats back to back
+                       after a priming pulse, G of 1, 4, 9 and 32; every fiber
+                       gives a beat on 2,048 consecutive lines
+average         4,161  M = 2 with 1,001 channels (channel 1,000 alone), M = 4
+                       and M = 8 with odd channel counts and partial windows,
+                       changes of M, reference windows on three fibers
+gauge           1,765  G = 32 and G = 1 back to back in both orders, G = 16 at
+                       M = 8, GAUGE written as 0xFF and read back as 0x1F
+gaps            3,199  random valid gaps at M = 1 and M = 2, starts after
+                       gaps, flags on lines without valid
+back_to_back    2,914  1,024 pairs, pulses of 625 and 33 beats back to back
+                       (last beat cancelled) and with one idle line (kept)
+spacing         2,704  one pair with starts 2,048 samples apart, 1,023 pairs
+                       in pulses of 1,024 beats (no channel lost) against 1,023
+                       beats back to back (last beat cancelled), one pair in
+                       pulses of 32 and 33 beats
+short_pulse     1,640  starts 5, 20 and 31 beats into a pulse, starts counted
+                       in beats across gaps, flags without valid,
+                       ``SHORT_PULSE`` read as 1 and as 0 after a configuration
+                       is applied, register map and writes that change nothing
+priming         4,720  stale state in all 2,048 channels, core reset, first
+                       pulse cut after 700 beats, then pulses of 1,024 and 720
+                       beats; cut pulses after a configuration change
+reference       2,358  windows of 1, 4, 16 and 32 pairs, the pair 0x7F00 and
+                       0x8100, results at and near both full-scale limits, a
+                       start above 255, a window never completed
+core_reset      2,093  core reset in mid-traffic with a transfer in flight,
+                       starts on the first accepted line after it,
+                       ``SHORT_PULSE`` cleared by the reset and set again
+ring_reset      1,908  ring reset in mid-traffic, a start inside it and on the
+                       release line, a dropped write, reset values read back
+                       and applied at a later start
+config_midpulse 2,640  writes in mid-pulse applied at the next accepted start,
+                       the last of two values winning, an unchanged value still
+                       priming, an ignored start after the transfer, M = 8 to
+                       M = 1 back to back
+=============== ====== ========================================================
+
+5. Commands
+===========
+
+The commands below are run from the root of the repository. The cases must
+be written again with the measured latency once the RTL fixes it.
+
+=============================================== ===============================
+Command                                         Purpose
+=============================================== ===============================
+``python3 model/generate_cases.py --latency N`` writes ``tests/cases``
+``python3 model/search_write_buffer.py``        write buffer search, about 2 s
+``python3 -m pytest model/tests -q``            model tests, about 1 minute
+=============================================== ===============================

@@ -1,0 +1,115 @@
+# =============================================================================
+# test_cases.py -- the committed cases show what they are written for
+# =============================================================================
+
+import os
+
+import generate_cases as generator
+from das_model import top
+
+CASES = os.path.join(generator.ROOT, "tests", "cases")
+
+
+def beats(case, fiber):
+    with open(os.path.join(CASES, case, "expect_f%d.txt" % fiber)) as handle:
+        return [(int(pulse), int(phase, 16), int(line)) for pulse, phase, line in
+                (text.split() for text in handle)]
+
+
+def per_pulse(case, fiber):
+    counts = []
+    for pulse, _, _ in beats(case, fiber):
+        if pulse:
+            counts.append(0)
+        counts[-1] += 1
+    return counts
+
+
+def reads(case):
+    with open(os.path.join(CASES, case, "ring.txt")) as handle:
+        entries = [text.split() for text in handle]
+    return [(int(hop, 16), int(address, 16), int(data, 16)) for _, hop, address, data, kind in entries if kind == "r"]
+
+
+def stimulus(case):
+    with open(os.path.join(CASES, case, "stimulus.hex")) as handle:
+        return [int(text, 16) for text in handle]
+
+
+def test_every_case_is_small_enough():
+    total = 0
+    for build in generator.CASES:
+        with open(os.path.join(CASES, build().name, "case.txt")) as handle:
+            lines = int(handle.readline().split("=")[1])
+        assert lines <= 5000
+        total += lines
+    assert total <= 40000
+    assert len(generator.CASES) <= 12
+
+
+def test_workload_streams_two_channels_a_cycle():
+    for fiber in range(top.FIBERS):
+        lines = [line for _, _, line in beats("workload", fiber)]
+        longest = run = 1
+        for before, after in zip(lines, lines[1:]):
+            run = run + 1 if after == before + 1 else 1
+            longest = max(longest, run)
+        assert longest >= 2048
+
+
+def test_back_to_back_odd_pulses_lose_only_their_last_beat():
+    assert per_pulse("back_to_back", 0) == [624, 624, 624]
+    assert set(per_pulse("back_to_back", 1)) == {32}
+    assert per_pulse("back_to_back", 2) == [33] * 30 + [625]
+
+
+def test_spaced_pulses_keep_every_channel():
+    assert per_pulse("spacing", 0) == [1, 1]
+    assert per_pulse("spacing", 1) == [1023, 40]
+    assert per_pulse("spacing", 2) == [1022, 40]
+    assert set(per_pulse("spacing", 3)) == {1}
+
+
+def test_lone_channel_gives_no_beat():
+    assert per_pulse("average", 0) == [500, 500]
+
+
+def test_short_pulse_status_set_then_cleared():
+    status = [data for hop, address, data in reads("short_pulse") if hop == 0 and address == 0x05]
+    assert status == [1, 0]
+    assert (0, 0x07, 0xD1) in reads("short_pulse")
+    assert (4, 0x07, 0xD0) in reads("short_pulse")
+    assert (3, 0x00, 0x1F) in reads("gauge")
+
+
+def test_reference_review_pair_and_saturation():
+    first = [phase for _, phase, _ in beats("reference", 0)][:64]
+    assert first[4] == 0x81007F00
+    values = {phase for _, phase, _ in beats("reference", 1)}
+    assert 0x80008000 in values
+    values = {phase for _, phase, _ in beats("reference", 2)}
+    assert 0x7FFF7FFF in values
+
+
+def test_priming_after_core_reset_and_configuration_change():
+    assert per_pulse("priming", 0) == [700, 720]
+    assert per_pulse("priming", 1) == [128, 128, 60, 128, 40, 128]
+
+
+def test_core_reset_start_on_first_accepted_line():
+    lines = stimulus("core_reset")
+    resets = [index for index, value in enumerate(lines) if value >> top.CORE_RESET_BIT & 1]
+    release = resets[-1] + 1
+    for value in lines[release - 3:release + 3]:
+        fibers, _, _ = top.decode_line(value)
+        assert all(fibers[fiber][0] and fibers[fiber][1] for fiber in (0, 1, 3))
+    fibers, _, _ = top.decode_line(lines[release + 2])
+    assert not fibers[2][0]
+    status = [data for hop, address, data in reads("core_reset") if address == 0x05]
+    assert status == [1, 1, 0, 0]
+
+
+def test_ring_reset_returns_registers_to_reset_values():
+    assert reads("ring_reset")[:2] == [(0, 0x00, 0x04), (2, 0x04, 0x07)]
+    assert reads("ring_reset")[2:7] == [(0, 0x00, 0x00), (1, 0x00, 0x00), (2, 0x04, 0x04), (4, 0x1E, 0x00),
+                                        (0, 0x01, 0x00)]
