@@ -1,0 +1,289 @@
+.. ===========================================================================
+.. verification.rst -- test plan of the Bixbyite-DAS testbench
+.. ===========================================================================
+
+=========================
+Bixbyite-DAS Verification
+=========================
+
+1. Testbench
+============
+
+The testbench ``das_top_tb`` (``tb/das_top_tb.sv``) drives the top
+``das_top``, which stands once as ``dut``, and checks everything it can see at
+the ports against the cases of the reference model and the rules of the
+Bixbyite-DAS Specification and Interface documents. It is written from those
+documents alone and never looks inside the design. It builds with Verilator
+(``--binary --timing``) and runs from the root of the repository, once for
+each entry of ``bench.plusargs`` in ``design.json``.
+
+A run is chosen by one plusarg. ``+case=NAME`` replays the case in
+``tests/cases/NAME/``, which the reference model writes (Bixbyite-DAS
+Reference Model, for the format of its files). ``+test=ring`` runs the
+testbench's own test of the register ring, which needs no case.
+``+period_ns`` sets the clk period (8 ns by default).
+
+Every run ends with ``BENCH PASS``, or with ``BENCH FAIL:`` and the first
+error as its last line. Each error is printed with its line, time, fiber or
+ring frame, and the values expected and seen. After the first error the run
+goes on for 100 clk cycles, or until 20 errors, and then stops. A watchdog
+ends a case run that has no verdict after its lines plus 4,000 clk cycles,
+and the ring run after 400 us.
+
+2. Stimulus and timing
+======================
+
+2.1 Clocks and lines
+--------------------
+
+The clocks and the points at which the testbench drives and samples are
+listed below.
+
+==================== ======================================================================
+Item                 Value
+==================== ======================================================================
+clk                  ``+period_ns`` (8 ns), first rising edge (edge 0) at half a period
+ring_clk             40.2 ns (within 1% of 40 ns), first rising edge at 13.37 ns
+Line i               applied a quarter clk period after edge i - 1, line 0 at time 0
+Outputs on clk       sampled at the falling edge before edge i and credited to edge i
+Ring inputs          driven a quarter ring period after a ring edge, taken at the next edge
+``ring_out_*``       sampled at the ring falling edge and credited to the next ring edge
+==================== ======================================================================
+
+At 8 ns every clk event lies on a 200 ps grid, and every ring event is 20 ps or more
+off it, so no ring edge coincides with a clk edge or a line change, and the
+order of events within one time step never decides an outcome.
+
+Because the outputs are sampled after a line's inputs are applied, a core
+reset asserted for line r has already cleared the result registers when edge
+r is sampled. This matches the rule of the case files that exactly the beats
+with ``LINE + LAT <= r - 1`` survive such a reset. The model applies that rule
+with the latency it is given when the cases are written, which must equal the
+latency that the testbench prints for the design, or every run with a core
+reset in mid-traffic fails.
+
+2.2 Inputs
+----------
+
+In a case run every line of ``stimulus.hex`` sets the four sample ports,
+``rst_n`` (bit 232) and ``ring_rst_n`` (bit 233). After the last line the
+sample ports are idle and both resets are released. ``raw_in`` gets a new
+pseudo-random 232-bit word on every line, derived from the line number alone.
+``scan_en``, ``test_mode`` and ``scan_in`` are held at 0 in every run.
+
+Each command of ``ring.txt`` is sent as a 3-byte frame, with byte 0 driven
+right after the first ring edge that follows the application of its line, and
+one idle ring cycle after it. A read to a node (hop below 5) carries the
+complement of the expected value in byte 2, so a target that does not replace
+byte 2 cannot pass. Writes, and reads that no node takes, carry the value of
+the file.
+
+2.3 Run length
+--------------
+
+A case run applies its ``lines=`` lines and then idle lines until every
+expected beat and every ring frame has come out, at most 3,000 more. It then
+runs on until ``LAT + 32`` lines after the last stimulus line, so that a beat
+that the design should not give has time to appear.
+
+3. Checks
+=========
+
+The testbench makes the checks below in every run. Results are judged from
+the first line with ``rst_n`` low, ring outputs from the first ring edge with
+``ring_rst_n`` low, and ``raw_out`` from edge 2, so that nothing is read
+before a reset has acted, as in a netlist started from a random state.
+
+====================== ============================================================== ====================
+Check                  Rule                                                           Source
+====================== ============================================================== ====================
+Result beats           every beat of fiber N equals the next line of                  Specification 3.6,
+                       ``expect_fN.txt`` in ``resN_pulse`` and ``resN_phase``, and    5.3, 8
+                       comes at edge ``LINE + LAT``
+Latency                LAT is taken from the first beat of the run, must be positive, Specification 8
+                       and holds for every beat of every fiber
+No extra beat          a valid beat before the next expected beat is due, or after    Specification 5.3
+                       the last one, is an error
+No missing beat        an expected beat that has not come by its edge is an error,    Specification 5.3
+                       and so is any beat left when the run ends
+Core reset             ``resN_valid`` is 0 at every edge of a line with ``rst_n`` low Specification 7.2
+Raw bus                ``raw_out`` at edge i equals ``raw_in`` of line i - 2, at      Specification 5.2
+                       every edge from edge 2 and through every reset
+Ring frames            every frame leaves ``ring_out`` in order and with its length,  Specification 6.1,
+                       byte 0 reduced by 5, byte 2 of a read that a node takes        6.2
+                       replaced, every other byte as sent
+Ring delay             the first byte of a frame leaves exactly 10 ring cycles after  Specification 6.1
+                       it entered
+Ring idle              ``ring_out_data`` is 0x00 while ``ring_out_frame`` is low      Specification 6.1
+Ring reset             ``ring_out_frame`` is low while ``ring_rst_n`` is low, and a   Specification 7.2,
+                       frame sent during a ring reset never leaves                    Interface 4
+End of run             every expected beat and ring frame has come, and both resets
+                       were applied at least once
+====================== ============================================================== ====================
+
+The testbench also refuses a case that it cannot replay: a missing or
+unreadable file, a stimulus line that is not 59 hex digits, a ring command
+sent before the first ring reset or before edge k + 2 after one
+(Specification, section 7.2), and a command whose frame straddles the start
+or the end of a ring reset.
+
+4. Runs
+=======
+
+The twelve runs are listed below with what each drives, what it checks in
+particular and what it covers. Every case run also makes the checks of
+section 3. The cases are described in the Bixbyite-DAS Reference Model
+document. The last column gives the findings of the design review of the
+architecture plan that each run answers.
+
+========================== ========================================== ======================================== ============== ======
+Plusargs                   Drives                                     Checks in particular                     Specification  Review
+========================== ========================================== ======================================== ============== ======
+``+case=workload``         M = 1, 1,024 pairs, a priming pulse, then  two channels a cycle on every fiber, the 2.4, 3, 4.2, 8
+                           back-to-back pulses of 1,024 beats         figure
+``+case=average``          M = 2, 4 and 8 with odd channel counts,    lone last channels give no beat,         2.4, 3.3, 3.6, 2
+                           changes of M, reference windows            ``res_pulse`` and window alignment       5.3
+``+case=gauge``            G = 1 and G = 32 back to back              zero copies for the first G samples of   3.1, 3.2       10
+                                                                      each pulse
+``+case=gaps``             random valid gaps at M = 1 and 2, pulse    gaps never reorder or change results     2.1, 4.3       1
+                           starts after gaps, flags while not valid
+``+case=back_to_back``     pulses of 625 and 33 beats back to back    cancelled beats, buffer bound            4.3, 4.4       1
+                           and with one idle line
+``+case=short_pulse``      pulse starts under 64 samples apart        ignored starts, ``SHORT_PULSE`` set and  2.2, 2.3, 6.3
+                                                                      cleared (read over the ring)
+``+case=priming``          a cut first pulse after a core reset and   no result from an unprimed channel       4.5            4
+                           after a configuration change, then long
+                           pulses
+``+case=reference``        reference windows of several sizes,        mean across half a turn, saturation,     5.3            3
+                           results near and at full scale, a window   pairs passed unchanged
+                           never completed
+``+case=core_reset``       a core reset alone in mid-traffic, a pulse beats cut at ``LINE + LAT <= r - 1``,    7.2
+                           start on the first accepted line after it  valid low, ring unaffected
+``+case=ring_reset``       a ring reset alone in mid-traffic, a write registers back to reset values, the core 6.3, 7.2
+                           during the reset                           keeps its configuration, the write
+                                                                      dropped
+``+case=config_midpulse``  configuration written in mid-pulse         applied at the next accepted start,      2.3, 6.3
+                                                                      which primes again
+``+test=ring``             the register ring alone (section 5)        registers, frames and resets of the ring 6, 7.2
+========================== ========================================== ======================================== ============== ======
+
+The review also asks for assertions on the write buffer and on a read that
+meets its own channel's pending write. They stand in the RTL (section 6) and
+are evaluated in every run, the back-to-back run with its pulses of 625 and 33
+beats among them.
+
+5. Ring run
+===========
+
+The ring run holds the sample ports idle except in step 3, and compares every
+returned frame with a model of the registers of Interface, section 3, kept in
+the testbench. Frames follow each other with one idle ring cycle between
+them. The steps are given below in order.
+
+=== ============================================================ ============================================
+#   Step                                                         Expected
+=== ============================================================ ============================================
+1   both resets for 12 lines, then 60 ring cycles                nothing
+2   read ID and STATUS of nodes 0 to 4, then every register of   0xD1 and 0xD0, STATUS 0, reset values, 0x00
+    every node, and address 0x7F                                 at unmapped addresses
+3   on fibers 1 and 3, a pulse of 40 beats with a second pulse   STATUS 0x01 at nodes 1 and 3 and 0x00
+    flag 10 beats after the first, then read STATUS of every     elsewhere, no result beat
+    node
+4   core reset held, write GAUGE of node 1 and ``REF_CTRL`` of   STATUS 0x02 at nodes 1 and 4 (BUSY),
+    fiber 2, read STATUS of every node                           ``SHORT_PULSE`` cleared everywhere
+5   core reset released, 60 ring cycles, read STATUS of every    0x00 (BUSY cleared)
+    node
+6   write every writable register of every node with 0xFF, 0x00  the value masked to the register's bits
+    and a pattern, reading all registers after each round
+7   frames of 1, 2, 4, 5, 6 and 16 bytes, and pairs of frames    hop reduced by 5, byte 2 of a read still
+    with no idle cycle between them                              replaced, no register changed
+8   hop counts of 5, 0x08, 0x0C, 0x80, 0x85 and 0xFF             the count reduced by 5, no node acts
+9   writes to STATUS, ID, 0x06 and 0x7F of every node, to 0x00,  ignored, every register read back unchanged
+    0x13 and 0x20 of the top node and to 0x10 of node 0
+10  a write to the top node in flight when a ring reset is       the frame never leaves, every register at
+    asserted                                                     its reset value
+11  a write to node 0 whose first byte arrives at ring edge k +  taken, returned and read back
+    2, the first edge that accepts a byte after the reset
+12  a 24-byte write frame through a ring reset that ends in      nothing of the cut frame leaves, the next
+    mid-frame, then a write to node 2                            frame is taken
+=== ============================================================ ============================================
+
+6. Assertions in the RTL
+========================
+
+Two rules of the phase engine cannot be seen at the ports. They are
+concurrent assertions in ``phase_engine`` itself, one pair for each slot,
+listed below. Verilator evaluates them in every run of the testbench, and a
+failing one prints ``$error`` and stops the run, which then fails.
+
+============================== ==========================================================================
+Assertion                      Rule
+============================== ==========================================================================
+Write buffer overflow          no write that finds its bank busy meets a full write buffer
+                               (Specification, section 4.3)
+Read meets own pending write   no read of a channel that is not being primed finds a write of its own
+                               channel in the buffer or still in the update stages (Specification,
+                               section 4.6)
+============================== ==========================================================================
+
+7. Throughput figure
+====================
+
+A run whose ``case.txt`` says ``measure=1`` prints
+``FIGURE fiber_channels_per_cycle X`` ahead of its verdict, and only when it
+passes. The workload run is that run. It streams M = 1 with back-to-back
+pulses of exactly 1,024 beats, so after the priming pulse every cycle should
+carry a beat of two channels on every fiber.
+
+The measured window of fiber N is made of its result bursts. A burst runs from
+a beat with ``resN_pulse`` to the last beat before the next such beat, a core
+reset or the end of the run. The channels are twice the beats of the bursts,
+and the cycles are the sum of their spans, each from the edge of its first
+beat to the edge of its last beat inclusive. X is the lowest ratio of
+channels to cycles among the four fibers. A design that leaves a cycle
+without a beat inside a pulse falls below 2.0. The goal of 2.0 is judged by
+sign-off, not by the testbench.
+
+8. Readings of the documents
+============================
+
+The testbench needs some rules that the documents leave open. It takes the
+smallest reading of each, as follows.
+
+1. A ring command of ``ring.txt`` at line L is driven right after the first
+   ring edge that follows the application of line L, and taken at the edge
+   after that.
+2. A frame sent entirely while ``ring_rst_n`` is low is dropped and never
+   leaves ``ring_out``. A frame that starts or ends across a change of
+   ``ring_rst_n`` has no defined outcome and is refused as a case error.
+3. The rest of a frame that is cut by a ring reset is ignored by every node,
+   and none of its bytes leaves ``ring_out``.
+4. A frame whose first byte is present at edge k + 2 after a ring reset, with
+   the frame bit low before it, is taken like any other frame.
+5. ``STATUS.BUSY`` stays 1 while the core domain is in reset, because the core
+   cannot hold a new configuration then. The time that BUSY takes to clear in
+   normal operation is not given, so BUSY is read only during a core reset and
+   60 ring cycles or more after the last write to its node.
+6. Comment lines starting with ``#`` or ``//`` and blank lines in a case file
+   carry no data and do not count as lines.
+7. LAT must be positive. No bound is placed on it beyond the 3,000 idle lines
+   of a case.
+
+9. Not covered
+==============
+
+The following are not checked by the testbench.
+
+- Scan shift and ``test_mode``, which are held at 0. The scan chains are
+  checked by the project's scan shift simulation.
+- ``LANES = 1``. Every run uses the default of the top, 2 lanes.
+- Other clock ratios, jitter and metastability in the crossings. The clocks
+  run at one ratio, and the synchronizers are judged by the crossing check of
+  sign-off.
+- The core copy of a configuration, which is seen only through the results of
+  the cases. BUSY is not timed between a write and the end of its transfer,
+  and a core reset during a transfer is seen only through BUSY.
+- The ``spacing`` case of ``tests/cases``, because the bench has at most twelve
+  runs.
+- The partition ``das_fiber`` alone. It has no testbench of its own, and its
+  four copies are tested in place through the top.
