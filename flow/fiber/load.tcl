@@ -1,0 +1,125 @@
+#------------------------------------------------------------------------------
+# load.tcl: opens the design for one flow stage
+#------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set stage_input  $::env(FLOW_INPUT)
+set stage_output $::env(FLOW_OUTPUT)
+set stage_sdc    $::env(FLOW_SDC)
+file mkdir [file dirname $stage_output]
+
+#------------------------------------------------------------------------------
+# Libraries and design
+#------------------------------------------------------------------------------
+
+# A stage that sets stage_corners before it sources this file times every
+# corner it names at once, the first for setup.
+if {![info exists stage_corners]} {
+    set stage_corners slow
+}
+if {[llength $stage_corners] > 1} {
+    define_corners {*}$stage_corners
+    foreach corner $stage_corners {
+        foreach lib $libraries($corner) {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib $libraries($stage_corners) {
+        read_liberty $lib
+    }
+}
+
+if {[file extension $stage_input] eq ".v"} {
+    read_lef $tech_lef
+    read_lef $cell_lef
+    read_lef $sram_lef
+    read_verilog $stage_input
+    link_design $design
+} else {
+    read_db $stage_input
+}
+
+# A stage behind the clock tree sets clock_tree_built before it sources this
+# file, so that the port delays count from the tree's mean arrival. A stage
+# that repairs sets scan_enable_free, so that hold is repaired on the scan
+# paths too, which the case analysis of func mode hides.
+read_sdc $stage_sdc
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+if {[info exists scan_enable_free] && $scan_enable_free} {
+    unset_case_analysis [get_ports $scan_enable_port]
+}
+source $rc_setup
+set_dont_use $dont_use
+if {[file extension $stage_input] ne ".v"} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+#------------------------------------------------------------------------------
+# Stage output
+#------------------------------------------------------------------------------
+
+proc save_stage {} {
+    write_db  $::stage_output.odb
+    write_def $::stage_output.def
+}
+
+proc bank_instances {} {
+    set banks {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $::sram_master} {
+            lappend banks $inst
+        }
+    }
+    lsort -command compare_bank_names $banks
+}
+
+proc compare_bank_names {a b} {
+    string compare [$a getName] [$b getName]
+}
+
+# Clock latency at the registers behind the sample inputs and ahead of the
+# result outputs, against the mean over every register of the same clock.
+proc report_port_latency {file} {
+    set channel [open $file w]
+    set all [::clock_arrival::sinks clk]
+    foreach {group direction patterns} $::port_registers {
+        if {$direction eq "input"} {
+            set pins [get_fanout -from [get_ports $patterns] -endpoints_only]
+        } else {
+            set pins [get_fanin -to [get_ports $patterns] -startpoints_only]
+        }
+        set names {}
+        foreach pin $pins {
+            if {![catch {get_cells -of_objects $pin} cell] && $cell ne ""} {
+                lappend names [get_full_name $cell]/CLK
+            }
+        }
+        dict for {corner latencies} $all {
+            set everything {}
+            set members {}
+            dict for {pin latency} $latencies {
+                lappend everything $latency
+                if {[get_full_name $pin] in $names} {
+                    lappend members $latency
+                }
+            }
+            set mean [expr {[tcl::mathop::+ {*}$everything] / [llength $everything]}]
+            if {![llength $members]} {
+                set line [format "latency %-8s %-5s no registers found" $group $corner]
+            } else {
+                set line [format "latency %-8s %-5s registers %4d  min %.3f  max %.3f  tree mean %.3f  worst off mean %.3f ns" \
+                              $group $corner [llength $members] [tcl::mathfunc::min {*}$members] \
+                              [tcl::mathfunc::max {*}$members] $mean \
+                              [tcl::mathfunc::max [expr {abs([tcl::mathfunc::min {*}$members] - $mean)}] \
+                                                  [expr {abs([tcl::mathfunc::max {*}$members] - $mean)}]]]
+            }
+            puts $line
+            puts $channel $line
+        }
+    }
+    close $channel
+}
