@@ -1,0 +1,315 @@
+.. ===========================================================================
+.. floorplan_top.rst -- das_top die, pins, power grid and bus plan
+.. ===========================================================================
+
+================================
+Bixbyite-DAS Top-Level Floorplan
+================================
+
+1. Design
+=========
+
+The top ``das_top`` is a rectangle of 3.5:1 with its long axis west to east.
+The four partitions ``u_fiber0`` to ``u_fiber3`` are placed as rows from the
+south edge to the north edge, all in orientation R0, so each one has the west
+column at its west edge and the east column at its east edge. Between the
+rows lie three plain channels, and two margins run along the south and north
+edges. The top's own cells stand in the two columns, and the repeaters of
+the long buses stand in the channels and margins, which are called lanes
+below (lane 0 is the south margin, lanes 1 to 3 the channels, lane 4 the
+north margin).
+
+.. code-block:: text
+
+   +--------+----------------------------------------------------+--------+
+   |        |               north margin (lane 4)                |        |
+   |  west  +----------------------------------------------------+  east  |
+   | column |                  u_fiber3   (R0)                   | column |
+   |        +----------------------------------------------------+        |
+   | sample |                 channel 2 (lane 3)                 | result |
+   | regs,  +----------------------------------------------------+ path,  |
+   | raw    |                  u_fiber2   (R0)                   | raw    |
+   | station+----------------------------------------------------+ station|
+   | A,     |                 channel 1 (lane 2)                 | B,     |
+   | reset  +----------------------------------------------------+ ring   |
+   | syncs  |                  u_fiber1   (R0)                   | node,  |
+   |        +----------------------------------------------------+ top    |
+   |        |                 channel 0 (lane 1)                 | regs   |
+   |        +----------------------------------------------------+        |
+   |        |                  u_fiber0   (R0)                   |        |
+   |        +----------------------------------------------------+        |
+   |        |               south margin (lane 0)                |        |
+   +--------+----------------------------------------------------+--------+
+
+2. Die size
+===========
+
+The die is derived from the partition outline, w by h, as the layout flow
+reads it from the partition's abstract. Channels may not exceed 40 um, so
+they take 10 rows of 3.78 um. Margins take 6 rows, the whole number of rows
+above 20 um. The west column takes 188 sites of 0.48 um.
+
+.. code-block:: text
+
+   channel      c = 10 x 3.78         = 37.80 um
+   margin       m = 6 x 3.78          = 22.68 um
+   west column  a = 188 x 0.48        = 90.24 um
+   die height   H = 4 h + 3 c + 2 m   = 4 h + 158.76 um
+   die width    W = 3.5 H, rounded down to a site
+   east column  b = W - a - w
+
+A partition of w = 14 h + 360 um, the width for which the plan's 90 um and
+110 um columns, 40 um channels and 20 um margins give 3.5:1, leaves an east
+column of about 105 um and the aspect within one site of 3.5. The east column
+is never made narrower than 100 um, because it holds the result path, raw
+station B, the ring node and the top registers. A wider partition makes the
+die grow east by the difference, and the aspect then leaves 3.5 by that
+much. The floorplan target check accepts 1%.
+
+The die is larger than the outline of about 6.7 mm2 that the requirements
+estimate, because a partition at 63% comes out at 1.67 mm2 against the 1.5
+mm2 of the estimate.
+
+The table gives the die for the partition outline of the first synthesis at
+63% utilization, which is the outline of the first top placement.
+
+============================= ===================
+Item                          Value
+============================= ===================
+Partition (w x h)             5016.96 x 332.64 um
+Die (W x H)                   5212.32 x 1489.32 um
+Aspect                        3.4998
+West column                   90.24 um
+East column                   105.12 um
+Channels                      37.80 um
+Margins                       22.68 um
+Die area                      7.76 mm2
+============================= ===================
+
+3. Pins
+=======
+
+Every port lies on the west or the east edge, on a horizontal layer, at the
+height of the partition or lane that it serves. Ports of a fiber sit level
+with the partition pins that they feed or come from, so the sample, result
+and partition scan wires run straight across the columns and each fiber's
+ports lie within the height of its own partition. The remaining ports are
+spread over the middle of a lane on Metal3 and Metal5 in turn, two tracks
+apart on each layer.
+
+The table gives each group of ports with its edge, layer and height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 16 42
+
+   * - Ports
+     - Edge
+     - Layer
+     - Height
+   * - smpN_valid, smpN_pulse, smpN_iq
+     - west
+     - Metal3
+     - level with u_fiberN's smp_* pins
+   * - scan_in[2N], scan_in[2N+1]
+     - west
+     - Metal3
+     - level with u_fiberN's scan_in[0] and scan_in[1]
+   * - ring_in_data, ring_in_frame
+     - west
+     - Metal3
+     - level with u_fiber0's ring_in_* pins
+   * - clk, ring_clk, rst_n, ring_rst_n, scan_en, test_mode, scan_in[8],
+       scan_in[9]
+     - west
+     - Metal3, Metal5
+     - lane 2 (channel 1), the middle of the die
+   * - raw_in[231:0]
+     - west
+     - Metal3, Metal5
+     - 29, 58, 58, 58 and 29 bits in lanes 0 to 4, from bit 0
+   * - resN_valid, resN_pulse, resN_phase
+     - east
+     - Metal3
+     - level with u_fiberN's res_* pins
+   * - scan_out[2N], scan_out[2N+1]
+     - east
+     - Metal3
+     - level with u_fiberN's scan_out[0] and scan_out[1]
+   * - scan_out[8], scan_out[9]
+     - east
+     - Metal3, Metal5
+     - lane 2
+   * - ring_out_data, ring_out_frame
+     - east
+     - Metal3, Metal5
+     - lane 3 (channel 2), where the ring returns
+   * - raw_out[231:0]
+     - east
+     - Metal3, Metal5
+     - as raw_in, bit for bit
+   * - VDD, VSS
+     - all
+     - TopMetal2
+     - every strap of the grid
+
+4. Power grid
+=============
+
+The top's supply comes in on TopMetal2 straps, which run west to east over
+the whole die and are the top's supply pins. They cross the partitions'
+TopMetal1 straps at right angles and join them through TopVia2, which is all
+that each partition needs from the top.
+
+TopMetal2 runs parallel to the Metal1 rails of the top's own rows, and its
+least pitch (4.0 um) is coarser than the row height (3.78 um), so it cannot
+land on the rails. Vertical TopMetal1 stripes therefore join the rails to
+the straps. They are laid only in the columns, channels and margins. A
+routing obstruction on TopMetal1 over each partition keeps both the stripes
+and the top's signal wires off the partitions, whose own straps use that
+layer there.
+
+The table gives the layers of the top's grid.
+
+========== ================ ========= ======== ==========================================
+Layer      Use              Width     Pitch    Extent
+========== ================ ========= ======== ==========================================
+Metal1     rails            0.44 um   3.78 um  the top's rows
+TopMetal1  stripes          2.20 um   30.0 um  columns, channels and margins
+TopMetal2  straps, pins     3.00 um   15.12 um whole die, VDD and VSS 7.56 um apart
+========== ================ ========= ======== ==========================================
+
+The strap pitch of four rows puts straps of both nets inside every channel
+and margin, so each short stripe there lands on both. The grid is checked
+for connection on VDD and VSS at the first placement. The static drop
+allowed at the top is 1.5% of the supply; it is not measured before the
+partition's power is known.
+
+5. Placement
+============
+
+The top's cells are kept out of the partitions by a hard placement blockage
+over each, 2 um wider at the west and east edges where the partition pins
+are. The rows that touch a partition's north or south edge are removed,
+because half of their rails would lie inside it. The lanes carry a soft blockage, so that
+global placement leaves them to the repeaters, which are put there by the
+layout scripts themselves.
+
+Global placement fences the registers of each column, found by instance
+name, with the gates of their data cones. The fences are then removed, so
+that repair and clock buffers may stand beside the registers that they
+serve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Column
+     - Registers
+     - Found by
+   * - west
+     - sample registers, raw station A, reset synchronizers
+     - ``u_sample*``, ``raw_station_a*``, and the registers that rst_n and
+       ring_rst_n clear directly
+   * - east
+     - result path with the reference subtraction, raw station B, ring
+       node, top registers
+     - ``u_result*``, ``raw_station_b*``, ``u_ring_node.*``,
+       ``u_top_regs.*``
+
+Signals route on Metal2 to TopMetal1, and TopMetal1 only outside the
+partitions. Metal1 holds only the rails and TopMetal2 only the straps.
+
+6. Bus plan
+===========
+
+Every net that runs between the columns takes a lane. Repeaters
+(sg13g2_buf_4) stand at even steps over the partition width, as near 500 um
+apart as a whole number of steps allows, which is 456 um for the present
+partition width and 10 repeaters a net. The last repeater of a trunk drives
+all the far loads, and repair builds the tree behind it within the column.
+
+The table gives each bus that crosses the die, as the first placement has
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 18 34 24
+
+   * - Bus
+     - Bits
+     - Lane
+     - Route
+     - Repeaters
+   * - raw bus
+     - 232
+     - 0 to 4 by bit (29, 58, 58, 58, 29)
+     - station A to station B, on Metal3 and Metal5
+     - 10 a bit, each bit in its own slot of the lane's rows
+   * - ring return
+     - 9
+     - 3 (channel 2)
+     - u_fiber3's ring_out pins to the ring node
+     - 10 a bit
+   * - core and ring resets
+     - 2
+     - the channel nearest the synchronizer
+     - west column to the east column
+     - 10 each, then a tree in the column
+   * - test controls
+     - 2
+     - 2 (channel 1)
+     - pins to the east column's scan flops and reset multiplexers
+     - planned with scan
+   * - clock trunks
+     - 2
+     - 2 (channel 1)
+     - clk and ring_clk to the east column
+     - planned with the clock tree
+   * - scan chains 8 and 9
+     - 2
+     - 2 (channel 1)
+     - west column to east column
+     - planned with scan
+
+The partitions' clock pins lie on their west edges, next to the clock
+ports, and each is driven early by the partition's own insertion delay. The
+east column's registers are reached by a trunk along channel 1, so the port
+registers of both columns can be balanced within 300 ps of their mean.
+
+7. First placement
+==================
+
+The first placement of the top is recorded in the run record "das_top first
+placement" in ``runs/``. The figure below is the placed die from that run,
+with the supply straps hidden. The partitions are the four shaded rows, the
+top's cells fill the two columns, and the repeaters of the raw bus, the ring
+return and the resets stand in the lanes.
+
+.. figure:: ../runs/das_top_first_place.png
+   :width: 100%
+
+   Placed das_top, first placement.
+
+.. figure:: ../runs/das_top_first_place_west.png
+   :width: 60%
+
+   West end of channel 1: the west column with raw station A and the reset
+   synchronizers, and the lane with its first repeaters.
+
+The table gives the slow-corner figures of that run, with ideal clocks and
+wires estimated from the placement. They rest on views of the partition
+written from its placement before the clock tree, and are estimates.
+
+=============================== =========
+Figure                          Value
+=============================== =========
+Cells (without the partitions)  8,905
+Repeaters and buffers           3,786
+Worst setup slack               0.900 ns
+Worst hold slack                0.009 ns
+West column density             20.5%
+East column density             59.6%
+Lane density                    4.1%
+Raw bus, station A to B slack   3.265 ns
+=============================== =========

@@ -1,0 +1,106 @@
+#------------------------------------------------------------------------------
+# settings.tcl: das_top layout settings by flow stage
+#------------------------------------------------------------------------------
+
+set design      das_top
+set fiber       das_fiber
+set pdk         $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform    $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+#------------------------------------------------------------------------------
+# Libraries
+#------------------------------------------------------------------------------
+
+# The flow's copies of the LEFs name the via rules as sign-off reads them.
+set tech_lef    $platform/lef/sg13g2_tech.lef
+set cell_lef    $platform/lef/sg13g2_stdcell.lef
+set slow_libs   [list $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set rc_setup    $platform/setRC.tcl
+set dont_use    {sg13g2_sighold sg13g2_decap_* sg13g2_fill_* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_antennanp}
+
+#------------------------------------------------------------------------------
+# Floorplan
+#------------------------------------------------------------------------------
+
+# Channels may not exceed 40 um, so they take whole rows below it. Margins
+# take whole rows above 20 um, which keeps the die at 3.5:1 for a partition
+# of width 14 h + 360 um.
+set die_aspect      3.5
+set channel_rows    10
+set margin_rows     6
+set west_sites      188
+set east_column_min 100.0
+set fiber_orient    R0
+
+# Rows stop a little short of the die edges, so that the rails end inside it
+# and the grid makes no Metal1 supply pins there.
+set core_margin     1.92
+
+set site            CoreSite
+set row_height      3.78
+set site_width      0.48
+set track_layers    {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_x_pitch   0.48
+set track_y_pitch   0.42
+
+# Cells keep this far from a partition's west and east edges, where its pins
+# are, and rows a little way from its north and south edges, where its rails
+# end.
+set pin_halo        2.0
+set rail_halo       1.0
+
+#------------------------------------------------------------------------------
+# Pins
+#------------------------------------------------------------------------------
+
+set pin_layer       Metal3
+set lane_pin_layers {Metal3 Metal5}
+
+# Bits of the raw bus in each lane from the south. A margin has half the
+# height of a channel and takes half the bits.
+set raw_shares      {29 58 58 58 29}
+
+# Lanes by index from the south: 0 south margin, 1 to 3 channels, 4 north
+# margin.
+set control_lane    2
+set ring_lane       3
+
+#------------------------------------------------------------------------------
+# Power grid
+#------------------------------------------------------------------------------
+
+# TopMetal2 straps repeat every four rows, so every margin and channel holds
+# straps of both nets for the TopMetal1 stripes to land on.
+set rail_width          0.44
+set topmetal1_width     2.20
+set topmetal1_pitch     30.0
+set topmetal1_offset    5.0
+set topmetal2_width     3.00
+set topmetal2_pitch     15.12
+set topmetal2_offset    2.0
+
+#------------------------------------------------------------------------------
+# Placement
+#------------------------------------------------------------------------------
+
+set place_density   0.60
+
+# Registers of each column, as instance name patterns. The gates in their
+# data cones follow them.
+set column_registers {
+    west {u_sample* raw_station_a*}
+    east {u_result* raw_station_b* u_ring_node.* u_top_regs.*}
+}
+
+set repeater_cell   sg13g2_buf_4
+set repeater_pitch  500.0
+set trunk_lanes     {1 2 3}
+
+set signal_layers   Metal2-TopMetal1
+set clock_layers    Metal2-TopMetal1
+
+#------------------------------------------------------------------------------
+# Timing report
+#------------------------------------------------------------------------------
+
+set report_paths    20
