@@ -79,8 +79,11 @@ and the run records in ``runs/``.
        the banks at the first floorplan.
      - serious
      - The later arctangent stages run east along the band under banks 0
-       and 1, split for equal density.
-     - Partition's first placement record (density map and picture).
+       and 1 so both regions have equal density. The placer does this on its
+       own (68% west, 69% in the band), and a fixed region for the split
+       cost half as much wire again, so none is drawn.
+     - Partition's first placement record (density maps with and without
+       the region, and picture).
    * - 8
      - Two lanes synthesizing to 37,000 cells would make one lane the nearer
        choice and cap throughput at 1.0 against the locked 2.0.

@@ -26,8 +26,10 @@ result path with the reference subtraction, and the last node of the register
 ring. Ports and registers are listed in the Bixbyite-DAS Interface document.
 
 The parameter ``LANES`` sets the samples a cycle (1 or 2). This document is
-written for ``LANES = 2``, the planned value. With one lane, lane 1 and every
-rule that names it are absent.
+written for ``LANES = 2``, the planned value. With one lane the sample port
+keeps its lane 0 half only, the single arctangent lane serves both slots,
+channel c still goes to slot ``c mod 2``, and a result beat still carries a
+pair of channels.
 
 The units of a partition follow the data flow in this order.
 
@@ -179,7 +181,7 @@ For a primed channel with new phase p the update is, with K the filter shift
    O' = (O + d) mod 2^24
    y  = ((O' << 4) - S) mod 2^24, as a signed 24-bit value
    S' = (S + (y >>> K)) mod 2^24
-   r  = saturate to [-32768, 32767] of ((y + 8) >>> 4)
+   r  = saturate to [-32768, 32767] of ((y + 8) >>> 4)   (y + 8 in 25 bits)
    P' = p
 
 The result r is the filter output rounded to 2^-16 turn. The filter is a
@@ -236,15 +238,16 @@ every write, L (odd) cycles later, finds the slot's other bank free. A valid
 gap or a pulse start can put a due write on a bank that is being read. In
 every cycle and bank the order of service is: the read, then the oldest
 buffered write, then the write that is due. A write that does not get its
-bank enters the slot's write buffer, which holds two entries and retires each
+bank enters the slot's write buffer, which holds one entry and retires it
 into the first cycle in which its bank is free.
 
-The reference model searches every pattern of reads (valid gaps, pulse starts
-and changes of M, over the lengths given in section 10) and finds that the
-buffer never holds more than the depth above. With the cancel rule of section
-4.4 removed, the same search finds a pattern that overflows any depth. The
-testbench asserts that the buffer never overflows and that no read meets a
-pending write of its own channel.
+The reference model searches every pattern of reads of both slots (valid
+gaps, pulse starts and changes of M, over the lengths given in section 10)
+and finds that the buffer never holds more than one entry. With the cancel
+rule of section 4.4 removed, the same search finds back-to-back 33-beat
+pulses at M = 1 that add an entry every pulse. Assertions in the engine
+check that the buffer never overflows and that no read of a channel that is
+not being primed meets a pending write of its own channel (section 4.6).
 
 4.4 Cancelled beat
 ------------------
@@ -257,8 +260,12 @@ find its bank busy in every later cycle of a continuous stream. So whenever a
 slot reads the same bank in two consecutive cycles, the beat of the earlier
 read is cancelled: none of its channels is written or gives a result, and
 they keep their earlier state. A cancelled channel is not primed, so the mark
-does not move past it. A pulse start after a valid gap, or after the dropped
-samples that follow a complete pulse, never cancels a beat.
+does not move past it. Every channel that reaches the engine is read,
+primed or not, and these reads count for the rule. The cancelled beat is
+every channel read in the earlier cycle, in both slots. A pulse start after a
+valid gap, or after the dropped samples that follow a complete pulse, never
+cancels a beat. At M = 2 a lone last channel whose number is a multiple of 4
+can be cancelled in the same way.
 
 4.5 Priming
 -----------
@@ -275,10 +282,18 @@ change is ever read into a result.
 4.6 Minimum pulse spacing
 -------------------------
 
-With pulses at least 64 samples apart, the next read of a channel comes at
-least 32 cycles after its previous read, long after its write has retired
-from the buffer. The engine therefore needs no forwarding from its own
-arithmetic or from the buffer.
+Under one configuration, with pulses at least 64 samples apart, the next
+read of a channel comes at least 32 cycles after its previous read, long
+after its write has retired from the buffer. The engine therefore needs no
+forwarding from its own arithmetic or from the buffer.
+
+A configuration that lowers M can bring a channel's next read closer (from
+M = 8 to M = 1 with a 32-beat pulse, channel 7 is read again four rows after
+its last read). That pulse primes every channel it reaches, so the state it
+reads is never used, and writes to one bank retire in order, so the primed
+state is the one that stays. The engine's assertion on a read meeting a
+pending write of its own channel is therefore limited to pulses that do not
+apply a configuration.
 
 5. Top level
 ============
@@ -410,7 +425,9 @@ A core reset alone empties the datapath and the engine, drops any buffered
 write, sets the mark to 0, clears ``SHORT_PULSE``, returns the core copy of
 the configuration to its reset values and requests a fresh copy from the ring
 domain, which sends its current registers by the handshake of section 6.3.
-While it lasts, samples are ignored and ``res_valid`` is low. The ring domain
+The fresh copy is applied, and primes again, at the first accepted pulse
+start after it arrives, which can be the first start after the reset. While
+it lasts, samples are ignored and ``res_valid`` is low. The ring domain
 and the raw-bus stations carry on. A core reset must last at least 2 clk
 cycles.
 
@@ -419,7 +436,9 @@ frame in progress. While it lasts no frame is accepted or forwarded, and
 frames arriving at a node that has just left reset are ignored until the
 frame bit has been seen low. After it, every node sends its reset values to
 the core domain, which applies them at the next accepted pulse start. The
-core domain carries on with its current configuration until then.
+reset values are sent only after the ring domain has left reset, so a pulse
+start on the line of the release still runs under the previous
+configuration, and the core domain carries on with it until they arrive.
 
 7.3 Modes
 ---------
@@ -463,11 +482,14 @@ documents.
 ================
 
 The reference model (``model/``) computes the results of one fiber and of the
-top bit for bit from the rules above, and schedules the banks of one slot
+top bit for bit from the rules above, and schedules the banks of both slots
 cycle by cycle. It writes the test cases that the testbench reads from
-``tests/cases/``. The search of the write buffer covers valid-gap patterns and
-pulses of 32 to 40 beats, odd and even, back to back and after gaps, under
-every value of M and every change of M at a pulse start.
+``tests/cases/``. The search of the write buffer covers valid gaps anywhere
+and pulse starts 32 to 48 beats apart, odd and even, back to back and after
+gaps, under every value of M and every change of M at a pulse start. Its
+reachable states close within 86 cycles, so the bound holds for streams of
+any length. It leaves out resets, ignored pulse starts, G and K, which do not
+change the schedule, and one lane.
 
 The self-checking testbench drives the top and compares every result beat of
 every fiber with the model. Its workload run prints
