@@ -7,24 +7,22 @@ cd "$(dirname "$0")/.."
 
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
+rm -f "$out"/*.result
 
 # One check: its name, then the command. A check passes only on exit 0.
+# Results go to a file a check, so that groups can run side by side.
 check() {
     local name=$1
     shift
     local log=$out/$name.log
     local start=$SECONDS
     if "$@" > "$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS  $name  ($((SECONDS - start)) s)"
+        echo "PASS  $name  ($((SECONDS - start)) s)" | tee "$out/$name.result"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL  $name  ($((SECONDS - start)) s, log $log)"
-        tail -15 "$log" | sed 's/^/      /'
+        {
+            echo "FAIL  $name  ($((SECONDS - start)) s, log $log)"
+            tail -15 "$log" | sed 's/^/      /'
+        } | tee "$out/$name.result"
     fi
 }
 
@@ -44,34 +42,40 @@ signoff_early() {
 }
 
 #------------------------------------------------------------------------------
-# Function
+# Function and layout, side by side
 #------------------------------------------------------------------------------
 
-check lock            signoff lock
-check model           python3 -m pytest model/tests -q
-check top_function    signoff_only signoff/das_top.toml lock,design,bench,mutants $out/top_function
-check fiber_function  signoff_only signoff/das_fiber.toml lock,design,bench,mutants $out/fiber_function
+# The mutant runs are long and mostly single-threaded, so each level's
+# function checks run beside the layout flows.
+(
+    check lock            signoff lock
+    check model           python3 -m pytest model/tests -q
+    check top_function    signoff_only signoff/das_top.toml lock,design,bench,mutants $out/top_function
+) &
+(
+    check fiber_function  signoff_only signoff/das_fiber.toml lock,design,bench,mutants $out/fiber_function
+) &
+(
+    check fiber_flow           make fiber
+    check fiber_floorplan      make check-floorplan-fiber
+    check fiber_floorplan_bad  make check-floorplan-fiber-fails
+    check fiber_early          signoff_early signoff/das_fiber.toml build/das_fiber/8_place.def $out/fiber_early
 
-#------------------------------------------------------------------------------
-# Layout at full size
-#------------------------------------------------------------------------------
-
-check fiber_flow           make fiber
-check fiber_floorplan      make check-floorplan-fiber
-check fiber_floorplan_bad  make check-floorplan-fiber-fails
-check fiber_early          signoff_early signoff/das_fiber.toml build/das_fiber/8_place.def $out/fiber_early
-
-check top_flow             make top
-check top_floorplan        make check-floorplan-top
-check top_floorplan_bad    make check-floorplan-top-fails
-check top_early            signoff_early signoff/das_top.toml build/das_top/4_place.def $out/top_early
+    check top_flow             make top
+    check top_floorplan        make check-floorplan-top
+    check top_floorplan_bad    make check-floorplan-top-fails
+    check top_early            signoff_early signoff/das_top.toml build/das_top/4_place.def $out/top_early
+) &
+wait
 
 #------------------------------------------------------------------------------
 # Summary
 #------------------------------------------------------------------------------
 
+passed=$(cat "$out"/*.result | grep -c '^PASS')
+failed=$(cat "$out"/*.result | grep -c '^FAIL')
 if [ "$failed" -gt 0 ]; then
-    echo "failed: ${failures[*]}"
+    echo "failed: $(grep -l '^FAIL' "$out"/*.result | xargs -n1 basename | sed 's/.result$//' | tr '\n' ' ')"
 fi
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
