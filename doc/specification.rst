@@ -236,8 +236,8 @@ L = 5 cycles after its read. A_DLY is tied high and the BIST port is unused.
 With a continuous stream at M = 1 each slot reads its two banks in turn and
 every write, L (odd) cycles later, finds the slot's other bank free. A valid
 gap or a pulse start can put a due write on a bank that is being read. In
-every cycle and bank the order of service is: the read, then the oldest
-buffered write, then the write that is due. A write that does not get its
+every cycle and bank the order of service is: the read, then the buffered
+write, then the write that is due. A write that does not get its
 bank enters the slot's write buffer, which holds one entry and retires it
 into the first cycle in which its bank is free.
 

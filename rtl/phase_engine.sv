@@ -293,8 +293,9 @@ module phase_engine (
         // Write buffer
         //----------------------------------------------------------------------
 
-        // Entry 0 is the older one. Per bank the read is served first, then
-        // the oldest buffered write, then the write that is due.
+        // Per bank the read is served first, then the buffered write, then
+        // the write that is due. A due write also waits while the buffered
+        // write holds its bank, so writes to one bank retire in order.
         logic        due_valid;
         logic [9:0]  due_pair;
         logic [63:0] due_data;
@@ -305,68 +306,51 @@ module phase_engine (
         assign due_data  = {next_state, highpass_offset, highpass_phase};
         assign read_now  = {2{chan_valid[s]}} & {chan_pair[0], ~chan_pair[0]};
 
-        logic [1:0]  buffer_valid;
-        logic [9:0]  buffer_pair [2];
-        logic [63:0] buffer_data [2];
+        logic        buffer_valid;
+        logic [9:0]  buffer_pair;
+        logic [63:0] buffer_data;
 
-        logic retire_first;
-        logic retire_second;
+        logic retire_buffer;
         logic write_due;
-        logic keep_first;
-        logic keep_second;
+        logic keep_buffer;
         logic hold_due;
 
-        assign retire_first  = buffer_valid[0] & ~read_now[buffer_pair[0][0]];
-        assign retire_second = buffer_valid[1] & ~read_now[buffer_pair[1][0]]
-                             & ~(buffer_valid[0] & (buffer_pair[0][0] == buffer_pair[1][0]));
+        assign retire_buffer = buffer_valid & ~read_now[buffer_pair[0]];
         assign write_due     = due_valid & ~read_now[due_pair[0]]
-                             & ~(buffer_valid[0] & (buffer_pair[0][0] == due_pair[0]))
-                             & ~(buffer_valid[1] & (buffer_pair[1][0] == due_pair[0]));
-        assign keep_first    = buffer_valid[0] & ~retire_first;
-        assign keep_second   = buffer_valid[1] & ~retire_second;
+                             & ~(buffer_valid & (buffer_pair[0] == due_pair[0]));
+        assign keep_buffer   = buffer_valid & ~retire_buffer;
         assign hold_due      = due_valid & ~write_due;
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                buffer_valid <= 2'b00;
+                buffer_valid <= 1'b0;
             end else begin
-                buffer_valid[0] <= keep_first | keep_second | hold_due;
-                buffer_valid[1] <= (keep_first & keep_second) | ((keep_first | keep_second) & hold_due);
+                buffer_valid <= keep_buffer | hold_due;
             end
         end
 
         always_ff @(posedge clk) begin
-            if (!keep_first) begin
-                if (keep_second) begin
-                    buffer_pair[0] <= buffer_pair[1];
-                    buffer_data[0] <= buffer_data[1];
-                end else begin
-                    buffer_pair[0] <= due_pair;
-                    buffer_data[0] <= due_data;
-                end
-            end
-            if (!(keep_first & keep_second)) begin
-                buffer_pair[1] <= due_pair;
-                buffer_data[1] <= due_data;
+            if (hold_due) begin
+                buffer_pair <= due_pair;
+                buffer_data <= due_data;
             end
         end
 
-        // A third write would be lost
+        // A second waiting write would be lost
         assert property (@(posedge clk) disable iff (!rst_n)
-                         !(keep_first && keep_second && hold_due))
+                         !(keep_buffer && hold_due))
             else $error("phase_engine: write buffer of slot %0d overflows", s);
 
         // A read whose data can reach a result must not meet a pending write
         // of its own channel
         assert property (@(posedge clk) disable iff (!rst_n)
                          !(chan_valid[s] && !priming_row
-                           && ((buffer_valid[0] && buffer_pair[0] == chan_pair)
-                            || (buffer_valid[1] && buffer_pair[1] == chan_pair)
+                           && ((buffer_valid && buffer_pair == chan_pair)
                             || (access_written[s] && access_pair == chan_pair)
                             || (fetch_write[s] && fetch_pair == chan_pair)
                             || (unwrap_write[s] && unwrap_pair == chan_pair)
                             || (highpass_write[s] && highpass_pair == chan_pair))))
-            else $error("phase_engine: slot %0d reads pair %0d with its write pending", s, chan_pair);
+            else $error("phase_engine: slot %0d reads pair %0d with its write pending", s, $sampled(chan_pair));
 
         //----------------------------------------------------------------------
         // Bank input registers
@@ -374,12 +358,10 @@ module phase_engine (
 
         for (genvar k = 0; k < 2; k++) begin : bank
 
-            logic take_first;
-            logic take_second;
+            logic take_buffer;
             logic take_due;
 
-            assign take_first  = retire_first & (buffer_pair[0][0] == 1'(k));
-            assign take_second = retire_second & (buffer_pair[1][0] == 1'(k));
+            assign take_buffer = retire_buffer & (buffer_pair[0] == 1'(k));
             assign take_due    = write_due & (due_pair[0] == 1'(k));
 
             logic        enable;
@@ -394,26 +376,22 @@ module phase_engine (
                     read   <= 1'b0;
                     write  <= 1'b0;
                 end else begin
-                    enable <= read_now[k] | take_first | take_second | take_due;
+                    enable <= read_now[k] | take_buffer | take_due;
                     read   <= read_now[k];
-                    write  <= take_first | take_second | take_due;
+                    write  <= take_buffer | take_due;
                 end
             end
 
             always_ff @(posedge clk) begin
                 if (read_now[k]) begin
                     address <= chan_pair[9:1];
-                end else if (take_first) begin
-                    address <= buffer_pair[0][9:1];
-                end else if (take_second) begin
-                    address <= buffer_pair[1][9:1];
+                end else if (take_buffer) begin
+                    address <= buffer_pair[9:1];
                 end else begin
                     address <= due_pair[9:1];
                 end
-                if (take_first) begin
-                    write_data <= buffer_data[0];
-                end else if (take_second) begin
-                    write_data <= buffer_data[1];
+                if (take_buffer) begin
+                    write_data <= buffer_data;
                 end else begin
                     write_data <= due_data;
                 end
