@@ -1,0 +1,157 @@
+#------------------------------------------------------------------------------
+# sim.mk: netlist simulations with poppy
+#------------------------------------------------------------------------------
+
+SIM_BUILD   := build/netlist_checks
+SIM_THREADS := 1
+
+# The scripts fill in {files}, {top} and {plusargs}. Cells run without their
+# specify blocks, so every delay is zero and a netlist starts from X.
+SIM_RUN := poppy sim -f {files} --top {top} -nospecify --threads $(SIM_THREADS) --seed 1 {plusargs}
+
+SIM_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_CELLS   := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+               $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+               $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SIM_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+               $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+
+SIM_OPTIONS := $(addprefix --liberty ,$(SIM_LIBERTY)) $(addprefix --cells ,$(SIM_CELLS)) \
+               --simulator '$(SIM_RUN)'
+
+#------------------------------------------------------------------------------
+# Netlists by stage
+#------------------------------------------------------------------------------
+
+# Synthesis and the final stage write netlists. The placed ones are written
+# here from the databases, which is the stage that CI reaches.
+SIM_FIBER_synth  := $(FIBER_BUILD)/synth/$(FIBER_TOP).v
+SIM_FIBER_placed := $(SIM_BUILD)/netlists/das_fiber_8_place.v
+SIM_FIBER_final  := $(FIBER_BUILD)/12_final.v
+SIM_TOP_synth    := $(TOP_BUILD)/synth/$(TOP_DESIGN).v
+SIM_TOP_placed   := $(SIM_BUILD)/netlists/das_top_4_place.v
+SIM_TOP_final    := $(TOP_BUILD)/8_final.v
+
+# The top's final netlist goes with the partition netlist of its views.
+SIM_PARTITION_synth  := $(SIM_FIBER_synth)
+SIM_PARTITION_placed := $(SIM_FIBER_placed)
+SIM_PARTITION_final  := $(FIBER_VIEWS)/das_fiber.v
+
+$(SIM_BUILD)/netlists/das_fiber_8_place.v: FORCE
+	@test -s $(FIBER_BUILD)/8_place.odb || { echo "no $(FIBER_BUILD)/8_place.odb"; exit 1; }
+	@mkdir -p $(@D)
+	printf 'read_db %s\nwrite_verilog %s\n' $(FIBER_BUILD)/8_place.odb $@ > $(@D)/das_fiber_8_place.tcl
+	laypnr -threads $(SIM_THREADS) -no_splash -exit $(@D)/das_fiber_8_place.tcl > $(@D)/das_fiber_8_place.log 2>&1
+
+$(SIM_BUILD)/netlists/das_top_4_place.v: FORCE
+	@test -s $(TOP_BUILD)/4_place.odb || { echo "no $(TOP_BUILD)/4_place.odb"; exit 1; }
+	@mkdir -p $(@D)
+	printf 'read_db %s\nwrite_verilog %s\n' $(TOP_BUILD)/4_place.odb $@ > $(@D)/das_top_4_place.tcl
+	laypnr -threads $(SIM_THREADS) -no_splash -exit $(@D)/das_top_4_place.tcl > $(@D)/das_top_4_place.log 2>&1
+
+sim_present = @for file in $(1); do test -s $$file || { echo "$@: $$file is missing"; exit 1; }; done
+
+.PHONY: scan-sim scan-sim-fiber scan-sim-top scan-sim-fails reset-sim reset-sim-placed reset-sim-fails \
+        latency-sim latency-sim-synth latency-sim-fails
+
+#------------------------------------------------------------------------------
+# Scan shift
+#------------------------------------------------------------------------------
+
+SCAN_EXPECT_FIBER := --expect 0:clk --expect 1:ring_clk
+SCAN_EXPECT_TOP   := --expect 0:clk:u_fiber0 --expect 1:ring_clk:u_fiber0 --expect 2:clk:u_fiber1 \
+                     --expect 3:ring_clk:u_fiber1 --expect 4:clk:u_fiber2 --expect 5:ring_clk:u_fiber2 \
+                     --expect 6:clk:u_fiber3 --expect 7:ring_clk:u_fiber3 --expect 8:clk:- --expect 9:ring_clk:-
+
+scan-sim-fiber:
+	$(call sim_present,$(SIM_FIBER_final))
+	python3 scripts/scan_shift.py --netlist $(SIM_FIBER_final) --top $(FIBER_TOP) $(SCAN_EXPECT_FIBER) \
+	    --out $(SIM_BUILD)/scan_fiber $(SIM_OPTIONS)
+
+scan-sim-top:
+	$(call sim_present,$(SIM_TOP_final) $(SIM_PARTITION_final))
+	python3 scripts/scan_shift.py --netlist $(SIM_TOP_final) --netlist $(SIM_PARTITION_final) \
+	    --top $(TOP_DESIGN) $(SCAN_EXPECT_TOP) --out $(SIM_BUILD)/scan_top $(SIM_OPTIONS)
+
+scan-sim: scan-sim-fiber scan-sim-top
+
+# A copy of the final partition with one scan connection cut must fail.
+scan-sim-fails:
+	$(call sim_present,$(SIM_FIBER_final))
+	@mkdir -p $(SIM_BUILD)/scan_cut
+	sed -f tests/cases/das_fiber_scan_cut.sed $(SIM_FIBER_final) > $(SIM_BUILD)/scan_cut/das_fiber.v
+	@! cmp -s $(SIM_FIBER_final) $(SIM_BUILD)/scan_cut/das_fiber.v || { echo "scan-sim-fails: nothing was cut"; exit 1; }
+	@if python3 scripts/scan_shift.py --netlist $(SIM_BUILD)/scan_cut/das_fiber.v --top $(FIBER_TOP) \
+	        $(SCAN_EXPECT_FIBER) --out $(SIM_BUILD)/scan_cut $(SIM_OPTIONS) > $(SIM_BUILD)/scan_cut/result.log; then \
+	    cat $(SIM_BUILD)/scan_cut/result.log; echo "scan-sim-fails: the cut chain passed"; exit 1; \
+	fi
+	@cat $(SIM_BUILD)/scan_cut/result.log
+	@grep -q "^FAIL chain 0:" $(SIM_BUILD)/scan_cut/result.log
+	@echo "scan-sim-fails: the cut chain was refused, as it must be"
+
+#------------------------------------------------------------------------------
+# Reset from all X
+#------------------------------------------------------------------------------
+
+# $(call reset_run,NAME,NETLISTS,TOP)
+define reset_run
+reset-sim-$(1):
+	$$(call sim_present,$(2))
+	python3 scripts/reset_sim.py $(addprefix --netlist ,$(2)) --top $(3) --out $(SIM_BUILD)/reset_$(1) \
+	    $$(SIM_OPTIONS)
+endef
+
+$(foreach stage,synth placed final,$(eval $(call reset_run,fiber-$(stage),$(SIM_FIBER_$(stage)),$(FIBER_TOP))))
+$(foreach stage,synth placed final,$(eval $(call reset_run,top-$(stage),$(SIM_TOP_$(stage)) \
+    $(SIM_PARTITION_$(stage)),$(TOP_DESIGN))))
+
+reset-sim-fiber-placed: $(SIM_FIBER_placed)
+reset-sim-top-placed: $(SIM_TOP_placed) $(SIM_FIBER_placed)
+
+reset-sim: reset-sim-fiber-synth reset-sim-fiber-final reset-sim-top-synth reset-sim-top-final
+reset-sim-placed: reset-sim-fiber-placed reset-sim-top-placed
+
+# A copy of the synthesized partition whose result valid flop has no reset
+# must fail.
+reset-sim-fails:
+	$(call sim_present,$(SIM_FIBER_synth))
+	@mkdir -p $(SIM_BUILD)/reset_tied
+	sed -f tests/cases/das_fiber_reset_tied.sed $(SIM_FIBER_synth) > $(SIM_BUILD)/reset_tied/das_fiber.v
+	@! cmp -s $(SIM_FIBER_synth) $(SIM_BUILD)/reset_tied/das_fiber.v || { echo "reset-sim-fails: nothing was tied"; exit 1; }
+	@if python3 scripts/reset_sim.py --netlist $(SIM_BUILD)/reset_tied/das_fiber.v --top $(FIBER_TOP) \
+	        --out $(SIM_BUILD)/reset_tied $(SIM_OPTIONS) > $(SIM_BUILD)/reset_tied/result.log; then \
+	    cat $(SIM_BUILD)/reset_tied/result.log; echo "reset-sim-fails: the tied reset passed"; exit 1; \
+	fi
+	@cat $(SIM_BUILD)/reset_tied/result.log
+	@grep -q "^X res_valid" $(SIM_BUILD)/reset_tied/result.log
+	@echo "reset-sim-fails: the unknown valid was found, as it must be"
+
+#------------------------------------------------------------------------------
+# Fixed latencies, flat
+#------------------------------------------------------------------------------
+
+latency-sim:
+	$(call sim_present,$(SIM_TOP_final) $(SIM_PARTITION_final))
+	python3 scripts/latency_sim.py --netlist $(SIM_TOP_final) --netlist $(SIM_PARTITION_final) \
+	    --out $(SIM_BUILD)/latency_final $(SIM_OPTIONS)
+
+latency-sim-synth:
+	$(call sim_present,$(SIM_TOP_synth) $(SIM_PARTITION_synth))
+	python3 scripts/latency_sim.py --netlist $(SIM_TOP_synth) --netlist $(SIM_PARTITION_synth) \
+	    --out $(SIM_BUILD)/latency_synth $(SIM_OPTIONS)
+
+# A synthesized top whose raw bit 0 skips a station must fail.
+latency-sim-fails:
+	$(call sim_present,$(SIM_TOP_synth) $(SIM_PARTITION_synth))
+	@mkdir -p $(SIM_BUILD)/latency_bypass
+	sed -f tests/cases/das_top_raw_bypass.sed $(SIM_TOP_synth) > $(SIM_BUILD)/latency_bypass/das_top.v
+	@! cmp -s $(SIM_TOP_synth) $(SIM_BUILD)/latency_bypass/das_top.v || { echo "latency-sim-fails: nothing was changed"; exit 1; }
+	@if python3 scripts/latency_sim.py --netlist $(SIM_BUILD)/latency_bypass/das_top.v \
+	        --netlist $(SIM_PARTITION_synth) --out $(SIM_BUILD)/latency_bypass $(SIM_OPTIONS) \
+	        > $(SIM_BUILD)/latency_bypass/result.log; then \
+	    cat $(SIM_BUILD)/latency_bypass/result.log; echo "latency-sim-fails: the bypass passed"; exit 1; \
+	fi
+	@cat $(SIM_BUILD)/latency_bypass/result.log
+	@grep -q "^FAIL raw_in to raw_out" $(SIM_BUILD)/latency_bypass/result.log
+	@echo "latency-sim-fails: the short raw path was found, as it must be"
