@@ -4,16 +4,49 @@
 
 SHELL := /bin/bash
 
-.PHONY: all clean ci
+.PHONY: all clean ci signoff
 all: fiber
 
 CLEAN_TARGETS :=
 
 include tools/flow.mk
 -include tools/top.mk
+-include tools/sim.mk
+-include tools/eqcheck.mk
 
 clean: $(CLEAN_TARGETS)
 
 # The checks of every landing
 ci:
 	bash scripts/ci.sh
+
+#------------------------------------------------------------------------------
+# Sign-off
+#------------------------------------------------------------------------------
+
+# Both levels to GDS, the sign-off command on each, then the floorplan and
+# netlist checks and flat timing. Every step runs even after a failure, and
+# the summary lists them all.
+SIGNOFF_OUT   := build/netlist_checks/signoff
+SIGNOFF_STEPS := fiber-gds views-fiber top signoff-fiber signoff-top check-floorplan-fiber \
+                 check-floorplan-top eqcheck-fiber eqcheck-top scan-sim reset-sim latency-sim flat-timing
+
+.PHONY: signoff-fiber signoff-top
+
+signoff-fiber:
+	signoff run signoff/das_fiber.toml --out $(SIGNOFF_OUT)/das_fiber
+
+signoff-top:
+	signoff run signoff/das_top.toml --out $(SIGNOFF_OUT)/das_top
+
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_OUT)/summary.txt
+	@for step in $(SIGNOFF_STEPS); do \
+	    start=$$SECONDS; \
+	    if $(MAKE) --no-print-directory $$step > $(SIGNOFF_OUT)/$$step.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	    printf '%-4s  %-22s %5d s  %s\n' $$result $$step $$((SECONDS - start)) $(SIGNOFF_OUT)/$$step.log \
+	        | tee -a $(SIGNOFF_OUT)/summary.txt; \
+	done
+	@echo "$$(grep -c '^PASS' $(SIGNOFF_OUT)/summary.txt) passed, $$(grep -c '^FAIL' $(SIGNOFF_OUT)/summary.txt) failed"
+	@! grep -q '^FAIL' $(SIGNOFF_OUT)/summary.txt

@@ -60,11 +60,21 @@ signoff_early() {
     check fiber_floorplan      make check-floorplan-fiber
     check fiber_floorplan_bad  make check-floorplan-fiber-fails
     check fiber_early          signoff_early signoff/das_fiber.toml build/das_fiber/8_place.def $out/fiber_early
+    check fiber_reset          make reset-sim-fiber-placed
+    check fiber_reset_bad      make reset-sim-fails
 
     check top_flow             make top
     check top_floorplan        make check-floorplan-top
     check top_floorplan_bad    make check-floorplan-top-fails
     check top_early            signoff_early signoff/das_top.toml build/das_top/4_place.def $out/top_early
+    check fiber_equivalence    make eqcheck-fiber
+    check fiber_equivalence_bad make eqcheck-fiber-fails
+    check top_equivalence      make eqcheck-top
+    check top_reset            make reset-sim-top-placed
+    check scan_shift           make scan-sim
+    check scan_shift_bad       make scan-sim-fails
+    check latency              make latency-sim
+    check latency_bad          make latency-sim-fails
 ) &
 wait
 
