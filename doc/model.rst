@@ -35,7 +35,7 @@ top.py          register ring, transfers to the core domain, core and ring
 stimulus.py     fiber scenes and per-fiber line tracks for the case generator
 =============== ==============================================================
 
-The model flags three errors: a write buffer holding more than two entries, a
+The model flags three errors: a write buffer holding more than one entry, a
 read of an unprimed channel while a write of the same channel is pending, and
 a channel read into a result whose state was never primed since the last core
 reset. After a core reset every bank word is taken as unknown.
@@ -125,12 +125,13 @@ cancel rule out     426,190        21 s           occupancy 9 after 298 cycles,
                                                   cycles, search cut at 8
 =================== ============== ============== ==============================
 
-The depth of two entries is therefore enough, with one entry of margin. The
-first buffered write comes from a gap of three cycles at M = 1 (``S1 _x3
-.x2``). Without the cancel rule, back-to-back pulses of 33 beats at M = 1 add
-one entry per pulse without end, and with ``--cap 20`` (3.5 minutes) a read of
-an unprimed channel meets its own pending write after 495 cycles. At L = 3 and
-L = 7 the search also closes with one entry.
+A buffer of one entry is therefore enough, as the specification sets it, and
+the model flags a second entry as an error. The first buffered write comes
+from a gap of three cycles at M = 1 (``S1 _x3 .x2``). Without the cancel
+rule, back-to-back pulses of 33 beats at M = 1 add one entry per pulse
+without end, and with ``--cap 20`` (3.5 minutes) a read of an unprimed
+channel meets its own pending write after 495 cycles. At L = 3 and L = 7 the
+search also closes with one entry.
 
 4. Test cases
 =============
@@ -179,7 +180,7 @@ ring entry lies near a reset. A write that must be dropped is placed at least
 4.3 Case list
 -------------
 
-The twelve cases hold 33,852 lines in all. Each fiber has its own data, with
+The twelve cases hold 37,066 lines in all. Each fiber has its own data, with
 phases that drift by up to a third of a turn per pulse, vibrate and wrap
 through half a turn, and with fading, noise and occasional full-scale samples.
 
@@ -191,13 +192,18 @@ workload        3,750  M = 1, 1,024 pairs, pulses of 1,024 beats back to back
                        gives a beat on 2,048 consecutive lines
 average         4,161  M = 2 with 1,001 channels (channel 1,000 alone), M = 4
                        and M = 8 with odd channel counts and partial windows,
-                       changes of M, reference windows on three fibers
+                       changes of M, reference windows on three fibers, one
+                       pulse per fiber with samples at the corners of the
+                       range, so that sums at M = 8 reach 2^30
 gauge           1,765  G = 32 and G = 1 back to back in both orders, G = 16 at
                        M = 8, GAUGE written as 0xFF and read back as 0x1F
 gaps            3,199  random valid gaps at M = 1 and M = 2, starts after
                        gaps, flags on lines without valid
-back_to_back    2,914  1,024 pairs, pulses of 625 and 33 beats back to back
-                       (last beat cancelled) and with one idle line (kept)
+back_to_back    3,157  1,024 pairs, pulses of 625 and 33 beats back to back
+                       (last beat cancelled) and with one idle line (kept),
+                       odd pulses with a gap two beats before their end, the
+                       edge products of section 4.4 on both lanes of every
+                       fiber
 spacing         2,704  one pair with starts 2,048 samples apart, 1,023 pairs
                        in pulses of 1,024 beats (no channel lost) against 1,023
                        beats back to back (last beat cancelled), one pair in
@@ -206,12 +212,16 @@ short_pulse     1,640  starts 5, 20 and 31 beats into a pulse, starts counted
                        in beats across gaps, flags without valid,
                        ``SHORT_PULSE`` read as 1 and as 0 after a configuration
                        is applied, register map and writes that change nothing
-priming         4,720  stale state in all 2,048 channels, core reset, first
-                       pulse cut after 700 beats, then pulses of 1,024 and 720
-                       beats; cut pulses after a configuration change
-reference       2,358  windows of 1, 4, 16 and 32 pairs, the pair 0x7F00 and
+priming         5,579  stale state in all 2,048 channels, a core reset of 48
+                       lines with every fiber and two reference windows away
+                       from their reset values, first pulse cut after 700
+                       beats, then pulses of 1,024 and 720 beats; cut pulses
+                       after a configuration change, pulses longer than the
+                       pair count
+reference       4,470  windows of 1, 4, 16 and 32 pairs, the pair 0x7F00 and
                        0x8100, results at and near both full-scale limits, a
-                       start above 255, a window never completed
+                       start above 255, a window never completed, the
+                       reference of every fiber switched off in mid-pulse
 core_reset      2,093  core reset in mid-traffic with a transfer in flight,
                        starts on the first accepted line after it,
                        ``SHORT_PULSE`` cleared by the reset and set again
@@ -224,6 +234,50 @@ config_midpulse 2,640  writes in mid-pulse applied at the next accepted start,
                        M = 1 back to back
 =============== ====== ========================================================
 
+4.4 Stimulus aimed at faults
+----------------------------
+
+Some cases carry stimulus that no ordinary traffic gives, so that faults of
+the design that would otherwise stay hidden change a result. They are listed
+below.
+
+=============== ==============================================================
+Case            Stimulus and the fault it shows
+=============== ==============================================================
+priming         The core reset lasts 48 lines, longer than the 10 lines the
+                ring side needs to start the fresh copy, so the holding
+                register must keep its value for several ring cycles before
+                the core takes it. Fiber 0 holds G = 32, 1,024 pairs and
+                K = 7, fiber 3 G = 22, M = 4, 129 pairs and K = 9, and
+                fibers 1 and 2 hold 128 and 66 pairs, so that every bit of
+                GAUGE, AVERAGE, PAIRS and FILTER is 1 on one fiber and 0 on
+                another. The pulses of fibers 1 to 3 outlast their pair
+                count. Fibers 0 and 3 have reference windows at pairs 682
+                and 85. No register is written after the reset, so a
+                fresh copy that is lost or altered changes the results.
+reference       Two pulses of 1,024 beats follow the window tests. In the
+                first every window moves to pair 700, and in the second the
+                reference of every fiber is switched off, each write 100 to
+                280 lines after the pulse start and so after its first beat
+                has left the top. The change must wait for the next pulse,
+                so the second pulse still subtracts from pair 700 + 2^W on,
+                which a top that applies the change at once would not do.
+average         One pulse per fiber has samples at the corners of the range,
+                turning by the same quarter turns every G samples, so that
+                products keep one direction at full magnitude and sums reach
+                2^30 at M = 8 (fibers 1 and 2).
+back_to_back    Odd pulses of 45 and 47 beats on every fiber with a one-line
+                gap two beats before their end, each followed at once by the
+                next. The due write of the last beat finds its bank read and
+                enters the buffer, and the next pulse reads that bank again
+                in the following cycle, so the buffer must wait while the
+                other bank of the slot takes its due write.
+back_to_back    Five products at M = 1 and G = 1 (``EDGE_PRODUCTS``) whose
+                phase turns on the low bits of x in the last CORDIC
+                iterations, one pulse per fiber, on odd channels 11 to 19
+                and even channels 22 to 30.
+=============== ==============================================================
+
 5. Commands
 ===========
 
@@ -235,5 +289,5 @@ Command                                         Purpose
 =============================================== ===============================
 ``python3 model/generate_cases.py --latency N`` writes ``tests/cases``
 ``python3 model/search_write_buffer.py``        write buffer search, about 2 s
-``python3 -m pytest model/tests -q``            model tests, about 1 minute
+``python3 -m pytest model/tests -q``            model tests, about 1.5 minutes
 =============================================== ===============================

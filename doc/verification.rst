@@ -142,21 +142,26 @@ Plusargs                   Drives                                     Checks in 
 ``+case=workload``         M = 1, 1,024 pairs, a priming pulse, then  two channels a cycle on every fiber, the 2.4, 3, 4.2, 8
                            back-to-back pulses of 1,024 beats         figure
 ``+case=average``          M = 2, 4 and 8 with odd channel counts,    lone last channels give no beat,         2.4, 3.3, 3.6, 2
-                           changes of M, reference windows            ``res_pulse`` and window alignment       5.3
+                           changes of M, reference windows, one       ``res_pulse`` and window alignment,      5.3
+                           pulse per fiber at full scale              sums of 2^30 at M = 8
 ``+case=gauge``            G = 1 and G = 32 back to back              zero copies for the first G samples of   3.1, 3.2       10
                                                                       each pulse
 ``+case=gaps``             random valid gaps at M = 1 and 2, pulse    gaps never reorder or change results     2.1, 4.3       1
                            starts after gaps, flags while not valid
-``+case=back_to_back``     pulses of 625 and 33 beats back to back    cancelled beats, buffer bound            4.3, 4.4       1
-                           and with one idle line
+``+case=back_to_back``     pulses of 625 and 33 beats back to back    cancelled beats, buffer bound, a         3.4, 4.3, 4.4  1
+                           and with one idle line, odd pulses with a  buffered write waiting while its bank is
+                           gap two beats before their end, products   read, last CORDIC steps
+                           at the CORDIC's rounding edge
 ``+case=short_pulse``      pulse starts under 64 samples apart        ignored starts, ``SHORT_PULSE`` set and  2.2, 2.3, 6.3
                                                                       cleared (read over the ring)
-``+case=priming``          a cut first pulse after a core reset and   no result from an unprimed channel       4.5            4
-                           after a configuration change, then long
-                           pulses
-``+case=reference``        reference windows of several sizes,        mean across half a turn, saturation,     5.3            3
-                           results near and at full scale, a window   pairs passed unchanged
-                           never completed
+``+case=priming``          a cut first pulse after a core reset of    no result from an unprimed channel, the  4.5, 7.2       4
+                           48 lines and after a configuration         fresh copy applied after the reset
+                           change, then long pulses, every fiber
+                           configured before the reset
+``+case=reference``        reference windows of several sizes,        mean across half a turn, saturation,     5.3, 6.3       3
+                           results near and at full scale, a window   pairs passed unchanged, a change applied
+                           never completed, the reference switched    at the next pulse only
+                           off in mid-pulse
 ``+case=core_reset``       a core reset alone in mid-traffic, a pulse beats cut at ``LINE + LAT <= r - 1``,    7.2
                            start on the first accepted line after it  valid low, ring unaffected
 ``+case=ring_reset``       a ring reset alone in mid-traffic, a write registers back to reset values, the core 6.3, 7.2
@@ -269,8 +274,134 @@ smallest reading of each, as follows.
 7. LAT must be positive. No bound is placed on it beyond the 3,000 idle lines
    of a case.
 
-9. Not covered
-==============
+9. Mutants and coverage
+=======================
+
+9.1 Mutants
+-----------
+
+Sign-off runs the twelve runs against mutants drawn from the RTL, at two
+levels. The top's draw (``signoff run signoff/das_top.toml --only mutants``)
+is taken over every module of the top and all four partitions. The
+partition's draw (``signoff/das_fiber.toml``) is taken over ``das_fiber``
+alone and runs the same bench, with each mutant placed in ``dut.u_fiber0``. The results of the default draws are given below, from
+runs of sign-off 1.6d on the RTL with the one-entry write buffer and the
+cases of this revision.
+
+=========== ======== ============ =========== =========== ======
+Level       Draw     Caught       Proved      Survivors   Bar
+                                  equivalent
+=========== ======== ============ =========== =========== ======
+das_top     all      28 of 30     1           2           26
+das_top     control  20 of 20     2           0           14
+das_fiber   all      29 of 30     1           1           26
+das_fiber   control  15 of 20     0           5           14
+=========== ======== ============ =========== =========== ======
+
+Before the cases were extended, the top's draw caught 24 of 30 and 18 of
+20. The cases changed as follows, and the table gives the earlier survivors
+that each change answers (Bixbyite-DAS Reference Model, section 4.4).
+
+=============== ============================================ =================================================
+Case            Change                                       Mutants now caught
+=============== ============================================ =================================================
+priming         core reset of 48 lines, every fiber and two  ``hold`` of ``fiber_regs`` losing a bit after its
+                reference windows configured before it, no   load (fiber 1, PAIRS bit 1), ``want`` not passed
+                write after it                               to the ring side (fiber 0)
+reference       reference switched off in mid-pulse on every window registers of ``ref_subtract`` loaded
+                fiber                                        outside ``res_pulse`` (fiber 2)
+back_to_back    odd pulses with a gap two beats before their write buffer compare and retire conditions of
+                end, products at the CORDIC's rounding edge  the one-entry buffer, stage 14 of the CORDIC
+average         samples at full scale, sums of 2^30 at M = 8 no earlier survivor, added for the range of sums
+=============== ============================================ =================================================
+
+9.2 Survivors
+-------------
+
+Every survivor of the default draws is listed below with the reason that no
+case catches it. The first six change no output for any input in function
+mode. The last two change only the cycle in which a configuration reaches
+the core domain, which the specification does not fix. The proof of
+sign-off leaves all of them undecided. It cuts instances such as the reset
+synchronizer out of the design, and it does not bound x through the CORDIC
+stages within its time.
+
+================================================ ==========================================================
+Mutant                                           Reason
+================================================ ==========================================================
+``cordic_atan.sv:173``, the sign of x as read by After the pre-rotation x is never negative, and every step
+stage 10 (``x_at[9][33]``) stuck at 0. Top, all, adds the magnitude of ``y >>> i`` to it. Each part of an
+fiber 2, lane 0.                                 averaged sum lies within 2^30 (8 products of at most
+                                                 2^27), so x stays below 1.65 x sqrt(2) x 2^30, under 2^32,
+                                                 and bit 33 is 0 for every input. The model test
+                                                 ``test_x_stays_positive_below_2_32`` checks the bound.
+``phase_engine.sv:84``, ``issue_start`` without  The flop loads ``chan_start`` at every edge of clk, and
+its reset. Top, all, fiber 2.                    ``chan_start`` is a register of ``cordic_atan`` that the
+                                                 same reset clears. The reset synchronizer holds the core
+                                                 domain in reset over at least two rising edges of clk
+                                                 (Specification, section 7.2), so ``issue_start`` loads 0
+                                                 in every reset and leaves it with its reset value.
+``cordic_atan.sv:69``, ``stage_config`` without  A stale configuration flag left in the pipeline by a short
+its reset. Partition, control.                   core reset reaches the engine only in rows whose start
+                                                 flag was reset, and the engine reads the flag only
+                                                 together with the start flag (the mark at a pulse start
+                                                 and the priming row), so it is never used.
+``spatial_avg.sv:84``, the slot compare of lane  Lane 0 then also loads in the windows of slot 1. Every
+0 stuck true. Partition, control.                window restarts its sum on its first beat, and the CORDIC
+                                                 takes lane 0's sum at the edge after the window's last
+                                                 beat, the edge at which the first extra load could change
+                                                 it, so the sum it takes is unchanged.
+``reset_sync.sv:27``, the pin reset of the ring  The arm is used only with ``test_mode`` high, in scan
+synchronizer in its ``test_mode`` arm stuck at   shift, which every run holds low.
+1. Partition, all.
+``sram_512x64.sv:20``, ``test_mode`` stuck at 0  As above, ``test_mode`` is low in function mode, so the
+at the bank enable. Partition, control.          stuck value is the value it has.
+``sync_2ff.sv:18``, the first stage of           After a core reset during which a transfer is pending, the
+``u_request_sync`` without its reset. Partition, core takes the fresh copy one clk cycle earlier. Only the
+control.                                         cycle in which a configuration arrives changes, which the
+                                                 clock crossing leaves open, and the cases are built so
+                                                 that no result depends on it (Bixbyite-DAS Reference
+                                                 Model, section 4.2).
+``fiber_regs.sv:115``, the load condition of     The holding register then follows the registers at every
+``hold`` stuck at 1. Partition, control.         ring edge. The core takes it within three clk cycles of
+                                                 the request, before the next ring edge, so it sees a
+                                                 different value only when it is held in reset while a
+                                                 register is written. It then gets the new value one
+                                                 transfer earlier, which again changes only when a
+                                                 configuration arrives. The one other case, a ring reset
+                                                 and a core reset that overlap a transfer, has no outcome
+                                                 in the specification.
+================================================ ==========================================================
+
+One more survivor of the earlier draw is of the same kind, although the
+present draws do not hold it. The delay line of ``gauge_delay`` without its
+reset changes nothing. The line shifts only on valid beats, and the copy of
+a sample less than G samples into its pulse is replaced by zero
+(Specification, section 3.1), so no value from before a reset or from an
+earlier pulse is ever selected.
+
+9.3 Coverage
+------------
+
+Line and branch coverage of all twelve runs is given below (``signoff run
+CONFIG --only coverage``). No exclusion is used at either level.
+
+=========== ================ ================ ==========================================
+Level       Lines            Branches         Not reached
+=========== ================ ================ ==========================================
+das_top     565 of 566,      210 of 212,      ``reset_sync.sv:27`` (``test_mode`` arm),
+            99.8%            99.1%            ``top_regs.sv:66`` (``default`` arm)
+das_fiber   458 of 458,      163 of 164,      ``reset_sync.sv:27`` (``test_mode`` arm)
+            100%             99.4%
+=========== ================ ================ ==========================================
+
+The ``test_mode`` arm of ``reset_sync`` is not reached because every run
+holds ``test_mode`` low. The ``default`` arm of the register write in
+``top_regs`` can never be taken, because a write to field 3 of a reference
+page is not a reference write and never reaches the ``case``.
+
+10. Not covered
+===============
 
 The following are not checked by the testbench.
 
@@ -286,4 +417,5 @@ The following are not checked by the testbench.
 - The ``spacing`` case of ``tests/cases``, because the bench has at most twelve
   runs.
 - The partition ``das_fiber`` alone. It has no testbench of its own, and its
-  four copies are tested in place through the top.
+  four copies are tested in place through the top. Its sign-off runs the
+  same bench with the partition in place of ``dut.u_fiber0`` (section 9).

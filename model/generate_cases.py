@@ -7,9 +7,11 @@ import argparse
 import os
 import sys
 
+import numpy as np
+
 from das_model import cordic, top
 from das_model.fiber import product
-from das_model.stimulus import Scene, Track, exact_sample, reachable
+from das_model.stimulus import SAMPLE_MAX, SAMPLE_MIN, Scene, Track, exact_sample, reachable
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 COMMAND = "python3 model/generate_cases.py"
@@ -261,6 +263,47 @@ def summary(case, lines, outcome):
 # Cases
 # -----------------------------------------------------------------------------
 
+def full_scale(gauge, seed, first, count):
+    """Samples first to first + count - 1 at the corners of the sample range.
+
+    Within a block of 32 samples the corner turns by the same quarter turns
+    every gauge samples, so every product of the block points the same way
+    at full magnitude and an averaged window reaches 2^30.
+    """
+    random = np.random.default_rng(seed)
+    corners = [(SAMPLE_MAX, SAMPLE_MAX), (SAMPLE_MIN, SAMPLE_MAX), (SAMPLE_MIN, SAMPLE_MIN), (SAMPLE_MAX, SAMPLE_MIN)]
+
+    def adjust(_, samples):
+        for block in range(first, first + count, 32):
+            turn = int(random.integers(4))
+            origin = int(random.integers(4))
+            for n in range(block, min(block + 32, first + count)):
+                samples[n] = corners[(origin + turn * ((n - block) // gauge)) % 4]
+        return samples
+    return adjust
+
+
+# Products at M = 1 and G = 1 whose phase turns on the lowest kept bits of x
+# in the last CORDIC iterations, as (sample, delayed copy)
+EDGE_PRODUCTS = [((-219, -4930), (2, 0)), ((-6043, -6483), (2, 1)), ((1456, -5300), (3, 2)),
+                 ((3169, 883), (3, 0)), ((-4936, -4934), (1, 1))]
+
+
+def edge_products(first):
+    """Puts EDGE_PRODUCTS on odd channels from first on, then on even ones."""
+    def adjust(_, samples):
+        channel = first
+        for lane in (1, 0):
+            for sample, delayed in EDGE_PRODUCTS:
+                if channel % 2 != lane:
+                    channel += 1
+                samples[channel - 1] = delayed
+                samples[channel] = sample
+                channel += 2
+        return samples
+    return adjust
+
+
 def case_workload():
     case = Case("workload", "M = 1, back-to-back pulses of 1,024 beats after a priming pulse, channels stream",
                 seed=1, measure=True)
@@ -284,7 +327,8 @@ def case_workload():
 
 
 def case_average():
-    case = Case("average", "M = 2, 4 and 8 with odd channel counts, changes of M, reference windows", seed=2)
+    case = Case("average", "M = 2, 4 and 8 with odd channel counts, changes of M, reference windows, samples "
+                "at full scale", seed=2)
     scenes = [Scene(21, drift=0.15), Scene(22, drift=0.3), Scene(23, vibration=0.3), Scene(24, noise=0.1)]
     case.configure(FIRST_RING_LINE, 0, average=2)
     case.configure(FIRST_RING_LINE, 1, average=4)
@@ -297,18 +341,24 @@ def case_average():
         case.start_when_free(fiber)
 
     # 1,001 channels at M = 2, channel 1,000 alone
-    pulses(case.tracks[0], scenes[0], 3, 1001)
+    track = case.tracks[0]
+    track.pulse(scenes[0], 1001)
+    track.pulse(scenes[0], 1001, adjust=full_scale(1, 21, 100, 600))
+    track.pulse(scenes[0], 1001)
 
     # M = 4 with 75 channels, then M = 8 with 33 and 17
     track = case.tracks[1]
     pulses(track, scenes[1], 2, 151)
     case.reconfigure_in_pulse(1, scenes[1], average=8)
-    pulses(track, scenes[1], 3, 133)
+    track.pulse(scenes[1], 133)
+    track.pulse(scenes[1], 133, adjust=full_scale(1, 22, 8, 250))
+    track.pulse(scenes[1], 133)
     pulses(track, scenes[1], 2, 71)
 
     # M = 8 with 25 channels, then M = 2 with 77, then M = 4 with 31
     track = case.tracks[2]
-    pulses(track, scenes[2], 2, 101, 3)
+    track.pulse(scenes[2], 101, 3)
+    track.pulse(scenes[2], 101, 3, adjust=full_scale(3, 23, 8, 190))
     case.reconfigure_in_pulse(2, scenes[2], 3, average=2)
     pulses(track, scenes[2], 2, 77, 3)
     case.reconfigure_in_pulse(2, scenes[2], 3, average=4)
@@ -317,7 +367,7 @@ def case_average():
     # 37 pairs at M = 2: cut at 73 channels, full, and with dropped samples
     track = case.tracks[3]
     for beats in (73, 73, 80, 74, 73, 75, 73):
-        track.pulse(scenes[3], beats)
+        track.pulse(scenes[3], beats, adjust=full_scale(1, 24, 4, 140) if beats == 80 else None)
     case.reconfigure_in_pulse(3, scenes[3], average=4)
     pulses(track, scenes[3], 3, 147)
     return case
@@ -389,27 +439,45 @@ def case_gaps():
 
 
 def case_back_to_back():
-    case = Case("back_to_back", "1,024 pairs at M = 1, pulses of 625 and 33 beats back to back and with one idle line",
+    case = Case("back_to_back", "1,024 pairs at M = 1, pulses of 625 and 33 beats back to back and with one idle "
+                "line, a buffered write waiting while its bank is read, products at the CORDIC's rounding edge",
                 seed=5)
     scenes = [Scene(51), Scene(52), Scene(53, drift=0.3), Scene(54, vibration=0.3)]
     for fiber in range(top.FIBERS):
         case.start_when_free(fiber)
 
-    pulses(case.tracks[0], scenes[0], 4, 625)
-    pulses(case.tracks[1], scenes[1], 70, 33)
+    # one pulse of every fiber carries the edge products on both lanes
+    track = case.tracks[0]
+    for index in range(4):
+        track.pulse(scenes[0], 625, adjust=edge_products(11) if index == 1 else None)
+    track = case.tracks[1]
+    for index in range(70):
+        track.pulse(scenes[1], 33, adjust=edge_products(11) if index == 5 else None)
 
     track = case.tracks[2]
-    for _ in range(30):
-        track.pulse(scenes[2], 33)
+    for index in range(30):
+        track.pulse(scenes[2], 33, adjust=edge_products(11) if index == 3 else None)
         track.idle(1, flags=0)
     for _ in range(2):
         track.pulse(scenes[2], 625)
         track.idle(1, flags=0)
 
     track = case.tracks[3]
-    for beats, idle in ((625, 0), (33, 0), (34, 0), (35, 1), (33, 0), (625, 1), (625, 0), (33, 0), (33, 1), (37, 0)):
-        track.pulse(scenes[3], beats)
+    for index, (beats, idle) in enumerate(((625, 0), (33, 0), (34, 0), (35, 1), (33, 0), (625, 1), (625, 0), (33, 0),
+                                           (33, 1), (37, 0))):
+        track.pulse(scenes[3], beats, adjust=edge_products(11) if index == 5 else None)
         track.idle(idle, flags=0)
+
+    # A one-line gap two beats before the end of an odd pulse puts the last
+    # beat's due write into the buffer. The next pulse follows at once and
+    # reads that bank again, so the buffer must wait a cycle while the other
+    # bank takes its due write.
+    begin = max(len(track) for track in case.tracks)
+    for fiber, track in enumerate(case.tracks):
+        track.until(begin + 3 * fiber)
+        for beats in (45, 45, 47):
+            track.pulse(scenes[fiber], beats, gap_before={beats - 2: 1})
+        pulses(track, scenes[fiber], 2, 47)
     return case
 
 
@@ -500,11 +568,17 @@ def case_short_pulse():
 
 
 def case_priming():
-    case = Case("priming", "a cut first pulse after a core reset and after a configuration change, then long "
-                "pulses: no result from an unprimed channel", seed=8)
+    case = Case("priming", "a cut first pulse after a long core reset and after a configuration change, then "
+                "long pulses: no result from an unprimed channel, the fresh copy applied", seed=8)
     scenes = [Scene(81), Scene(82), Scene(83), Scene(84)]
+
+    # between them the four fibers hold every configuration bit at 1 and at 0 through the reset
+    case.configure(FIRST_RING_LINE, 0, gauge=32, shift=7)
     case.configure(FIRST_RING_LINE, 1, pairs=128)
-    case.configure(FIRST_RING_LINE, 2, pairs=64, average=2)
+    case.configure(FIRST_RING_LINE, 2, pairs=66, average=2)
+    case.configure(FIRST_RING_LINE, 3, gauge=22, average=4, pairs=129, shift=9)
+    case.reference(FIRST_RING_LINE, 0, start=682, width=2)
+    case.reference(FIRST_RING_LINE, 3, start=85, width=5)
     for fiber in range(top.FIBERS):
         case.start_when_free(fiber)
 
@@ -520,9 +594,12 @@ def case_priming():
         track.pulse(scenes[fiber], cut)
         pulses(track, scenes[fiber], 2, beats)
 
+    # The reset outlasts the ring side's start of the fresh copy, so the holding
+    # register must keep its value for several ring cycles before the core takes it.
     reset = case.slot(max(len(track) for track in case.tracks) + 110) + 100
-    case.core_reset(reset, 3)
-    release = reset + 3
+    length = 48
+    case.core_reset(reset, length)
+    release = reset + length
     for track in case.tracks:
         track.until(release + TRANSFER_LINES + 8)
 
@@ -535,23 +612,28 @@ def case_priming():
     track.pulse(scenes[3], 300, gaps=0.05)
     track.pulse(scenes[3], 1024)
     track.pulse(scenes[3], 400)
-    for fiber, beats, cut in ((1, 128, 40), (2, 128, 90)):
+
+    # pulses longer than the pair count, which must end them
+    for fiber, beats, cut in ((1, 136, 40), (2, 140, 90)):
         track = case.tracks[fiber]
         track.pulse(scenes[fiber], cut)
         pulses(track, scenes[fiber], 2, beats)
     return case
 
 
+REFERENCE_STARTS = [4, 3, 261, 40]
+REFERENCE_WIDTHS = [0, 2, 4, 5]
+
+
 def case_reference():
     case = Case("reference", "reference windows of several sizes, results near and at full scale, "
-                "a window pair at 0x7F00 and 0x8100, a window never completed", seed=9)
+                "a window pair at 0x7F00 and 0x8100, a window never completed, the reference switched off "
+                "in mid-pulse", seed=9)
     scenes = [Scene(91), Scene(92), Scene(93), Scene(94, drift=0.4)]
     for fiber in range(top.FIBERS):
         case.configure(FIRST_RING_LINE, fiber, shift=15)
-    case.reference(FIRST_RING_LINE, 0, start=4, width=0)
-    case.reference(FIRST_RING_LINE, 1, start=3, width=2)
-    case.reference(FIRST_RING_LINE, 2, start=261, width=4)
-    case.reference(FIRST_RING_LINE, 3, start=40, width=5)
+    for fiber, (start, width) in enumerate(zip(REFERENCE_STARTS, REFERENCE_WIDTHS)):
+        case.reference(FIRST_RING_LINE, fiber, start=start, width=width)
     for fiber in range(top.FIBERS):
         case.start_when_free(fiber)
 
@@ -577,6 +659,26 @@ def case_reference():
         for index in range(3):
             exact = steps[0] if fiber == 0 and index == 0 else ()
             last = track.pulse(scenes[fiber], beats[fiber], adjust=stepper(last, steps[fiber], exact))
+
+    # A reference switched off in mid-pulse must stay on until the next
+    # pulse. The first long pulse primes the upper channels and moves every
+    # window to pair 700. The second carries the writes and completes its
+    # window long after the latest arrival. The writes come 100 lines into a
+    # pulse, after its first beat has left the top.
+    quiet = [Scene(95 + fiber, drift=0.05, vibration=0.05) for fiber in range(top.FIBERS)]
+    begin = max(max(len(track) for track in case.tracks), case.free_line(0))
+    for track in case.tracks:
+        track.until(begin)
+    line = begin + 100
+    for fiber, track in enumerate(case.tracks):
+        line = case.reference(line, fiber, start=700, width=REFERENCE_WIDTHS[fiber])[-1] + RING_SPACING
+        track.pulse(quiet[fiber], 1024)
+    line = len(case.tracks[0]) + 100
+    for fiber, track in enumerate(case.tracks):
+        line = case.reference(line, fiber, start=700, width=REFERENCE_WIDTHS[fiber], enabled=False)[0] + RING_SPACING
+        track.pulse(quiet[fiber], 1024)
+    for fiber, track in enumerate(case.tracks):
+        track.pulse(quiet[fiber], 64)
     return case
 
 

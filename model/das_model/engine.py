@@ -3,7 +3,7 @@
 # =============================================================================
 
 LATENCY = 5
-BUFFER_DEPTH = 2
+BUFFER_DEPTH = 1
 SLOTS = 2
 
 PHASE_MASK = 0xFFFF

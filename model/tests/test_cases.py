@@ -6,6 +6,7 @@ import os
 
 import generate_cases as generator
 from das_model import top
+from das_model.fiber import split_lane
 
 CASES = os.path.join(generator.ROOT, "tests", "cases")
 
@@ -41,7 +42,7 @@ def test_every_case_is_small_enough():
     for build in generator.CASES:
         with open(os.path.join(CASES, build().name, "case.txt")) as handle:
             lines = int(handle.readline().split("=")[1])
-        assert lines <= 5000
+        assert lines <= 6000
         total += lines
     assert total <= 40000
     assert len(generator.CASES) <= 12
@@ -58,9 +59,9 @@ def test_workload_streams_two_channels_a_cycle():
 
 
 def test_back_to_back_odd_pulses_lose_only_their_last_beat():
-    assert per_pulse("back_to_back", 0) == [624, 624, 624]
-    assert set(per_pulse("back_to_back", 1)) == {32}
-    assert per_pulse("back_to_back", 2) == [33] * 30 + [625]
+    assert per_pulse("back_to_back", 0) == [624, 624, 624, 44, 44, 46, 46, 47]
+    assert set(per_pulse("back_to_back", 1)[:69]) == {32}
+    assert per_pulse("back_to_back", 2)[:31] == [33] * 30 + [625]
 
 
 def test_spaced_pulses_keep_every_channel():
@@ -96,6 +97,61 @@ def test_priming_after_core_reset_and_configuration_change():
     assert per_pulse("priming", 1) == [128, 128, 60, 128, 40, 128]
 
 
+def writes(case):
+    with open(os.path.join(CASES, case, "ring.txt")) as handle:
+        entries = [text.split() for text in handle]
+    return [(int(line), int(hop, 16), int(address, 16)) for line, hop, address, _, kind in entries if kind == "w"]
+
+
+def resets(case):
+    lines = [index for index, value in enumerate(stimulus(case)) if value >> top.CORE_RESET_BIT & 1]
+    runs = []
+    for line in lines:
+        if runs and runs[-1][1] == line:
+            runs[-1][1] = line + 1
+        else:
+            runs.append([line, line + 1])
+    return runs
+
+
+def pulse_starts(case, fiber):
+    return [index for index, value in enumerate(stimulus(case))
+            if top.decode_line(value)[0][fiber][:2] == (1, 1)]
+
+
+def test_priming_reset_outlasts_the_fresh_copy_start():
+    # the ring side starts the fresh copy about 10 lines into the reset
+    start, end = resets("priming")[-1]
+    assert end - start >= 40
+    written = writes("priming")
+    assert {hop for _, hop, _ in written} == {0, 1, 2, 3, top.TOP_HOP}
+    assert all(line < start for line, _, _ in written)
+
+
+def test_reference_switched_off_in_mid_pulse():
+    late = [(line, address) for line, hop, address in writes("reference") if hop == top.TOP_HOP][-4:]
+    assert sorted(address for _, address in late) == [0x12, 0x16, 0x1A, 0x1E]
+    for fiber in range(top.FIBERS):
+        starts = pulse_starts("reference", fiber)
+        for line, _ in late:
+            begin = max(start for start in starts if start <= line)
+            end = min(start for start in starts if start > line)
+            assert line - begin >= 100 and end - line > 400 + 300
+
+
+def test_edge_products_on_every_fiber_and_lane():
+    lines = [top.decode_line(value)[0] for value in stimulus("back_to_back")]
+    for fiber in range(top.FIBERS):
+        samples = []
+        for fibers in lines:
+            valid, _, iq = fibers[fiber]
+            if valid:
+                samples += [split_lane(iq, 0), split_lane(iq, 1)]
+        for sample, delayed in generator.EDGE_PRODUCTS:
+            places = [n for n in range(1, len(samples)) if samples[n] == sample and samples[n - 1] == delayed]
+            assert {n % 2 for n in places} == {0, 1}
+
+
 def test_core_reset_start_on_first_accepted_line():
     lines = stimulus("core_reset")
     resets = [index for index, value in enumerate(lines) if value >> top.CORE_RESET_BIT & 1]
@@ -113,3 +169,20 @@ def test_ring_reset_returns_registers_to_reset_values():
     assert reads("ring_reset")[:2] == [(0, 0x00, 0x04), (2, 0x04, 0x07)]
     assert reads("ring_reset")[2:7] == [(0, 0x00, 0x00), (1, 0x00, 0x00), (2, 0x04, 0x04), (4, 0x1E, 0x00),
                                         (0, 0x01, 0x00)]
+
+
+def test_back_to_back_holds_a_buffered_write_across_a_read_of_its_bank():
+    case = next(build() for build in generator.CASES if build.__name__ == "case_back_to_back")
+    held = set()
+    before = {}
+
+    def trace(fiber, line, step):
+        for slot in range(2):
+            buffer = before.get(fiber.index, ((), ()))[slot]
+            read = step.pipes[slot][0]
+            if buffer and read is not None and read[0] == buffer[0][0]:
+                held.add((fiber.index, slot))
+        before[fiber.index] = step.buffers
+
+    top.simulate(case.lines(), case.ring, 34, "early", trace=trace)
+    assert held == {(fiber, slot) for fiber in range(top.FIBERS) for slot in range(2)}
