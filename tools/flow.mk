@@ -10,6 +10,10 @@ FIBER_SDC     := constraints/das_fiber.sdc
 FIBER_FLOW    := flow/fiber
 FIBER_THREADS := 8
 
+# Synthesis builds for a shorter clock than the SDC's 8 ns, because at 8 ns it
+# chooses ripple adders that leave the layout about 0.5 ns.
+FIBER_SYNTH_PERIOD ?= 6.0
+
 FIBER_RTL ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FIBER_DESIGN))
 
 GATESYN := gatesyn
@@ -20,7 +24,8 @@ FIBER_COMMON := $(FIBER_FLOW)/settings.tcl $(FIBER_FLOW)/load.tcl $(FIBER_SDC)
 FIBER_STAMPS := $(FIBER_BUILD)/stamps
 
 .PHONY: synth-fiber floorplan-fiber place-fiber fiber report-fiber check-floorplan-fiber \
-        check-floorplan-fiber-fails pictures-fiber clean-fiber FORCE
+        check-floorplan-fiber-fails pictures-fiber clean-fiber route-fiber fiber-gds timing-fiber \
+        views-fiber picture-route-fiber FORCE
 FORCE:
 
 #------------------------------------------------------------------------------
@@ -43,13 +48,14 @@ endef
 
 FIBER_NETLIST := $(FIBER_BUILD)/synth/$(FIBER_TOP).v
 
-$(eval $(call fiber_stamp,synth,$(FIBER_RTL) $(FIBER_SDC) tools/synth.tcl,LANES=$(FIBER_LANES) $(FIBER_RTL)))
+$(eval $(call fiber_stamp,synth,$(FIBER_RTL) $(FIBER_SDC) tools/synth.tcl,LANES=$(FIBER_LANES) PERIOD=$(FIBER_SYNTH_PERIOD) $(FIBER_RTL)))
 
 $(FIBER_NETLIST): $(FIBER_STAMPS)/synth.sha
 	@mkdir -p $(FIBER_BUILD)/synth $(FIBER_BUILD)/logs
 	printf '%s\n' $(FIBER_RTL) > $(FIBER_BUILD)/synth/rtl.f
 	$(GATESYN) tools/synth.tcl -top $(FIBER_TOP) -files $(FIBER_BUILD)/synth/rtl.f \
 	    -sdc $(FIBER_SDC) -out $(FIBER_BUILD)/synth -parameter LANES=$(FIBER_LANES) \
+	    -period $(FIBER_SYNTH_PERIOD) -threads $(FIBER_THREADS) \
 	    > $(FIBER_BUILD)/logs/0_synth.log 2>&1 || { tail -20 $(FIBER_BUILD)/logs/0_synth.log; exit 1; }
 	@grep -h "^cells\|^area\|worst slack" $(FIBER_BUILD)/synth/results.rpt
 
@@ -82,10 +88,24 @@ $(eval $(call fiber_stage,5_grid,grid,$(FIBER_BUILD)/4_scan_swap.odb))
 $(eval $(call fiber_stage,6_global,global,$(FIBER_BUILD)/5_grid.odb))
 $(eval $(call fiber_stage,7_scan_stitch,scan_stitch,$(FIBER_BUILD)/6_global.odb))
 $(eval $(call fiber_stage,8_place,place,$(FIBER_BUILD)/7_scan_stitch.odb))
+$(eval $(call fiber_stage,9_cts,cts,$(FIBER_BUILD)/8_place.odb))
+$(eval $(call fiber_stage,10_groute,groute,$(FIBER_BUILD)/9_cts.odb))
+$(eval $(call fiber_stage,11_droute,droute,$(FIBER_BUILD)/10_groute.odb))
+$(eval $(call fiber_stage,12_final,final,$(FIBER_BUILD)/11_droute.odb))
+
+# The final stage also writes the netlist, the abstract, the GDS and the
+# parasitics of each corner beside its database.
+FIBER_FINAL := $(FIBER_BUILD)/12_final
+FIBER_FINAL_FILES := $(addprefix $(FIBER_FINAL),.v .lef .gds .slow.spef .typ.spef .fast.spef)
+
+$(FIBER_FINAL_FILES): $(FIBER_FINAL).odb
+	@test -s $@
 
 floorplan-fiber: $(FIBER_BUILD)/5_grid.odb
 place-fiber: $(FIBER_BUILD)/8_place.odb report-fiber
 fiber: place-fiber
+route-fiber: $(FIBER_BUILD)/11_droute.odb
+fiber-gds: $(FIBER_FINAL_FILES) timing-fiber
 
 #------------------------------------------------------------------------------
 # Reports
@@ -104,6 +124,68 @@ $(FIBER_BUILD)/reports/$(FIBER_REPORTED).timing.rpt: $(FIBER_STAMPS)/report.sha
 	@grep -h "^summary" $(FIBER_BUILD)/reports/$(FIBER_REPORTED).summary.rpt
 
 report-fiber: $(FIBER_BUILD)/reports/$(FIBER_REPORTED).timing.rpt
+
+# Timing of the final layout on its extracted wires, one session for each mode
+# and corner, as sign-off times it.
+# $(call fiber_timing,MODE,CORNER)
+define fiber_timing
+$(eval $(call fiber_stamp,timing_$(1)_$(2),$(FIBER_FLOW)/timing.tcl $(FIBER_COMMON) $(FIBER_FINAL).odb $(FIBER_FINAL).$(2).spef,$(1) $(2)))
+
+$(FIBER_BUILD)/reports/12_final_$(1)_$(2).summary.rpt: $(FIBER_STAMPS)/timing_$(1)_$(2).sha
+	@mkdir -p $(FIBER_BUILD)/reports $(FIBER_BUILD)/logs
+	SIGNOFF_MODE=$(1) FLOW_CORNER=$(2) FLOW_SPEF=$(FIBER_FINAL).$(2).spef \
+	FLOW_INPUT=$(FIBER_FINAL).odb FLOW_OUTPUT=$(FIBER_BUILD)/reports/12_final_$(1)_$(2) FLOW_SDC=$(FIBER_SDC) \
+	    $(LAYPNR) $(FIBER_FLOW)/timing.tcl > $(FIBER_BUILD)/logs/timing_$(1)_$(2).log 2>&1 \
+	    || { tail -30 $(FIBER_BUILD)/logs/timing_$(1)_$(2).log; exit 1; }
+	@grep -h "^summary" $$@
+endef
+
+FIBER_TIMED :=
+$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call fiber_timing,$(mode),$(corner))) \
+    $(eval FIBER_TIMED += $(FIBER_BUILD)/reports/12_final_$(mode)_$(corner).summary.rpt)))
+
+timing-fiber: $(FIBER_TIMED)
+
+#------------------------------------------------------------------------------
+# Views for the top
+#------------------------------------------------------------------------------
+
+# The timing views are written from the SDC without its set_driving_cell
+# line, which names the slow library and would count the port's driver into
+# every arc at every corner.
+FIBER_VIEWS    := $(FIBER_BUILD)/views
+FIBER_VIEW_SDC := $(FIBER_BUILD)/views_sdc/$(FIBER_TOP).sdc
+
+$(FIBER_VIEW_SDC): $(FIBER_SDC)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell /d' $< > $@
+	@! grep -n "set_driving_cell" $@
+
+# $(call fiber_view,CORNER)
+define fiber_view
+$(eval $(call fiber_stamp,view_$(1),$(FIBER_FLOW)/views.tcl $(FIBER_COMMON) $(FIBER_VIEW_SDC) $(FIBER_FINAL).odb $(FIBER_FINAL).$(1).spef,$(1)))
+
+$(FIBER_VIEWS)/$(FIBER_TOP)_$(1).lib: $(FIBER_STAMPS)/view_$(1).sha
+	@mkdir -p $(FIBER_VIEWS) $(FIBER_BUILD)/logs
+	SIGNOFF_MODE=func FLOW_CORNER=$(1) FLOW_SPEF=$(FIBER_FINAL).$(1).spef \
+	FLOW_INPUT=$(FIBER_FINAL).odb FLOW_OUTPUT=$(FIBER_VIEWS)/$(FIBER_TOP)_$(1) FLOW_SDC=$(FIBER_VIEW_SDC) \
+	    $(LAYPNR) $(FIBER_FLOW)/views.tcl > $(FIBER_BUILD)/logs/view_$(1).log 2>&1 \
+	    || { tail -30 $(FIBER_BUILD)/logs/view_$(1).log; exit 1; }
+	@test -s $$@
+
+$(FIBER_VIEWS)/$(FIBER_TOP)_$(1).spef: $(FIBER_FINAL).$(1).spef
+	@mkdir -p $(FIBER_VIEWS)
+	cp $$< $$@
+endef
+
+$(foreach corner,slow typ fast,$(eval $(call fiber_view,$(corner))))
+
+$(FIBER_VIEWS)/$(FIBER_TOP).%: $(FIBER_FINAL).%
+	@mkdir -p $(FIBER_VIEWS)
+	cp $< $@
+
+views-fiber: $(addprefix $(FIBER_VIEWS)/$(FIBER_TOP),.lef .gds .v _slow.lib _typ.lib _fast.lib \
+                                                    _slow.spef _typ.spef _fast.spef)
 
 #------------------------------------------------------------------------------
 # Floorplan targets
@@ -137,6 +219,13 @@ pictures-fiber: $(FIBER_BUILD)/8_place.odb
 	    openroad -no_splash -exit $(FIBER_FLOW)/picture.tcl > $(FIBER_BUILD)/logs/pictures.log 2>&1 \
 	    || { tail -20 $(FIBER_BUILD)/logs/pictures.log; exit 1; }
 	python3 scripts/density_map.py $(FIBER_LEFS) $(FIBER_BUILD)/8_place.def $(FIBER_BUILD)/pictures/8_place.density.png
+
+# OpenROAD draws the routed partition.
+picture-route-fiber: $(FIBER_FINAL).def
+	@mkdir -p $(FIBER_BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen FLOW_INPUT=$(FIBER_FINAL).def FLOW_OUTPUT=$(FIBER_BUILD)/pictures/12_final \
+	    openroad -threads $(FIBER_THREADS) -no_splash -exit $(FIBER_FLOW)/picture_route.tcl > $(FIBER_BUILD)/logs/picture_route.log 2>&1 \
+	    || { tail -20 $(FIBER_BUILD)/logs/picture_route.log; exit 1; }
 
 clean-fiber:
 	rm -rf $(FIBER_BUILD)

@@ -12,6 +12,8 @@ set options {
     blackbox   SYNTH_BLACKBOXES {}
     box_lef    SYNTH_BOX_LEFS   {}
     box_lib    SYNTH_BOX_LIBS   {}
+    period     SYNTH_PERIOD     {}
+    threads    SYNTH_THREADS    8
 }
 foreach {name variable default} $options {
     set setting($name) $default
@@ -48,7 +50,7 @@ set out $setting(out)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 
-set_thread_count 8
+set_thread_count $setting(threads)
 
 # Standard cells first: the first Liberty sets the units.
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -128,7 +130,14 @@ if {$setting(sdc) ne ""} {
     read_sdc -read_dir /opt/signoff $setting(sdc)
 }
 
-synthesize
+# A period given here stands for every clock of the SDC during synthesis
+# only, so the adders are built faster than the 8 ns clock needs and the
+# layout keeps some margin. Reports still time against the SDC.
+if {$setting(period) ne ""} {
+    synthesize -period $setting(period)
+} else {
+    synthesize
+}
 
 #------------------------------------------------------------------------------
 # Results

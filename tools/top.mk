@@ -9,24 +9,27 @@ TOP_SDC     := constraints/das_top.sdc
 TOP_FLOW    := flow/top
 TOP_THREADS := 4
 
-FIBER_VIEWS ?= build/das_fiber/views
-FIBER_LEF   ?= $(FIBER_VIEWS)/das_fiber.lef
-FIBER_LIB   ?= $(wildcard $(FIBER_VIEWS)/das_fiber_slow.lib)
+# The partition's hand-off views, which its own make rules build. The top's
+# steps depend on these files, so a clean checkout builds the partition first.
+FIBER_VIEWS      ?= build/das_fiber/views
+FIBER_LEF        := $(FIBER_VIEWS)/das_fiber.lef
+FIBER_LIB        := $(FIBER_VIEWS)/das_fiber_slow.lib
+FIBER_LIBS       := $(addprefix $(FIBER_VIEWS)/das_fiber_,slow.lib typ.lib fast.lib)
+FIBER_GDS        := $(FIBER_VIEWS)/das_fiber.gds
 
 TOP_RTL ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_JSON) 2>/dev/null)
 
-# synth.tcl asks for eight threads, and the top is synthesized on four.
-TOP_GATESYN := gatesyn -e 'rename set_thread_count set_script_thread_count' \
-                          'proc set_thread_count {count} {set_script_thread_count $(TOP_THREADS)}'
 TOP_LAYPNR  := laypnr -threads $(TOP_THREADS) -no_splash -exit
 TOP_PICTURE := QT_QPA_PLATFORM=offscreen openroad -threads $(TOP_THREADS) -no_splash -exit
 
-TOP_COMMON  := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/load.tcl $(TOP_SDC) $(FIBER_LEF) $(FIBER_LIB)
+TOP_COMMON  := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/load.tcl $(TOP_FLOW)/lanes.tcl $(TOP_SDC) \
+               $(FIBER_LEF) $(FIBER_LIBS)
 TOP_STAMPS  := $(TOP_BUILD)/stamps
-TOP_ENV      = FLOW_SDC=$(TOP_SDC) FIBER_LEF=$(FIBER_LEF) FIBER_LIB=$(FIBER_LIB)
+TOP_ENV      = FLOW_SDC=$(TOP_SDC) FIBER_VIEWS=$(FIBER_VIEWS)
 
 .PHONY: synth-top floorplan-top place-top report-top image-top top check-floorplan-top \
-        check-floorplan-top-fails clean-top FORCE
+        check-floorplan-top-fails clean-top route-top top-gds picture-route-top flat-timing \
+        flat-timing-fails bus-plan FORCE
 FORCE:
 
 #------------------------------------------------------------------------------
@@ -47,8 +50,8 @@ endef
 # Synthesis
 #------------------------------------------------------------------------------
 
-# The partition is a black box here, known by its abstract and, once it is
-# written, its slow-corner timing view.
+# The partition is a black box here, known by its abstract and its
+# slow-corner timing view.
 TOP_NETLIST := $(TOP_BUILD)/synth/$(TOP_DESIGN).v
 
 $(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(FIBER_LEF) $(FIBER_LIB),$(TOP_RTL)))
@@ -57,9 +60,9 @@ $(TOP_NETLIST): $(TOP_STAMPS)/synth.sha
 	@test -n "$(TOP_RTL)" || { echo "synth-top: $(TOP_JSON) names no RTL files"; exit 1; }
 	@mkdir -p $(TOP_BUILD)/synth $(TOP_BUILD)/logs
 	printf '%s\n' $(TOP_RTL) > $(TOP_BUILD)/synth/rtl.f
-	$(TOP_GATESYN) 'set argv {-top $(TOP_DESIGN) -files $(TOP_BUILD)/synth/rtl.f -sdc $(TOP_SDC) \
-	    -out $(TOP_BUILD)/synth -blackbox das_fiber -box_lef $(FIBER_LEF) $(addprefix -box_lib ,$(FIBER_LIB))}' \
-	    'source tools/synth.tcl' > $(TOP_BUILD)/logs/0_synth.log 2>&1 \
+	$(GATESYN) tools/synth.tcl -top $(TOP_DESIGN) -files $(TOP_BUILD)/synth/rtl.f -sdc $(TOP_SDC) \
+	    -out $(TOP_BUILD)/synth -blackbox das_fiber -box_lef $(FIBER_LEF) -box_lib $(FIBER_LIB) \
+	    -threads $(TOP_THREADS) > $(TOP_BUILD)/logs/0_synth.log 2>&1 \
 	    || { tail -20 $(TOP_BUILD)/logs/0_synth.log; exit 1; }
 	@grep -h "^cells\|^area\|worst slack" $(TOP_BUILD)/synth/results.rpt
 
@@ -71,9 +74,9 @@ synth-top: $(TOP_NETLIST)
 
 # Each stage reads the database of the one before it, runs its script and
 # saves a database and a DEF under the stage's name.
-# $(call top_stage,STAGE,SCRIPT,INPUT)
+# $(call top_stage,STAGE,SCRIPT,INPUT[,MORE INPUTS])
 define top_stage
-$(eval $(call top_stamp,$(1),$(TOP_FLOW)/$(2).tcl $(TOP_COMMON) $(3),$(1)))
+$(eval $(call top_stamp,$(1),$(TOP_FLOW)/$(2).tcl $(TOP_COMMON) $(3) $(4),$(1)))
 
 $(TOP_BUILD)/$(1).odb: $(TOP_STAMPS)/$(1).sha
 	@mkdir -p $(TOP_BUILD)/logs
@@ -86,11 +89,38 @@ endef
 $(eval $(call top_stage,1_floorplan,floorplan,$(TOP_NETLIST)))
 $(eval $(call top_stage,2_pins,pins,$(TOP_BUILD)/1_floorplan.odb))
 $(eval $(call top_stage,3_grid,grid,$(TOP_BUILD)/2_pins.odb))
-$(eval $(call top_stage,4_place,place,$(TOP_BUILD)/3_grid.odb))
+$(eval $(call top_stage,4_1_scan_swap,scan_swap,$(TOP_BUILD)/3_grid.odb))
+$(eval $(call top_stage,4_2_global,global,$(TOP_BUILD)/4_1_scan_swap.odb))
+$(eval $(call top_stage,4_3_scan_stitch,scan_stitch,$(TOP_BUILD)/4_2_global.odb))
+$(eval $(call top_stage,4_place,place,$(TOP_BUILD)/4_3_scan_stitch.odb))
+$(eval $(call top_stage,5_cts,cts,$(TOP_BUILD)/4_place.odb))
+$(eval $(call top_stage,6_groute,groute,$(TOP_BUILD)/5_cts.odb))
+$(eval $(call top_stage,7_droute,droute,$(TOP_BUILD)/6_groute.odb))
+$(eval $(call top_stage,8_final,final,$(TOP_BUILD)/7_droute.odb))
+
+# The final stage also writes the netlist and the parasitics of each corner.
+TOP_FINAL := $(TOP_BUILD)/8_final
+TOP_FINAL_FILES := $(addprefix $(TOP_FINAL),.v .slow.spef .typ.spef .fast.spef)
+
+$(TOP_FINAL_FILES): $(TOP_FINAL).odb
+	@test -s $@
+
+# laypnr's writer merges the partition's GDS and the kit's cells and banks
+# into the top's.
+$(eval $(call top_stamp,gds,tools/top_gds.tcl $(TOP_FLOW)/settings.tcl $(TOP_FINAL).odb $(FIBER_GDS),gds))
+
+$(TOP_FINAL).gds: $(TOP_STAMPS)/gds.sha
+	@mkdir -p $(TOP_BUILD)/logs
+	GDS_INPUT=$(TOP_FINAL).odb GDS_OUTPUT=$@ FIBER_VIEWS=$(FIBER_VIEWS) \
+	    $(TOP_LAYPNR) tools/top_gds.tcl > $(TOP_BUILD)/logs/gds.log 2>&1 \
+	    || { tail -30 $(TOP_BUILD)/logs/gds.log; exit 1; }
+	@test -s $@
 
 floorplan-top: $(TOP_BUILD)/3_grid.odb
 place-top: $(TOP_BUILD)/4_place.odb report-top
-top: place-top image-top
+route-top: $(TOP_BUILD)/7_droute.odb
+top-gds: $(TOP_FINAL_FILES) $(TOP_FINAL).gds
+top: place-top image-top top-gds
 
 #------------------------------------------------------------------------------
 # Reports and picture
@@ -113,12 +143,71 @@ $(eval $(call top_stamp,image,$(TOP_FLOW)/image.tcl $(FIBER_LEF) $(TOP_BUILD)/$(
 
 $(TOP_BUILD)/reports/$(TOP_REPORTED).png: $(TOP_STAMPS)/image.sha
 	@mkdir -p $(TOP_BUILD)/reports $(TOP_BUILD)/logs
-	IMAGE_DEF=$(TOP_BUILD)/$(TOP_REPORTED).def IMAGE_PNG=$@ FIBER_LEF=$(FIBER_LEF) \
+	IMAGE_DEF=$(TOP_BUILD)/$(TOP_REPORTED).def IMAGE_PNG=$@ FIBER_VIEWS=$(FIBER_VIEWS) \
 	    $(TOP_PICTURE) $(TOP_FLOW)/image.tcl > $(TOP_BUILD)/logs/image_$(TOP_REPORTED).log 2>&1 \
 	    || { tail -30 $(TOP_BUILD)/logs/image_$(TOP_REPORTED).log; exit 1; }
 	@test -s $@
 
 image-top: $(TOP_BUILD)/reports/$(TOP_REPORTED).png
+
+# The routed die, small enough for a run record.
+$(TOP_BUILD)/reports/8_final.png: $(TOP_FINAL).def $(TOP_FLOW)/image.tcl
+	@mkdir -p $(TOP_BUILD)/reports $(TOP_BUILD)/logs
+	IMAGE_DEF=$(TOP_FINAL).def IMAGE_PNG=$@ IMAGE_WIDTH=1600 FIBER_VIEWS=$(FIBER_VIEWS) \
+	    $(TOP_PICTURE) $(TOP_FLOW)/image.tcl > $(TOP_BUILD)/logs/image_8_final.log 2>&1 \
+	    || { tail -30 $(TOP_BUILD)/logs/image_8_final.log; exit 1; }
+	@test -s $@
+
+picture-route-top: $(TOP_BUILD)/reports/8_final.png
+
+#------------------------------------------------------------------------------
+# Flat timing and bus plan
+#------------------------------------------------------------------------------
+
+# Both levels flat, one session a corner: the top's final netlist and
+# parasitics, and the partition's under each of its four instances.
+FLAT_BUILD := build/flat
+FLAT_TABLE := $(FLAT_BUILD)/flat_timing.tsv
+
+# $(call flat_corner,CORNER)
+define flat_corner
+$(eval $(call top_stamp,flat_$(1),scripts/flat_timing.tcl $(TOP_FLOW)/settings.tcl $(TOP_SDC) \
+    $(TOP_FINAL).v $(TOP_FINAL).$(1).spef $(FIBER_VIEWS)/das_fiber.v $(FIBER_VIEWS)/das_fiber_$(1).spef,$(1)))
+
+$(FLAT_BUILD)/$(1).rpt: $(TOP_STAMPS)/flat_$(1).sha
+	@mkdir -p $(FLAT_BUILD) $(TOP_BUILD)/logs
+	FLAT_CORNER=$(1) FLAT_OUTPUT=$(FLAT_BUILD)/$(1) FLAT_SDC=$(TOP_SDC) \
+	FLAT_TOP_NETLIST=$(TOP_FINAL).v FLAT_TOP_SPEF=$(TOP_FINAL).$(1).spef \
+	FLAT_FIBER_NETLIST=$(FIBER_VIEWS)/das_fiber.v FLAT_FIBER_SPEF=$(FIBER_VIEWS)/das_fiber_$(1).spef \
+	    $(TOP_LAYPNR) scripts/flat_timing.tcl > $(FLAT_BUILD)/$(1).log 2>&1 \
+	    || { tail -30 $(FLAT_BUILD)/$(1).log; exit 1; }
+endef
+
+$(foreach corner,slow fast,$(eval $(call flat_corner,$(corner))))
+
+$(FLAT_TABLE): $(FLAT_BUILD)/slow.rpt $(FLAT_BUILD)/fast.rpt scripts/flat_timing.py
+	python3 scripts/flat_timing.py --tsv $@ $(FLAT_BUILD)/slow.rpt $(FLAT_BUILD)/fast.rpt
+
+flat-timing: $(FLAT_TABLE)
+
+# The table must refuse a report that lacks a bus or has a figure it
+# cannot read.
+flat-timing-fails: $(FLAT_BUILD)/slow.rpt $(FLAT_BUILD)/fast.rpt
+	sed '/^section raw_a_to_b/,/^end raw_a_to_b/d' $(FLAT_BUILD)/slow.rpt > $(FLAT_BUILD)/bad_missing.rpt
+	sed 's/^\(bus ring_hop_2 .* setup \) *[-0-9.]*/\1 NaN/' $(FLAT_BUILD)/fast.rpt > $(FLAT_BUILD)/bad_figure.rpt
+	@if python3 scripts/flat_timing.py $(FLAT_BUILD)/bad_missing.rpt $(FLAT_BUILD)/fast.rpt > $(FLAT_BUILD)/bad.log 2>&1; then \
+	    echo "flat-timing-fails: a report without raw_a_to_b passed"; exit 1; fi
+	@grep "^FAIL .*no section raw_a_to_b" $(FLAT_BUILD)/bad.log
+	@if python3 scripts/flat_timing.py $(FLAT_BUILD)/slow.rpt $(FLAT_BUILD)/bad_figure.rpt > $(FLAT_BUILD)/bad.log 2>&1; then \
+	    echo "flat-timing-fails: a report with an unreadable figure passed"; exit 1; fi
+	@grep "^FAIL .*ring_hop_2: unreadable figure" $(FLAT_BUILD)/bad.log
+	@echo "flat-timing-fails: the missing section and the unreadable figure were refused"
+
+# The bus plan is generated from the flat table and the final DEF.
+doc/bus_plan.rst: $(FLAT_TABLE) $(TOP_FINAL).def scripts/bus_plan.py
+	python3 scripts/bus_plan.py --table $(FLAT_TABLE) --def $(TOP_FINAL).def --fiber-lef $(FIBER_LEF) --out $@
+
+bus-plan: doc/bus_plan.rst
 
 #------------------------------------------------------------------------------
 # Floorplan targets
@@ -140,6 +229,6 @@ check-floorplan-top-fails:
 	fi
 
 clean-top:
-	rm -rf $(TOP_BUILD)
+	rm -rf $(TOP_BUILD) $(FLAT_BUILD)
 
 CLEAN_TARGETS += clean-top
