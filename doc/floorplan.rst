@@ -13,15 +13,16 @@ Bixbyite-DAS Fiber Partition Layout
 The partition ``das_fiber`` is hardened once and placed four times in
 ``das_top`` as rows stacked from south (``u_fiber0``) to north
 (``u_fiber3``). Each row runs nearly the full width of the die, between the
-top's west column (90 um) and east column (110 um). The rows are separated by
-plain 40 um channels, and 20 um margins stand at the north and south die
-edges. Samples, the ring and scan inputs enter at the partition's west edge,
+top's west column (90.24 um) and east column (105.12 um). The rows are
+separated by plain channels of 37.80 um, and margins of 22.68 um stand at
+the north and south die edges, all whole rows of the top. Samples, the ring and scan inputs enter at the partition's west edge,
 and results and scan outputs leave at its east edge, so every copy sees the
 same port context.
 
-The figures in this document come from the first synthesis and placement of
-the RTL at ``LANES = 2`` (run record "das_fiber first synthesis and
-placement").
+The figures in this document come from the routed partition at
+``LANES = 2``, synthesized for a 6 ns period, as it was signed off (run
+records "das_fiber first clock tree, route and GDS" and "das_fiber first
+sign-off").
 
 2. Outline
 ==========
@@ -30,10 +31,16 @@ placement").
 ---------------
 
 The die is 3.5 times as wide as it is high. With partition height h and width
-w, the die height is 4h + 3 x 40 + 2 x 20 um and the die width 90 + w + 110 um,
-so the aspect gives
+w, the plan's die height is 4h + 3 x 40 + 2 x 20 um and its width
+90 + w + 110 um, so the aspect gives
 
     w = 14 h + 360 um.
+
+The top snaps these to its own rows and sites: channels of 37.80 um,
+margins of 22.68 um and a west column of 90.24 um, with the width 3.5 times
+the height rounded down to a site. A partition sized by the rule above then
+leaves an east column of about 105 um, and the die stays within one site of
+3.5:1 (Bixbyite-DAS Top-Level Floorplan, section 2).
 
 The partition area follows from the standard-cell area A_cells at 63%
 utilization, counted over the core area beside the macros, plus the four
@@ -52,26 +59,30 @@ pins on those edges.
 2.2 Figures
 -----------
 
-The first synthesis gives the outline below.
+The synthesis at 6 ns gives the outline below, and the top builds the die
+from it.
 
 ===========================================  ==================
 Item                                         Value
 ===========================================  ==================
-Synthesized cells (registers)                34,363 (6,248)
-Synthesized standard-cell area               587,133 um2
-Added by the scan flops (6,248 x 14.5 um2)   90,691 um2
-A_cells                                      677,824 um2
+Synthesized cells (registers)                35,134 (6,099)
+Synthesized standard-cell area               583,277 um2
+Added by the scan flops                      88,528 um2
+A_cells                                      671,805 um2
 Macro area (4 banks)                         600,410 um2
-A_partition                                  1,676,321 um2
+A_partition                                  1,666,767 um2
 Height h (88 rows)                           332.64 um
 Width w (10,452 sites)                       5,016.96 um
-Utilization at the floorplan                 63.5%
-Die (west column, partition, east column)    5,216.96 x 1,490.56 um
-Die area                                     7.78 mm2
+Utilization at the floorplan                 63.0%
+Die height, 4 h + 3 x 37.80 + 2 x 22.68      1,489.32 um
+Die width, 3.5 x height to a site            5,212.32 um
+East column                                  105.12 um
+Die area                                     7.76 mm2
 ===========================================  ==================
 
-At ``LANES = 1`` the same RTL synthesizes to 20,561 cells (4,592 registers)
-and 383,410 um2. ``LANES = 2`` is the nearer to the planned 30,000 cells.
+At ``LANES = 1`` the RTL synthesized for 8 ns gave 20,561 cells (4,592
+registers) and 383,410 um2. ``LANES = 2`` is the nearer to the planned
+30,000 cells.
 
 3. Bank Strip
 =============
@@ -93,8 +104,8 @@ Bank            Lower left (um)       Orientation
 
 Rows are cut 10 um around the banks, and a placement blockage covers the strip
 and that halo, because global placement otherwise fills the rowless gap. The
-band under the strip is 131.30 um high (34 rows), and the region west of the
-strip is 1,798.6 um wide at full height.
+band under the strip is 131.30 um high (34 whole rows), and the region west
+of the strip is 1,798.6 um wide at full height.
 
 The register that each ``A_DOUT`` bit loads is fixed in the two rows under
 the strip, as close below its pin as packing allows, because the read path
@@ -127,7 +138,9 @@ The supply pins are the TopMetal1 straps of section 5.
 5. Power Grid
 =============
 
-Signals use Metal2 to Metal5. The grid uses Metal1, Metal5 and TopMetal1.
+Signals use Metal2 to Metal5. The grid as built uses Metal1 rails on every
+row, TopMetal1 straps over the whole partition and Metal5 straps over the
+banks only. The table gives its layers.
 
 =========  ===========  ==========  ==========  ======================================
 Layer      Direction    Width (um)  Pitch (um)  Use
@@ -138,7 +151,9 @@ TopMetal1  vertical     4.0         60          straps over the whole partition,
                                                 offset 10 um, supply pins
 =========  ===========  ==========  ==========  ======================================
 
-The rails reach the TopMetal1 straps through stacked vias. The banks bring
+The rails reach the TopMetal1 straps through stacked vias from Metal1, and
+no Metal5 strap lies over the logic. The 5,016.96 um width holds 168
+TopMetal1 straps, which are the partition's VDD and VSS pins. The banks bring
 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` up on Metal4 across their height, and
 the Metal5 straps over them cross those pins and join the TopMetal1 straps.
 ``VDD!`` and ``VDDARRAY!`` join ``VDD``.
@@ -167,19 +182,20 @@ same neighbours at the same distances.
 
 The table gives the delay outside the partition (the SDC's port delay) and
 the time left inside it after 250 ps of uncertainty. The slack inside is that
-of the placed partition at the slow corner with ideal clocks.
+of the routed partition in func mode at the slow corner, on extracted wires
+with the clock tree built.
 
 ==========================  ==========  ========  ==============  ================
-Ports                       Clock       Outside   Left inside     Slack at place
+Ports                       Clock       Outside   Left inside     Slack routed
 ==========================  ==========  ========  ==============  ================
-``smp_*``                   clk         4.0 ns    3.75 ns         3.38 ns
-``res_*``                   clk         4.5 ns    3.25 ns         1.43 ns
-``ring_in_*``               ring_clk    20 ns     19.75 ns        19.23 ns
-``ring_out_*``              ring_clk    20 ns     19.75 ns        19.22 ns
-``scan_in[0]``              clk         4.0 ns    3.75 ns         3.37 ns
-``scan_out[0]``             clk         4.5 ns    3.25 ns         2.30 ns
-``scan_in[1]``              ring_clk    20 ns     19.75 ns        n/a
-``scan_out[1]``             ring_clk    20 ns     19.75 ns        n/a
+``smp_*``                   clk         4.0 ns    3.75 ns         2.42 ns
+``res_*``                   clk         4.5 ns    3.25 ns         0.93 ns
+``ring_in_*``               ring_clk    20 ns     19.75 ns        19.09 ns
+``ring_out_*``              ring_clk    20 ns     19.75 ns        18.95 ns
+``scan_in[0]``              clk         4.0 ns    3.75 ns         2.49 ns
+``scan_out[0]``             clk         4.5 ns    3.25 ns         2.32 ns
+``scan_in[1]``              ring_clk    20 ns     19.75 ns        19.15 ns
+``scan_out[1]``             ring_clk    20 ns     19.75 ns        15.24 ns
 ==========================  ==========  ========  ==============  ================
 
 6.3 Reasoning
@@ -248,8 +264,53 @@ Every flop of the netlist is swapped for its scan twin (``sg13g2_dfrbp*`` to
 ``sg13g2_sdfrbp*``) before the grid is built, with ``SCE`` on ``scan_en``.
 After the first global placement the flops are stitched by location, in
 20 um columns from west to east, snaking up and down each column. Chain 0
-holds every flop on ``clk`` (6,156) from ``scan_in[0]`` to ``scan_out[0]``,
-and chain 1 every flop on ``ring_clk`` (92) from ``scan_in[1]`` to
+holds every flop on ``clk`` (6,006) from ``scan_in[0]`` to ``scan_out[0]``,
+and chain 1 every flop on ``ring_clk`` (93) from ``scan_in[1]`` to
 ``scan_out[1]``. A chain never ends on the first stage of a synchronizer. The
 RTL ties ``scan_out`` low through a port buffer, and the last flop of each
 chain takes the tie's place at that buffer.
+
+9. Clock Tree
+=============
+
+Each clock gets a tree of its own, built to a skew bound of 0.20 ns so
+that the port registers stay near the tree's mean. Leaf clusters hold at
+most 8 sinks, the cells' fanout limit, and the same limit is set on the
+design, so that no clock port drives more than 8 cells either. The top
+balances its own registers against that mean, which the partition's timing
+views carry as its insertion delay. The table gives the extracted figures
+of the routed partition.
+
+==================================  ================  ================
+Latency                             Slow corner (ns)  Fast corner (ns)
+==================================  ================  ================
+``clk``, mean over the registers    2.138             0.880
+Sample input registers              2.020 to 2.101    0.830 to 0.859
+Result registers                    2.147 to 2.204    0.889 to 0.912
+Bank clock pins                     1.85              not reported
+``ring_clk``                        0.32 to 0.36      not reported
+==================================  ================  ================
+
+After the tree the SDC is read again with the tree marked as built, so the
+port delays count from the mean arrival. The flow leaves ``scan_en`` and
+``test_mode`` free from then on, so that the scan paths and the reset pins
+that ``rst_n`` drives directly in shift mode are repaired too.
+Hold is repaired to a margin of 0.10 ns at the slow and fast corners
+together, which the banks' ``A_DIN`` and ``A_ADDR`` pins need.
+
+10. Routing
+===========
+
+Signals route on Metal2 to Metal5. Global routing keeps back 65% of Metal2,
+50% of Metal3 and 15% of Metal4 and Metal5 for the detailed router. Over the
+banks only Metal5 is free, and no signal needs to cross the strip, since
+every bank pin faces the band. Antennas are repaired with
+``sg13g2_antennanp`` diodes after global routing, at a margin of 30%, and by
+metal jumpers in detailed routing. Filler cells are ``sg13g2_fill_*`` only,
+placed ahead of the detailed route, because the decap cells break the kit's
+rule M1.b.
+
+The routed partition has no overflow, no router violation and no antenna
+violation, with 1,952 mm of signal wire and 310,190 vias. Every port that
+switches has a buffer of its own between the pin and the logic.
+

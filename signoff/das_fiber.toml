@@ -2,13 +2,18 @@
 include = "signoff/das_fiber.limits.toml"
 design = "designs/das_fiber.json"
 
-# A whole run takes most of an hour at this size.
+# A whole run takes over an hour at this size, most of it in the extra DRC
+# rules, which run on one core.
 patience = 3
 
+# The flow's build folder, which -D build=FOLDER moves for a trial layout.
+[vars]
+build = "build/das_fiber"
+
 [files]
-synth = "build/das_fiber/synth/das_fiber.v"
-def = "build/das_fiber/12_final.def"
-gds = "build/das_fiber/12_final.gds"
+synth = "$build/synth/das_fiber.v"
+def = "$build/12_final.def"
+gds = "$build/12_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -14,9 +14,12 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 
 # The cells' fanout limit of 8 binds the clock nets too, so no leaf cluster
-# may hold more sinks. The skew bound keeps the tree builder from spending
+# may hold more sinks. A clock port has no such limit of its own, and the
+# tree builder can hang a whole level of buffers on it, so the limit is set
+# on the design as well. The skew bound keeps the tree builder from spending
 # skew on data paths, because the top balances its own registers against
 # the mean of this tree.
+set_max_fanout $cts_cluster_size [current_design]
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 
 # A clock with few registers can be left with no tree at all, which sign-off
@@ -41,12 +44,12 @@ foreach clock_port $clock_ports {
 #------------------------------------------------------------------------------
 
 # Port budgets count from the tree's mean arrival once it exists, so the SDC
-# is read again with the tree marked as built. scan_en is left free, as in
-# every later stage that repairs.
+# is read again with the tree marked as built. The test controls are left
+# free, as in every later stage that repairs.
 set ::clock_tree_built 1
 read_sdc $stage_sdc
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports $scan_enable_port]
+unset_case_analysis [get_ports $test_ports]
 
 #------------------------------------------------------------------------------
 # Repair

@@ -4,7 +4,7 @@
 
 set stage_corners {slow fast}
 set ::clock_tree_built 1
-set scan_enable_free 1
+set test_ports_free 1
 source [file join [file dirname [info script]] load.tcl]
 
 #------------------------------------------------------------------------------

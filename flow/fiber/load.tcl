@@ -43,14 +43,14 @@ if {[file extension $stage_input] eq ".v"} {
 
 # A stage behind the clock tree sets clock_tree_built before it sources this
 # file, so that the port delays count from the tree's mean arrival. A stage
-# that repairs sets scan_enable_free, so that hold is repaired on the scan
-# paths too, which the case analysis of func mode hides.
+# that repairs sets test_ports_free, so that the paths that the case analysis
+# of func mode hides are repaired too.
 read_sdc $stage_sdc
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
-if {[info exists scan_enable_free] && $scan_enable_free} {
-    unset_case_analysis [get_ports $scan_enable_port]
+if {[info exists test_ports_free] && $test_ports_free} {
+    unset_case_analysis [get_ports $test_ports]
 }
 source $rc_setup
 set_dont_use $dont_use

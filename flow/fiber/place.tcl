@@ -35,6 +35,11 @@ proc join_band {} {
 # Electrical repair
 #------------------------------------------------------------------------------
 
+# Every port that switches gets a buffer of its own, as the top's views and
+# sign-off expect. scan_en and test_mode are held by case analysis and are
+# left out.
+buffer_ports
+
 estimate_parasitics -placement
 
 # scan_en and test_mode are held by case analysis, which leaves their nets

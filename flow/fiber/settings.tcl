@@ -169,6 +169,11 @@ set cts_root_buffer  sg13g2_buf_8
 set setup_margin     0.05
 set hold_margin      0.10
 
+# Test controls that the SDC holds in each mode and the repairs leave free,
+# so that one flow repairs the paths of both modes: the scan paths, and the
+# reset pins that rst_n drives directly in shift mode.
+set test_ports       {scan_en test_mode}
+
 # Registers at the partition's ports, whose latency the top balances.
 set port_registers {
     samples input  {smp_valid smp_pulse smp_iq[*]}

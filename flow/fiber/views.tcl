@@ -3,11 +3,11 @@
 #------------------------------------------------------------------------------
 
 # One corner a session, because with several loaded every view takes the
-# slow corner's clock-to-output. scan_en is left free, so the view keeps the
-# scan ports' checks and arcs for both of the top's modes.
+# slow corner's clock-to-output. The test controls are left free, so the
+# view keeps the arcs and checks of both of the top's modes.
 set stage_corners $::env(FLOW_CORNER)
 set ::clock_tree_built 1
-set scan_enable_free 1
+set test_ports_free 1
 source [file join [file dirname [info script]] load.tcl]
 
 read_spef $::env(FLOW_SPEF)
