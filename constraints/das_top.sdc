@@ -114,10 +114,12 @@ set_output_delay {*}$ring_outside -min 0.0              $ring_scan_outputs
 
 # rst_n and ring_rst_n are asserted asynchronously and reach only reset
 # synchronizers, the top's own and one in each partition. Their delay from
-# the pin is bounded to one core period, and they have no hold check.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+# the pin is bounded to one core period, and they have no hold check. In
+# shift mode test_mode takes them past the synchronizers to every register
+# of the die, which the tester allows one shift period.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 #------------------------------------------------------------------------------

@@ -71,7 +71,8 @@ estimate, because a partition at 63% comes out at 1.67 mm2 against the 1.5
 mm2 of the estimate.
 
 The table gives the die for the partition outline of the first synthesis at
-63% utilization, which is the outline of the first top placement.
+63% utilization, which is also the outline of the routed partition views
+from which the first top route was built.
 
 ============================= ===================
 Item                          Value
@@ -191,14 +192,14 @@ partition's power is known.
 The top's cells are kept out of the partitions by a hard placement blockage
 over each, 2 um wider at the west and east edges where the partition pins
 are. The rows that touch a partition's north or south edge are removed,
-because half of their rails would lie inside it. The lanes carry a soft blockage, so that
-global placement leaves them to the repeaters, which are put there by the
-layout scripts themselves.
+because half of their rails would lie inside it. The lanes carry a soft
+blockage, so that global placement leaves them to the repeaters, which are
+put there by the layout scripts themselves.
 
 Global placement fences the registers of each column, found by instance
 name, with the gates of their data cones. The fences are then removed, so
 that repair and clock buffers may stand beside the registers that they
-serve.
+serve. Every port gets a buffer of its own before repair.
 
 .. list-table::
    :header-rows: 1
@@ -220,7 +221,60 @@ serve.
 Signals route on Metal2 to TopMetal1, and TopMetal1 only outside the
 partitions. Metal1 holds only the rails and TopMetal2 only the straps.
 
-6. Bus plan
+6. Scan
+=======
+
+Every flop of the top is swapped for its scan twin after the power grid is
+built, and the two chains are stitched by location after the first global
+placement. Each chain snakes up and down strips of 45 um from the west
+edge to the east edge, so it runs through the west column first and crosses
+the die once, on a lane trunk like any other net between the columns. A
+chain never ends on a synchronizer's first stage.
+
+The table gives the chains of the first route.
+
+======= ========== ======= ============================ ==========================
+Chain   Clock      Flops   Crossing                     Trunk
+======= ========== ======= ============================ ==========================
+8       clk        1,258   from raw station A, bit 0    lane 1, 10 repeaters
+9       ring_clk   161     from the ring reset          lane 2, 10 repeaters
+                           synchronizer
+======= ========== ======= ============================ ==========================
+
+``scan_en`` reaches 951 scan flops in the east column over a trunk along
+lane 2, and repair builds its tree in each column. Hold is repaired on the
+scan paths in every stage behind placement, with ``scan_en`` left free.
+
+7. Clock tree
+=============
+
+The tree builder reads each partition's insertion delay from its timing
+view and drives the partition's clock pin early by that much, so the
+partition's registers arrive with the top's. The top's registers of a clock
+stand in both columns, and the east column is reached by a trunk that the
+tree builder lays itself. After the tree the clock stage measures every
+port register group against the mean of all of them, each partition
+counted at its clock pin's arrival plus the latency that its view gives,
+and puts buffers in front of a partition's clock pin that is still early by
+more than 150 ps. The bound is 300 ps from the mean.
+
+The table gives the tree of the first route at the slow corner, after
+extraction.
+
+=========== ========= ============= ============= ============ ================
+Clock       Buffers   Partition     Inside the    Top port     Worst off mean
+                      pins (ns)     partition     registers
+                                    (ns)          (ns)
+=========== ========= ============= ============= ============ ================
+clk         240       0.380-0.395   2.130-2.133   2.386-2.592  0.105 ns
+ring_clk    62        1.072-1.107   0.174-0.176   1.296-1.303  0.050 ns
+=========== ========= ============= ============= ============ ================
+
+At the fast corner the worst group lies 92 ps from the mean on ``clk`` and
+26 ps on ``ring_clk``. No buffer had to go in front of a partition's clock
+pin.
+
+8. Bus plan
 ===========
 
 Every net that runs between the columns takes a lane. Repeaters
@@ -229,8 +283,9 @@ apart as a whole number of steps allows, which is 456 um for the present
 partition width and 10 repeaters a net. The last repeater of a trunk drives
 all the far loads, and repair builds the tree behind it within the column.
 
-The table gives each bus that crosses the die, as the first placement has
-it.
+The table gives each bus that crosses the die as the first route has it.
+Stations, layers, repeater counts and flat slack of every bus are listed in
+the Bixbyite-DAS Bus Plan, which is generated from the final flat run.
 
 .. list-table::
    :header-rows: 1
@@ -244,72 +299,75 @@ it.
    * - raw bus
      - 232
      - 0 to 4 by bit (29, 58, 58, 58, 29)
-     - station A to station B, on Metal3 and Metal5
-     - 10 a bit, each bit in its own slot of the lane's rows
+     - station A to station B, on Metal3 and Metal5 (49% of the wire
+       each)
+     - 2,320, 10 a bit
    * - ring return
      - 9
      - 3 (channel 2)
      - u_fiber3's ring_out pins to the ring node
-     - 10 a bit
+     - 90, 10 a bit
    * - core and ring resets
      - 2
-     - the channel nearest the synchronizer
+     - 2 (channel 1)
      - west column to the east column
      - 10 each, then a tree in the column
-   * - test controls
-     - 2
+   * - scan_en
+     - 1
      - 2 (channel 1)
-     - pins to the east column's scan flops and reset multiplexers
-     - planned with scan
-   * - clock trunks
-     - 2
-     - 2 (channel 1)
-     - clk and ring_clk to the east column
-     - planned with the clock tree
+     - west edge to the east column's scan flops
+     - 10, then a tree in the column
    * - scan chains 8 and 9
      - 2
-     - 2 (channel 1)
+     - 1 and 2
      - west column to east column
-     - planned with scan
+     - 10 each
+   * - clock trunks
+     - 2
+     - laid by the tree builder
+     - clk and ring_clk to the east column
+     - part of the tree
 
-The partitions' clock pins lie on their west edges, next to the clock
-ports, and each is driven early by the partition's own insertion delay. The
-east column's registers are reached by a trunk along channel 1, so the port
-registers of both columns can be balanced within 300 ps of their mean.
+Each partition input has an antenna diode (sg13g2_antennanp) just outside
+the pin keep-out, and each gate that a partition drives has one beside it,
+449 in the first route. Of the top's 1,612 mm of signal wire, 46% lies on
+Metal3, 41% on Metal5, 7% on Metal4, 6% on Metal2 and 5.3 mm on TopMetal1.
 
-7. First placement
-==================
+9. Runs
+=======
 
 The first placement of the top is recorded in the run record "das_top first
-placement" in ``runs/``. The figure below is the placed die from that run,
-with the supply straps hidden. The partitions are the four shaded rows, the
-top's cells fill the two columns, and the repeaters of the raw bus, the ring
-return and the resets stand in the lanes.
+placement" and the first route in "das_top first route", both in ``runs/``.
+The figure below is the routed die of the first route, with the supply
+straps hidden. The partitions are the four shaded rows, the top's cells fill
+the two columns, and the raw bus fills the lanes.
 
-.. figure:: ../runs/das_top_first_place.png
+.. figure:: ../runs/das_top_first_route.png
    :width: 100%
 
-   Placed das_top, first placement.
+   Routed das_top, first route.
 
 .. figure:: ../runs/das_top_first_place_west.png
    :width: 60%
 
-   West end of channel 1: the west column with raw station A and the reset
-   synchronizers, and the lane with its first repeaters.
+   West end of channel 1 at the first placement: the west column with raw
+   station A and the reset synchronizers, and the lane with its first
+   repeaters.
 
-The table gives the slow-corner figures of that run, with ideal clocks and
-wires estimated from the placement. They rest on views of the partition
-written from its placement before the clock tree, and are estimates.
+The table gives the figures of the first route. The sign-off slack times
+the partitions by their views, and the flat slack both levels by their
+netlists and parasitics.
 
 =============================== =========
 Figure                          Value
 =============================== =========
-Cells (without the partitions)  8,905
-Repeaters and buffers           3,786
-Worst setup slack               0.900 ns
-Worst hold slack                0.009 ns
-West column density             20.5%
-East column density             59.6%
-Lane density                    4.1%
-Raw bus, station A to B slack   3.265 ns
+Cells (without the partitions)  10,165
+Cell area                       188,984 um2
+Worst setup slack, sign-off     1.021 ns
+Worst hold slack, sign-off      0.116 ns
+Worst setup slack, flat         1.226 ns
+Worst hold slack, flat          0.049 ns
+Raw bus, station A to B, flat   2.612 ns
+Global route overflow           0
+Detailed route violations       0
 =============================== =========

@@ -15,3 +15,24 @@ das_fiber,first_route,final fast shift,5.038,0.000,0.066,0,0,738190
 das_top,place_repair_only,placement,0.666,0.000,0.009,,,195135
 das_top,place_lane_limit,placement,0.481,0.000,0.009,,,228921
 das_top,first_place,placement,0.900,0.000,0.009,,,153625
+das_fiber,port_buffers,placement,-0.132,-1.048,-0.685,,,695557
+das_fiber,port_buffers,cts,0.570,0.000,0.100,,,719736
+das_fiber,port_buffers,global route,0.590,0.000,0.100,0,,722313
+das_fiber,port_buffers,detailed route,0.600,0.000,0.080,0,0,722313
+das_fiber,port_buffers,final slow func,0.587,0.000,0.201,0,0,722313
+das_fiber,port_buffers,final fast func,2.421,0.000,0.077,0,0,722313
+das_fiber,port_buffers,final slow shift,0.795,0.000,0.319,0,0,722313
+das_fiber,port_buffers,final fast shift,5.176,0.000,0.098,0,0,722313
+das_top,first_route,placement,1.003,0.000,0.281,,,177472
+das_top,first_route,cts,0.93,0.00,0.10,,,182783
+das_top,first_route,global route,0.96,0.00,0.10,0,,188984
+das_top,first_route,detailed route,1.04,0.00,0.09,0,0,188984
+das_top,first_route,final,1.021,0.000,0.116,0,0,188984
+das_top,first_route,final flat,1.226,,0.049,0,0,188984
+das_fiber,clock_fanout,cts,0.510,0.000,0.100,,,720536
+das_fiber,clock_fanout,global route,0.480,0.000,0.100,0,,722997
+das_fiber,clock_fanout,detailed route,0.500,0.000,0.070,0,0,722997
+das_fiber,clock_fanout,final slow func,0.408,0.000,0.231,0,0,722997
+das_fiber,clock_fanout,final fast func,2.417,0.000,0.042,0,0,722997
+das_fiber,clock_fanout,final slow shift,2.332,0.000,0.330,0,0,722997
+das_fiber,clock_fanout,final fast shift,5.751,0.000,0.098,0,0,722997

@@ -65,14 +65,18 @@ def read_lef(paths):
     return layers, blocks
 
 
-def segments(rest, units):
-    """Wire rectangles of a routed net, {layer: [(x0, y0, x1, y1)]}, vias left out."""
+def segments(rest, units, signal_width=0.0):
+    """Wire rectangles of a routed net, {layer: [(x0, y0, x1, y1)]}, vias left out.
+    A regular net's wires carry no width in the DEF and are drawn at signal_width."""
     shapes = {}
     for part in re.split(r"\b(?:ROUTED|NEW)\b", rest)[1:]:
         head = part.split()
-        if len(head) < 2 or not re.match(r"^\d+$", head[1]):
+        if len(head) < 2:
             continue
-        layer, width = head[0], int(head[1]) / units
+        if re.match(r"^\d+$", head[1]):
+            layer, width = head[0], int(head[1]) / units
+        else:
+            layer, width = head[0], signal_width
         points = re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", part)
         if len(points) < 2 or width == 0:
             continue
@@ -132,7 +136,7 @@ def read_def(path):
             continue
         for match in re.finditer(r"^\s*- (\S+)(.*?);", section.group(1), re.M | re.S):
             name, rest = match.groups()
-            for layer, boxes in segments(rest, units).items():
+            for layer, boxes in segments(rest, units, 0.2 if key == "wires" else 0.0).items():
                 design[key].setdefault(layer, []).extend((name, box) for box in boxes)
     return design
 

@@ -4,6 +4,7 @@
 
 set design      das_top
 set fiber       das_fiber
+set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set pdk         $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform    $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -14,9 +15,28 @@ set platform    $::env(FLOW_HOME)/platforms/ihp-sg13g2
 # The flow's copies of the LEFs name the via rules as sign-off reads them.
 set tech_lef    $platform/lef/sg13g2_tech.lef
 set cell_lef    $platform/lef/sg13g2_stdcell.lef
-set slow_libs   [list $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 set rc_setup    $platform/setRC.tcl
+set rc_rules    $platform/IHP_rcx_patterns.rules
 set dont_use    {sg13g2_sighold sg13g2_decap_* sg13g2_fill_* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_antennanp}
+
+# Cell Liberty by corner. The partition's view of the same corner is added
+# from its views folder.
+set libraries(slow) [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set libraries(typ)  [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+set libraries(fast) [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set sram_libraries(slow) $platform/lib/${sram_master}_slow_1p08V_125C.lib
+set sram_libraries(typ)  $platform/lib/${sram_master}_typ_1p20V_25C.lib
+set sram_libraries(fast) $platform/lib/${sram_master}_fast_1p32V_m55C.lib
+
+# Extracted capacitance by corner, as a share of the nominal rules, which is
+# how sign-off and the partition spread the kit's one set of rules.
+set capacitance_scale(slow) 1.12
+set capacitance_scale(typ)  1.0
+set capacitance_scale(fast) 0.88
+
+set cell_gds    $platform/gds/sg13g2_stdcell.gds
+set sram_gds    $pdk/sg13g2_sram/gds/$sram_master.gds
+set layer_tech  $platform/sg13g2.lyt
 
 #------------------------------------------------------------------------------
 # Floorplan
@@ -98,6 +118,71 @@ set trunk_lanes     {1 2 3}
 
 set signal_layers   Metal2-TopMetal1
 set clock_layers    Metal2-TopMetal1
+
+#------------------------------------------------------------------------------
+# Scan
+#------------------------------------------------------------------------------
+
+set scan_cells {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_enable_port scan_en
+set scan_chains {
+    8 clk
+    9 ring_clk
+}
+set scan_strip_width 45.0
+
+#------------------------------------------------------------------------------
+# Clock tree and repair
+#------------------------------------------------------------------------------
+
+set clock_ports      {clk ring_clk}
+set cts_cluster_size 8
+set cts_max_skew     0.15
+set cts_root_buffer  sg13g2_buf_8
+
+# Port registers of the top, by clock, as instance name patterns. Each
+# partition's port registers count at its clock pin's arrival plus the
+# partition's own latency. All must lie within port_balance of their mean.
+set port_registers {
+    clk      {u_sample* raw_station_a* raw_station_b* u_result*}
+    ring_clk {u_ring_node.*}
+}
+set port_balance     0.300
+
+# Buffers that hold back a partition's clock pin left early by the tree.
+set balance_buffer   sg13g2_buf_2
+set balance_rounds   4
+
+set setup_margin     0.05
+set hold_margin      0.10
+
+#------------------------------------------------------------------------------
+# Routing
+#------------------------------------------------------------------------------
+
+# Capacity kept back on each layer for the detailed router.
+set routing_adjustments {
+    Metal2    0.40
+    Metal3    0.40
+    Metal4    0.10
+    Metal5    0.15
+    TopMetal1 0.10
+}
+set congestion_iterations 100
+
+# The partitions' abstracts give the router no antenna area behind their
+# pins that it can trust, so each input of a partition and each gate that
+# a partition drives gets a diode beside it.
+set antenna_diode   sg13g2_antennanp
+set antenna_margin  30
+
+# Plain fill only, because decap cells break the kit's M1.b rule.
+set filler_cells    {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 #------------------------------------------------------------------------------
 # Timing report

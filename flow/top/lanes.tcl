@@ -1,0 +1,72 @@
+#------------------------------------------------------------------------------
+# lanes.tcl: repeater chains in the lanes between the partitions
+#------------------------------------------------------------------------------
+
+set die        [$block getDieArea]
+set die_width  [microns [$die xMax]]
+set die_height [microns [$die yMax]]
+set lanes      [die_lanes]
+lassign [dict get [fiber_boxes] u_fiber0] fiber_x0 - fiber_x1 -
+
+# Puts a chain of repeaters in front of the loads, the first at the first x,
+# and returns it. The chain is held in place through global placement and
+# kept from later repairs.
+proc lane_repeaters {loads xs y name} {
+    global block dbu repeater_cell
+    set chain {}
+    foreach x $xs {
+        set buffer [insert_buffer -buffer_cell $repeater_cell -load_pins $loads -location [list $x $y] \
+                                  -buffer_name $name -net_name $name]
+        set inst [$block findInst [get_full_name $buffer]]
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $inst setPlacementStatus FIRM
+        set loads [get_pins [get_full_name $buffer]/A]
+        lappend chain $inst
+    }
+    set_dont_touch [lmap inst $chain {$inst getName}]
+    return $chain
+}
+
+proc lane_of {y} {
+    set index 0
+    foreach lane $::lanes {
+        lassign $lane y0 y1
+        if {$y >= $y0 && $y <= $y1} {
+            return $index
+        }
+        incr index
+    }
+    error "lanes: $y lies in no lane"
+}
+
+# Rows of a lane that touch no partition and no die edge.
+proc lane_rows {lane} {
+    global row_height
+    lassign $lane y0 y1
+    set rows {}
+    for {set y [expr {$y0 + $row_height}]} {$y + 2 * $row_height <= $y1 + 0.01} {set y [expr {$y + $row_height}]} {
+        lappend rows $y
+    }
+    return $rows
+}
+
+# Repeaters stand at even steps of about the repeater pitch over the
+# partition width.
+set segments [expr {int(ceil(($fiber_x1 - $fiber_x0) / $repeater_pitch))}]
+set step     [expr {($fiber_x1 - $fiber_x0) / $segments}]
+set stations {}
+for {set k 1} {$k < $segments} {incr k} {
+    lappend stations [expr {$fiber_x0 + $k * $step}]
+}
+set repeater_width [expr {[microns [[[ord::get_db] findMaster $repeater_cell] getWidth]] + 2 * $site_width}]
+
+# Repeaters that the lanes already hold, by name.
+proc lane_chains {} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[string match raw_lane_* [$inst getName]] || [string match trunk_* [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
