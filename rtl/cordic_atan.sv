@@ -62,8 +62,8 @@ module cordic_atan #(
 
     logic [1:0] stage_valid  [0:LAST-1];
     logic [9:0] stage_pair   [0:LAST-1];
-    logic       stage_start  [0:LAST-1];
-    logic       stage_config [0:LAST-1];
+    logic [LAST-1:0] stage_start;
+    logic [LAST-1:0] stage_config;
     logic [3:0] stage_filter [0:LAST-1];
 
     always_ff @(posedge clk or negedge rst_n) begin
