@@ -65,15 +65,15 @@ from it.
 ===========================================  ==================
 Item                                         Value
 ===========================================  ==================
-Synthesized cells (registers)                35,134 (6,099)
-Synthesized standard-cell area               583,277 um2
+Synthesized cells (registers)                35,106 (6,099)
+Synthesized standard-cell area               583,063 um2
 Added by the scan flops                      88,528 um2
-A_cells                                      671,805 um2
+A_cells                                      671,591 um2
 Macro area (4 banks)                         600,410 um2
-A_partition                                  1,666,767 um2
+A_partition                                  1,666,427 um2
 Height h (88 rows)                           332.64 um
 Width w (10,452 sites)                       5,016.96 um
-Utilization at the floorplan                 63.0%
+Utilization at the floorplan                 62.9%
 Die height, 4 h + 3 x 37.80 + 2 x 22.68      1,489.32 um
 Die width, 3.5 x height to a site            5,212.32 um
 East column                                  105.12 um
@@ -188,14 +188,14 @@ with the clock tree built.
 ==========================  ==========  ========  ==============  ================
 Ports                       Clock       Outside   Left inside     Slack routed
 ==========================  ==========  ========  ==============  ================
-``smp_*``                   clk         4.0 ns    3.75 ns         2.42 ns
-``res_*``                   clk         4.5 ns    3.25 ns         0.93 ns
-``ring_in_*``               ring_clk    20 ns     19.75 ns        19.09 ns
-``ring_out_*``              ring_clk    20 ns     19.75 ns        18.95 ns
-``scan_in[0]``              clk         4.0 ns    3.75 ns         2.49 ns
-``scan_out[0]``             clk         4.5 ns    3.25 ns         2.32 ns
-``scan_in[1]``              ring_clk    20 ns     19.75 ns        19.15 ns
-``scan_out[1]``             ring_clk    20 ns     19.75 ns        15.24 ns
+``smp_*``                   clk         4.0 ns    3.75 ns         2.48 ns
+``res_*``                   clk         4.5 ns    3.25 ns         0.83 ns
+``ring_in_*``               ring_clk    20 ns     19.75 ns        19.05 ns
+``ring_out_*``              ring_clk    20 ns     19.75 ns        18.94 ns
+``scan_in[0]``              clk         4.0 ns    3.75 ns         2.47 ns
+``scan_out[0]``             clk         4.5 ns    3.25 ns         2.40 ns
+``scan_in[1]``              ring_clk    20 ns     19.75 ns        19.04 ns
+``scan_out[1]``             ring_clk    20 ns     19.75 ns        16.85 ns
 ==========================  ==========  ========  ==============  ================
 
 6.3 Reasoning
@@ -284,11 +284,11 @@ of the routed partition.
 ==================================  ================  ================
 Latency                             Slow corner (ns)  Fast corner (ns)
 ==================================  ================  ================
-``clk``, mean over the registers    2.138             0.880
-Sample input registers              2.020 to 2.101    0.830 to 0.859
-Result registers                    2.147 to 2.204    0.889 to 0.912
-Bank clock pins                     1.85              not reported
-``ring_clk``                        0.32 to 0.36      not reported
+``clk``, mean over the registers    1.929             0.814
+Sample input registers              1.863 to 1.884    0.786 to 0.795
+Result registers                    1.883 to 1.958    0.807 to 0.820
+Bank clock pins                     1.69              not reported
+``ring_clk``                        0.35 to 0.40      not reported
 ==================================  ================  ================
 
 After the tree the SDC is read again with the tree marked as built, so the
@@ -296,7 +296,8 @@ port delays count from the mean arrival. The flow leaves ``scan_en`` and
 ``test_mode`` free from then on, so that the scan paths and the reset pins
 that ``rst_n`` drives directly in shift mode are repaired too.
 Hold is repaired to a margin of 0.10 ns at the slow and fast corners
-together, which the banks' ``A_DIN`` and ``A_ADDR`` pins need.
+together, which the banks' ``A_DIN`` and ``A_ADDR`` pins need, after the
+tree, on the global routes and once more on the extracted detailed routes.
 
 10. Routing
 ===========
@@ -311,6 +312,6 @@ placed ahead of the detailed route, because the decap cells break the kit's
 rule M1.b.
 
 The routed partition has no overflow, no router violation and no antenna
-violation, with 1,952 mm of signal wire and 310,190 vias. Every port that
+violation, with 1,929 mm of signal wire and 313,373 vias. Every port that
 switches has a buffer of its own between the pin and the logic.
 

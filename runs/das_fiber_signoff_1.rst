@@ -10,60 +10,68 @@ das_fiber first sign-off
 1. Run
 ======
 
-The routed partition was signed off whole with the command below, on the
-RTL with the phase engine's one-entry write buffer. Three whole runs were
-started. The first two met RTL that was being changed under them and were
-stopped, the third (run 3) found one fault of the layout, and run 4 is the
-whole run on the layout that mends it.
+The routed partition was signed off with the command below. Four whole runs
+were started while the RTL was still being changed. Runs 1 and 2 met RTL
+that changed under them and were stopped, run 3 found one fault of the
+layout and was stopped in its last DRC deck, and run 4 ran to its end on
+the layout that mends it.
 
 .. code-block:: text
 
    make fiber-gds views-fiber
    signoff run signoff/das_fiber.toml -j 4 --out build/das_fiber/signoff
 
-The layouts differ as the table shows. Each was built from a clean stamp
-set by ``make`` and gave the same DEF when built twice.
+The table gives the layout that each run judged. The flow gave the same DEF
+whenever the same inputs were built twice.
 
-=======  ===================================================  =====================
-Run      Layout                                               Sign-off
-=======  ===================================================  =====================
-2        first route, RTL with the two-entry write buffer     stopped after 25 min
-3        one-entry write buffer, a buffer at every port        whole but for drc
-4        as run 3, clock port fanout bound, test controls      whole
-         free in repair
-=======  ===================================================  =====================
+=======  ======================================================  ======================
+Run      Layout                                                  Sign-off
+=======  ======================================================  ======================
+1, 2     first route, two-entry write buffer                     stopped
+3        one-entry write buffer, a buffer at every port          stopped in drc
+4        as run 3, clock ports held to a fanout of 8, test       whole
+         controls free in repair
+final    as run 4, packed CORDIC lines, hold repaired on the     timing, layout and
+         extracted routes                                        logic groups
+=======  ======================================================  ======================
 
 2. Verdict
 ==========
 
-Run 4 passed every check that had ended when this record was written, but
-``rtl``. Its lines:
+Run 4 ended after 111 minutes with every check passed but two:
 
 .. code-block:: text
 
-   PASS  design       14 of 14 items passed
-   PASS  structure    6 of 6 items passed
-   PASS  crossings    9 of 9 items passed
-   PASS  equiv        6 of 6 items passed
-   PASS  electrical   19 of 19 items passed
-   PASS  slack        39 of 39 items passed
-   PASS  clocks       16 of 16 items passed
-   PASS  placement    3 of 3 items passed
-   PASS  antenna      1 of 1 items passed
-   PASS  grid         7 of 7 items passed
-   PASS  power        4 of 4 items passed
-   PASS  lvs          10 of 10 items passed
-   PASS  routing      6 of 6 items passed
-   PASS  bench        16 of 16 items passed
-   PASS  ir           2 of 2 items passed
+   PASS  electrical   19 of 19 items passed, 510 s
+   PASS  slack        39 of 39 items passed, 514 s
+   PASS  lvs          10 of 10 items passed, 1195 s
+   PASS  routing      6 of 6 items passed, 1373 s
+   PASS  bench        16 of 16 items passed, 1516 s
+   PASS  ir           2 of 2 items passed, 1551 s
    PASS  gatesim      24 of 24 items passed, 3469 s
    PASS  mutants      2 of 2 items passed, 3731 s
    FAIL  rtl          5 of 6 items passed, 4141 s
+   PASS  drc          3 of 3 items passed, 6674 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for das_fiber: run once with --record, and commit it
+   SIGNOFF FAIL das_fiber (not signed off): 28 passed; failed: rtl, record; not applicable: frozen, rebuilt, levels, faults
 
-Of the drc decks, the main rules (front and back end), the well check and
-the extra decks 1 to 5 had reported no marker. The extra deck 0, which runs
-on one core, was still running after 70 minutes, so the run had no verdict
-yet.
+The drc time is almost all the extra deck 0, which runs on one core
+(about 85 minutes). ``record`` needs a first row in ``runs/signoff.csv``,
+which only a whole run with ``--record`` writes. It stays in the pending
+list until the final layout passes whole. ``rtl`` is the fault of the check
+in section 3.3.
+
+The layout that is handed to the top differs from run 4's by the two
+changes of section 3.4. A run of the timing, layout and logic groups on it
+passed all 16 checks it ran, ``rtl`` among them:
+
+.. code-block:: text
+
+   signoff run signoff/das_fiber.toml -j 4 --only timing,routing,placement,antenna,grid,equiv,rtl,crossings,structure
+   PASS  slack        39 of 39 items passed, 368 s
+   PASS  rtl          7 of 7 items passed, 748 s
+   SIGNOFF PARTIAL das_fiber (not signed off): 16 passed
 
 3. Failures and their causes
 ============================
@@ -138,38 +146,56 @@ row. ``make eqcheck-fiber`` stands in for it and proves the routed netlist
 equal to the RTL in func mode (about 75 s). The same job refuses a netlist
 in which ``stage_start[0]`` takes ``avg_config`` instead.
 
+3.4 Hold into a bank after the RTL's packed lines
+-------------------------------------------------
+
+While run 4 was in its last DRC deck, ``cordic_atan.sv`` was changed to
+declare both lines as packed vectors, which the check's reader keeps in
+order. The flow ran again on it, and its own fast-corner report then showed
+one hold miss into a bank's data pin:
+
+.. code-block:: text
+
+   u_engine.slot[1].bank[0].write_data[33] -> u_bank2.u_sram (A_DIN, fast, func)   -0.016
+
+Hold had been repaired to 0.10 ns on the global routes, and the detailed
+wires took that one pin past its margin. The detailed route stage now runs
+``repair_routed_timing`` for hold on the extracted routes, which kept its
+first round (hold +0.126 ns on nominal wires) and left the route clean. On
+the final layout the fast corner holds by +0.124 ns in both modes.
+
 4. Figures
 ==========
 
-The table gives the figures of the final layout (run 4), from the flow's
-own reports and from the run of section 3.2, whose figures run 4 shares.
+The table gives the figures of the layout of run 4 and of the final
+layout, from sign-off and from the flow's own reports.
 
-==================================  ==================  ==================
-Figure                              Flow's own report   Sign-off
-==================================  ==================  ==================
-Worst setup slack                   +0.408 ns           +0.467 ns
-Worst hold slack                    +0.042 ns           +0.060 ns
-Cell area, without fill             722,997 um2         723,000 um2
-Signal wire                         1,952 mm            1,952 mm
-Router violations                   0                   0
-Static drop on VDD                  not computed        0.08%
-``clk`` mean latency, slow          2.138 ns            not printed
-==================================  ==================  ==================
+==================================  ===============  ===============  ===============
+Figure                              Run 4            Final            Final, flow
+==================================  ===============  ===============  ===============
+Worst setup slack                   +0.467 ns        +0.509 ns        +0.526 ns
+Worst hold slack                    +0.060 ns        +0.105 ns        +0.124 ns
+Cell area, without fill             723,000 um2      724,660 um2      724,664 um2
+Signal wire                         1,952 mm         1,929 mm         1,929 mm
+Router violations                   0                0                0
+Power at the workload               89.6 mW          not run          not computed
+Static drop on VDD                  0.08%            not run          not computed
+``clk`` mean latency, slow          n/a              n/a              1.929 ns
+==================================  ===============  ===============  ===============
 
-The flow times the extracted layout one corner at a time, as sign-off does,
-and comes out 40 to 60 ps more pessimistic. Sign-off's worst setup is over
-both modes and all three corners, its worst hold at the fast corner.
+Sign-off's worst setup is over both modes and all three corners, and its
+worst hold at the fast corner. The flow times one corner at a time as
+sign-off does, and reads within 20 ps of it.
 
 5. Not checked
 ==============
 
-- Runs 2 and 3 did not reach the end of drc, gatesim and mutants before they
-  were stopped, so those checks were judged on run 4's layout alone.
-- The fixes of section 3.2 changed the layout after run 3, and only run 4
-  judges the final one as a whole.
-- The port registers are within 0.12 ns of the tree's mean, but the tree's
-  insertion delay grew from 1.56 ns to 2.14 ns at the slow corner with the
-  port buffers, which the top has to balance.
-- The placement stage reports -0.132 ns with ideal clocks, on the release of
-  the core reset into CORDIC registers. The clock tree stage repairs it
-  (+0.51 ns), and the layouts from there on meet timing.
+- The final layout has not been signed off whole. Its drc, lvs, bench,
+  gatesim, mutants, power and ir were judged on run 4's layout only.
+- Runs 2 and 3 were stopped before drc, gatesim and mutants ended.
+- The port registers lie within 0.07 ns of the tree's mean, but the tree's
+  insertion delay is 1.93 ns at the slow corner (1.56 ns on the first route,
+  before the port buffers), which the top has to balance.
+- With the earlier RTL the placement stage reported -0.132 ns with ideal
+  clocks, on the release of the core reset into CORDIC registers, which the
+  clock tree stage repaired. On the final RTL it reports +0.542 ns.

@@ -36,3 +36,11 @@ das_fiber,clock_fanout,final slow func,0.408,0.000,0.231,0,0,722997
 das_fiber,clock_fanout,final fast func,2.417,0.000,0.042,0,0,722997
 das_fiber,clock_fanout,final slow shift,2.332,0.000,0.330,0,0,722997
 das_fiber,clock_fanout,final fast shift,5.751,0.000,0.098,0,0,722997
+das_fiber,routed_hold,placement,0.542,0.000,-0.684,,,694988
+das_fiber,routed_hold,cts,0.560,0.000,0.100,,,719861
+das_fiber,routed_hold,global route,0.570,0.000,0.100,0,,722487
+das_fiber,routed_hold,detailed route,0.540,0.000,0.130,0,0,724664
+das_fiber,routed_hold,final slow func,0.526,0.000,0.378,0,0,724664
+das_fiber,routed_hold,final fast func,2.430,0.000,0.124,0,0,724664
+das_fiber,routed_hold,final slow shift,2.650,0.000,0.378,0,0,724664
+das_fiber,routed_hold,final fast shift,5.885,0.000,0.124,0,0,724664

@@ -21,6 +21,11 @@ check_placement
 #------------------------------------------------------------------------------
 
 detailed_route -output_drc $stage_output.drc.rpt -verbose 1
+
+# Hold into the banks' A_DIN pins can slip under its margin once the wires
+# are real, so hold is repaired again on the extracted routes.
+repair_routed_timing -skip_design -hold_margin $hold_margin \
+                     -extract_args [list -ext_model_file $rc_rules]
 check_antennas -report_file $stage_output.antenna.rpt
 
 #------------------------------------------------------------------------------
