@@ -50,10 +50,10 @@ signoff_early() {
 (
     check lock            signoff lock
     check model           python3 -m pytest model/tests -q
-    check top_function    signoff_only signoff/das_top.toml lock,design,bench,mutants $out/top_function
+    check top_function    signoff_only signoff/das_top.toml lock,design,bench,mutants,coverage $out/top_function
 ) &
 (
-    check fiber_function  signoff_only signoff/das_fiber.toml lock,design,bench,mutants $out/fiber_function
+    check fiber_function  signoff_only signoff/das_fiber.toml lock,design,bench,mutants,coverage $out/fiber_function
 ) &
 (
     check fiber_flow           make fiber
@@ -64,6 +64,7 @@ signoff_early() {
     check fiber_reset_bad      make reset-sim-fails
 
     check top_flow             make top
+    check fiber_views          make views-fiber
     check top_floorplan        make check-floorplan-top
     check top_floorplan_bad    make check-floorplan-top-fails
     check top_early            signoff_early signoff/das_top.toml build/das_top/4_place.def $out/top_early
@@ -75,6 +76,8 @@ signoff_early() {
     check scan_shift_bad       make scan-sim-fails
     check latency              make latency-sim
     check latency_bad          make latency-sim-fails
+    check layout_results       python3 scripts/check_layout_results.py
+    check layout_results_bad   bash -c '! python3 scripts/check_layout_results.py --build tests/cases/layout_results_bad'
 ) &
 wait
 
