@@ -65,6 +65,7 @@ signoff_early() {
 
     check top_flow             make top
     check fiber_views          make views-fiber
+    check fiber_timing         make fiber-gds
     check top_floorplan        make check-floorplan-top
     check top_floorplan_bad    make check-floorplan-top-fails
     check top_early            signoff_early signoff/das_top.toml build/das_top/4_place.def $out/top_early
