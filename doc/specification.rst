@@ -473,10 +473,26 @@ The die is a 3.5:1 rectangle with its long axis west to east. The partitions
 are rows stacked from south (``u_fiber0``) to north (``u_fiber3``) with 40 um
 channels between them and 20 um margins, so every fiber enters its own
 partition at the west edge and leaves at the east edge. The top's own cells
-stand in a west column and an east column. The derivation of the partition
-and die sizes from the synthesized cell area at 63% utilization, the pin
-plan, the power grid and the bus plan are in the Bixbyite-DAS Floorplan
-documents.
+stand in a west column and an east column, and the channels and margins are
+whole rows of the top (37.80 um and 22.68 um). The derivation of the
+partition and die sizes from the synthesized cell area at 63% utilization,
+the pin plan, the power grid and the bus plan are in the Bixbyite-DAS Fiber
+Partition Layout, Top-Level Floorplan and Bus Plan documents.
+
+The RTL is frozen at two lanes. At the freeze the partition synthesizes to
+35,106 cells (671,591 um2 with its scan flops), which gives the sizes below.
+A later change of the RTL needs a reason from a report, a review or a
+failing test.
+
+============================================= =====================
+Item                                          Value
+============================================= =====================
+Cells, first synthesis, one lane / two lanes  20,561 / 34,363
+Partition outline                             5,016.96 x 332.64 um
+Partition utilization at the floorplan        62.9%
+Die                                           5,212.32 x 1,489.32 um
+Die area                                      7.76 mm2
+============================================= =====================
 
 10. Verification
 ================

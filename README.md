@@ -10,30 +10,38 @@ neighbouring block through two stations. The partition `das_fiber` (one fiber,
 four 512x64 SRAMs) is hardened once and placed four times under the top
 `das_top`.
 
-![Placed top: four partitions as rows, top logic in the west and east columns](runs/das_top_first_place.png)
+![Routed top: four partitions as rows, top logic in the west and east columns](runs/das_top_first_route.png)
 
-**Status: not signed off.** Both levels are placed at full size on the
-designed floorplan. The partition is routed. The top's routing, the whole
-sign-off runs and flat timing are open (see Open items).
+**Status: not signed off.** Both levels are routed to GDS at full size on
+the designed floorplan, with no router marker and positive slack in both
+modes at both corners, and the RTL is frozen. The partition's last whole
+sign-off run failed only its register check, since mended, and its record;
+the top's whole run has not been completed. See Open items.
 
 ## Targets and results
 
-The figures come from commit `cf7c26b` unless the row says otherwise, and
-from the runs named in the last column (records in `runs/`).
+The layout figures come from the flow at commit `9eba067` (partition final
+layout, run records `das_fiber_first_route` and `das_fiber_signoff_1`) and
+`7d7cd5e` (top route and flat timing, `das_top_first_route`), the function
+figures from the testbench and netlist checks at commit `afa335b`. Records
+are in `runs/`, the run table in `runs/runs.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 250 ps uncertainty | 8.0 ns | partition placed +0.54 ns WNS (ideal clocks); top placed +0.90 ns (estimated partition views) | das_fiber_first_place, das_top_first_place |
-| Ring clock, scan shift | 40 ns | timed in the partition's routed run, see its record | das_fiber_first_route |
-| Result channels per cycle per fiber (M = 1) | at least 2.0 | 2.0, lowest of the four fibers | testbench run `case=workload` |
-| West port to sample input register | at most 4 cycles, equal | 2 cycles, all fibers (RTL) | testbench, all runs |
-| Result register to east port | at most 4 cycles, equal | 2 cycles, all fibers (RTL) | testbench, all runs |
-| Raw bus | exactly 2 cycles | 2 cycles (RTL) | testbench, all runs |
-| Outline | 3.5:1 | 5,212 x 1,489 um (3.50), 7.76 mm2 | das_top_first_place |
-| Partition utilization (cells over core beside macros) | 63% | 63.5% at floorplan, 65.8% placed | das_fiber_first_place |
-| Channels between partitions | at most 40 um | 37.8 um | das_top_first_place |
-| Static IR drop | 3% per rail (1.5% a level) | not yet measured | |
-| Partition cells | 60,000 (lock) | 34,363 synthesized (LANES = 2) | das_fiber_first_place |
+| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 8.0 ns | partition +0.509 ns setup, top +1.021 ns, flat across both levels +1.226 ns | das_fiber_signoff_1, das_top_first_route |
+| Hold at the fast corner | 50 ps uncertainty | partition +0.105 ns, top +0.116 ns, flat +0.049 ns | same |
+| Ring clock and scan shift | 40 ns | met in both modes at both corners (partition shift +2.33 ns) | das_fiber_signoff_1 |
+| Port registers against the mean clock arrival | 300 ps | top columns 105 ps, partition 70 ps | das_top_first_route |
+| Result channels per cycle per fiber (M = 1) | at least 2.0 | 2.0, lowest of the four fibers | testbench `case=workload` |
+| West port to sample input register | at most 4 cycles, equal | 2 cycles, all fibers, flat final netlist | `make latency-sim` |
+| Result register to east port | at most 4 cycles, equal | 2 cycles, all fibers, flat final netlist | `make latency-sim` |
+| Raw bus | exactly 2 cycles | 2 cycles, flat final netlist | `make latency-sim` |
+| Outline | 3.5:1 | 5,212.32 x 1,489.32 um (3.50), 7.76 mm2 | das_top_first_route |
+| Partition utilization (cells over core beside macros) | 63% | 62.9% at floorplan | das_fiber_signoff_1 |
+| Channels between partitions | at most 40 um | 37.8 um | das_top_first_route |
+| Static IR drop | 1.5% a level | partition 0.08%; top not yet run | das_fiber_signoff_1 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 28 / 20, partition 29 / 15 | verification document, section 9 |
+| Coverage, lines / branches | 90% / 90% | top 99.8% / 99.1%, partition 100% / 99.4% | same |
 
 ## Building
 
@@ -45,25 +53,30 @@ whose SIGNOFF PASS alone counts as signed off. `build/` is the build folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, model tests, testbench and mutants at both levels, both levels through placement, early sign-off, floorplan checks |
-| `make fiber`, `make top` | synthesis, floorplan, grid, scan and placement of a level |
+| `make ci` | the test command: lock, model tests, testbench, mutants and coverage at both levels, both levels to GDS, early sign-off, floorplan checks, equivalence, netlist simulations, router and slack gate |
+| `make fiber`, `make top` | the partition through placement; the top (with the partition's views) to GDS |
+| `make signoff` | both levels to GDS, the whole sign-off of each, and every check of the project's own |
+| `make flat-timing bus-plan` | flat timing across both levels per bus, and the bus plan table |
 | `python3 model/generate_cases.py --latency 34` | regenerates the test cases from the reference model |
 
 ## Documents
 
-- `doc/specification.rst`: the specification, with floorplan and clocking
+- `doc/specification.rst`: the specification, with floorplan, clocking and the RTL freeze
 - `doc/interface.rst`: ports, registers and the outcome wherever requests meet
 - `doc/design_review.rst`: review findings, fixes and the runs that cover them
-- `doc/floorplan.rst`, `doc/floorplan_top.rst`: size derivation, pins, grid
-- `doc/model.rst`, `doc/verification.rst`: reference model and test plan
+- `doc/floorplan.rst`, `doc/floorplan_top.rst`, `doc/bus_plan.rst`: sizes, pins, grid, buses
+- `doc/model.rst`, `doc/verification.rst`, `doc/netlist_checks.rst`: model, test plan, netlist checks
 
 ## Open items
 
-Every miss is listed in `signoff/pending` with its figure.
+Every sign-off miss is listed in `signoff/pending` with its figure.
 
-- Clock tree, routing and GDS of the top; views of the routed partition.
-- Whole `signoff run` at both levels; flat timing across both levels per
-  bus and the bus plan table.
-- Scan shift, four-state reset and flat-netlist latency simulations;
-  equivalence of the flow's netlists with the RTL.
-- Mutants at the top: 24 of 30 caught against 26 required at the last run.
+- The whole `signoff run` of the final partition layout, written to
+  `runs/signoff.csv` with `--record`; its last whole run (previous layout)
+  failed `rtl`, a reader fault that the repacked CORDIC flags removed, and
+  `record`.
+- The whole `signoff run` of the top: DRC, LVS, gate simulation, power, IR
+  drop and `levels` have not been judged at the top. Its other groups passed
+  when run alone.
+- The flat timing table and bus plan were made on partition views from
+  before the last RTL change (two CORDIC flag lines repacked).
