@@ -414,8 +414,10 @@ The following are not checked by the testbench.
 - The core copy of a configuration, which is seen only through the results of
   the cases. BUSY is not timed between a write and the end of its transfer,
   and a core reset during a transfer is seen only through BUSY.
-- The ``spacing`` case of ``tests/cases``, because the bench has at most twelve
-  runs.
+- The ``spacing`` case of ``tests/cases`` in the bench check, because the
+  bench has at most twelve runs. It runs as an extra bench of both sign-off
+  configurations, so the coverage and mutant checks run it and fail if it
+  fails (it passed at the coverage run of the RTL freeze).
 - The partition ``das_fiber`` alone. It has no testbench of its own, and its
   four copies are tested in place through the top. Its sign-off runs the
   same bench with the partition in place of ``dut.u_fiber0`` (section 9).

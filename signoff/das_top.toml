@@ -137,3 +137,10 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode takes each reset straight from its pin past the synchronizers, so the chains can shift through the synchronizer flops; both resets stay released while they shift"
+
+# Pulses spaced apart and back to back at the odd-beat limit, the thirteenth
+# case of the generated set, beside the twelve runs of the bench
+[[extra_bench]]
+top = "das_top_tb"
+files = ["tb/das_top_tb.sv"]
+plusargs = ["+case=spacing"]
