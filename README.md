@@ -22,14 +22,15 @@ the top's whole run has not been completed. See Open items.
 
 The layout figures come from the flow at commit `9eba067` (partition final
 layout, run records `das_fiber_first_route` and `das_fiber_signoff_1`) and
-`7d7cd5e` (top route and flat timing, `das_top_first_route`), the function
+`7d7cd5e` (top route, `das_top_first_route`), the flat timing per bus and
+the bus plan from the final views at commit `913783e`, and the function
 figures from the testbench and netlist checks at commit `afa335b`. Records
 are in `runs/`, the run table in `runs/runs.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 8.0 ns | partition +0.509 ns setup, top +1.021 ns, flat across both levels +1.226 ns | das_fiber_signoff_1, das_top_first_route |
-| Hold at the fast corner | 50 ps uncertainty | partition +0.105 ns, top +0.116 ns, flat +0.049 ns | same |
+| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 8.0 ns | partition +0.509 ns setup, top +1.021 ns; flat across both levels, worst bus +0.925 ns (core reset trunk) | das_fiber_signoff_1, das_top_first_route, `make flat-timing` |
+| Hold at the fast corner | 50 ps uncertainty | partition +0.105 ns, top +0.116 ns; flat, worst bus +0.034 ns (raw_in) | same |
 | Ring clock and scan shift | 40 ns | met in both modes at both corners (partition shift +2.33 ns) | das_fiber_signoff_1 |
 | Port registers against the mean clock arrival | 300 ps | top columns 105 ps, partition 70 ps | das_top_first_route |
 | Result channels per cycle per fiber (M = 1) | at least 2.0 | 2.0, lowest of the four fibers | testbench `case=workload` |
@@ -78,5 +79,3 @@ Every sign-off miss is listed in `signoff/pending` with its figure.
 - The whole `signoff run` of the top: DRC, LVS, gate simulation, power, IR
   drop and `levels` have not been judged at the top. Its other groups passed
   when run alone.
-- The flat timing table and bus plan were made on partition views from
-  before the last RTL change (two CORDIC flag lines repacked).
