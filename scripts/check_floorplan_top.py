@@ -7,6 +7,8 @@ import argparse
 import re
 import sys
 
+from check_floorplan import Report, read_settings
+
 MAX_CHANNEL = 40.0
 MIN_MARGIN = 20.0
 MIN_COLUMN = 80.0
@@ -23,24 +25,6 @@ EAST_PORTS = [r"res[0-3]_(valid|pulse|phase\[\d+\])", r"raw_out\[\d+\]",
 # -----------------------------------------------------------------------------
 # Readers
 # -----------------------------------------------------------------------------
-
-def read_settings(path):
-    """Plain 'set name value' lines of the flow's settings file; braces may nest."""
-    text = open(path).read()
-    settings = {}
-    for match in re.finditer(r"^set\s+(\w+)\s+", text, re.M):
-        start = match.end()
-        if text[start] == "{":
-            depth = 0
-            for end in range(start, len(text)):
-                depth += {"{": 1, "}": -1}.get(text[end], 0)
-                if depth == 0:
-                    break
-            settings[match.group(1)] = text[start + 1:end]
-        else:
-            settings[match.group(1)] = text[start:].split()[0]
-    return settings
-
 
 def read_lef(paths):
     """Routing layers in their order, and the size of each block."""
@@ -144,16 +128,6 @@ def read_def(path):
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
-
-class Report:
-    def __init__(self):
-        self.failures = 0
-
-    def result(self, passed, text):
-        print(("PASS " if passed else "FAIL ") + text)
-        if not passed:
-            self.failures += 1
-
 
 def overlap(a, b):
     return min(a[2], b[2]) - max(a[0], b[0]) > 1e-3 and min(a[3], b[3]) - max(a[1], b[1]) > 1e-3

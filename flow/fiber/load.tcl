@@ -31,41 +31,20 @@ if {[llength $stage_corners] > 1} {
     }
 }
 
-if {[file extension $stage_input] eq ".v"} {
-    read_lef $tech_lef
-    read_lef $cell_lef
-    read_lef $sram_lef
-    read_verilog $stage_input
-    link_design $design
-} else {
-    read_db $stage_input
-}
-
 # A stage behind the clock tree sets clock_tree_built before it sources this
 # file, so that the port delays count from the tree's mean arrival. A stage
 # that repairs sets test_ports_free, so that the paths that the case analysis
 # of func mode hides are repaired too.
-read_sdc $stage_sdc
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set_propagated_clock [all_clocks]
-}
+set design_lefs [list $tech_lef $cell_lef $sram_lef]
+set free_ports  {}
 if {[info exists test_ports_free] && $test_ports_free} {
-    unset_case_analysis [get_ports $test_ports]
+    set free_ports $test_ports
 }
-source $rc_setup
-set_dont_use $dont_use
-if {[file extension $stage_input] ne ".v"} {
-    set_routing_layers -signal $signal_layers -clock $clock_layers
-}
+source [file join [file dirname [info script]] .. common open.tcl]
 
 #------------------------------------------------------------------------------
-# Stage output
+# Banks and port registers
 #------------------------------------------------------------------------------
-
-proc save_stage {} {
-    write_db  $::stage_output.odb
-    write_def $::stage_output.def
-}
 
 proc bank_instances {} {
     set banks {}

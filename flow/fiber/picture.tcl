@@ -2,26 +2,13 @@
 # picture.tcl: placement pictures of a saved DEF
 #------------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] settings.tcl]
-
-set layout  $::env(FLOW_INPUT)
-set picture [file normalize $::env(FLOW_OUTPUT)]
-
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $sram_lef
-read_def $layout
+source [file join [file dirname [info script]] picture_load.tcl]
 
 # The partition is fifteen times as long as it is high, so the picture is
 # cut into a west and an east half to keep the rows visible. The density
 # heat map stays empty outside the GUI, so density pictures come from
 # scripts/density_map.py instead.
-set block  [ord::get_db_block]
-set dbu    [$block getDbUnitsPerMicron]
-set die    [$block getDieArea]
-set width  [expr {double([$die dx]) / $dbu}]
-set height [expr {double([$die dy]) / $dbu}]
-set half   [expr {$width / 2}]
+set half [expr {$width / 2}]
 
 foreach {part left right} [list west 0 $half east $half $width] {
     save_image -area [list $left 0 $right $height] -width 1600 \

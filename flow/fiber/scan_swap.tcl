@@ -3,57 +3,10 @@
 #------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] .. common scan.tcl]
 
 # The swap runs on the database before the power grid exists, because the
-# tool's own scan replacement crashes on IHP once the grid is built. The
-# scan flop has the pins of the plain one plus SCD and SCE, so every
-# connection is carried over by pin name.
-
-set block [ord::get_db_block]
-set db    [ord::get_db]
-
-set scan_enable [$block findNet $scan_enable_port]
-if {$scan_enable eq "NULL"} {
-    error "scan_swap: no net on port $scan_enable_port"
-}
-
-set flops {}
-foreach inst [$block getInsts] {
-    if {[dict exists $scan_cells [[$inst getMaster] getName]]} {
-        lappend flops $inst
-    }
-}
-
-set swapped 0
-foreach inst $flops {
-    set name   [$inst getName]
-    set master [$db findMaster [dict get $scan_cells [[$inst getMaster] getName]]]
-    set pins {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$iterm isSpecial]} {
-            lappend pins [[$iterm getMTerm] getName] $net
-        }
-    }
-    odb::dbInst_destroy $inst
-
-    set scan [odb::dbInst_create $block $master $name]
-    foreach {pin net} $pins {
-        [$scan findITerm $pin] connect $net
-    }
-    [$scan findITerm SCE] connect $scan_enable
-    incr swapped
-}
-
-set plain 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isSequential] && ![string match sg13g2_sdf* [$master getName]]
-        && ![string match sg13g2_slgcp* [$master getName]] && ![$master isBlock]} {
-        puts "scan_swap: left as it is: [$inst getName] ([$master getName])"
-        incr plain
-    }
-}
-puts "scan_swap: $swapped flops swapped, $plain sequential cells without a scan twin"
+# tool's own scan replacement crashes on IHP once the grid is built.
+scan_swap $scan_cells $scan_enable_port
 
 save_stage

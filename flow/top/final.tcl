@@ -4,6 +4,7 @@
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] .. common parasitics.tcl]
 
 #------------------------------------------------------------------------------
 # Checks
@@ -21,21 +22,4 @@ write_verilog -remove_cells $filler_cells $stage_output.v
 # Parasitics
 #------------------------------------------------------------------------------
 
-# The kit's rules are nominal. Each corner's file scales their capacitance,
-# as sign-off and the partition do.
-extract_parasitics -ext_model_file $rc_rules
-write_spef $stage_output.nominal.spef
-
-set channel [open $stage_output.nominal.spef r]
-set nominal [read $channel]
-close $channel
-foreach corner {slow typ fast} {
-    set unit "*C_UNIT $capacitance_scale($corner) PF"
-    set text [regsub -line {^\*C_UNIT 1 PF$} $nominal $unit]
-    if {[string first $unit $text] < 0} {
-        error "final: no capacitance unit line to scale in $stage_output.nominal.spef"
-    }
-    set channel [open $stage_output.$corner.spef w]
-    puts -nonewline $channel $text
-    close $channel
-}
+write_corner_spefs $stage_output $rc_rules [array get capacitance_scale]

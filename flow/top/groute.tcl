@@ -6,6 +6,7 @@ set stage_corners {slow fast}
 set ::clock_tree_built 1
 set scan_enable_free 1
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] .. common repair.tcl]
 
 #------------------------------------------------------------------------------
 # Antenna diodes at the partitions
@@ -78,18 +79,8 @@ check_antennas -report_file $stage_output.antenna.rpt
 # Timing on the routes
 #------------------------------------------------------------------------------
 
-estimate_parasitics -global_routing
-repair_design -case_ports
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_on_routes $setup_margin $hold_margin
 
-# Repair moved and added cells, so their routes are made again.
-detailed_placement
-check_placement
-global_route -start_incremental
-global_route -end_incremental
-
-estimate_parasitics -global_routing
 port_balance $stage_output.balance.rpt
 report_worst_slack -max
 report_worst_slack -min

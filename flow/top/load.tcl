@@ -39,44 +39,19 @@ if {[llength $stage_corners] > 1} {
     }
 }
 
-if {[file extension $stage_input] eq ".v"} {
-    read_lef $tech_lef
-    read_lef $cell_lef
-    read_lef $fiber_lef
-    read_verilog $stage_input
-    link_design $design
-} else {
-    read_db $stage_input
-}
-
 # A stage behind the clock tree sets clock_tree_built before it sources this
 # file, so that the port delays count from the tree's mean arrival. A stage
 # that repairs sets scan_enable_free, so that hold is repaired on the scan
 # paths too, which the case analysis of func mode hides.
-read_sdc $stage_sdc
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set_propagated_clock [all_clocks]
-}
+set design_lefs [list $tech_lef $cell_lef $fiber_lef]
+set free_ports  {}
 if {[info exists scan_enable_free] && $scan_enable_free} {
-    unset_case_analysis [get_ports $scan_enable_port]
+    set free_ports $scan_enable_port
 }
-source $rc_setup
-set_dont_use $dont_use
-if {[file extension $stage_input] ne ".v"} {
-    set_routing_layers -signal $signal_layers -clock $clock_layers
-}
+source [file join [file dirname [info script]] .. common open.tcl]
 
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
-
-#------------------------------------------------------------------------------
-# Stage output
-#------------------------------------------------------------------------------
-
-proc save_stage {} {
-    write_db  $::stage_output.odb
-    write_def $::stage_output.def
-}
 
 #------------------------------------------------------------------------------
 # Partitions and lanes
