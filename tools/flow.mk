@@ -20,7 +20,8 @@ GATESYN := gatesyn
 LAYPNR  := laypnr -threads $(FIBER_THREADS) -no_splash -exit
 
 FIBER_STAGES := 1_floorplan 2_macros 3_pins 4_scan_swap 5_grid 6_global 7_scan_stitch 8_place
-FIBER_COMMON := $(FIBER_FLOW)/settings.tcl $(FIBER_FLOW)/load.tcl $(FIBER_SDC)
+FIBER_SHARED := flow/common
+FIBER_COMMON := $(FIBER_FLOW)/settings.tcl $(FIBER_FLOW)/load.tcl $(FIBER_SHARED)/open.tcl $(FIBER_SDC)
 FIBER_STAMPS := $(FIBER_BUILD)/stamps
 
 .PHONY: synth-fiber floorplan-fiber place-fiber fiber report-fiber check-floorplan-fiber \
@@ -67,9 +68,9 @@ synth-fiber: $(FIBER_NETLIST)
 
 # Each stage reads the database of the one before it, runs its script and
 # saves a database and a DEF under the stage's name.
-# $(call fiber_stage,STAGE,SCRIPT,INPUT)
+# $(call fiber_stage,STAGE,SCRIPT,INPUT[,SHARED SCRIPTS])
 define fiber_stage
-$(eval $(call fiber_stamp,$(1),$(FIBER_FLOW)/$(2).tcl $(FIBER_COMMON) $(3),$(1)))
+$(eval $(call fiber_stamp,$(1),$(FIBER_FLOW)/$(2).tcl $(FIBER_COMMON) $(3) $(4),$(1)))
 
 $(FIBER_BUILD)/$(1).odb: $(FIBER_STAMPS)/$(1).sha
 	@mkdir -p $(FIBER_BUILD)/logs
@@ -83,15 +84,15 @@ endef
 $(eval $(call fiber_stage,1_floorplan,floorplan,$(FIBER_NETLIST)))
 $(eval $(call fiber_stage,2_macros,macros,$(FIBER_BUILD)/1_floorplan.odb))
 $(eval $(call fiber_stage,3_pins,pins,$(FIBER_BUILD)/2_macros.odb))
-$(eval $(call fiber_stage,4_scan_swap,scan_swap,$(FIBER_BUILD)/3_pins.odb))
+$(eval $(call fiber_stage,4_scan_swap,scan_swap,$(FIBER_BUILD)/3_pins.odb,$(FIBER_SHARED)/scan.tcl))
 $(eval $(call fiber_stage,5_grid,grid,$(FIBER_BUILD)/4_scan_swap.odb))
 $(eval $(call fiber_stage,6_global,global,$(FIBER_BUILD)/5_grid.odb))
-$(eval $(call fiber_stage,7_scan_stitch,scan_stitch,$(FIBER_BUILD)/6_global.odb))
+$(eval $(call fiber_stage,7_scan_stitch,scan_stitch,$(FIBER_BUILD)/6_global.odb,$(FIBER_SHARED)/scan.tcl))
 $(eval $(call fiber_stage,8_place,place,$(FIBER_BUILD)/7_scan_stitch.odb))
 $(eval $(call fiber_stage,9_cts,cts,$(FIBER_BUILD)/8_place.odb))
-$(eval $(call fiber_stage,10_groute,groute,$(FIBER_BUILD)/9_cts.odb))
+$(eval $(call fiber_stage,10_groute,groute,$(FIBER_BUILD)/9_cts.odb,$(FIBER_SHARED)/repair.tcl))
 $(eval $(call fiber_stage,11_droute,droute,$(FIBER_BUILD)/10_groute.odb))
-$(eval $(call fiber_stage,12_final,final,$(FIBER_BUILD)/11_droute.odb))
+$(eval $(call fiber_stage,12_final,final,$(FIBER_BUILD)/11_droute.odb,$(FIBER_SHARED)/parasitics.tcl))
 
 # The final stage also writes the netlist, the abstract, the GDS and the
 # parasitics of each corner beside its database.

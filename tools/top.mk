@@ -22,7 +22,8 @@ TOP_RTL ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sy
 TOP_LAYPNR  := laypnr -threads $(TOP_THREADS) -no_splash -exit
 TOP_PICTURE := QT_QPA_PLATFORM=offscreen openroad -threads $(TOP_THREADS) -no_splash -exit
 
-TOP_COMMON  := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/load.tcl $(TOP_FLOW)/lanes.tcl $(TOP_SDC) \
+TOP_SHARED  := flow/common
+TOP_COMMON  := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/load.tcl $(TOP_SHARED)/open.tcl $(TOP_FLOW)/lanes.tcl $(TOP_SDC) \
                $(FIBER_LEF) $(FIBER_LIBS)
 TOP_STAMPS  := $(TOP_BUILD)/stamps
 TOP_ENV      = FLOW_SDC=$(TOP_SDC) FIBER_VIEWS=$(FIBER_VIEWS)
@@ -89,14 +90,14 @@ endef
 $(eval $(call top_stage,1_floorplan,floorplan,$(TOP_NETLIST)))
 $(eval $(call top_stage,2_pins,pins,$(TOP_BUILD)/1_floorplan.odb))
 $(eval $(call top_stage,3_grid,grid,$(TOP_BUILD)/2_pins.odb))
-$(eval $(call top_stage,4_1_scan_swap,scan_swap,$(TOP_BUILD)/3_grid.odb))
+$(eval $(call top_stage,4_1_scan_swap,scan_swap,$(TOP_BUILD)/3_grid.odb,$(TOP_SHARED)/scan.tcl))
 $(eval $(call top_stage,4_2_global,global,$(TOP_BUILD)/4_1_scan_swap.odb))
-$(eval $(call top_stage,4_3_scan_stitch,scan_stitch,$(TOP_BUILD)/4_2_global.odb))
+$(eval $(call top_stage,4_3_scan_stitch,scan_stitch,$(TOP_BUILD)/4_2_global.odb,$(TOP_SHARED)/scan.tcl))
 $(eval $(call top_stage,4_place,place,$(TOP_BUILD)/4_3_scan_stitch.odb))
 $(eval $(call top_stage,5_cts,cts,$(TOP_BUILD)/4_place.odb))
-$(eval $(call top_stage,6_groute,groute,$(TOP_BUILD)/5_cts.odb))
+$(eval $(call top_stage,6_groute,groute,$(TOP_BUILD)/5_cts.odb,$(TOP_SHARED)/repair.tcl))
 $(eval $(call top_stage,7_droute,droute,$(TOP_BUILD)/6_groute.odb))
-$(eval $(call top_stage,8_final,final,$(TOP_BUILD)/7_droute.odb))
+$(eval $(call top_stage,8_final,final,$(TOP_BUILD)/7_droute.odb,$(TOP_SHARED)/parasitics.tcl))
 
 # The final stage also writes the netlist and the parasitics of each corner.
 TOP_FINAL := $(TOP_BUILD)/8_final
