@@ -1,4 +1,5 @@
 name,figure,value
+das_fiber,bench_fiber_channels_per_cycle,2
 das_fiber,cell_area_um2,724664
 das_fiber,core_area_um2,1.66756e+06
 das_fiber,die_area_um2,1.66884e+06
