@@ -14,9 +14,11 @@ four 512x64 SRAMs) is hardened once and placed four times under the top
 
 **Status: not signed off.** Both levels are routed to GDS at full size on
 the designed floorplan, with no router marker and positive slack in both
-modes at both corners, and the RTL is frozen. The partition's last whole
-sign-off run failed only its register check, since mended, and its record;
-the top's whole run has not been completed. See Open items.
+modes at both corners, and the RTL is frozen. The whole sign-off run of the
+final partition layout passed 29 checks, DRC, LVS, gate simulation,
+mutants, power and IR drop among them, and failed only its record, for a
+figure since recorded (run record `das_fiber_signoff_2`). The top's whole
+run has not been completed. See Open items.
 
 ## Targets and results
 
@@ -29,7 +31,7 @@ are in `runs/`, the run table in `runs/runs.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 8.0 ns | partition +0.509 ns setup, top +1.021 ns; flat across both levels, worst bus +0.925 ns (core reset trunk) | das_fiber_signoff_1, das_top_first_route, `make flat-timing` |
+| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 8.0 ns | partition +0.509 ns setup, top +1.021 ns; flat across both levels, worst bus +0.925 ns (core reset trunk) | das_fiber_signoff_2, das_top_first_route, `make flat-timing` |
 | Hold at the fast corner | 50 ps uncertainty | partition +0.105 ns, top +0.116 ns; flat, worst bus +0.034 ns (raw_in) | same |
 | Ring clock and scan shift | 40 ns | met in both modes at both corners (partition shift +2.33 ns) | das_fiber_signoff_1 |
 | Port registers against the mean clock arrival | 300 ps | top columns 105 ps, partition 70 ps | das_top_first_route |
@@ -40,7 +42,7 @@ are in `runs/`, the run table in `runs/runs.csv`.
 | Outline | 3.5:1 | 5,212.32 x 1,489.32 um (3.50), 7.76 mm2 | das_top_first_route |
 | Partition utilization (cells over core beside macros) | 63% | 62.9% at floorplan | das_fiber_signoff_1 |
 | Channels between partitions | at most 40 um | 37.8 um | das_top_first_route |
-| Static IR drop | 1.5% a level | partition 0.08%; top not yet run | das_fiber_signoff_1 |
+| Static IR drop | 1.5% a level | partition 0.08% (first sign-off), passed again in the second; top not yet run | das_fiber_signoff_1, das_fiber_signoff_2 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 28 / 20, partition 29 / 15 | verification document, section 9 |
 | Coverage, lines / branches | 90% / 90% | top 99.8% / 99.1%, partition 100% / 99.4% | same |
 
@@ -72,10 +74,9 @@ whose SIGNOFF PASS alone counts as signed off. `build/` is the build folder.
 
 Every sign-off miss is listed in `signoff/pending` with its figure.
 
-- The whole `signoff run` of the final partition layout, written to
-  `runs/signoff.csv` with `--record`; its last whole run (previous layout)
-  failed `rtl`, a reader fault that the repacked CORDIC flags removed, and
-  `record`.
+- A whole `signoff run` of the final partition layout with its record
+  complete; the last whole run failed only `record`, for the throughput
+  figure that is now in `runs/signoff.csv`.
 - The whole `signoff run` of the top: DRC, LVS, gate simulation, power, IR
   drop and `levels` have not been judged at the top. Its other groups passed
   when run alone.
