@@ -33,8 +33,10 @@ SIGNOFF_STEPS := fiber-gds views-fiber top signoff-fiber signoff-top check-floor
 
 .PHONY: signoff-fiber signoff-top
 
+# The top's levels check reads the partition's run where its configuration
+# names it
 signoff-fiber:
-	signoff run signoff/das_fiber.toml --out $(SIGNOFF_OUT)/das_fiber
+	signoff run signoff/das_fiber.toml --out build/das_fiber/signoff
 
 signoff-top:
 	signoff run signoff/das_top.toml --out $(SIGNOFF_OUT)/das_top
