@@ -72,5 +72,17 @@ Signal wire                     1,929 mm
 ======
 
 The throughput figure was written to ``runs/signoff.csv`` by a bench-only
-run with ``--record``, and a second whole run was started on the same
-layout.
+run with ``--record``, and a second whole run on the same layout and RTL
+(commit ``6a87268`` for the record, the layout and RTL of ``913783e``)
+passed every check:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS das_fiber: 30 passed; not applicable: frozen, rebuilt,
+   levels, faults
+
+The kit's extra DRC rules were left out of both runs (``[decks]``), as at a
+release; they passed on the layout before the last hold repair.
