@@ -450,6 +450,20 @@ are disabled by ``test_mode``. Every flop is a scan flop. Each partition has
 one chain on ``clk`` and one on ``ring_clk``, and the top has one of each for
 its own flops (Interface, section 2).
 
+With ``test_mode`` high and ``scan_en`` low the design runs as in function
+mode, with two differences. Every reset synchronizer is bypassed, so a domain
+is held in reset exactly while its reset pin is low and leaves reset at the
+release of the pin, without the two edges of section 7.2. Every bank is
+parked: it is neither read nor written, and its read data keeps its last
+value. The state in the banks is therefore unchanged while ``test_mode`` is
+high. The rest of the core domain carries on, so a pulse in test mode still
+moves the priming mark and can set ``SHORT_PULSE``. Results given while
+``test_mode`` is high, and until the datapath has drained after it falls, are
+not defined. The datapath has drained 64 clk cycles after its last sample.
+``test_mode`` must change only on a drained datapath, because a write still in
+flight when it rises is lost and one left from a parked read when it falls
+would store an undefined state.
+
 8. Throughput and latency
 =========================
 
