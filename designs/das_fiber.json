@@ -68,7 +68,7 @@
       "+case=core_reset",
       "+case=ring_reset",
       "+case=config_midpulse",
-      "+test=ring"
+      "+test=ring,test_mode"
     ]
   },
   "spec": "doc/specification.rst",

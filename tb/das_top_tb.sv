@@ -18,6 +18,7 @@ module das_top_tb;
   localparam int  ERRORS_SHOWN = 20;
   localparam int  ERROR_TAIL   = 100;
   localparam int  SETTLE_LINES = 32;
+  localparam int  TEST_DRAIN   = 64;
   localparam real RING_PERIOD  = 40.2;
 
   // Ring edges start off the 200 ps grid on which every clk event lies, so
@@ -105,7 +106,8 @@ module das_top_tb;
   string  case_name = "";
   string  case_dir = "";
   string  test_name = "";
-  bit     ring_run = 1'b0;
+  string  own_tests [$];
+  bit     own_run = 1'b0;
   bit     measure = 1'b0;
   int     case_lines = 0;
   int     stimulus_file = 0;
@@ -139,7 +141,8 @@ module das_top_tb;
     $display("ring frames: %0d sent to return, %0d returned, %0d dropped by a ring reset", ring_sent, ring_received,
              ring_dropped);
     for (int fiber = 0; fiber < FIBERS; fiber++)
-      $display("fiber %0d: %0d of %0d beats judged", fiber, beats_seen[fiber], expected_count[fiber]);
+      $display("fiber %0d: %0d of %0d beats judged, %0d ignored around test mode", fiber, beats_seen[fiber],
+               expected_count[fiber], beats_ignored[fiber]);
     if (errors == 0 && measure)
       print_figure();
     if (errors == 0)
@@ -328,9 +331,10 @@ module das_top_tb;
   // Line driver
   // ==========================================================================
 
-  // Inputs of ring runs, set by the ring sequence
+  // Inputs of the testbench's own runs, set by their sequences
   bit           hold_core_reset = 1'b0;
   bit           hold_ring_reset = 1'b0;
+  bit           hold_test_mode = 1'b0;
   logic [231:0] test_samples = '0;
 
   logic [231:0] raw_history [3] = '{default: '0};
@@ -358,6 +362,7 @@ module das_top_tb;
     end
     rst_n      = !bits[232];
     ring_rst_n = !bits[233];
+    test_mode  = bits[234];
     raw_in     = raw_pattern(line);
     raw_history[line % 3] = raw_in;
   endtask
@@ -370,8 +375,8 @@ module das_top_tb;
         @(posedge clk);
         #(clk_period / 4.0);
       end
-      if (ring_run)
-        apply_line(applied_line + 1, {2'b00, hold_ring_reset, hold_core_reset, test_samples});
+      if (own_run)
+        apply_line(applied_line + 1, {1'b0, hold_test_mode, hold_ring_reset, hold_core_reset, test_samples});
       else
         apply_line(applied_line + 1, stimulus_line(applied_line + 1));
       applied_line++;
@@ -388,6 +393,11 @@ module das_top_tb;
   bit          latency_known = 1'b0;
   int          latency = 0;
   int          beats_seen [FIBERS] = '{default: 0};
+
+  // Results are not defined while test_mode is high and until the datapath
+  // has drained after it falls.
+  int          test_mode_line = -TEST_DRAIN - 1;
+  int          beats_ignored [FIBERS] = '{default: 0};
 
   // Throughput window
   int          window_beats [FIBERS] = '{default: 0};
@@ -481,6 +491,8 @@ module das_top_tb;
       check_raw(applied_line);
       if (!rst_n)
         core_reset_seen = 1'b1;
+      if (test_mode)
+        test_mode_line = applied_line;
       if (core_reset_seen) begin
         for (int fiber = 0; fiber < FIBERS; fiber++) begin
           if (!rst_n) begin
@@ -488,6 +500,9 @@ module das_top_tb;
               fail($sformatf("fiber %0d: res%0d_valid high at edge %0d during a core reset",
                              fiber, fiber, applied_line));
             close_burst(fiber);
+          end else if (applied_line <= test_mode_line + TEST_DRAIN) begin
+            if (res_valid[fiber])
+              beats_ignored[fiber]++;
           end else if (res_valid[fiber]) begin
             check_beat(fiber, applied_line);
           end else begin
@@ -986,6 +1001,141 @@ module das_top_tb;
   endtask
 
   // ==========================================================================
+  // Test mode run
+  // ==========================================================================
+
+  localparam int TEST_PAIRS = 32;
+  localparam int REST_SEED  = 7;
+
+  // Every fiber gets 32 pairs at M = 1 and its own gauge length.
+  task automatic configure_fibers();
+    for (int fiber = 0; fiber < FIBERS; fiber++) begin
+      ring_write(fiber, 0, 8'(10 * fiber));
+      ring_write(fiber, 2, 8'(TEST_PAIRS - 1));
+      ring_write(fiber, 3, 8'h00);
+    end
+    ring_wait(60);
+    read_all_nodes();
+    wait_ring_quiet();
+  endtask
+
+  // One pulse of TEST_PAIRS beats on every fiber, with samples drawn from
+  // the seed. A pulse of the rest seed repeats the same phases, so a channel
+  // primed by one gives 0 in every later one (Specification, section 3.5).
+  task automatic test_pulse(input int seed, input bit expect_beats, input bit second_flag = 1'b0);
+    logic [63:0] noise;
+    int          start;
+    start = applied_line + 1;
+    if (expect_beats)
+      for (int fiber = 0; fiber < FIBERS; fiber++)
+        for (int pair = 0; pair < TEST_PAIRS; pair++) begin
+          expected[fiber].push_back('{pair == 0, 32'h0, start + pair});
+          expected_count[fiber]++;
+        end
+    for (int beat = 0; beat < TEST_PAIRS; beat++) begin
+      test_samples = '0;
+      for (int fiber = 0; fiber < FIBERS; fiber++) begin
+        noise = mix(64'(seed) << 32 | 64'(beat * FIBERS + fiber));
+        test_samples[58 * fiber +: 58] = {1'b1, beat == 0 || second_flag && beat == 10, noise[55:0]};
+      end
+      core_lines(1);
+    end
+    test_samples = '0;
+    core_lines(4);
+  endtask
+
+  task automatic wait_beats();
+    while (beats_pending())
+      @(negedge clk);
+    core_lines(TEST_DRAIN);
+  endtask
+
+  // test_mode changes only on a drained datapath.
+  task automatic set_test_mode(input bit value);
+    core_lines(TEST_DRAIN);
+    hold_test_mode = value;
+    core_lines(TEST_DRAIN);
+  endtask
+
+  task automatic test_mode_sequence();
+
+    // Start in function mode, both domains in reset
+    reset_registers();
+    clear_status();
+    hold_test_mode  = 1'b0;
+    hold_core_reset = 1'b1;
+    hold_ring_reset = 1'b1;
+    core_lines(12);
+    hold_core_reset = 1'b0;
+    hold_ring_reset = 1'b0;
+    ring_wait(60);
+
+    // Prime, then a checked pulse at rest
+    configure_fibers();
+    test_pulse(REST_SEED, 1'b0);
+    test_pulse(REST_SEED, 1'b1);
+    wait_beats();
+
+    // Parked banks: pulses of other phases in test mode leave every state
+    // as it was, so the next pulse at rest still gives 0.
+    set_test_mode(1'b1);
+    for (int pulse = 1; pulse <= 3; pulse++)
+      test_pulse(REST_SEED + 97 * pulse, 1'b0);
+    set_test_mode(1'b0);
+    test_pulse(REST_SEED, 1'b1);
+    wait_beats();
+
+    // SHORT_PULSE on every fiber
+    test_pulse(REST_SEED, 1'b1, 1'b1);
+    wait_beats();
+    ring_wait(10);
+    for (int fiber = 0; fiber < FIBERS; fiber++)
+      status_value[fiber] = 8'h01;
+    for (int node = 0; node < NODES; node++)
+      ring_read(node, 5);
+    wait_ring_quiet();
+
+    // Core reset in test mode: SHORT_PULSE cleared, and the next pulse
+    // primes again under the fresh copy.
+    set_test_mode(1'b1);
+    hold_core_reset = 1'b1;
+    core_lines(12);
+    hold_core_reset = 1'b0;
+    ring_wait(60);
+    clear_status();
+    for (int node = 0; node < NODES; node++)
+      ring_read(node, 5);
+    wait_ring_quiet();
+    set_test_mode(1'b0);
+    test_pulse(REST_SEED, 1'b0);
+    test_pulse(REST_SEED, 1'b1);
+    wait_beats();
+
+    // Ring reset in test mode: every register back to its reset value. No
+    // frame is sent within 60 ring cycles of the release, so the two edges
+    // that the bypass saves change nothing.
+    set_test_mode(1'b1);
+    for (int node = 0; node < NODES; node++)
+      write_node(node, 2);
+    ring_wait(60);
+    read_all_nodes();
+    wait_ring_quiet();
+    ring_wait(4);
+    ring_reset_lines(20);
+    reset_registers();
+    ring_wait(60);
+    read_all_nodes();
+    wait_ring_quiet();
+
+    // Function mode again: configure, prime and check
+    set_test_mode(1'b0);
+    configure_fibers();
+    test_pulse(REST_SEED, 1'b0);
+    test_pulse(REST_SEED, 1'b1);
+    wait_beats();
+  endtask
+
+  // ==========================================================================
   // Throughput figure
   // ==========================================================================
 
@@ -1044,16 +1194,45 @@ module das_top_tb;
     wait (applied_line >= settle);
   endtask
 
-  task automatic run_ring();
-    ring_sequence();
-    wait_ring_quiet();
-    core_lines(SETTLE_LINES);
+  // Own tests run one after the other in a single run.
+  task automatic run_own();
+    foreach (own_tests[index]) begin
+      $display("test %s", own_tests[index]);
+      if (own_tests[index] == "ring")
+        ring_sequence();
+      else
+        test_mode_sequence();
+      wait_ring_quiet();
+      core_lines(SETTLE_LINES);
+    end
   endtask
+
+  function automatic void split_tests(input string text);
+    int first;
+    first = 0;
+    for (int index = 0; index <= text.len(); index++)
+      if (index == text.len() || text[index] == ",") begin
+        own_tests.push_back(text.substr(first, index - 1));
+        first = index + 1;
+      end
+    foreach (own_tests[index])
+      if (own_tests[index] != "ring" && own_tests[index] != "test_mode")
+        fail($sformatf("unknown test %s: give ring, test_mode or both, separated by a comma", own_tests[index]));
+  endfunction
+
+  function automatic real own_limit();
+    real limit;
+    limit = 0.0;
+    foreach (own_tests[index])
+      limit += own_tests[index] == "ring" ? 400_000.0 : 200_000.0;
+    return limit;
+  endfunction
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
-    if ($value$plusargs("test=%s", test_name) && test_name == "ring") begin
-      ring_run = 1'b1;
+    if ($value$plusargs("test=%s", test_name)) begin
+      split_tests(test_name);
+      own_run = 1'b1;
       hold_core_reset = 1'b1;
       hold_ring_reset = 1'b1;
     end else if ($value$plusargs("case=%s", case_name)) begin
@@ -1063,14 +1242,14 @@ module das_top_tb;
       read_ring_commands();
       stimulus_file = open_case_file("stimulus.hex");
     end else begin
-      fail("no run chosen: give +case=NAME or +test=ring");
+      fail("no run chosen: give +case=NAME or +test=ring,test_mode");
       finish_run();
     end
     if (errors != 0)
       finish_run();
     files_ready = 1'b1;
-    if (ring_run)
-      run_ring();
+    if (own_run)
+      run_own();
     else
       run_case();
     end_checks();
@@ -1088,7 +1267,7 @@ module das_top_tb;
   initial begin
     real limit;
     wait (files_ready);
-    limit = ring_run ? 400_000.0 : (case_lines + DRAIN_LINES + 1000) * clk_period;
+    limit = own_run ? own_limit() : (case_lines + DRAIN_LINES + 1000) * clk_period;
     #(limit);
     fail($sformatf("watchdog: no verdict after %.0f ns", limit));
     finish_run();
