@@ -19,16 +19,18 @@ each entry of ``bench.plusargs`` in ``design.json``.
 
 A run is chosen by one plusarg. ``+case=NAME`` replays the case in
 ``tests/cases/NAME/``, which the reference model writes (Bixbyite-DAS
-Reference Model, for the format of its files). ``+test=ring`` runs the
-testbench's own test of the register ring, which needs no case.
-``+period_ns`` sets the clk period (8 ns by default).
+Reference Model, for the format of its files). ``+test=LIST`` runs the
+testbench's own tests, which need no case, one after the other in the order
+given: ``ring`` for the register ring and ``test_mode`` for test mode
+(section 5). ``+period_ns`` sets the clk period (8 ns by default).
 
 Every run ends with ``BENCH PASS``, or with ``BENCH FAIL:`` and the first
 error as its last line. Each error is printed with its line, time, fiber or
 ring frame, and the values expected and seen. After the first error the run
 goes on for 100 clk cycles, or until 20 errors, and then stops. A watchdog
 ends a case run that has no verdict after its lines plus 4,000 clk cycles,
-and the ring run after 400 us.
+and an own run after 400 us for the ring test and 200 us for the test-mode
+test.
 
 2. Stimulus and timing
 ======================
@@ -69,7 +71,9 @@ In a case run every line of ``stimulus.hex`` sets the four sample ports,
 ``rst_n`` (bit 232) and ``ring_rst_n`` (bit 233). After the last line the
 sample ports are idle and both resets are released. ``raw_in`` gets a new
 pseudo-random 232-bit word on every line, derived from the line number alone.
-``scan_en``, ``test_mode`` and ``scan_in`` are held at 0 in every run.
+``scan_en`` and ``scan_in`` are held at 0 in every run. ``test_mode`` is
+held at 0 in every run except during the test-mode test, which drives it on
+bit 234 of its lines. A case line must have bits 235 and 234 at 0.
 
 Each command of ``ring.txt`` is sent as a 3-byte frame, with byte 0 driven
 right after the first ring edge that follows the application of its line, and
@@ -106,6 +110,9 @@ No extra beat          a valid beat before the next expected beat is due, or aft
                        the last one, is an error
 No missing beat        an expected beat that has not come by its edge is an error,    Specification 5.3
                        and so is any beat left when the run ends
+Test mode              a beat at an edge whose line has ``test_mode`` high, or within Specification 7.3
+                       64 lines after the last such line, is counted and not judged;
+                       every other edge is judged as above
 Core reset             ``resN_valid`` is 0 at every edge of a line with ``rst_n`` low Specification 7.2
 Raw bus                ``raw_out`` at edge i equals ``raw_in`` of line i - 2, at      Specification 5.2
                        every edge from edge 2 and through every reset
@@ -130,9 +137,10 @@ or the end of a ring reset.
 4. Runs
 =======
 
-The twelve runs are listed below with what each drives, what it checks in
-particular and what it covers. Every case run also makes the checks of
-section 3. The cases are described in the Bixbyite-DAS Reference Model
+Sign-off takes at most twelve runs of the bench, so the two own tests share
+the twelfth run. The runs are listed below with what each drives, what it
+checks in particular and what it covers. Every case run also makes the checks
+of section 3. The cases are described in the Bixbyite-DAS Reference Model
 document. The last column gives the findings of the design review of the
 architecture plan that each run answers.
 
@@ -169,7 +177,9 @@ Plusargs                   Drives                                     Checks in 
                                                                       dropped
 ``+case=config_midpulse``  configuration written in mid-pulse         applied at the next accepted start,      2.3, 6.3
                                                                       which primes again
-``+test=ring``             the register ring alone (section 5)        registers, frames and resets of the ring 6, 7.2
+``+test=ring,test_mode``   the register ring alone (section 5.1),     registers, frames and resets of the      6, 7.2, 7.3
+                           then test mode on every fiber (section     ring; banks parked and resets bypassed
+                           5.2)                                       in test mode
 ========================== ========================================== ======================================== ============== ======
 
 The review also asks for assertions on the write buffer and on a read that
@@ -177,10 +187,13 @@ meets its own channel's pending write. They stand in the RTL (section 6) and
 are evaluated in every run, the back-to-back run with its pulses of 625 and 33
 beats among them.
 
-5. Ring run
-===========
+5. Own tests
+============
 
-The ring run holds the sample ports idle except in step 3, and compares every
+5.1 Ring test
+-------------
+
+The ring test holds the sample ports idle except in step 3, and compares every
 returned frame with a model of the registers of Interface, section 3, kept in
 the testbench. Frames follow each other with one idle ring cycle between
 them. The steps are given below in order.
@@ -212,6 +225,53 @@ them. The steps are given below in order.
 12  a 24-byte write frame through a ring reset that ends in      nothing of the cut frame leaves, the next
     mid-frame, then a write to node 2                            frame is taken
 === ============================================================ ============================================
+
+5.2 Test-mode test
+------------------
+
+The test-mode test checks the two effects of ``test_mode`` in Specification,
+section 7.3, on all four fibers at once, so that the partition's own sign-off
+sees them in ``u_fiber0``. Every fiber is configured for 32 pairs at M = 1,
+with G of 1, 11, 21 and 31 on fibers 0 to 3. Every pulse has 32 beats with a
+valid gap of 4 lines after it. A pulse at rest repeats the samples of the
+first pulse, so a channel primed by one pulse gives 0 in every later pulse at
+rest (Specification, section 3.5), and the testbench expects a beat of phase
+0 on lines ``S`` to ``S + 31`` of a pulse that starts on line S, with
+``res_pulse`` on the first. ``test_mode`` changes at least 64 lines after
+the last sample and is then held for 64 lines before anything else happens,
+so the datapath has drained on both sides. The steps are given below in order.
+
+=== ============================================================ ============================================
+#   Step                                                         Expected
+=== ============================================================ ============================================
+1   both resets for 12 lines, then 60 ring cycles, then GAUGE    registers read back as written
+    and PAIRS of every fiber written and every register read
+2   two pulses at rest                                           no beat from the first, 32 beats of 0 from
+                                                                 the second
+3   ``test_mode`` high, three pulses with other samples, then    beats not judged
+    ``test_mode`` low
+4   a pulse at rest                                              32 beats of 0, as the banks kept their
+                                                                 state
+5   a pulse at rest with a second pulse flag 10 beats after the  32 beats of 0, STATUS 0x01 at nodes 0 to 3
+    first, then read STATUS of every node
+6   ``test_mode`` high, a core reset of 12 lines, 60 ring        STATUS 0x00 at every node
+    cycles, read STATUS of every node
+7   ``test_mode`` low, two pulses at rest                        no beat from the first, which primes again
+                                                                 under the fresh copy, 32 beats of 0 from
+                                                                 the second
+8   ``test_mode`` high, every writable register of every node    the pattern read back, then every register
+    written with a pattern and read, a ring reset of 20 lines,   at its reset value
+    60 ring cycles, every register read
+9   ``test_mode`` low, step 1's configuration written again,     no beat from the first, 32 beats of 0 from
+    two pulses at rest                                           the second
+=== ============================================================ ============================================
+
+No frame is sent during a reset or within 60 ring cycles after it, so the
+outcome does not depend on the two edges that the bypass saves at the
+release.
+
+The test takes 81 us of simulated time (about 0.3 s), and the twelfth run
+with both own tests 202 us (about 0.8 s).
 
 6. Assertions in the RTL
 ========================
@@ -284,19 +344,25 @@ Sign-off runs the twelve runs against mutants drawn from the RTL, at two
 levels. The top's draw (``signoff run signoff/das_top.toml --only mutants``)
 is taken over every module of the top and all four partitions. The
 partition's draw (``signoff/das_fiber.toml``) is taken over ``das_fiber``
-alone and runs the same bench, with each mutant placed in ``dut.u_fiber0``. The results of the default draws are given below, from
-runs of sign-off 1.6d on the RTL with the one-entry write buffer and the
-cases of this revision.
+alone and runs the same bench, with each mutant placed in ``dut.u_fiber0``.
+The results of the default draws are given below, from runs of sign-off 1.6d
+on the RTL with the one-entry write buffer and the cases of this revision,
+before and after the test-mode test was added to the twelfth run. In the
+partition's draw over all modules, two mutants were set aside by sign-off's
+rule for a RAM's idle pins and drawn again in both runs.
 
-=========== ======== ============ =========== =========== ======
-Level       Draw     Caught       Proved      Survivors   Bar
-                                  equivalent
-=========== ======== ============ =========== =========== ======
-das_top     all      28 of 30     1           2           26
-das_top     control  20 of 20     2           0           14
-das_fiber   all      29 of 30     1           1           26
-das_fiber   control  15 of 20     0           5           14
-=========== ======== ============ =========== =========== ======
+=========== ======== ============ ============ =========== =========== ======
+Level       Draw     Caught       Caught       Proved      Survivors   Bar
+                     before       after        equivalent  after
+=========== ======== ============ ============ =========== =========== ======
+das_top     all      28 of 30     28 of 30     1           2           26
+das_top     control  20 of 20     20 of 20     2           0           14
+das_fiber   all      29 of 30     30 of 30     1           0           26
+das_fiber   control  16 of 20     17 of 20     0           3           14
+=========== ======== ============ ============ =========== =========== ======
+
+The runs took 234 s before and 331 s after at the partition, and 519 s and
+584 s at the top, on three cores.
 
 Before the cases were extended, the top's draw caught 24 of 30 and 18 of
 20. The cases changed as follows, and the table gives the earlier survivors
@@ -319,12 +385,11 @@ average         samples at full scale, sums of 2^30 at M = 8 no earlier survivor
 -------------
 
 Every survivor of the default draws is listed below with the reason that no
-case catches it. The first six change no output for any input in function
-mode. The last two change only the cycle in which a configuration reaches
-the core domain, which the specification does not fix. The proof of
-sign-off leaves all of them undecided. It cuts instances such as the reset
-synchronizer out of the design, and it does not bound x through the CORDIC
-stages within its time.
+run catches it. The first three change no output for any input. The last two
+change only the cycle in which a configuration reaches the core domain, which
+the specification does not fix. The proof of sign-off leaves all of them
+undecided. It cuts instances such as the reset synchronizer out of the
+design, and it does not bound x through the CORDIC stages within its time.
 
 ================================================ ==========================================================
 Mutant                                           Reason
@@ -341,21 +406,11 @@ its reset. Top, all, fiber 2.                    ``chan_start`` is a register of
                                                  domain in reset over at least two rising edges of clk
                                                  (Specification, section 7.2), so ``issue_start`` loads 0
                                                  in every reset and leaves it with its reset value.
-``cordic_atan.sv:69``, ``stage_config`` without  A stale configuration flag left in the pipeline by a short
-its reset. Partition, control.                   core reset reaches the engine only in rows whose start
-                                                 flag was reset, and the engine reads the flag only
-                                                 together with the start flag (the mark at a pulse start
-                                                 and the priming row), so it is never used.
 ``spatial_avg.sv:84``, the slot compare of lane  Lane 0 then also loads in the windows of slot 1. Every
 0 stuck true. Partition, control.                window restarts its sum on its first beat, and the CORDIC
                                                  takes lane 0's sum at the edge after the window's last
                                                  beat, the edge at which the first extra load could change
                                                  it, so the sum it takes is unchanged.
-``reset_sync.sv:27``, the pin reset of the ring  The arm is used only with ``test_mode`` high, in scan
-synchronizer in its ``test_mode`` arm stuck at   shift, which every run holds low.
-1. Partition, all.
-``sram_512x64.sv:20``, ``test_mode`` stuck at 0  As above, ``test_mode`` is low in function mode, so the
-at the bank enable. Partition, control.          stuck value is the value it has.
 ``sync_2ff.sv:18``, the first stage of           After a core reset during which a transfer is pending, the
 ``u_request_sync`` without its reset. Partition, core takes the fresh copy one clk cycle earlier. Only the
 control.                                         cycle in which a configuration arrives changes, which the
@@ -373,12 +428,56 @@ control.                                         cycle in which a configuration 
                                                  in the specification.
 ================================================ ==========================================================
 
-One more survivor of the earlier draw is of the same kind, although the
-present draws do not hold it. The delay line of ``gauge_delay`` without its
+Two more survivors of earlier draws are of the same kind, although the
+present draws do not hold them. The delay line of ``gauge_delay`` without its
 reset changes nothing. The line shifts only on valid beats, and the copy of
 a sample less than G samples into its pulse is replaced by zero
 (Specification, section 3.1), so no value from before a reset or from an
-earlier pulse is ever selected.
+earlier pulse is ever selected. ``stage_config`` of ``cordic_atan`` without
+its reset changes nothing either. A stale configuration flag left in the
+pipeline by a short core reset reaches the engine only in rows whose start
+flag was reset, and the engine reads the flag only together with the start
+flag (the mark at a pulse start and the priming row), so it is never used.
+
+Two survivors of the partition's draw were answered by the test-mode test
+(section 5.2), because every other run holds ``test_mode`` low. They are
+listed below with the step that catches each.
+
+================================================ ==========================================================
+Mutant                                           Caught by
+================================================ ==========================================================
+``reset_sync.sv:27``, the pin reset of the ring  Step 8. The ring reset in test mode never reaches the
+synchronizer in its ``test_mode`` arm stuck at   registers of node 0, which read back with the pattern.
+1. Partition, all.
+``sram_512x64.sv:20``, ``test_mode`` stuck at 0  Step 4. The pulses of step 3 are written into the banks,
+at the bank enable. Partition, control.          so the pulse at rest gives phases other than 0.
+================================================ ==========================================================
+
+Each was also shown to fail the run with the same change made by hand in a
+scratch copy of the repository under ``build/`` (never in ``rtl/``), with
+the partition's bench check run from that copy. The same was done for the
+core synchronizer, whose mutant is not in the present draws. The changes
+and the first error of each failing run are given below.
+
+.. code-block:: text
+
+   git archive HEAD | tar -x -C build/bad_bank
+   sed -i 's/\.A_MEN       (enable & ~test_mode),/.A_MEN       (enable),/' build/bad_bank/rtl/sram_512x64.sv
+   cd build/bad_bank && signoff run signoff/das_fiber.toml --only bench --out ../bench_bad_bank -j 3
+
+============================== ========================================== ==========================================
+Change in the scratch copy     Edit                                       First error of ``test=ring,test_mode``
+============================== ========================================== ==========================================
+Bank enable without test mode  ``.A_MEN (enable)`` in ``sram_512x64``     fiber 0 beat 32 (line 17809) at edge
+                                                                          17843: expected pulse 1 phase 00000000,
+                                                                          got pulse 1 phase fad60000
+Ring reset held off in test    ``.rst_n (ring_rst_n | test_mode)``        ring frame 772 (read node 0 address 00):
+mode                           at ``u_ring_reset_sync`` of ``das_fiber``   expected fb 00 00, got fb 00 15
+Core reset held off in test    ``.rst_n (rst_n | test_mode)`` at          ring frame 674 (read node 0 address 05):
+mode                           ``u_core_reset_sync`` of ``das_fiber``     expected fb 05 00, got fb 05 01
+============================== ========================================== ==========================================
+
+Every other run passed in each copy, as ``test_mode`` is low in them.
 
 9.3 Coverage
 ------------
@@ -389,24 +488,28 @@ CONFIG --only coverage``). No exclusion is used at either level.
 =========== ================ ================ ==========================================
 Level       Lines            Branches         Not reached
 =========== ================ ================ ==========================================
-das_top     565 of 566,      210 of 212,      ``reset_sync.sv:27`` (``test_mode`` arm),
-            99.8%            99.1%            ``top_regs.sv:66`` (``default`` arm)
-das_fiber   458 of 458,      163 of 164,      ``reset_sync.sv:27`` (``test_mode`` arm)
-            100%             99.4%
+das_top     565 of 566,      211 of 212,      ``top_regs.sv:66`` (``default`` arm)
+            99.8%            99.5%
+das_fiber   458 of 458,      164 of 164,      nothing
+            100%             100%
 =========== ================ ================ ==========================================
 
-The ``test_mode`` arm of ``reset_sync`` is not reached because every run
-holds ``test_mode`` low. The ``default`` arm of the register write in
-``top_regs`` can never be taken, because a write to field 3 of a reference
-page is not a reference write and never reaches the ``case``.
+The ``default`` arm of the register write in ``top_regs`` can never be
+taken, because a write to field 3 of a reference page is not a reference
+write and never reaches the ``case``. Before the test-mode test the
+``test_mode`` arm of ``reset_sync.sv:27`` was not reached at either level
+(210 of 212 and 163 of 164 branches).
 
 10. Not covered
 ===============
 
 The following are not checked by the testbench.
 
-- Scan shift and ``test_mode``, which are held at 0. The scan chains are
-  checked by the project's scan shift simulation.
+- Scan shift, as ``scan_en`` is held at 0. Test mode is tested with
+  ``scan_en`` low only (section 5.2), and the scan chains are checked by the
+  project's scan shift simulation.
+- The priming mark while ``test_mode`` is high. The pulses of the test-mode
+  test stay within the primed range, so the mark does not move.
 - ``LANES = 1``. Every run uses the default of the top, 2 lanes.
 - Other clock ratios, jitter and metastability in the crossings. The clocks
   run at one ratio, and the synchronizers are judged by the crossing check of

@@ -42,8 +42,8 @@ are in `runs/`, the run table in `runs/runs.csv`.
 | Partition utilization (cells over core beside macros) | 63% | 62.9% at floorplan | das_fiber_signoff_1 |
 | Channels between partitions | at most 40 um | 37.8 um | das_top_first_route |
 | Static IR drop | 1.5% a level | partition 0.08% (first sign-off), passed again in the second; top not yet run | das_fiber_signoff_1, das_fiber_signoff_2 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 28 / 20, partition 29 / 15 | verification document, section 9 |
-| Coverage, lines / branches | 90% / 90% | top 99.8% / 99.1%, partition 100% / 99.4% | same |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 28 / 20, partition 30 / 17 | verification document, section 9 |
+| Coverage, lines / branches | 90% / 90% | top 99.8% / 99.5%, partition 100% / 100% | same |
 
 ## Building
 
