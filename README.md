@@ -12,12 +12,14 @@ four 512x64 SRAMs) is hardened once and placed four times under the top
 
 ![Routed top: four partitions as rows, top logic in the west and east columns](runs/das_top_first_route.png)
 
-**Status: the partition `das_fiber` is signed off (SIGNOFF PASS, 30
-checks, run record `das_fiber_signoff_2`); the assembled block is not.**
-Both levels are routed to GDS at full size on the designed floorplan, with
-no router marker and positive slack in both modes at both corners, and the
-RTL is frozen. The top's whole sign-off run has not been completed. See
-Open items.
+**Status: the partition `das_fiber` is signed off (SIGNOFF PASS, 30 checks,
+run record `das_fiber_signoff_3`, commit `650203e`); the assembled block
+`das_top` is not yet.** Both levels are routed to GDS at full size on the
+designed floorplan, with no router marker and positive slack in both modes
+at both corners, and the RTL is frozen. The top's whole sign-off run,
+started at commits `ed733fa` and `650203e`, had passed 24 of its 30 checks
+in both when this page was written, and was still running the rest (run
+record `das_top_signoff_2`). See Open items.
 
 ## Targets and results
 
@@ -25,8 +27,11 @@ The layout figures come from the flow at commit `9eba067` (partition final
 layout, run records `das_fiber_first_route` and `das_fiber_signoff_1`) and
 `7d7cd5e` (top route, `das_top_first_route`), the flat timing per bus and
 the bus plan from the final views at commit `913783e`, and the function
-figures from the testbench and netlist checks at commit `afa335b`. Records
-are in `runs/`, the run table in `runs/runs.csv`.
+figures from the testbench and netlist checks at commit `afa335b`. The same
+layouts were built again from a clean build folder at commits `ed733fa` and
+`650203e`, byte for byte, for the whole sign-off runs `das_top_signoff_2` and
+`das_fiber_signoff_3`. Mutant and coverage figures are those of commit
+`650203e`. Records are in `runs/`, the run table in `runs/runs.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -41,9 +46,9 @@ are in `runs/`, the run table in `runs/runs.csv`.
 | Outline | 3.5:1 | 5,212.32 x 1,489.32 um (3.50), 7.76 mm2 | das_top_first_route |
 | Partition utilization (cells over core beside macros) | 63% | 62.9% at floorplan | das_fiber_signoff_1 |
 | Channels between partitions | at most 40 um | 37.8 um | das_top_first_route |
-| Static IR drop | 1.5% a level | partition 0.08% (first sign-off), passed again in the second; top not yet run | das_fiber_signoff_1, das_fiber_signoff_2 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 28 / 20, partition 30 / 17 | verification document, section 9 |
-| Coverage, lines / branches | 90% / 90% | top 99.8% / 99.5%, partition 100% / 100% | same |
+| Static IR drop | 1.5% a level | partition 0.06%; top 0.05% on VDD from the drop analysis of the running top sign-off, not yet judged | das_fiber_signoff_3, das_top_signoff_2 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 28 / 20, partition 30 / 17 | das_fiber_signoff_3; top by `--only mutants`, verification document, section 9 |
+| Coverage, lines / branches | 90% / 90% | top 99.8% / 99.5%, partition 100% / 100% | das_fiber_signoff_3; top by `--only coverage` |
 
 ## Building
 
@@ -71,10 +76,22 @@ whose SIGNOFF PASS alone counts as signed off. `build/` is the build folder.
 
 ## Open items
 
-Every sign-off miss is listed in `signoff/pending` with its figure.
+Every sign-off miss is listed in `signoff/pending` with its figure. No
+miss has been seen at either level, so it lists none.
 
-- The whole `signoff run` of the top, which needs about two hours here:
-  DRC, LVS, gate simulation, power, IR drop and `levels` have not been
-  judged at the top. Its other groups passed when run alone (run record
-  `das_top_signoff_1`), and no top miss has been seen, so
-  `signoff/pending` lists none.
+- The top's whole `signoff run` takes over five hours here, most of it on
+  one core in the command's own process. In both runs of the run record
+  `das_top_signoff_2` the checks `ir`, `lvs`, `drc`, `mutants`, `levels`,
+  `goals` and `record` had not finished when this page was written, so the
+  top is not signed off. The other 24 checks passed.
+- The first of the two runs does not write its figures to
+  `runs/signoff.csv`, so its `record` check will fail on the missing top
+  rows. The second run, with `--record`, writes them.
+- The kit's extra DRC rules are left out of both levels' runs (`[decks]`),
+  since they run on one core and take over an hour at this size.
+- The sign-off command times the partitions at the top by their Liberty
+  views. Flat timing across both levels is the project's own
+  (`make flat-timing`).
+- Antennas on nets across a partition's edge are not seen by the sign-off
+  command. The kit's antenna deck, made stricter, found none in the final
+  top GDS (run record `das_top_signoff_2`, section 3).
