@@ -71,9 +71,10 @@ power        4 of 4      PASS       10014 PASS        9718
 routing      6 of 6      PASS       10036 PASS        9730
 ============ =========== ====== ========= ====== =========
 
-Still running in both at 00:57, after 5 hours 11 minutes (A) and 3 hours
-54 minutes (B): ``ir``, ``lvs``, ``drc``, ``mutants``, ``levels``, ``goals``
-and ``record``. The drop analysis of VDD has written its log in both runs:
+Neither run had finished at 02:10, 6 hours 24 minutes (A) and 5 hours 7
+minutes (B) after its start. Still running in both: ``ir``, ``lvs``,
+``drc``, ``mutants``, ``levels``, ``goals`` and ``record``. The drop
+analysis of VDD has written its log in both runs:
 
 .. code-block:: text
 
@@ -81,6 +82,24 @@ and ``record``. The drop analysis of VDD has written its log in both runs:
    Total power      : 3.84e-01 W
    Worstcase IR drop: 6.33e-04 V
    Percentage drop  : 0.05 %
+
+Each run kept one thread of the sign-off command's own process busy from
+its start, about 256 CPU minutes in run A by 02:00, while the other cores
+stayed mostly idle. A Python stack sample of that thread (gdb, ``py-bt``)
+placed it as follows:
+
+.. code-block:: text
+
+   run A  signoff/checks/decks.py, drc -> _drc_layout:
+          marked += _region(cell, layer).merged().transformed(place)
+   run B  signoff/checks/decks.py, lvs -> Stream.__init__:
+          loose[layer].insert(shapes)
+
+The drc and lvs checks therefore read the flat die into merged regions on
+one thread, and on this die (four partitions of about 41,000 cells, the
+SRAMs and about 200,000 filler cells in the lanes) that step had not ended
+after several hours. Whether the mutant proofs, which were also still
+open, waited on that thread was not found out.
 
 Run A gives no figures to ``runs/signoff.csv``, so its ``record`` check is
 expected to fail on the missing top rows. Run B writes them.
