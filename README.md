@@ -17,9 +17,9 @@ run record `das_fiber_signoff_3`, commit `650203e`); the assembled block
 `das_top` is not yet.** Both levels are routed to GDS at full size on the
 designed floorplan, with no router marker and positive slack in both modes
 at both corners, and the RTL is frozen. The top's whole sign-off run,
-started at commits `ed733fa` and `650203e`, had passed 24 of its 30 checks
-in both when this page was written, and was still running the rest (run
-record `das_top_signoff_2`). See Open items.
+started at commits `ed733fa` and `650203e`, passed 24 of its 31 checks in
+both and failed none, but had not ended after more than five hours (run record
+`das_top_signoff_2`). See Open items.
 
 ## Targets and results
 
@@ -77,13 +77,16 @@ whose SIGNOFF PASS alone counts as signed off. `build/` is the build folder.
 ## Open items
 
 Every sign-off miss is listed in `signoff/pending` with its figure. No
-miss has been seen at either level, so it lists none.
+check has failed at either level. The two rows there are the top's `drc`
+and `lvs` checks, which did not end (below).
 
-- The top's whole `signoff run` takes over five hours here, most of it on
-  one core in the command's own process. In both runs of the run record
-  `das_top_signoff_2` the checks `ir`, `lvs`, `drc`, `mutants`, `levels`,
-  `goals` and `record` had not finished when this page was written, so the
-  top is not signed off. The other 24 checks passed.
+- The top's whole `signoff run` did not finish in this session. Both runs
+  of the run record `das_top_signoff_2` passed 24 checks and failed none,
+  but `ir`, `lvs`, `drc`, `mutants`, `levels`, `goals` and `record` were
+  still running after more than five hours, so the top is not signed off.
+  A stack sample placed the one busy thread of each run in the `drc` and
+  `lvs` checks' own reading of the flat die into merged regions.
+  `signoff/pending` lists both with a reason that starts with 'tool:'.
 - The first of the two runs does not write its figures to
   `runs/signoff.csv`, so its `record` check will fail on the missing top
   rows. The second run, with `--record`, writes them.
