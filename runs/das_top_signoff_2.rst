@@ -135,3 +135,29 @@ marker.
    klayout -b -r strict.drc -rd input=build/das_top/8_final.gds -rd topcell=das_top \
        -rd report=antenna.lyrdb -rd threads=3
    antenna.lyrdb: 0 items
+
+4. Kit DRC deck as a stand-in
+=============================
+
+In place of the top's ``drc`` check, the kit's DRC deck was run directly on
+the final top GDS, without its extra rules and density, as the sign-off
+configuration asks, split into twelve parts:
+
+.. code-block:: text
+
+   python3 $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py \
+       --path=build/das_top/8_final.gds --topcell=das_top --mp=12 \
+       --disable_extra_rules --no_density
+
+It was stopped after 55 minutes. By then 17 rule tables had finished, each
+with no marker:
+
+.. code-block:: text
+
+   activ cont contbar gatpoly latchup metal1 npnsubstratetie pad psd pwellblock
+   schottkydiode thickgateox topmetal1 topmetal1filler topmetal2 topmetal2filler via1
+
+Twelve tables had not finished, among them ``metaln`` (Metal2 to Metal5),
+``topvia1``, ``topvia2`` and ``nwell``, where the top's own wiring and the
+cells of its columns could break a rule. The stand-in therefore judges the
+top's DRC only in part.

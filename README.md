@@ -87,6 +87,10 @@ and `lvs` checks, which did not end (below).
   A stack sample placed the one busy thread of each run in the `drc` and
   `lvs` checks' own reading of the flat die into merged regions.
   `signoff/pending` lists both with a reason that starts with 'tool:'.
+  The kit's DRC deck, run directly on the top GDS as a stand-in, finished
+  17 of its 29 rule tables in 55 minutes, all clean, but not those of
+  Metal2 to Metal5 and the top vias, so the top's DRC is judged only in
+  part, and its LVS not at all.
 - The first of the two runs does not write its figures to
   `runs/signoff.csv`, so its `record` check will fail on the missing top
   rows. The second run, with `--record`, writes them.
