@@ -160,4 +160,6 @@ with no marker:
 Twelve tables had not finished, among them ``metaln`` (Metal2 to Metal5),
 ``topvia1``, ``topvia2`` and ``nwell``, where the top's own wiring and the
 cells of its columns could break a rule. The stand-in therefore judges the
-top's DRC only in part.
+top's DRC only in part. The deck's runner gave each of the twelve parts 15
+threads on a machine of 15 cores, so the parts slowed one another, and a
+run with fewer parts may well finish sooner.
