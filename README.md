@@ -80,7 +80,7 @@ Every sign-off miss is listed in `signoff/pending` with its figure. No
 check has failed at either level. The two rows there are the top's `drc`
 and `lvs` checks, which did not end (below).
 
-- The top's whole `signoff run` did not finish in this session. Both runs
+- The top's whole `signoff run` has not finished here. Both runs
   of the run record `das_top_signoff_2` passed 24 checks and failed none,
   but `ir`, `lvs`, `drc`, `mutants`, `levels`, `goals` and `record` were
   still running after more than five hours, so the top is not signed off.
@@ -92,7 +92,7 @@ and `lvs` checks, which did not end (below).
   Metal2 to Metal5 and the top vias, so the top's DRC is judged only in
   part, and its LVS not at all.
 - The first of the two runs does not write its figures to
-  `runs/signoff.csv`, so its `record` check will fail on the missing top
+  `runs/signoff.csv`, so its `record` check would fail on the missing top
   rows. The second run, with `--record`, writes them.
 - The kit's extra DRC rules are left out of both levels' runs (`[decks]`),
   since they run on one core and take over an hour at this size.
