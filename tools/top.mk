@@ -106,14 +106,17 @@ TOP_FINAL_FILES := $(addprefix $(TOP_FINAL),.v .slow.spef .typ.spef .fast.spef)
 $(TOP_FINAL_FILES): $(TOP_FINAL).odb
 	@test -s $@
 
-# laypnr's writer merges the partition's GDS and the kit's cells and banks
-# into the top's.
-$(eval $(call top_stamp,gds,tools/top_gds.tcl $(TOP_FLOW)/settings.tcl $(TOP_FINAL).odb $(FIBER_GDS),gds))
+# laypnr's writer gives the top with the kit's cells and an empty partition,
+# and merge_gds.py adds the partition's own GDS.
+$(eval $(call top_stamp,gds,tools/top_gds.tcl $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/merge_gds.py $(TOP_FINAL).odb $(FIBER_GDS),gds))
 
 $(TOP_FINAL).gds: $(TOP_STAMPS)/gds.sha
 	@mkdir -p $(TOP_BUILD)/logs
-	GDS_INPUT=$(TOP_FINAL).odb GDS_OUTPUT=$@ FIBER_VIEWS=$(FIBER_VIEWS) \
+	GDS_INPUT=$(TOP_FINAL).odb GDS_OUTPUT=$(TOP_FINAL)_top_only.gds \
 	    $(TOP_LAYPNR) tools/top_gds.tcl > $(TOP_BUILD)/logs/gds.log 2>&1 \
+	    || { tail -30 $(TOP_BUILD)/logs/gds.log; exit 1; }
+	$${PYTHON_EXE:-python3} $(TOP_FLOW)/merge_gds.py --top $(TOP_FINAL)_top_only.gds \
+	    --block $(FIBER_GDS) --name das_fiber --output $@ >> $(TOP_BUILD)/logs/gds.log 2>&1 \
 	    || { tail -30 $(TOP_BUILD)/logs/gds.log; exit 1; }
 	@test -s $@
 

@@ -6,7 +6,6 @@ source flow/top/settings.tcl
 
 set final  $::env(GDS_INPUT)
 set output $::env(GDS_OUTPUT)
-set views  $::env(FIBER_VIEWS)
 
 read_db $final
 
@@ -16,8 +15,8 @@ if {$wiring_faults} {
     error "top_gds: the routed top has wiring faults"
 }
 
-# The partition's GDS brings its own copies of the cells and banks. The
-# kit's bank GDS holds a few empty cells of its bit kit, which are let
-# through as they are. Pins come out on the pin purpose with their labels.
-write_gds -tech $layer_tech -cells [list $cell_gds $sram_gds $views/$fiber.gds] \
-          -allow_empty {^RM_IHPSG13_1P_BITKIT_} $output
+# The partition stays an empty cell here, and merge_gds.py puts its own GDS
+# in, since this writer adds the shapes of a cell that two files hold, and
+# the partition's GDS holds the kit's cells again. Pins come out on the pin
+# purpose with their labels.
+write_gds -tech $layer_tech -cells [list $cell_gds] -allow_empty "^${fiber}\$" $output
