@@ -812,29 +812,29 @@ class Layout:
             raise ReadError(f"{path}: database unit {self.layout.dbu} does not match the DEF")
         self.stack = stack
         self.masters = set()
-        self.helpers = set()
+        self.wiring_cells = set()
         for index in self.top.each_child_cell():
             cell = self.layout.cell(index)
             if cell.name in library.macros:
                 self.masters.add(index)
             else:
-                self.helpers.add(index)
-        for index in sorted(self.helpers):
+                self.wiring_cells.add(index)
+        for index in sorted(self.wiring_cells):
             cell = self.layout.cell(index)
             if cell.hierarchy_levels() > 2:
-                raise ReadError(f"{path}: helper cell {cell.name} is {cell.hierarchy_levels()} levels deep")
+                raise ReadError(f"{path}: wiring cell {cell.name} is {cell.hierarchy_levels()} levels deep")
             for child in cell.called_cells():
                 if self.layout.cell(child).name in library.macros:
-                    raise ReadError(f"{path}: helper cell {cell.name} holds instance of {self.layout.cell(child).name}")
-            self.helpers.update(cell.called_cells())
-        for index in sorted(self.helpers):
+                    raise ReadError(f"{path}: wiring cell {cell.name} holds instance of {self.layout.cell(child).name}")
+            self.wiring_cells.update(cell.called_cells())
+        for index in sorted(self.wiring_cells):
             cell = self.layout.cell(index)
             for layer in self.layout.layer_indexes():
                 if any(True for _ in cell.shapes(layer).each(db.Shapes.STexts)):
-                    raise ReadError(f"{path}: helper cell {cell.name} holds labels")
+                    raise ReadError(f"{path}: wiring cell {cell.name} holds labels")
 
     def region(self, numbers):
-        """The shapes of das_top and its helper cells, flat, on one layer."""
+        """The shapes of das_top and its wiring cells, flat, on one layer."""
         index = self.layout.find_layer(*numbers)
         if index is None:
             return db.Region()
@@ -856,7 +856,7 @@ class Layout:
         used = collections.defaultdict(set)
         for index in self.layout.layer_indexes():
             info = self.layout.get_info(index)
-            for cell_index in [self.top.cell_index()] + sorted(self.helpers):
+            for cell_index in [self.top.cell_index()] + sorted(self.wiring_cells):
                 if not self.layout.cell(cell_index).shapes(index).is_empty():
                     used[(info.layer, info.datatype)].add(self.layout.cell(cell_index).name)
         return used
@@ -905,10 +905,10 @@ def check_layers(layout, stack, library, design, report):
     definitions = dict(library.vias)
     definitions.update(design.vias)
     checked = 0
-    for index in sorted(layout.helpers):
+    for index in sorted(layout.wiring_cells):
         cell = layout.layout.cell(index)
         if not cell.name.startswith("VIA_") or cell.name[4:] not in definitions:
-            report.note(f"helper cell {cell.name} is not a known via, its shapes are taken as wiring")
+            report.note(f"wiring cell {cell.name} is not a known via, its shapes are taken as wiring")
             continue
         found = set()
         for layer_index in layout.layout.layer_indexes():
@@ -1320,7 +1320,7 @@ def main():
 
         layout = Layout(args.gds, args.top, stack, library, design)
         vias = check_layers(layout, stack, library, design, report)
-        report.note(f"GDS: {len(layout.masters)} masters, {len(layout.helpers)} helper cells "
+        report.note(f"GDS: {len(layout.masters)} masters, {len(layout.wiring_cells)} wiring cells "
                     f"({vias} via cells match their definitions) ({time.time() - start:.0f} s)")
 
         check_placement(layout, design, library, stack, report)
