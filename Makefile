@@ -28,7 +28,7 @@ ci:
 # netlist checks and flat timing. Every step runs even after a failure, and
 # the summary lists them all.
 SIGNOFF_OUT   := build/netlist_checks/signoff
-SIGNOFF_STEPS := fiber-gds views-fiber top signoff-fiber signoff-top check-floorplan-fiber \
+SIGNOFF_STEPS := fiber-gds views-fiber top signoff-fiber signoff-top lvs-top check-floorplan-fiber \
                  check-floorplan-top eqcheck-fiber eqcheck-top scan-sim reset-sim latency-sim flat-timing
 
 .PHONY: signoff-fiber signoff-top
