@@ -44,3 +44,4 @@ das_fiber,routed_hold,final slow func,0.526,0.000,0.378,0,0,724664
 das_fiber,routed_hold,final fast func,2.430,0.000,0.124,0,0,724664
 das_fiber,routed_hold,final slow shift,2.650,0.000,0.378,0,0,724664
 das_fiber,routed_hold,final fast shift,5.885,0.000,0.124,0,0,724664
+das_top,signoff_3,sign-off,0.912,,0.102,0,0,187103
