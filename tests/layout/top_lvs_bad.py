@@ -109,43 +109,28 @@ def main():
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
+    cases = [
+        ("open", lambda layout, top, gds: make_open(layout, top, args.def_path, gds),
+         lambda summary, net: [f["text"] for f in summary["faults"].get("opens", []) if f.get("net") == net]),
+        ("short", make_short,
+         lambda summary, names: [f["text"] for f in summary["faults"].get("shorts", [])
+                                 if set(names) <= set(f.get("pins", []))]),
+        ("internal", make_internal,
+         lambda summary, square: [f["text"] for f in summary["faults"].get("internals", []) if f.get("instances")]),
+    ]
+
     refused = []
-
-    # Open
-    layout = db.Layout()
-    layout.read(args.gds)
-    gds = os.path.join(args.out, "das_top_open.gds")
-    net, change = make_open(layout, layout.cell("das_top"), args.def_path, gds)
-    os.makedirs(os.path.join(args.out, "open"), exist_ok=True)
-    code, last, summary = run_checker(args, gds, os.path.join(args.out, "open"))
-    found = [f["text"] for f in summary["faults"].get("opens", []) if f.get("net") == net]
-    print(f"open: {change}")
-    print(f"open: checker exit {code}, {last}, {found[:1] or 'no open reported on ' + net}")
-    refused.append(code != 0 and last == "FAIL" and bool(found))
-
-    # Short
-    layout = db.Layout()
-    layout.read(args.gds)
-    gds = os.path.join(args.out, "das_top_short.gds")
-    names, change = make_short(layout, layout.cell("das_top"), gds)
-    os.makedirs(os.path.join(args.out, "short"), exist_ok=True)
-    code, last, summary = run_checker(args, gds, os.path.join(args.out, "short"))
-    found = [f["text"] for f in summary["faults"].get("shorts", []) if set(names) <= set(f.get("pins", []))]
-    print(f"short: {change}")
-    print(f"short: checker exit {code}, {last}, {found[:1] or 'no short reported between ' + ' and '.join(names)}")
-    refused.append(code != 0 and last == "FAIL" and bool(found))
-
-    # Partition metal
-    layout = db.Layout()
-    layout.read(args.gds)
-    gds = os.path.join(args.out, "das_top_internal.gds")
-    square, change = make_internal(layout, layout.cell("das_top"), gds)
-    os.makedirs(os.path.join(args.out, "internal"), exist_ok=True)
-    code, last, summary = run_checker(args, gds, os.path.join(args.out, "internal"))
-    found = [f["text"] for f in summary["faults"].get("internals", []) if f.get("instances")]
-    print(f"internal: {change}")
-    print(f"internal: checker exit {code}, {last}, {found[:1] or 'no overlap reported'}")
-    refused.append(code != 0 and last == "FAIL" and bool(found))
+    for name, damage, faults in cases:
+        layout = db.Layout()
+        layout.read(args.gds)
+        gds = os.path.join(args.out, f"das_top_{name}.gds")
+        planted, change = damage(layout, layout.cell("das_top"), gds)
+        os.makedirs(os.path.join(args.out, name), exist_ok=True)
+        code, last, summary = run_checker(args, gds, os.path.join(args.out, name))
+        found = faults(summary, planted)
+        print(f"{name}: {change}")
+        print(f"{name}: checker exit {code}, {last}, {found[:1] or 'no fault reported'}")
+        refused.append(code != 0 and last == "FAIL" and bool(found))
 
     if all(refused):
         print("top-lvs-bad: the open, the short and the partition metal were refused")
