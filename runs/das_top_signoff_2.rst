@@ -101,6 +101,10 @@ SRAMs and about 200,000 filler cells in the lanes) that step had not ended
 after several hours. Whether the mutant proofs, which were also still
 open, waited on that thread was not found out.
 
+The slowness was later traced to the top GDS itself, which held every kit
+cell inside the partition many times over. The run record "das_top
+sign-off, 3" gives the cause, the fix and the passing run.
+
 Run A gives no figures to ``runs/signoff.csv``, so its ``record`` check is
 expected to fail on the missing top rows. Run B writes them.
 
