@@ -174,7 +174,40 @@ threads for ``metaln`` and two parts of two threads for the rest.
 the filler tables were stopped with the rest. These runs are superseded by
 the ``drc`` check of runs J and K on the merged GDS.
 
-6. Not checked
+6. Rebuild from a clean checkout
+================================
+
+``make signoff`` was run in a fresh clone at commit ``ac8af94``, with an
+empty build folder and an empty HOME. It built both levels to GDS, ran the
+sign-off command's whole run on each and then every check of the project's
+own, in 53 minutes:
+
+.. code-block:: text
+
+   PASS  fiber-gds                 92 s
+   PASS  views-fiber               14 s
+   PASS  top                       36 s
+   PASS  signoff-fiber            921 s
+   PASS  signoff-top             1006 s
+   PASS  lvs-top                   64 s
+   PASS  check-floorplan-fiber      5 s
+   PASS  check-floorplan-top       10 s
+   PASS  eqcheck-fiber             68 s
+   PASS  eqcheck-top                5 s
+   PASS  scan-sim                  53 s
+   PASS  reset-sim                 38 s
+   PASS  latency-sim               16 s
+   PASS  flat-timing               38 s
+
+   SIGNOFF PASS das_fiber: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS das_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+In the clone the sign-off command found no copy of the locked limits to
+compare with, so ``lock`` was not applicable there. It passed in runs J and
+K. The final DEF and GDS of both levels came out byte-identical
+to those of runs J and K.
+
+7. Not checked
 ==============
 
 - The kit's extra DRC rules and the density rules (``[decks]``), as at a

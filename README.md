@@ -19,7 +19,9 @@ PASS, 31 checks, run record `das_top_signoff_3`, commit `3174569`). Both
 levels are routed to GDS at full size on the designed floorplan, and the RTL
 is frozen. The top's earlier whole runs never ended because its GDS held the
 kit's cells many times over. The GDS merge was mended, and the layout is
-otherwise unchanged. See Open items for what remains.
+otherwise unchanged. `make signoff` in a fresh clone at commit `ac8af94`
+rebuilt both levels and passed all 14 of its steps, both whole sign-off runs
+among them (`das_top_signoff_3`, section 6). See Open items for what remains.
 
 ## Targets and results
 
