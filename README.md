@@ -61,7 +61,7 @@ whose SIGNOFF PASS alone counts as signed off. `build/` is the build folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, model tests, testbench, mutants and coverage at both levels, both levels to GDS, early sign-off, floorplan checks, equivalence, netlist simulations, router and slack gate |
+| `make ci` | the test command: lock, model tests, testbench, mutants and coverage at both levels, both levels to GDS, early sign-off, floorplan checks, the top LVS stand-in, equivalence, netlist simulations, router and slack gate |
 | `make fiber`, `make top` | the partition through placement; the top (with the partition's views) to GDS |
 | `make signoff` | both levels to GDS, the whole sign-off of each, and every check of the project's own |
 | `make lvs-top` | the top's own wiring in the final GDS against the final DEF's nets, in about a minute |
