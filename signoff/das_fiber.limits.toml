@@ -31,3 +31,9 @@ uncertainty_ns = [0.05, 0.25]
 [[goal]]
 figure = "bench_fiber_channels_per_cycle"
 min = 2.0                           # two channels updated every cycle at the finest spacing
+
+# Partition outline at RTL freeze: 5,016.96 x 332.64 um, standard cells at
+# 63% of the core beside the four banks
+[[goal]]
+figure = "die_area_um2"
+max = 1669000

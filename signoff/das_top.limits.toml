@@ -68,3 +68,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_fiber_channels_per_cycle"
 min = 2.0                           # lowest over the four fibers
+
+# Outline at RTL freeze: 5,212.32 x 1,489.32 um (3.5:1), from the partition
+# outline at 63% utilization, the columns, the channels and the margins
+[[goal]]
+figure = "die_area_um2"
+max = 7763000
