@@ -1,5 +1,5 @@
 #------------------------------------------------------------------------------
-# eqcheck.mk: equivalence of the layout netlists with the RTL
+# equivalence.mk: equivalence of the layout netlists with the RTL
 #------------------------------------------------------------------------------
 
 EQ_THREADS ?= 3
@@ -19,7 +19,7 @@ EQ_SRAM_LIB := $(EQ_PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125
 EQ_FIBER_STAGE ?= 12_final
 EQ_TOP_STAGE   ?= 8_final
 
-.PHONY: eqcheck-fiber eqcheck-top eqcheck-fiber-fails eqcheck-top-fails
+.PHONY: equivalence-fiber equivalence-top equivalence-fiber-fails equivalence-top-fails
 
 #------------------------------------------------------------------------------
 # One job
@@ -74,18 +74,18 @@ EQ_FIBER_SYNTH = -sdc $(abspath $(FIBER_SDC)) -parameter LANES=$(FIBER_LANES) -p
 
 # Only exit 0 passes. A proof that runs out of time or ends undecided (exit 2)
 # fails like a difference.
-eqcheck-fiber:
+equivalence-fiber:
 	$(call eq_job,eqcheck_fiber,$(FIBER_TOP),$(FIBER_BUILD)/$(EQ_FIBER_STAGE).odb,$(EQ_FIBER_RTL),$(EQ_FIBER_SYNTH),$(EQ_SRAM_LIB),,,$(FIBER_NETLIST))
 	@test "$$(cat $(EQ_ROOT)/eqcheck_fiber/exit)" = 0 || { tail -12 $(EQ_ROOT)/eqcheck_fiber/run.log; \
-	    echo "eqcheck-fiber: $(EQ_FIBER_STAGE) is not proved equal to the RTL"; exit 1; }
-	@echo "eqcheck-fiber: $(EQ_FIBER_STAGE) equals the RTL"
+	    echo "equivalence-fiber: $(EQ_FIBER_STAGE) is not proved equal to the RTL"; exit 1; }
+	@echo "equivalence-fiber: $(EQ_FIBER_STAGE) equals the RTL"
 
 # One gate of the netlist is changed, which must end in a difference (exit 1).
-eqcheck-fiber-fails:
+equivalence-fiber-fails:
 	$(call eq_job,eqcheck_fiber_bad,$(FIBER_TOP),$(FIBER_BUILD)/$(EQ_FIBER_STAGE).odb,$(EQ_FIBER_RTL),$(EQ_FIBER_SYNTH),$(EQ_SRAM_LIB),,-f tests/cases/netlist_gate_change.sed,$(FIBER_NETLIST))
 	@test "$$(cat $(EQ_ROOT)/eqcheck_fiber_bad/exit)" = 1 || { tail -12 $(EQ_ROOT)/eqcheck_fiber_bad/run.log; \
-	    echo "eqcheck-fiber-fails: the changed gate was not found"; exit 1; }
-	@echo "eqcheck-fiber-fails: the changed gate was found, as it must be"
+	    echo "equivalence-fiber-fails: the changed gate was not found"; exit 1; }
+	@echo "equivalence-fiber-fails: the changed gate was found, as it must be"
 
 #------------------------------------------------------------------------------
 # Top
@@ -96,14 +96,14 @@ EQ_TOP_RTL = $(TOP_RTL)
 EQ_TOP_SYNTH = -sdc $(abspath $(TOP_SDC)) -blackbox das_fiber -box_lef $(abspath $(FIBER_LEF)) \
                -box_lib $(abspath $(FIBER_LIB))
 
-eqcheck-top:
+equivalence-top:
 	$(call eq_job,eqcheck_top,$(TOP_DESIGN),$(TOP_BUILD)/$(EQ_TOP_STAGE).odb,$(EQ_TOP_RTL),$(EQ_TOP_SYNTH),,--blackbox das_fiber,,$(TOP_NETLIST))
 	@test "$$(cat $(EQ_ROOT)/eqcheck_top/exit)" = 0 || { tail -12 $(EQ_ROOT)/eqcheck_top/run.log; \
-	    echo "eqcheck-top: $(EQ_TOP_STAGE) is not proved equal to the RTL"; exit 1; }
-	@echo "eqcheck-top: $(EQ_TOP_STAGE) equals the RTL"
+	    echo "equivalence-top: $(EQ_TOP_STAGE) is not proved equal to the RTL"; exit 1; }
+	@echo "equivalence-top: $(EQ_TOP_STAGE) equals the RTL"
 
-eqcheck-top-fails:
+equivalence-top-fails:
 	$(call eq_job,eqcheck_top_bad,$(TOP_DESIGN),$(TOP_BUILD)/$(EQ_TOP_STAGE).odb,$(EQ_TOP_RTL),$(EQ_TOP_SYNTH),,--blackbox das_fiber,-f tests/cases/netlist_gate_change.sed,$(TOP_NETLIST))
 	@test "$$(cat $(EQ_ROOT)/eqcheck_top_bad/exit)" = 1 || { tail -12 $(EQ_ROOT)/eqcheck_top_bad/run.log; \
-	    echo "eqcheck-top-fails: the changed gate was not found"; exit 1; }
-	@echo "eqcheck-top-fails: the changed gate was found, as it must be"
+	    echo "equivalence-top-fails: the changed gate was not found"; exit 1; }
+	@echo "equivalence-top-fails: the changed gate was found, as it must be"
