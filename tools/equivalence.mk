@@ -56,7 +56,7 @@ define eq_job
 	    || { tail -20 $(EQ_ROOT)/$(1)/reference.log; exit 1; }
 	sed -e 's/@TOP@/$(2)/' -e 's|@LIBERTY@|$(subst $(eq_space),$(comma) ,$(strip $(EQ_CELL_LIB) $(6)))|' \
 	    -e "s|@HINTS@|'in/stages'|" -e 's/@THREADS@/$(EQ_THREADS)/' -e 's/@BUDGET@/$(EQ_BUDGET)/' \
-	    tools/eqcheck_job.yaml > $(EQ_ROOT)/$(1)/job.yaml
+	    tools/equivalence_job.yaml > $(EQ_ROOT)/$(1)/job.yaml
 	cd $(EQ_ROOT)/$(1) && eqcheck --config job.yaml > run.log 2>&1; echo $$? > $(EQ_ROOT)/$(1)/exit
 	@grep -h "Verdict" $(EQ_ROOT)/$(1)/run.log | sed 's/.*\] //' | cut -c1-400
 endef
