@@ -12,7 +12,7 @@ CLEAN_TARGETS :=
 include tools/flow.mk
 -include tools/top.mk
 -include tools/sim.mk
--include tools/eqcheck.mk
+-include tools/equivalence.mk
 
 clean: $(CLEAN_TARGETS)
 
@@ -28,8 +28,8 @@ ci:
 # netlist checks and flat timing. Every step runs even after a failure, and
 # the summary lists them all.
 SIGNOFF_OUT   := build/netlist_checks/signoff
-SIGNOFF_STEPS := fiber-gds views-fiber top signoff-fiber signoff-top lvs-top check-floorplan-fiber \
-                 check-floorplan-top eqcheck-fiber eqcheck-top scan-sim reset-sim latency-sim flat-timing
+SIGNOFF_STEPS := fiber-gds views-fiber top signoff-fiber signoff-top check-floorplan-fiber \
+                 check-floorplan-top equivalence-fiber equivalence-top scan-sim reset-sim latency-sim flat-timing
 
 .PHONY: signoff-fiber signoff-top
 
@@ -52,32 +52,3 @@ signoff:
 	done
 	@echo "$$(grep -c '^PASS' $(SIGNOFF_OUT)/summary.txt) passed, $$(grep -c '^FAIL' $(SIGNOFF_OUT)/summary.txt) failed"
 	@! grep -q '^FAIL' $(SIGNOFF_OUT)/summary.txt
-
-#------------------------------------------------------------------------------
-# Top-level LVS
-#------------------------------------------------------------------------------
-
-# The top's own wiring in the final GDS against the nets of the final DEF.
-# Standard cells and partitions are taken as their LEF pins, so the run takes
-# about a minute where the sign-off command's LVS does not finish.
-PYTHON_EXE   ?= python3
-LVS_TOP_OUT  := build/lvs_top
-LVS_TOP_ARGS := --def build/das_top/8_final.def \
-                --gds build/das_top/8_final.gds \
-                --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-                --lef build/das_fiber/views/das_fiber.lef
-
-.PHONY: lvs-top lvs-top-bad top-gds-merge-bad
-
-lvs-top:
-	$(PYTHON_EXE) scripts/top_lvs.py $(LVS_TOP_ARGS) --out $(LVS_TOP_OUT)
-
-# Copies of the GDS with a via removed, two die pins joined and metal put
-# inside a partition. Each must be refused with the fault it was given.
-lvs-top-bad:
-	$(PYTHON_EXE) tests/layout/top_lvs_bad.py $(LVS_TOP_ARGS) --out $(LVS_TOP_OUT)/bad
-
-# A partition GDS whose copy of a kit cell differs must stop the top's merge.
-top-gds-merge-bad:
-	$(PYTHON_EXE) tests/layout/merge_gds_bad.py --top build/das_top/8_final_top_only.gds \
-	    --block build/das_fiber/views/das_fiber.gds --out build/das_top/merge_bad

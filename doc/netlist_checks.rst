@@ -21,8 +21,8 @@ own was needed: the clock gate ``sg13g2_slgcp_1`` and the scan flops shift
 correctly behind the routed clock trees.
 
 The commands, options and job files of the simulator and the equivalence
-checker stand in ``tools/sim.mk``, ``tools/eqcheck.mk`` and
-``tools/eqcheck_job.yaml``. The scripts take the simulator command as an
+checker stand in ``tools/sim.mk``, ``tools/equivalence.mk`` and
+``tools/equivalence_job.yaml``. The scripts take the simulator command as an
 argument, so they name no tool. Every result is written below
 ``build/netlist_checks``.
 
@@ -195,7 +195,7 @@ bus, and the check fails on that path alone.
 5. Equivalence with the RTL
 ===========================
 
-``make eqcheck-fiber`` and ``make eqcheck-top`` prove the netlist of the last
+``make equivalence-fiber`` and ``make equivalence-top`` prove the netlist of the last
 stage that CI builds at each level equal to the RTL (``12_final`` of the
 partition, which the top's flow builds for its views, and ``8_final`` of the
 top). The netlist is written from the stage's database. Synthesis is run
@@ -222,46 +222,13 @@ and ended undecided after 24 minutes, with about 236 register bits (among
 them the write buffer's) left without a partner. With the stages it took
 under a minute.
 
-``make eqcheck-fiber-fails`` and ``make eqcheck-top-fails`` turn the first
+``make equivalence-fiber-fails`` and ``make equivalence-top-fails`` turn the first
 two-input NAND of the netlist into a NOR (``tests/cases/netlist_gate_change.sed``).
 Every such run ended not equivalent (exit 1) and named the changed cell as
 the suspect: the placed partition after 3.5 minutes, the final partition
 after 3.7 minutes and the final top after 25 s.
 
-6. Top GDS against the DEF
-==========================
-
-``make lvs-top`` holds the top's own wiring in the final GDS to the nets of
-the final DEF, in about a minute. It reads the shapes of ``das_top`` and its
-via cells alone. Standard cells and partitions count as their LEF pins, and
-each standard cell's LEF pins and obstructions are first held equal to its
-GDS metal. The checks and their results on the final top (run record
-"das_top sign-off, 3") are given below.
-
-============ ======================================================== ==========
-Check        Fault                                                    Result
-============ ======================================================== ==========
-placement    a GDS instance differs from the DEF in master or place   0 of 64427
-abstracts    a cell's LEF pins or obstructions differ from its GDS    0 of 57
-opens        a DEF net whose pins lie on more than one piece of metal 0 of 10323
-shorts       one piece of metal holding pins of two DEF nets          0
-supply       VDD or VSS in more than one piece                        0
-ports        a die pin without metal, pin shape or label              0 of 878
-internals    top wiring over a cell's own metal or inside a partition 0
-============ ======================================================== ==========
-
-``make lvs-top-bad`` writes three damaged copies of the GDS (one Via1
-removed, two die pins joined on Metal3, Metal2 inside a partition) and
-passes only when each is refused with its fault. The top's GDS merge
-(``flow/top/merge_gds.py``) refuses a partition GDS whose copy of a kit cell
-differs from the kit's, which ``make top-gds-merge-bad`` shows.
-
-The check does not look inside standard cells or partitions, does not
-compare the DEF's routes shape by shape with the GDS, and finds shorts to a
-cell's own metal by overlap alone. The sign-off command's ``lvs`` check
-extracts the whole top GDS, with the partitions as black boxes.
-
-7. Running the checks
+6. Running the checks
 =====================
 
 The targets build nothing: each checks that its netlists exist and fails if
@@ -269,7 +236,7 @@ one is missing. CI runs them after the flows, because its top flow takes
 both levels to their final netlists. The reset simulation runs there on the
 placed netlists, and every other check on the final ones, each followed by
 its failing copy. ``make signoff`` builds both levels to GDS, runs the
-sign-off command on each, ``lvs-top``, then the proofs, ``scan-sim``, ``reset-sim``,
+sign-off command on each, then the proofs, ``scan-sim``, ``reset-sim``,
 ``latency-sim`` and ``flat-timing``, and prints one line a step.
 
 The targets are listed below.
@@ -282,15 +249,12 @@ Target                          Checks
 ``reset-sim-placed``            placed netlists of both levels (CI)
 ``latency-sim``                 flat final top
 ``latency-sim-synth``           flat synthesized top
-``eqcheck-fiber``               partition netlist against the RTL (``EQ_FIBER_STAGE``)
-``eqcheck-top``                 top netlist against the RTL (``EQ_TOP_STAGE``)
-``lvs-top``                     top GDS wiring against the final DEF
-``lvs-top-bad``                 the damaged GDS copies of section 6
-``top-gds-merge-bad``           the partition GDS with a changed kit cell
+``equivalence-fiber``           partition netlist against the RTL (``EQ_FIBER_STAGE``)
+``equivalence-top``             top netlist against the RTL (``EQ_TOP_STAGE``)
 ``*-fails``                     the same checks on the broken copies of sections 2 to 5
 =============================== ==========================================================
 
-8. Limits
+7. Limits
 =========
 
 - Every simulation is at zero delay. Hold, skew and the timing of the scan

@@ -183,7 +183,7 @@ bins from blue (empty) through green to red (full), with the banks in grey.
   yet. Hold is timed with ideal clocks at the slow corner only.
 - The reset release now reaches both ends in about 4 ns, but only with ideal
   clocks. The clock tree's latency at the far ends comes on top.
-- laypnr flags every ``A_DOUT`` net against a capacitance limit of 0.00 that
+- The placer flags every ``A_DOUT`` net against a capacitance limit of 0.00 that
   the bank's Liberty does not state. Sign-off's electrical check may judge
   it otherwise.
 - IR drop was not analysed. The grid's straps are sized by judgement.

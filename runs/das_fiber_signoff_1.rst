@@ -142,7 +142,7 @@ alone turns each array into a vector with its indices reversed:
 The netlist's ``u_cordic.stage_start[0]`` takes ``u_average.avg_start``, as
 the RTL says, and so meets the reader's bit 16 under the name of bit 0. This
 is a fault of the check, and it stays in the pending list as a ``tool:``
-row. ``make eqcheck-fiber`` stands in for it and proves the routed netlist
+row. ``make equivalence-fiber`` stands in for it and proves the routed netlist
 equal to the RTL in func mode (about 75 s). The same job refuses a netlist
 in which ``stage_start[0]`` takes ``avg_config`` instead.
 

@@ -37,7 +37,8 @@ The writer now gives the top with the kit's cells and an empty partition
 cell, and ``flow/top/merge_gds.py`` reads the partition's GDS into it. Each
 cell that both files hold must have equal shapes and instances before the
 partition's copy replaces the top's. A partition GDS with one changed kit
-cell is refused (``make top-gds-merge-bad``). Compared cell by cell with the
+cell was refused once, with a copy made for the purpose at commit
+``c02c3d0``. Compared cell by cell with the
 old GDS, all 225 cells hold the same shapes and instances, and 194 of them
 had held each twice or more.
 
@@ -162,6 +163,10 @@ noted. The stand-in does not look inside the standard cells or the
 partitions, does not compare the DEF's routes shape by shape with the GDS,
 and finds shorts to a cell's own metal by overlap, not by touching edges.
 
+The stand-in and its damaged copies were removed from the repository after
+this record, together with the test of the merge, because the sign-off
+command's ``lvs`` passes at the top and CI does not test the build scripts.
+
 5. Kit DRC deck on the old GDS
 ==============================
 
@@ -192,8 +197,8 @@ own, in 53 minutes:
    PASS  lvs-top                   64 s
    PASS  check-floorplan-fiber      5 s
    PASS  check-floorplan-top       10 s
-   PASS  eqcheck-fiber             68 s
-   PASS  eqcheck-top                5 s
+   PASS  equivalence-fiber         68 s
+   PASS  equivalence-top            5 s
    PASS  scan-sim                  53 s
    PASS  reset-sim                 38 s
    PASS  latency-sim               16 s

@@ -68,13 +68,10 @@ signoff_early() {
     check fiber_timing         make fiber-gds
     check top_floorplan        make check-floorplan-top
     check top_floorplan_bad    make check-floorplan-top-fails
-    check top_lvs              make lvs-top
-    check top_lvs_bad          make lvs-top-bad
-    check top_gds_merge_bad    make top-gds-merge-bad
     check top_early            signoff_early signoff/das_top.toml build/das_top/4_place.def $out/top_early
-    check fiber_equivalence    make eqcheck-fiber
-    check fiber_equivalence_bad make eqcheck-fiber-fails
-    check top_equivalence      make eqcheck-top
+    check fiber_equivalence    make equivalence-fiber
+    check fiber_equivalence_bad make equivalence-fiber-fails
+    check top_equivalence      make equivalence-top
     check top_reset            make reset-sim-top-placed
     check scan_shift           make scan-sim
     check scan_shift_bad       make scan-sim-fails

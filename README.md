@@ -61,10 +61,9 @@ whose SIGNOFF PASS alone counts as signed off. `build/` is the build folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, model tests, testbench, mutants and coverage at both levels, both levels to GDS, early sign-off, floorplan checks, the top LVS stand-in, equivalence, netlist simulations, router and slack gate |
+| `make ci` | the test command: lock, model tests, testbench, mutants and coverage at both levels, both levels to GDS, early sign-off, floorplan checks, equivalence, netlist simulations, router and slack gate |
 | `make fiber`, `make top` | the partition through placement; the top (with the partition's views) to GDS |
 | `make signoff` | both levels to GDS, the whole sign-off of each, and every check of the project's own |
-| `make lvs-top` | the top's own wiring in the final GDS against the final DEF's nets, in about a minute |
 | `make flat-timing bus-plan` | flat timing across both levels per bus, and the bus plan table |
 | `python3 model/generate_cases.py --latency 34` | regenerates the test cases from the reference model |
 
@@ -83,9 +82,7 @@ whose SIGNOFF PASS alone counts as signed off. `build/` is the build folder.
 - The kit's extra DRC rules and its density rules are left out of both
   levels' runs (`[decks]`), as at a release of this size.
 - The top's `drc` and `lvs` checks take the partitions as black boxes with
-  the partition's own passing run. `make lvs-top` also holds the top's wiring
-  to the DEF's nets, with the cells and partitions as their LEF pins (run
-  record `das_top_signoff_3`, section 4).
+  the partition's own passing run.
 - The sign-off command times the partitions at the top by their Liberty
   views. Flat timing across both levels is the project's own
   (`make flat-timing`).
