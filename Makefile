@@ -13,6 +13,9 @@ include tools/flow.mk
 -include tools/top.mk
 -include tools/sim.mk
 -include tools/equivalence.mk
+-include tools/budgets.mk
+-include tools/handoff.mk
+-include tools/sizes.mk
 
 clean: $(CLEAN_TARGETS)
 
