@@ -30,7 +30,7 @@ TOP_ENV      = FLOW_SDC=$(TOP_SDC) FIBER_VIEWS=$(FIBER_VIEWS)
 
 .PHONY: synth-top floorplan-top place-top report-top image-top top check-floorplan-top \
         check-floorplan-top-fails clean-top route-top top-gds picture-route-top flat-timing \
-        flat-timing-fails bus-plan FORCE
+        flat-timing-fails bus-plan bus-plan-fails FORCE
 FORCE:
 
 #------------------------------------------------------------------------------
@@ -207,11 +207,31 @@ flat-timing-fails: $(FLAT_BUILD)/slow.rpt $(FLAT_BUILD)/fast.rpt
 	@grep "^FAIL .*ring_hop_2: unreadable figure" $(FLAT_BUILD)/bad.log
 	@echo "flat-timing-fails: the missing section and the unreadable figure were refused"
 
-# The bus plan is generated from the flat table and the final DEF.
-doc/bus_plan.rst: $(FLAT_TABLE) $(TOP_FINAL).def scripts/bus_plan.py
-	python3 scripts/bus_plan.py --table $(FLAT_TABLE) --def $(TOP_FINAL).def --fiber-lef $(FIBER_LEF) --out $@
+# The bus plan is generated from the flat table, the final DEF and the
+# partition abstract.
+BUS_PLAN := python3 scripts/bus_plan.py --table $(FLAT_TABLE) --fiber-lef $(FIBER_LEF)
+
+doc/bus_plan.rst: $(FLAT_TABLE) $(TOP_FINAL).def $(FIBER_LEF) scripts/bus_plan.py
+	$(BUS_PLAN) --def $(TOP_FINAL).def --out $@
 
 bus-plan: doc/bus_plan.rst
+
+# The plan must refuse a top whose scan_en buffer in front of u_fiber1 has
+# lost its output. The final DEF is only read here, never remade, and the
+# control nets are checked before the flat table is opened.
+bus-plan-fails:
+	@for file in $(TOP_FINAL).def $(FIBER_LEF); do test -s $$file || { echo "$@: $$file is missing"; exit 1; }; done
+	@mkdir -p $(FLAT_BUILD)
+	sed -f tests/cases/das_top_scan_en_cut.sed $(TOP_FINAL).def > $(FLAT_BUILD)/scan_en_cut.def
+	@! cmp -s $(TOP_FINAL).def $(FLAT_BUILD)/scan_en_cut.def || { echo "bus-plan-fails: nothing was cut"; exit 1; }
+	@if $(BUS_PLAN) --def $(FLAT_BUILD)/scan_en_cut.def --out $(FLAT_BUILD)/scan_en_cut.rst \
+	        > $(FLAT_BUILD)/scan_en_cut.log 2>&1; then \
+	    echo "bus-plan-fails: the cut scan_en tree passed"; exit 1; \
+	fi
+	@cat $(FLAT_BUILD)/scan_en_cut.log
+	@grep -q "^bus_plan: scan_en: .*u_fiber1/scan_en" $(FLAT_BUILD)/scan_en_cut.log \
+	    || { echo "bus-plan-fails: refused, but not for the cut scan_en buffer"; exit 1; }
+	@echo "bus-plan-fails: the cut scan_en tree was refused, as it must be"
 
 #------------------------------------------------------------------------------
 # Floorplan targets
