@@ -1,12 +1,11 @@
 #!/usr/bin/env python3
 # =============================================================================
-# bus_plan.py -- bus plan table from the flat timing run and the final DEF
+# bus_plan.py -- bus plan of das_top from its final DEF
 # =============================================================================
-"""Writes the bus plan of the top: for each bus that crosses the die, its
-stations and their places, the layers of its wires, its repeaters and its
-worst slack from the flat timing table. The nets of a bus are found by
-following the final DEF from the bus's start through buffers, so the plan
-describes the layout as built."""
+"""Writes the bus plan of the top from its final DEF and the flat timing
+table: the stations, wires, repeaters and worst slack of every bus, and the
+loads of every control net. Exits 1 when a control net does not reach a load
+that the design gives it."""
 
 import argparse
 import collections
@@ -15,8 +14,15 @@ import re
 import sys
 
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)\w*$")
+INVERTER = re.compile(r"^sg13g2_inv\w*$")
+REPEATER = re.compile(r"^sg13g2_(buf|dlygate|inv)\w*$")
 CLOCK_CELL = re.compile(r"^sg13g2_(buf|inv)\w*$")
 MUX = re.compile(r"^sg13g2_mux2\w*$")
+SCAN_FLOP = re.compile(r"^sg13g2_sdf\w*$")
+TIE = re.compile(r"^sg13g2_tie\w*$")
+DIODE = re.compile(r"^sg13g2_antenna\w*$")
+INPUT_PINS = ("A", "A0", "A1")
+OUTPUT_PINS = ("X", "Y", "Q", "Q_N", "L_HI", "L_LO")
 ROUTING_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 
 
@@ -37,6 +43,7 @@ class Layout:
         self.wires = {}        # net -> {layer: length in um}
         self.net_of = {}       # (instance, pin) -> net
         self.pin_offsets = {}  # (master, pin) -> (x, y) in um
+        self.die = None        # (x0, y0, x1, y1) in um
 
 
 def read_def(path, layout):
@@ -48,6 +55,10 @@ def read_def(path, layout):
             text = line.strip()
             if text.startswith("UNITS DISTANCE MICRONS"):
                 layout.scale = float(text.split()[3])
+                continue
+            if text.startswith("DIEAREA"):
+                corners = [int(value) / layout.scale for value in re.findall(r"-?\d+", text)]
+                layout.die = (min(corners[0::2]), min(corners[1::2]), max(corners[0::2]), max(corners[1::2]))
                 continue
             head = text.split(" ", 1)[0]
             if head in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
@@ -123,27 +134,35 @@ class Trace:
         self.nets = set()
         self.repeaters = set()
         self.ends = collections.defaultdict(set)   # kind -> instances or ports
+        self.inverted = {}                         # net -> reached through an odd number of inverters
+        self.both_senses = set()
 
 
 def follow(layout, nets, through, trace):
     """Follows nets through the cells whose master matches 'through', and
     records every other load as an end."""
-    queue = list(nets)
+    queue = [(net, False) for net in nets]
     while queue:
-        net = queue.pop()
-        if net in trace.nets or net not in layout.nets:
+        net, inverted = queue.pop()
+        if net not in layout.nets:
+            continue
+        if net in trace.nets:
+            if trace.inverted[net] != inverted:
+                trace.both_senses.add(net)
             continue
         trace.nets.add(net)
+        trace.inverted[net] = inverted
         for instance, pin in layout.nets[net]:
             if instance == "PIN":
                 trace.ends["port"].add(pin)
                 continue
+            if pin in OUTPUT_PINS:
+                continue
             master = layout.cells.get(instance, ("", 0, 0))[0]
-            if through.match(master):
-                if pin in ("A", "A0", "A1"):
-                    trace.repeaters.add(instance)
-                    for (other, other_pin), other_net in output_nets(layout, instance):
-                        queue.append(other_net)
+            if through.match(master) and pin in INPUT_PINS:
+                trace.repeaters.add(instance)
+                for (other, other_pin), other_net in output_nets(layout, instance):
+                    queue.append((other_net, inverted != bool(INVERTER.match(master))))
                 continue
             trace.ends[master].add((instance, pin))
     return trace
@@ -286,28 +305,187 @@ def plan(layout):
     buses.append(("ring_return", [partition_station(layout, "u_fiber3", r"^ring_out_"),
                                   cells_station(layout, "u_ring_node", node)],
                   follow(layout, fiber_outputs("u_fiber3", "ring_out_"), BUFFER, Trace())))
-    buses.append(("ring_out", [cells_station(layout, "u_ring_node", node),
+    node_output = registers_ahead(layout, r"^ring_out_")
+    buses.append(("ring_out", [cells_station(layout, "u_ring_node output", node_output),
                                ports_station(layout, "ports", r"^ring_out_")],
-                  follow(layout, [net for name in node for net in nets_of(layout, name, ["Q"])],
+                  follow(layout, [net for name in node_output for net in nets_of(layout, name, ["Q"])],
                          BUFFER, Trace())))
 
-    # A reset passes the synchronizer's test multiplexer on its way to the
-    # registers of its domain.
-    through_mux = re.compile(f"{BUFFER.pattern}|{MUX.pattern}")
-    for bus, port, synchronizer in (("core_reset", "rst_n", "u_core_reset_sync"),
-                                    ("ring_reset", "ring_rst_n", "u_ring_reset_sync")):
-        trace = follow(layout, port_nets(layout, rf"^{port}$"), through_mux, Trace())
-        follow(layout, [net for name in matching(layout, rf"^{synchronizer}\.") for net in nets_of(layout, name, ["Q"])],
-               through_mux, trace)
-        buses.append((bus, [ports_station(layout, "port", rf"^{port}$"),
-                            cells_station(layout, synchronizer, matching(layout, rf"^{synchronizer}\."))], trace))
-    for port in ("scan_en", "test_mode"):
-        buses.append((port, [ports_station(layout, "port", rf"^{port}$")],
-                      follow(layout, port_nets(layout, rf"^{port}$"), BUFFER, Trace())))
     for clock in ("clk", "ring_clk"):
         buses.append((f"clock_{clock}", [ports_station(layout, "port", rf"^{clock}$")],
                       follow(layout, port_nets(layout, rf"^{clock}$"), CLOCK_CELL, Trace())))
     return buses
+
+
+#------------------------------------------------------------------------------
+# Control nets
+#------------------------------------------------------------------------------
+
+# pin, flat table row, synchronizer
+CONTROLS = [
+    ("rst_n", "core_reset", "u_core_reset_sync"),
+    ("ring_rst_n", "ring_reset", "u_ring_reset_sync"),
+    ("scan_en", "scan_en", None),
+    ("test_mode", "test_mode", None),
+]
+SYNCHRONIZER_CLOCKS = {"u_core_reset_sync": "clk", "u_ring_reset_sync": "ring_clk"}
+
+
+def fail(message):
+    raise SystemExit(f"bus_plan: {message}")
+
+
+def partitions(layout):
+    masters = {macro for macro, _ in layout.pin_offsets}
+    found = sorted(name for name, (master, _, _) in layout.cells.items() if master in masters)
+    if found != [f"u_fiber{index}" for index in range(4)]:
+        fail(f"expected the partitions u_fiber0 to u_fiber3, found {found}")
+    return found
+
+
+def driver(layout, net):
+    for instance, pin in layout.nets.get(net, []):
+        if instance == "PIN" or pin in OUTPUT_PINS:
+            return instance
+    return None
+
+
+def synchronizer_registers(layout, synchronizer):
+    registers = matching(layout, rf"^{synchronizer}\.")
+    if len(registers) != 2:
+        fail(f"{synchronizer}: expected 2 registers, found {len(registers)}")
+    return registers
+
+
+def test_multiplexer(layout, synchronizer):
+    """The multiplexer that hands the domain reset from the synchronizer to
+    the pin in test mode, found behind the synchronizer's last register."""
+    registers = synchronizer_registers(layout, synchronizer)
+    trace = follow(layout, [net for name in registers for net in nets_of(layout, name, ["Q"])], REPEATER, Trace())
+    found = sorted({instance for master, ends in trace.ends.items() if MUX.match(master)
+                    for instance, pin in ends if pin in INPUT_PINS})
+    if len(found) != 1:
+        fail(f"{synchronizer}: expected one test multiplexer behind it, found {found}")
+    return found[0]
+
+
+def clock_domains(layout):
+    domain = {}
+    for clock in ("clk", "ring_clk"):
+        trace = follow(layout, port_nets(layout, rf"^{clock}$"), CLOCK_CELL, Trace())
+        for master, ends in trace.ends.items():
+            if master == "port":
+                continue
+            for instance, pin in ends:
+                if pin == "CLK":
+                    domain[instance] = clock
+    return domain
+
+
+def expected_loads(layout, pin, synchronizer):
+    """The loads that the design gives a control pin, taken from the cells and
+    the partition abstract and never from the trace of the pin itself."""
+    expected = set()
+    for instance in partitions(layout):
+        if (layout.cells[instance][0], pin) not in layout.pin_offsets:
+            fail(f"{pin}: the partition abstract has no pin {pin}")
+        expected.add((instance, pin))
+
+    if pin == "scan_en":
+        expected |= {(name, "SCE") for name, (master, _, _) in layout.cells.items() if SCAN_FLOP.match(master)}
+    elif pin == "test_mode":
+        expected |= {(test_multiplexer(layout, name), "S") for name in SYNCHRONIZER_CLOCKS}
+    else:
+        # The raw stations and the sample data flops carry no reset, so
+        # their reset pins are tied high and are no load of the reset.
+        domain = clock_domains(layout)
+        clock = SYNCHRONIZER_CLOCKS[synchronizer]
+        for name, (master, _, _) in layout.cells.items():
+            if not SCAN_FLOP.match(master):
+                continue
+            if name not in domain:
+                fail(f"{pin}: register {name} is in neither clock domain")
+            source = driver(layout, layout.net_of.get((name, "RESET_B")))
+            if domain[name] == clock and not (source in layout.cells and TIE.match(layout.cells[source][0])):
+                expected.add((name, "RESET_B"))
+    return expected
+
+
+def load_kind(layout, instance, pin):
+    master = layout.cells[instance][0]
+    if (master, pin) in layout.pin_offsets:
+        return "partition pins"
+    if SCAN_FLOP.match(master):
+        return {"SCE": "scan enables (SCE)", "RESET_B": "register resets (RESET_B)"}.get(pin, "register data (D, SCD)")
+    if MUX.match(master) and pin == "S":
+        return "test multiplexer selects (S)"
+    return f"{master} {pin}"
+
+
+def loads_text(layout, loads):
+    middle = (layout.die[0] + layout.die[2]) / 2
+    kinds = collections.defaultdict(collections.Counter)
+    for instance, pin in loads:
+        side = "west" if layout.cells[instance][1] < middle else "east"
+        kinds[load_kind(layout, instance, pin)][side] += 1
+    lines = []
+    for kind, sides in kinds.items():
+        count = sum(sides.values())
+        if kind == "partition pins":
+            lines.append(f"{count} {kind}")
+        else:
+            lines.append(f"{count} {kind}, {sides['west']} west and {sides['east']} east")
+    return sorted(lines, key=lambda line: not line.endswith("partition pins"))
+
+
+def control_trace(layout, pin, synchronizer):
+    """A control pin from its port through buffers and inverters, and a reset
+    also through its synchronizer and the synchronizer's test multiplexer."""
+    through = re.compile(f"{REPEATER.pattern}|{MUX.pattern}")
+    nets = port_nets(layout, rf"^{pin}$")
+    if not nets:
+        fail(f"{pin}: no net on the pin")
+    trace = follow(layout, nets, through, Trace())
+    stations = [ports_station(layout, "port", rf"^{pin}$")]
+    if synchronizer:
+        registers = synchronizer_registers(layout, synchronizer)
+        follow(layout, [net for name in registers for net in nets_of(layout, name, ["Q"])], through, trace)
+        stations.append(cells_station(layout, synchronizer, registers))
+    else:
+        stations.append("no registers")
+    return stations, trace
+
+
+def check_control(layout, pin, trace, expected):
+    reached = {(instance, load_pin) for master, ends in trace.ends.items()
+               if master != "port" and not DIODE.match(master) for instance, load_pin in ends}
+    if not reached:
+        fail(f"{pin}: no load found behind the pin")
+    missing = sorted(expected - reached,
+                     key=lambda load: (load_kind(layout, *load) != "partition pins", load))
+    if missing:
+        named = ", ".join(f"{instance}/{load_pin}" for instance, load_pin in missing[:4])
+        if len(missing) > 4:
+            named += f" and {len(missing) - 4} more"
+        fail(f"{pin}: {len(missing)} of {len(expected)} expected loads not reached: {named}")
+    inverted = sorted(f"{instance}/{load_pin}" for instance, load_pin in expected
+                      if trace.inverted[layout.net_of[(instance, load_pin)]])
+    wrong = inverted + sorted(trace.both_senses)
+    if wrong:
+        fail(f"{pin}: {len(wrong)} loads or nets reached inverted or in both senses, first {', '.join(wrong[:4])}")
+    if not wire_length(trace, layout)[1]:
+        fail(f"{pin}: no routed wire on its nets")
+    return reached
+
+
+def controls(layout):
+    rows = []
+    for pin, row, synchronizer in CONTROLS:
+        stations, trace = control_trace(layout, pin, synchronizer)
+        reached = check_control(layout, pin, trace, expected_loads(layout, pin, synchronizer))
+        repeaters = [name for name in trace.repeaters if REPEATER.match(layout.cells[name][0])]
+        rows.append((pin, row, stations, trace, repeaters, loads_text(layout, reached)))
+    return rows
 
 
 #------------------------------------------------------------------------------
@@ -316,15 +494,18 @@ def plan(layout):
 
 def read_table(path):
     slack = collections.defaultdict(dict)
-    with open(path) as channel:
-        for row in csv.DictReader(channel, delimiter="\t"):
-            slack[row["name"]][row["corner"]] = (row["setup_ns"], row["hold_ns"])
+    try:
+        with open(path) as channel:
+            for row in csv.DictReader(channel, delimiter="\t"):
+                slack[row["name"]][row["corner"]] = (row["setup_ns"], row["hold_ns"])
+    except (OSError, KeyError) as error:
+        fail(f"cannot read the flat table {path}: {error}")
     return slack
 
 
 def worst_text(name, slack):
     if name not in slack:
-        raise SystemExit(f"bus_plan: the flat table has no row for {name}")
+        fail(f"the flat table has no row for {name}")
     rows = slack[name]
     if name.startswith("clock_"):
         return "; ".join(f"{corner} mean {values[0]}, off mean {values[1]} ns" for corner, values in sorted(rows.items(), reverse=True))
@@ -334,21 +515,39 @@ def worst_text(name, slack):
     if holds:
         hold = min(holds)
         text += f", hold {hold[0]:.3f} ({hold[1]})"
+    else:
+        text += ", no hold check"
     return text
 
 
-def layers_text(trace, layout):
+def wire_length(trace, layout):
     total = collections.Counter()
     for net in trace.nets:
         total.update(layout.wires.get(net, {}))
-    length = sum(total[layer] for layer in ROUTING_LAYERS)
+    return total, sum(total[layer] for layer in ROUTING_LAYERS)
+
+
+def shares_text(trace, layout):
+    total, length = wire_length(trace, layout)
+    return ", ".join(f"{layer} {100 * total[layer] / length:.0f}%" for layer in ROUTING_LAYERS
+                     if total[layer] / length >= 0.005)
+
+
+def layers_text(trace, layout):
+    _, length = wire_length(trace, layout)
     if not length:
         return "none"
-    used = [f"{layer} {100 * total[layer] / length:.0f}%" for layer in ROUTING_LAYERS if total[layer] / length >= 0.005]
-    return f"{', '.join(used)} of {length / 1000:.1f} mm"
+    return f"{shares_text(trace, layout)} of {length / 1000:.1f} mm"
 
 
-def write_plan(buses, layout, slack, path, sources):
+def cell(lines, first, items):
+    lines.append(f"{first} {items[0]}")
+    for item in items[1:]:
+        lines.append("")
+        lines.append(f"       {item}")
+
+
+def write_plan(buses, control_rows, layout, slack, path, sources):
     lines = [
         ".. ===========================================================================",
         ".. bus_plan.rst -- bus plan of das_top from the final flat run",
@@ -363,16 +562,19 @@ def write_plan(buses, layout, slack, path, sources):
         "",
         "The buses of ``das_top`` run west to east between the two columns, in the",
         "lanes beside the four partitions, or through a partition's ports. This",
-        "document is generated by ``scripts/bus_plan.py`` from the flat timing",
-        "table of both levels and the final DEF of the top, and is not edited by",
-        "hand. It was made from these files:",
+        "document is written by ``make bus-plan`` (``scripts/bus_plan.py``) from the",
+        "final DEF of the top, the partition abstract and the flat timing table of",
+        "``make flat-timing``, and is not edited by hand. It was made from these",
+        "files:",
         "",
         *[f"- ``{source}``" for source in sources],
         "",
         "Each bus that crosses the die is listed with its stations, the layers of",
         "its wires at the top (as a share of their length), the repeaters and other",
         "buffers on its nets at the top, and its worst flat slack over the slow and",
-        "fast corners. Places are in um from the die's south-west corner.",
+        "fast corners. Places are in um from the die's south-west corner. A bus is",
+        "followed from its start through buffers only, because an inverter on a",
+        "data net is logic rather than a repeater.",
         "",
         "The table gives every bus.",
         "",
@@ -388,13 +590,78 @@ def write_plan(buses, layout, slack, path, sources):
     ]
     for name, stations, trace in buses:
         lines.append(f"   * - {name}")
-        lines.append(f"     - {stations[0]}")
-        for station in stations[1:]:
-            lines.append("")
-            lines.append(f"       {station}")
+        cell(lines, "     -", stations)
         lines.append(f"     - {layers_text(trace, layout)}")
         lines.append(f"     - {len(trace.repeaters)}")
         lines.append(f"     - {worst_text(name, slack)}")
+
+    lines += [
+        "",
+        "2. Control Nets",
+        "===============",
+        "",
+        "The two resets and the two test pins enter on the west edge and reach",
+        "all four partitions. ``rst_n``, ``ring_rst_n`` and ``scan_en`` also reach",
+        "registers in both columns, and ``test_mode`` reaches the test multiplexer",
+        "of both reset synchronizers in the west column. Each pin is followed",
+        "through every buffer and inverter to its loads. A reset is also followed",
+        "through its synchronizer, whose two registers are its only stations, and",
+        "through the synchronizer's test multiplexer, which passes the pin straight",
+        "to the domain in test mode.",
+        "",
+        "The length sums every routed piece of the buffered net at the top and",
+        "leaves out the wiring inside the partitions. The repeaters are the buffers",
+        "and inverters on the net, with the inverters also given apart. Loads of",
+        "the top's own cells are split west and east at the middle of the die. The",
+        "antenna diodes that the router placed at the partition pins are not",
+        "counted as loads. The outputs of a synchronizer also feed its own second",
+        "register and the scan chain, which the reset rows give as register data.",
+        "",
+        "The plan is refused (exit 1, with the net named) when a control net",
+        "misses a load that the design gives it, reaches one inverted, or has no",
+        "routed wire. These loads are taken from the cells of the DEF and the",
+        "partition abstract, never from the trace:",
+        "",
+        "- every net: the pin of the same name on each of ``u_fiber0`` to ``u_fiber3``",
+        "- ``scan_en``: the SCE pin of every scan flop of the top",
+        "- ``test_mode``: the select of the test multiplexer of both synchronizers",
+        "- ``rst_n`` and ``ring_rst_n``: the RESET_B pin of every register of the",
+        "  domain (by its clock tree) whose reset is not tied off",
+        "",
+        "``make bus-plan-fails`` removes the driver of ``u_fiber1/scan_en`` from a",
+        "copy of the DEF and passes only when the plan is refused.",
+        "",
+        "``scan_en`` and ``test_mode`` are held by case analysis in both modes of",
+        "the constraints, so no mode times them. Their slack is that of the flat",
+        "run's settle check, which frees each pin in shift mode and times it from",
+        "the pin against one 40 ns shift cycle with no hold check. The reset slack",
+        "covers the pin (bounded to one core period, no hold check) and the",
+        "synchronized reset (recovery and removal).",
+        "",
+        "The table gives every control net.",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "   :widths: 9 25 7 18 7 20 14",
+        "",
+        "   * - Net",
+        "     - Stations",
+        "     - Length (mm)",
+        "     - Layers",
+        "     - Repeaters",
+        "     - Loads",
+        "     - Worst slack (ns)",
+    ]
+    for pin, row, stations, trace, repeaters, loads in control_rows:
+        _, length = wire_length(trace, layout)
+        lines.append(f"   * - {pin}")
+        cell(lines, "     -", stations)
+        lines.append(f"     - {length / 1000:.1f}")
+        lines.append(f"     - {shares_text(trace, layout)}")
+        inverters = sum(1 for name in repeaters if INVERTER.match(layout.cells[name][0]))
+        lines.append(f"     - {len(repeaters)} ({inverters} inverters)" if inverters else f"     - {len(repeaters)}")
+        cell(lines, "     -", loads)
+        lines.append(f"     - {worst_text(row, slack)}")
     with open(path, "w") as channel:
         channel.write("\n".join(lines) + "\n")
 
@@ -410,12 +677,20 @@ def main():
     layout = Layout()
     read_def(arguments.def_file, layout)
     read_lef_pins(arguments.fiber_lef, layout)
+    if layout.die is None:
+        fail(f"{arguments.def_file} has no DIEAREA")
+
+    # The control nets are checked first, so a broken tree is named before
+    # anything is read from the flat table.
+    control_rows = controls(layout)
     buses = plan(layout)
-    slack = read_table(arguments.table)
     for name, stations, trace in buses:
         if not trace.nets:
-            raise SystemExit(f"bus_plan: no net found for {name}")
-    write_plan(buses, layout, slack, arguments.out, [arguments.table, arguments.def_file])
+            fail(f"no net found for {name}")
+
+    slack = read_table(arguments.table)
+    write_plan(buses, control_rows, layout, slack, arguments.out,
+               [arguments.table, arguments.def_file, arguments.fiber_lef])
     return 0
 
 
