@@ -77,6 +77,7 @@ signoff_early() {
     check scan_shift_bad       make scan-sim-fails
     check latency              make latency-sim
     check latency_bad          make latency-sim-fails
+    check bus_plan_bad         make bus-plan-fails
     check layout_results       python3 scripts/check_layout_results.py
     check layout_results_bad   bash -c '! python3 scripts/check_layout_results.py --build tests/cases/layout_results_bad'
 ) &
