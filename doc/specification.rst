@@ -508,6 +508,169 @@ Die                                           5,212.32 x 1,489.32 um
 Die area                                      7.76 mm2
 ============================================= =====================
 
+9.1 Sizes against the estimates
+-------------------------------
+
+The requirements estimate about 30,000 cells a partition with its four
+banks of 0.15 mm2 in about 1.5 mm2, about 16,000 cells of the top's own,
+about 136,000 cells as placed in all and an outline of about 6.7 mm2. The
+Bixbyite-DAS architecture plan (section 2) split the partition's cells over
+its units, 200 to 12,000 cells each and 26,700 in all, and gave no figure for
+the bank wrappers or the units of the top. The RTL is frozen, so the sizes below stand and correct the
+estimates.
+
+Synthesis writes each level as one flat netlist, so every unit was
+synthesized again as a top of its own, with the synthesis script, library,
+constraints and period of its level (6 ns for the partition, the 8 ns of the
+top's constraints for the top). A unit placed several times in its level is
+synthesized once and counted for each copy. The logic of ``das_fiber`` and
+``das_top`` outside their units was synthesized with every unit boxed, and
+each level was synthesized whole again, which gives the netlist that was laid
+out (35,106 cells and 1,183,349 um2 for the partition, 4,970 cells for the
+top, with the banks and partitions as cells). Constraints that name ports a
+unit does not have are skipped. The ports of a partition unit are then timed
+at a fifth of the 6 ns period, as synthesis does under a given period, and
+those of a top unit only where the top's constraints name a port of the same
+name. The placed counts are read from the final DEFs of both levels, as
+signed off. Both tables below are the output of ``make sizes``, and the
+figures after them are taken or worked out from the tables.
+
+The table below gives the synthesized standard cells, registers and cell area
+of each unit and level. The banks (150,102 um2 each) and the boxed
+partitions are left out, and the figures of a unit cover all its copies.
+Estimates of a level are those of the requirements, and those of a unit are
+the architecture plan's.
+
+==============================  ======  ===================  ============  =========  ===============
+Unit or level                   Copies  Estimated cells      Cells         Registers  Cell area (um2)
+==============================  ======  ===================  ============  =========  ===============
+``fiber_input``                 1       200                  297           105        6,892
+``gauge_delay``                 1       3,000                2,665         1,086      69,387
+``conj_product``                1       4,500                7,239         384        85,009
+``spatial_avg``                 1       900                  1,607         146        21,364
+``cordic_atan``                 1       12,000               18,490        2,956      298,602
+``phase_engine``                1       5,000                3,987         1,249      86,735
+``fiber_output``                1       300                  172           51         3,489
+``ring_node``                   1       800 with fiber_regs  127           40         2,816
+``fiber_regs``                  1       none                 232           78         5,504
+``sram_512x64``                 4       none                 524           0          2,881
+``das_fiber`` own logic         1       none                 10            4          261
+Partition, units added up               26,700               35,350        6,099      582,939
+Partition, synthesized whole            30,000               35,102        6,099      582,940
+Partition, whole less units                                  -248 (-0.7%)  +0         +0 (+0.0%)
+Partition, registers left free                               34,145        5,989      569,177
+Partition, added by the keep                                 +957 (+2.8%)  +110       +13,763 (+2.4%)
+``sample_register``             4       none                 236           232        11,394
+``ref_subtract``                4       none                 3,332         500        50,909
+``ring_node``                   1       none                 118           40         2,776
+``top_regs``                    1       none                 613           179        12,951
+``das_top`` own logic           1       none                 474           468        22,992
+Top, units added up                     none                 4,773         1,419      101,023
+Top, synthesized whole                  16,000               4,966         1,419      102,366
+Top, whole less units                                        +193 (+4.0%)  +0         +1,344 (+1.3%)
+==============================  ======  ===================  ============  =========  ===============
+
+The next table gives each level against the estimates as synthesized and as
+placed. A partition is counted once for each of its four copies in the block.
+Filler, tap and antenna cells are counted apart, and the banks are not cells
+here. The kit has no tap cells, so none are placed. The top's outline is the
+die less its four partitions, which is its channels, margins and columns.
+Cell areas by LEF use the cell outlines that the floorplan and the layout
+use, and the row with scan flops counts every flop as the scan flop that
+replaces it in layout.
+
+======================================  ===================  ========  ===========================
+Figure                                  Partition, one copy  Top, own  Block, 4 partitions and top
+======================================  ===================  ========  ===========================
+Cells, estimate                         30,000               16,000    136,000
+Cells, synthesized                      35,102               4,966     145,374
+Cells, placed, no filler or antenna     41,009               9,651     173,687
+Added in layout, buffers and inverters  +4,780               +4,086    +23,206
+Added in layout, delay cells            +412                 +505      +2,153
+Added in layout, tie cells              +828                 +93       +3,405
+Added in layout, other cells            -113                 +1        -451
+Filler cells                            36,912               54,323    201,971
+Tap cells                               0                    0         0
+Antenna cells                           0                    449       449
+Cells, placed, all                      77,921               64,423    376,107
+Banks                                   4                    0         16
+Cell area, estimate (um2)               570,000              none      none
+Cell area, synthesized (um2)            582,940              102,366   2,434,125
+Cell area, LEF (um2)                    583,063              102,388   2,434,640
+Cell area, LEF, scan flops in (um2)     671,591              122,985   2,809,350
+Cell area, placed (um2)                 724,664              184,659   3,083,315
+Outline, estimate (mm2)                 1.500                0.700     6.700
+Outline (mm2)                           1.669                1.087     7.763
+======================================  ===================  ========  ===========================
+
+The differences have these reasons.
+
+- ``cordic_atan`` has two lanes, as planned, and takes 18,490 cells against
+  12,000. Each lane is a pipeline of 17 stages on 34-bit x and y and an angle
+  of up to 20 bits, and the pipelines hold 2,956 flops, 324 of them the
+  channel tags that travel beside the stages.
+- ``conj_product`` holds eight 14x14 multipliers (four a lane) with their
+  sums, about 900 cells each against the 560 of the estimate.
+- ``spatial_avg`` keeps two 32-bit sums a lane and takes 1,607 cells against
+  900. ``fiber_input`` registers the whole 56-bit beat beside its pulse
+  counters and takes 297 against 200.
+- Synthesis runs at 6 ns rather than at the 8 ns clock, so that the layout
+  keeps margin, and builds the adders of these units for that period. What
+  this costs in size was not measured.
+- ``gauge_delay``, ``phase_engine``, ``fiber_output``, ``ring_node`` and
+  ``fiber_regs`` come out below their estimates. Their flops are as designed,
+  and their selects and arithmetic take fewer gates than were allowed.
+- A bank wrapper synthesized alone drives each of its 64 read-data ports
+  through a pair of inverters and has tie cells of its own, 131 cells in all.
+  In the whole partition the read data go straight to the engine's
+  registers and one pair of tie cells serves every constant. The whole
+  partition has 248 cells (0.7%) fewer than its units added up, with the
+  same registers and a cell area that matches theirs to 1 um2. The whole top
+  has 193 cells (4.0%) and 1,344 um2 (1.3%) more than its units, with the
+  same registers and another mix of gates, and the cause was not traced
+  further.
+- The register keep of the synthesis script adds 957 cells (2.8%) and 110
+  flops to the partition, as a run with registers left free shows. The keep
+  is part of every synthesized figure.
+- The units of the partition add up to 35,350 cells against the 26,700 of
+  their estimates, and the 3,300 cells that the estimate of 30,000 keeps
+  beside them do not cover the arctangent, the product and the averager.
+  The partition has 17% more cells than estimated but only 2.3% more cell
+  area (582,940 against 570,000 um2), because its average cell is 16.6 um2
+  against the 19 um2 of the estimate.
+- Every flop becomes a scan flop in layout, which adds 88,528 um2 (583,063
+  to 671,591 um2 by LEF). The estimate did not count them. Synthesis reports
+  the Liberty area of a cell, which is 123 um2 less over the partition than
+  its LEF outline, because ``sg13g2_a22oi_1`` has 10.849 um2 in the Liberty
+  and 10.886 um2 in the LEF.
+- The partition outline is 671,591 / 0.63 + 600,410 = 1,666,427 um2,
+  rounded to 88 rows and to the die's aspect (Fiber Partition Layout,
+  section 2). The same rule gives the estimate's 1.5 mm2 from 570,000 um2
+  without scan flops. Of the 0.169 mm2 between them, the scan flops take
+  0.141 mm2 and the larger cell area 0.021 mm2, and rounding and the banks
+  the rest.
+- The top's own logic holds 1,419 flops, of which 464 are the raw-bus
+  stations and 232 the sample registers, and the four reference subtractions
+  take 3,332 of its 4,966 cells. The estimate of 16,000 cells leaves room
+  that the RTL does not use.
+- Layout adds 5,907 cells to a partition and 4,685 to the top. Nearly all
+  are buffers and inverters of repair and the clock trees, repeaters of the
+  buses that cross the die (in the top), and delay cells for hold. Tie cells
+  are placed beside the pins that they hold, so there are many more of them
+  than in synthesis. The block as placed, without filler and antenna cells,
+  therefore has 173,687 cells against the 136,000 of the estimate, and
+  376,107 with them.
+- The die is 7.763 mm2 against 6.7 mm2. The four partitions take 0.675 mm2
+  more than estimated. The estimate left 0.7 mm2 beside them, but three
+  channels of 37.80 um and two margins of 22.68 um along the partition width
+  take 0.796 mm2, and the columns of 90.24 and 105.12 um over the die height
+  take 0.291 mm2. These follow from the 3.5:1 aspect, the channel limit and
+  the columns (Top-Level Floorplan, section 2). With partitions of the
+  estimated 1.5 mm2, the same rule gives a die of about 7.0 mm2.
+
+No unit was laid out by itself, and no size was taken at another synthesis
+period or for one lane.
+
 10. Verification
 ================
 
