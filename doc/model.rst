@@ -234,6 +234,18 @@ config_midpulse 2,640  writes in mid-pulse applied at the next accepted start,
                        M = 1 back to back
 =============== ====== ========================================================
 
+A thirteenth case, ``test_mode`` (2,887 lines), is not run by itself: the
+testbench's test-mode test replays it from the line it has reached (Bixbyite-DAS
+Verification, section 5.2). It carries ``test_mode`` on bit 234 of its
+lines. The generator puts every bank back as it stood when ``test_mode`` rose,
+lets the priming mark and ``SHORT_PULSE`` move as in function mode, and leaves
+out the beats of pulses given in test mode. It refuses the case if a sample
+lies within 64 lines before a change of ``test_mode``, if a core reset falls
+in test mode, or if a beat of function mode would leave inside the test-mode
+window. Pulses of the case in test mode write M = 2 and carry a second flag,
+so that the mark moves and ``SHORT_PULSE`` is set without a bank being
+written.
+
 4.4 Stimulus aimed at faults
 ----------------------------
 

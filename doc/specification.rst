@@ -453,11 +453,18 @@ its own flops (Interface, section 2).
 With ``test_mode`` high and ``scan_en`` low the design runs as in function
 mode, with two differences. Every reset synchronizer is bypassed, so a domain
 is held in reset exactly while its reset pin is low and leaves reset at the
-release of the pin, without the two edges of section 7.2. Every bank is
+release of the pin, without the two edges of section 7.2. The first sample
+accepted after a core reset in test mode is therefore the one present at the
+port at the first rising edge of ``clk`` that samples ``rst_n`` high. The
+release of the top's result path has no outcome at the result ports, because
+no partition gives a result beat within LAT cycles after the release; there
+only ``resN_valid``, which is low while ``rst_n`` is low, is defined. Every bank is
 parked: it is neither read nor written, and its read data keeps its last
 value. The state in the banks is therefore unchanged while ``test_mode`` is
 high. The rest of the core domain carries on, so a pulse in test mode still
-moves the priming mark and can set ``SHORT_PULSE``. Results given while
+moves the priming mark and can set ``SHORT_PULSE``. A channel that the mark
+passes in test mode is later updated from the word that its bank already
+holds, as no word is written for it. Results given while
 ``test_mode`` is high, and until the datapath has drained after it falls, are
 not defined. The datapath has drained 64 clk cycles after its last sample.
 ``test_mode`` must change only on a drained datapath, because a write still in

@@ -73,7 +73,8 @@ sample ports are idle and both resets are released. ``raw_in`` gets a new
 pseudo-random 232-bit word on every line, derived from the line number alone.
 ``scan_en`` and ``scan_in`` are held at 0 in every run. ``test_mode`` is
 held at 0 in every run except during the test-mode test, which drives it on
-bit 234 of its lines. A case line must have bits 235 and 234 at 0.
+bit 234 of its lines. A line of a case run must have bits 235 and 234 at 0,
+and a line of the case that the test-mode test replays must have bit 235 at 0.
 
 Each command of ``ring.txt`` is sent as a 3-byte frame, with byte 0 driven
 right after the first ring edge that follows the application of its line, and
@@ -177,9 +178,9 @@ Plusargs                   Drives                                     Checks in 
                                                                       dropped
 ``+case=config_midpulse``  configuration written in mid-pulse         applied at the next accepted start,      2.3, 6.3
                                                                       which primes again
-``+test=ring,test_mode``   the register ring alone (section 5.1),     registers, frames and resets of the      6, 7.2, 7.3
-                           then test mode on every fiber (section     ring; banks parked and resets bypassed
-                           5.2)                                       in test mode
+``+test=ring,test_mode``   the register ring alone (section 5.1),     registers, frames and resets of the      3.5, 4.5, 6,
+                           then test mode on every fiber (section     ring; banks parked, the mark moved and   7.2, 7.3
+                           5.2)                                       resets bypassed in test mode
 ========================== ========================================== ======================================== ============== ======
 
 The review also asks for assertions on the write buffer and on a read that
@@ -229,49 +230,112 @@ them. The steps are given below in order.
 5.2 Test-mode test
 ------------------
 
-The test-mode test checks the two effects of ``test_mode`` in Specification,
+The test-mode test checks the effects of ``test_mode`` in Specification,
 section 7.3, on all four fibers at once, so that the partition's own sign-off
-sees them in ``u_fiber0``. Every fiber is configured for 32 pairs at M = 1,
-with G of 1, 11, 21 and 31 on fibers 0 to 3. Every pulse has 32 beats with a
-valid gap of 4 lines after it. A pulse at rest repeats the samples of the
-first pulse, so a channel primed by one pulse gives 0 in every later pulse at
-rest (Specification, section 3.5), and the testbench expects a beat of phase
-0 on lines ``S`` to ``S + 31`` of a pulse that starts on line S, with
-``res_pulse`` on the first. ``test_mode`` changes at least 64 lines after
-the last sample and is then held for 64 lines before anything else happens,
-so the datapath has drained on both sides. The steps are given below in order.
+sees them in ``u_fiber0``. ``test_mode`` changes at least 64 lines after the
+last sample and is then held for 64 lines before anything else happens, so
+the datapath has drained on both sides.
+
+The test begins with the case ``test_mode`` of the reference model, replayed
+from the line the testbench has reached, with its own resets, ring commands
+and ``test_mode`` on bit 234. Every beat outside the test-mode window is
+judged against the case's expect files, as in a case run, and the case's
+writes are carried into the register model of section 5.1. The model has no
+test mode of its own. Its generator puts every bank back as it stood when
+``test_mode`` rose, lets the mark and ``SHORT_PULSE`` move as usual, and
+leaves out the beats of pulses given in test mode. It refuses the case if a
+sample lies within 64 lines before a change of ``test_mode``, if a core reset
+falls in test mode, or if a beat of function mode would leave inside the
+window that the testbench does not judge. The model's tests show the banks
+kept through test mode and both refusals. The case has the settings below on
+every fiber, 32 pairs, and pulses of 32 beats at M = 1 with 4 idle lines
+after each.
+
+======= ==== ==== ==================================================
+Fiber   G    K    Channels at a fixed phase at M = 1 (no copy)
+======= ==== ==== ==================================================
+0       1    4    0
+1       4    2    0 to 3
+2       7    7    0 to 6
+3       10   11   0 to 9
+======= ==== ==== ==================================================
+
+After the case the test drives its own lines. A pulse at rest repeats the
+samples of the pulse that primed it, so every later pulse at rest gives 0
+(Specification, section 3.5), and the testbench expects a beat of phase 0 on
+lines ``S`` to ``S + 31`` of a pulse that starts on line S, with
+``res_pulse`` on the first. The steps are given below in order.
 
 === ============================================================ ============================================
 #   Step                                                         Expected
 === ============================================================ ============================================
-1   both resets for 12 lines, then 60 ring cycles, then GAUGE    registers read back as written
-    and PAIRS of every fiber written and every register read
-2   two pulses at rest                                           no beat from the first, 32 beats of 0 from
-                                                                 the second
-3   ``test_mode`` high, three pulses with other samples, then    beats not judged
-    ``test_mode`` low
-4   a pulse at rest                                              32 beats of 0, as the banks kept their
-                                                                 state
-5   a pulse at rest with a second pulse flag 10 beats after the  32 beats of 0, STATUS 0x01 at nodes 0 to 3
-    first, then read STATUS of every node
-6   ``test_mode`` high, a core reset of 12 lines, 60 ring        STATUS 0x00 at every node
-    cycles, read STATUS of every node
+1   case: both resets, G, K and 32 pairs written, three pulses   no beat from the first, 32 beats from each
+                                                                 of the others as the model gives
+2   case: ``test_mode`` high, three pulses with the samples of   beats not judged
+    another scene, ``test_mode`` low
+3   case: three pulses                                           32 beats each as the model gives, which
+                                                                 needs the phase, offset and filter state
+                                                                 that step 1 left in every channel
+4   case: M = 2 written, ``test_mode`` high, one pulse with a    beats not judged
+    second flag 10 beats after the first, ``test_mode`` low.
+    The pulse applies M = 2, so the mark starts at 0 and moves
+    to 32 without a bank being written, and it sets
+    ``SHORT_PULSE``
+5   case: STATUS of nodes 0 to 3, three pulses of 64 beats       STATUS 0x01; 16 beats from the first pulse,
+                                                                 pairs 0 to 15 updated from the words that
+                                                                 step 3 left, and 32 from each of the others
+6   G of 1, 11, 21 and 31, M = 1 and 32 pairs written,           STATUS 0x00 at every node
+    ``test_mode`` high, a core reset of 12 lines, 60 ring
+    cycles, STATUS of every node
 7   ``test_mode`` low, two pulses at rest                        no beat from the first, which primes again
                                                                  under the fresh copy, 32 beats of 0 from
                                                                  the second
-8   ``test_mode`` high, every writable register of every node    the pattern read back, then every register
+8   ``test_mode`` high, a core reset of 12 lines released with a STATUS 0x01 at nodes 0 to 3
+    pulse of 44 beats whose first beat is on the release line
+    and whose second flag comes 10 beats later, 60 ring cycles,
+    STATUS of every node
+9   ``test_mode`` low, step 8 again                              no beat, STATUS 0x00 at every node
+10  step 6's registers written again, two pulses at rest         no beat from the first, 32 beats of 0 from
+                                                                 the second
+11  ``test_mode`` high, every writable register of every node    the pattern read back, then every register
     written with a pattern and read, a ring reset of 20 lines,   at its reset value
     60 ring cycles, every register read
-9   ``test_mode`` low, step 1's configuration written again,     no beat from the first, 32 beats of 0 from
-    two pulses at rest                                           the second
+12  ``test_mode`` low, step 6's registers written again, two     no beat from the first, 32 beats of 0 from
+    pulses at rest                                               the second
 === ============================================================ ============================================
 
-No frame is sent during a reset or within 60 ring cycles after it, so the
-outcome does not depend on the two edges that the bypass saves at the
-release.
+Step 3 shows that the banks are parked. A bank written in step 2 changes the
+state of its channels, and the results of step 3 then differ from the model's.
+Step 5 shows that the mark moves in test mode. Without it the first pulse of
+step 5 primes every channel and gives no beat. A bank written in step 4 holds
+a primed word, and the 16 beats differ from the model's.
 
-The test takes 81 us of simulated time (about 0.3 s), and the twelfth run
-with both own tests 202 us (about 0.8 s).
+Steps 8 and 9 show the bypass of the core reset synchronizers at the sample
+path, the top's west registers and the partition's input register together.
+In test mode the sample on the release line is taken, so the start there is
+accepted and the flag 10 beats later is short (reading 8 of section 8). In
+function mode the first sample taken is the one two lines after the release
+(Specification, section 7.2), so the second flag starts the pulse and nothing
+is short. The pulse runs 34 beats past the second flag, so that the start of
+the next pulse is never short. The configuration is written again in step 10
+because the fresh copy may be applied on either flag of steps 8 and 9, and
+the pulses at rest must not depend on which.
+
+The bypass at the top's result path has no outcome at the ports. While the
+top's core logic leaves reset, no partition can give a beat, because the
+partitions are reset by the same pin and a beat leaves LAT cycles after its
+sample. The testbench therefore judges the result path in test mode only
+through ``resN_valid``, which is low at every edge of a line with ``rst_n``
+low (section 3).
+
+No frame is sent during a reset or within 60 ring cycles after it, so the
+outcome of the ring steps does not depend on the two edges that the bypass
+saves at the release.
+
+The test takes 122 us of simulated time alone (``+test=test_mode``), and the
+twelfth run with both own tests 243 us. In the sign-off bench check
+(``signoff run signoff/das_top.toml --only bench``) Verilator runs the twelfth
+run in 0.7 s, and all twelve runs in 2.6 s.
 
 6. Assertions in the RTL
 ========================
@@ -333,6 +397,10 @@ smallest reading of each, as follows.
    carry no data and do not count as lines.
 7. LAT must be positive. No bound is placed on it beyond the 3,000 idle lines
    of a case.
+8. In test mode the first sample taken after a core reset is the one present
+   at edge k, the first edge that samples ``rst_n`` high, since the domain
+   leaves reset at the release of the pin without the two edges of section
+   7.2 of the specification.
 
 9. Mutants and coverage
 =======================
@@ -446,38 +514,43 @@ listed below with the step that catches each.
 ================================================ ==========================================================
 Mutant                                           Caught by
 ================================================ ==========================================================
-``reset_sync.sv:27``, the pin reset of the ring  Step 8. The ring reset in test mode never reaches the
+``reset_sync.sv:27``, the pin reset of the ring  Step 11. The ring reset in test mode never reaches the
 synchronizer in its ``test_mode`` arm stuck at   registers of node 0, which read back with the pattern.
 1. Partition, all.
-``sram_512x64.sv:20``, ``test_mode`` stuck at 0  Step 4. The pulses of step 3 are written into the banks,
-at the bank enable. Partition, control.          so the pulse at rest gives phases other than 0.
+``sram_512x64.sv:20``, ``test_mode`` stuck at 0  Step 3. The pulses of step 2 are written into the banks,
+at the bank enable. Partition, control.          so the results differ from the model's.
 ================================================ ==========================================================
 
-Each was also shown to fail the run with the same change made by hand in a
-scratch copy of the repository under ``build/`` (never in ``rtl/``), with
-the partition's bench check run from that copy. The same was done for the
-core synchronizer, whose mutant is not in the present draws. The changes
-and the first error of each failing run are given below.
+Each change below was made by hand in a scratch copy of the repository under
+``build/`` (never in ``rtl/``), with the present testbench and cases, and
+``+test=ring,test_mode`` was run from that copy in the simulator. Every copy
+failed the run with the first error given. The first three changes are the
+faults that the checks of steps 3, 5 and 8 are written for. The other runs of
+the bench were not repeated on the copies.
 
 .. code-block:: text
 
-   git archive HEAD | tar -x -C build/bad_bank
-   sed -i 's/\.A_MEN       (enable & ~test_mode),/.A_MEN       (enable),/' build/bad_bank/rtl/sram_512x64.sv
-   cd build/bad_bank && signoff run signoff/das_fiber.toml --only bench --out ../bench_bad_bank -j 3
+   git archive HEAD | tar -x -C build/tb_helper/bad_bank
+   sed -i 's/\.A_MEN       (enable & ~test_mode),/.A_MEN       (enable),/' build/tb_helper/bad_bank/rtl/sram_512x64.sv
 
 ============================== ========================================== ==========================================
 Change in the scratch copy     Edit                                       First error of ``test=ring,test_mode``
 ============================== ========================================== ==========================================
-Bank enable without test mode  ``.A_MEN (enable)`` in ``sram_512x64``     fiber 0 beat 32 (line 17809) at edge
-                                                                          17843: expected pulse 1 phase 00000000,
-                                                                          got pulse 1 phase fad60000
-Ring reset held off in test    ``.rst_n (ring_rst_n | test_mode)``        ring frame 772 (read node 0 address 00):
-mode                           at ``u_ring_reset_sync`` of ``das_fiber``   expected fb 00 00, got fb 00 15
-Core reset held off in test    ``.rst_n (rst_n | test_mode)`` at          ring frame 674 (read node 0 address 05):
-mode                           ``u_core_reset_sync`` of ``das_fiber``     expected fb 05 00, got fb 05 01
+Bank enable without test mode  ``.A_MEN (enable)`` in ``sram_512x64``     fiber 0 beat 64 (line 16836) at edge
+(step 3)                                                                  16870: expected pulse 1 phase 220c0000,
+                                                                          got pulse 1 phase 150c0000
+Engine idle in test mode, so   ``chan_valid & {2{~test_mode}}`` into      fiber 0 beat 160 (line 17830, pulse 1
+the mark does not move (step   ``u_engine`` of ``das_fiber``              phase e7a3e153) did not come by edge
+5)                                                                        17865
+Top core synchronizer not      ``.test_mode (1'b0)`` at                   ring frame 700 (read node 0 address 05):
+bypassed (step 8)              ``u_core_reset_sync`` of ``das_top``       expected fb 05 01, got fb 05 00
+Partition core synchronizer    ``.test_mode (1'b0)`` at                   ring frame 700 (read node 0 address 05):
+not bypassed (step 8)          ``u_core_reset_sync`` of ``das_fiber``     expected fb 05 01, got fb 05 00
+Core reset held off in test    ``.rst_n (rst_n | test_mode)`` at          ring frame 695 (read node 0 address 05):
+mode (step 6)                  ``u_core_reset_sync`` of ``das_fiber``     expected fb 05 00, got fb 05 01
+Ring reset held off in test    ``.rst_n (ring_rst_n | test_mode)``        ring frame 880 (read node 0 address 00):
+mode (step 11)                 at ``u_ring_reset_sync`` of ``das_fiber``   expected fb 00 00, got fb 00 15
 ============================== ========================================== ==========================================
-
-Every other run passed in each copy, as ``test_mode`` is low in them.
 
 9.3 Coverage
 ------------
@@ -508,8 +581,12 @@ The following are not checked by the testbench.
 - Scan shift, as ``scan_en`` is held at 0. Test mode is tested with
   ``scan_en`` low only (section 5.2), and the scan chains are checked by the
   project's scan shift simulation.
-- The priming mark while ``test_mode`` is high. The pulses of the test-mode
-  test stay within the primed range, so the mark does not move.
+- The release of the top's result path from a core reset in test mode, which
+  has no outcome at the ports (section 5.2).
+- A core reset inside the test-mode window of the model's case. The model
+  does not take the bypass of the reset synchronizers, so steps 6 to 9 of the
+  test-mode test use the rules of the specification instead, with pulses at
+  rest and ``SHORT_PULSE``.
 - ``LANES = 1``. Every run uses the default of the top, 2 lanes.
 - Other clock ratios, jitter and metastability in the crossings. The clocks
   run at one ratio, and the synchronizers are judged by the crossing check of

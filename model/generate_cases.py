@@ -21,6 +21,8 @@ TRANSFER_LINES = 400
 START_RESET_LINES = 6
 FIRST_RING_LINE = 30
 MAX_CASES = 12
+TEST_MODE_BIT = 234
+DRAIN_LINES = 64
 
 
 # -----------------------------------------------------------------------------
@@ -36,6 +38,7 @@ class Case:
         self.tracks = [Track(1000 * seed + fiber) for fiber in range(top.FIBERS)]
         self.core_resets = []
         self.ring_resets = []
+        self.test_modes = []
         self.ring = []
         self.dropped_writes = []
         self.registers = {hop: top.reset_registers(hop) for hop in list(range(top.FIBERS)) + [top.TOP_HOP]}
@@ -128,6 +131,12 @@ class Case:
         self.ring_resets.append((line, length))
         self.registers = {hop: top.reset_registers(hop) for hop in self.registers}
 
+    def test_mode(self, line, length):
+        self.test_modes.append((line, length))
+
+    def test_lines(self):
+        return {line for start, count in self.test_modes for line in range(start, start + count)}
+
     def drop_write(self, line, hop, address, data):
         """A write sent while the ring is in reset, which changes nothing."""
         self.ring.append(top.RingEntry(line, hop, address, data, "w"))
@@ -145,11 +154,32 @@ class Case:
         ring = set()
         for start, count in self.ring_resets:
             ring.update(range(start, start + count))
+        test = self.test_lines()
         result = []
         for line in range(length):
             fibers = [track.lines[line] for track in self.tracks]
-            result.append(top.encode_line(fibers, line in core, line in ring))
+            result.append(top.encode_line(fibers, line in core, line in ring) | (int(line in test) << TEST_MODE_BIT))
         return result
+
+
+class Parking:
+    """Keeps every bank as it stood when test_mode rose.
+
+    The model itself knows no test mode. Called after each line's bank
+    writes, this puts back the banks of a fiber on every test-mode line, so
+    the priming mark and SHORT_PULSE move as usual while the state does not.
+    """
+
+    def __init__(self, lines):
+        self.lines = lines
+        self.kept = {}
+
+    def __call__(self, fiber, line, step):
+        if line in self.lines:
+            for bank, kept in zip(fiber.banks, self.kept[fiber.index]):
+                bank[:] = kept
+        elif line + 1 in self.lines:
+            self.kept[fiber.index] = [list(bank) for bank in fiber.banks]
 
 
 def pulses(track, scene, count, beats, gauge=1, **options):
@@ -163,7 +193,8 @@ def pulses(track, scene, count, beats, gauge=1, **options):
 
 def check(case, lines, latency):
     problems = []
-    outcomes = {timing: top.simulate(lines, case.ring, latency, timing) for timing in top.TIMINGS}
+    outcomes = {timing: top.simulate(lines, case.ring, latency, timing, trace=Parking(case.test_lines()))
+                for timing in top.TIMINGS}
     late = outcomes["late"]
 
     for timing, outcome in outcomes.items():
@@ -223,7 +254,47 @@ def check(case, lines, latency):
             if abs(change - line) < 100 and change > START_RESET_LINES:
                 problems.append("fiber %d: STATUS read at line %d near a SHORT_PULSE change at %d"
                                 % (fiber, line, change))
+    problems += check_test_mode(case, lines, late, latency)
     return late, problems
+
+
+def check_test_mode(case, lines, outcome, latency):
+    """Drops the beats of test-mode pulses, which are not defined.
+
+    The testbench judges no beat from the first test-mode line to 64 lines
+    after the last, so every other beat must leave outside that window.
+    """
+    problems = []
+    if not case.test_modes:
+        return problems
+    valid = [line for line, value in enumerate(lines)
+             if any(fiber[0] for fiber in top.decode_line(value)[0])]
+    core = {line for start, count in case.core_resets for line in range(start, start + count)}
+    for start, count in case.test_modes:
+        end = start + count
+        for change in (start, end):
+            early = [line for line in valid if change - DRAIN_LINES <= line < change]
+            if early:
+                problems.append("sample at line %d within %d lines before test_mode changes at line %d"
+                                % (early[-1], DRAIN_LINES, change))
+        if core & set(range(start, end + 2)):
+            problems.append("core reset while test_mode is high from line %d, whose release the model "
+                            "does not take" % start)
+        for fiber in range(top.FIBERS):
+            kept = []
+            for beat in outcome.beats[fiber]:
+                leaves = beat.line + latency
+                if start <= beat.line < end:
+                    if leaves >= end + DRAIN_LINES:
+                        problems.append("fiber %d: beat of line %d in test mode leaves at %d, after the window"
+                                        % (fiber, beat.line, leaves))
+                    continue
+                if start <= leaves < end + DRAIN_LINES:
+                    problems.append("fiber %d: beat of line %d leaves at %d, inside the test-mode window"
+                                    % (fiber, beat.line, leaves))
+                kept.append(beat)
+            outcome.beats[fiber] = kept
+    return problems
 
 
 def write_files(case, lines, outcome, folder):
@@ -864,9 +935,66 @@ def case_config_midpulse():
     return case
 
 
+TEST_GAUGES = [1, 4, 7, 10]
+TEST_SHIFTS = [4, 2, 7, 11]
+
+
+def case_test_mode():
+    case = Case("test_mode", "pulses while test_mode is high leave the banks as they were and move the priming "
+                "mark, replayed by the testbench's test-mode test", seed=13)
+    scenes = [Scene(131 + fiber) for fiber in range(top.FIBERS)]
+    others = [Scene(135 + fiber, drift=0.4) for fiber in range(top.FIBERS)]
+    for fiber in range(top.FIBERS):
+        case.configure(FIRST_RING_LINE, fiber, gauge=TEST_GAUGES[fiber], pairs=32, shift=TEST_SHIFTS[fiber])
+    for fiber in range(top.FIBERS):
+        case.start_when_free(fiber)
+
+    def together(sources, count, beats, **options):
+        begin = max(len(track) for track in case.tracks)
+        for fiber, track in enumerate(case.tracks):
+            track.until(begin)
+            for _ in range(count):
+                track.pulse(sources[fiber], beats, TEST_GAUGES[fiber], **options)
+                track.idle(4, flags=0)
+
+    def parked(sources, count, beats, **options):
+        rise = max(len(track) for track in case.tracks) + DRAIN_LINES
+        for track in case.tracks:
+            track.until(rise + DRAIN_LINES)
+        together(sources, count, beats, **options)
+        fall = max(len(track) for track in case.tracks) + DRAIN_LINES
+        case.test_mode(rise, fall - rise)
+        for track in case.tracks:
+            track.until(fall + DRAIN_LINES)
+
+    # Every channel holds an offset and a filter state away from zero when
+    # test_mode rises, so the pulses after it show whether they were kept.
+    together(scenes, 3, 32)
+    parked(others, 3, 32)
+    together(scenes, 3, 32)
+
+    # M = 2 waits for a pulse in test mode, which applies it and so moves the
+    # mark from 0 to 32 without writing a bank. The next pulse then updates
+    # channels 0 to 31 from the words that M = 1 left, and primes the rest.
+    line = max(len(track) for track in case.tracks) + 5
+    for fiber in range(top.FIBERS):
+        line = case.configure(line, fiber, average=2)[-1] + RING_SPACING
+    for fiber in range(top.FIBERS):
+        case.start_when_free(fiber)
+    parked(others, 1, 32, flags_at=(10,))
+    line = max(len(track) for track in case.tracks)
+    for fiber in range(top.FIBERS):
+        line = case.read(line, fiber, 0x05) + RING_SPACING
+    together(scenes, 3, 64)
+    return case
+
+
 CASES = [case_workload, case_average, case_gauge, case_gaps, case_back_to_back, case_spacing,
          case_short_pulse, case_priming, case_reference, case_core_reset, case_ring_reset,
          case_config_midpulse]
+
+# Cases that the testbench's own tests replay rather than a run of their own
+REPLAYED = [case_test_mode]
 
 
 # -----------------------------------------------------------------------------
@@ -903,7 +1031,7 @@ def main(argv=None):
         raise SystemExit("more than %d cases" % MAX_CASES)
     failed = False
     total = 0
-    for build in CASES:
+    for build in CASES + REPLAYED:
         case = build()
         if arguments.only and case.name not in arguments.only:
             continue

@@ -111,6 +111,11 @@ module das_top_tb;
   bit     measure = 1'b0;
   int     case_lines = 0;
   int     stimulus_file = 0;
+
+  // A case replayed inside an own test starts at line case_base. Its files
+  // give lines from 0, so every line read is moved by case_base.
+  int     case_base = 0;
+  bit     replaying = 1'b0;
   bit     files_ready = 1'b0;
 
   int     applied_line = -1;
@@ -180,9 +185,11 @@ module das_top_tb;
   // Case files
   // ==========================================================================
 
-  // Comment lines (# or //) and blank lines carry no data.
+  // Comment lines (# or //) and blank lines carry no data. The carriage
+  // return is given by its code, because \r is no escape of the standard and
+  // the simulator reads it as the letter r.
   function automatic bit data_line(inout string text);
-    while (text.len() > 0 && (text[text.len() - 1] == "\n" || text[text.len() - 1] == "\r"
+    while (text.len() > 0 && (text[text.len() - 1] == "\n" || text[text.len() - 1] == 8'd13
                               || text[text.len() - 1] == " " || text[text.len() - 1] == "\t"))
       text = text.substr(0, text.len() - 2);
     while (text.len() > 0 && (text[0] == " " || text[0] == "\t"))
@@ -250,10 +257,10 @@ module das_top_tb;
           fail($sformatf("expect_f%0d.txt beat %0d unreadable: %s", fiber, number, text));
           break;
         end
-        expected[fiber].push_back('{pulse[0], phase, line});
+        expected[fiber].push_back('{pulse[0], phase, case_base + line});
+        expected_count[fiber]++;
       end
       $fclose(handle);
-      expected_count[fiber] = expected[fiber].size();
     end
   endtask
 
@@ -286,7 +293,7 @@ module das_top_tb;
         fail($sformatf("ring.txt command %0d unreadable: %s", number, text));
         break;
       end
-      command_line.push_back(line);
+      command_line.push_back(case_base + line);
       command_hop.push_back(hop);
       command_address.push_back(address[6:0]);
       command_data.push_back(data);
@@ -322,8 +329,9 @@ module das_top_tb;
       if (data_line(text))
         break;
     end
-    if (text.len() != 59 || $sscanf(text, "%h", bits) != 1 || bits[235:234] != 2'b00)
-      fail($sformatf("stimulus.hex line %0d is not 59 hex digits: %s", line, text));
+    if (text.len() != 59 || $sscanf(text, "%h", bits) != 1 || bits[235] || bits[234] && !own_run)
+      fail($sformatf("stimulus.hex line %0d is not 59 hex digits with bit 235%s at 0: %s", line,
+                     own_run ? "" : " and 234", text));
     return bits;
   endfunction
 
@@ -375,10 +383,10 @@ module das_top_tb;
         @(posedge clk);
         #(clk_period / 4.0);
       end
-      if (own_run)
+      if (own_run && !(replaying && applied_line + 1 >= case_base))
         apply_line(applied_line + 1, {1'b0, hold_test_mode, hold_ring_reset, hold_core_reset, test_samples});
       else
-        apply_line(applied_line + 1, stimulus_line(applied_line + 1));
+        apply_line(applied_line + 1, stimulus_line(applied_line + 1 - case_base));
       applied_line++;
     end
   end
@@ -688,14 +696,14 @@ module das_top_tb;
       wait (applied_line >= command_line[index]);
       if (!ring_reset_seen)
         fail($sformatf("ring.txt command %0d at line %0d is sent before the first ring reset",
-                       index + 1, command_line[index]));
+                       index + 1, command_line[index] - case_base));
       fate = ring_rst_n ? KEPT : UNDER_RESET;
       frame = '{command_hop[index], {command_write[index], command_address[index]},
                 command_write[index] || command_hop[index] >= NODES ? command_data[index] : ~command_data[index]};
       out  = '{command_hop[index] - 8'(NODES), frame[1], command_data[index]};
       mask = '{8'hFF, 8'hFF, 8'hFF};
       send_frame(frame, out, mask, fate,
-                 $sformatf("ring.txt line %0d: %s", command_line[index], bytes_text(frame)));
+                 $sformatf("ring.txt line %0d: %s", command_line[index] - case_base, bytes_text(frame)));
       commands_sent++;
     end
   endtask
@@ -1004,13 +1012,16 @@ module das_top_tb;
   // Test mode run
   // ==========================================================================
 
-  localparam int TEST_PAIRS = 32;
-  localparam int REST_SEED  = 7;
+  localparam int TEST_PAIRS    = 32;
+  localparam int REST_SEED     = 7;
+  localparam int SHORT_SEED    = 11;
+  localparam int RELEASE_BEATS = 44;
 
   // Every fiber gets 32 pairs at M = 1 and its own gauge length.
   task automatic configure_fibers();
     for (int fiber = 0; fiber < FIBERS; fiber++) begin
       ring_write(fiber, 0, 8'(10 * fiber));
+      ring_write(fiber, 1, 8'h00);
       ring_write(fiber, 2, 8'(TEST_PAIRS - 1));
       ring_write(fiber, 3, 8'h00);
     end
@@ -1019,10 +1030,11 @@ module das_top_tb;
     wait_ring_quiet();
   endtask
 
-  // One pulse of TEST_PAIRS beats on every fiber, with samples drawn from
-  // the seed. A pulse of the rest seed repeats the same phases, so a channel
-  // primed by one gives 0 in every later one (Specification, section 3.5).
-  task automatic test_pulse(input int seed, input bit expect_beats, input bit second_flag = 1'b0);
+  // One pulse on every fiber, with samples drawn from the seed. A pulse of
+  // the rest seed repeats the same phases, so a channel primed by one gives 0
+  // in every later one (Specification, section 3.5).
+  task automatic test_pulse(input int seed, input bit expect_beats, input bit second_flag = 1'b0,
+                            input int beats = TEST_PAIRS);
     logic [63:0] noise;
     int          start;
     start = applied_line + 1;
@@ -1032,7 +1044,7 @@ module das_top_tb;
           expected[fiber].push_back('{pair == 0, 32'h0, start + pair});
           expected_count[fiber]++;
         end
-    for (int beat = 0; beat < TEST_PAIRS; beat++) begin
+    for (int beat = 0; beat < beats; beat++) begin
       test_samples = '0;
       for (int fiber = 0; fiber < FIBERS; fiber++) begin
         noise = mix(64'(seed) << 32 | 64'(beat * FIBERS + fiber));
@@ -1057,56 +1069,106 @@ module das_top_tb;
     core_lines(TEST_DRAIN);
   endtask
 
-  task automatic test_mode_sequence();
-
-    // Start in function mode, both domains in reset
-    reset_registers();
+  task automatic read_status(input logic [7:0] fibers_value);
+    ring_wait(60);
     clear_status();
-    hold_test_mode  = 1'b0;
+    for (int fiber = 0; fiber < FIBERS; fiber++)
+      status_value[fiber] = fibers_value;
+    for (int node = 0; node < NODES; node++)
+      ring_read(node, 5);
+    wait_ring_quiet();
+  endtask
+
+  // A core reset of 12 lines. With a pulse, its first beat is on the line
+  // that releases the reset and a second flag follows 10 beats later. The
+  // pulse runs 34 beats past the second flag, so the next start is never
+  // short whichever of the two flags was taken.
+  task automatic core_reset_pulse(input bit with_pulse);
     hold_core_reset = 1'b1;
-    hold_ring_reset = 1'b1;
     core_lines(12);
     hold_core_reset = 1'b0;
-    hold_ring_reset = 1'b0;
-    ring_wait(60);
+    if (with_pulse)
+      test_pulse(SHORT_SEED, 1'b0, 1'b1, RELEASE_BEATS);
+  endtask
 
-    // Prime, then a checked pulse at rest
+  // The model's case runs from line case_base, with its own resets, ring
+  // commands and test_mode, and every beat outside test mode is judged
+  // against its expect files. Its writes are followed in the register model.
+  task automatic replay_case(input string name);
+    wait_ring_quiet();
+    case_name = name;
+    case_dir  = {"tests/cases/", name};
+    case_base = applied_line + 2;
+    commands_sent = 0;
+    command_line.delete();
+    command_hop.delete();
+    command_address.delete();
+    command_data.delete();
+    command_write.delete();
+    read_case_settings();
+    read_expected();
+    read_ring_commands();
+    stimulus_file = open_case_file("stimulus.hex");
+    if (errors != 0)
+      return;
+    replaying = 1'b1;
+    fork
+      send_case_commands();
+    join_none
+    wait (applied_line >= case_base + case_lines - 1);
+
+    // Own inputs from the next line on, idle and out of reset
+    hold_core_reset = 1'b0;
+    hold_ring_reset = 1'b0;
+    hold_test_mode  = 1'b0;
+    test_samples    = '0;
+    replaying       = 1'b0;
+    void'(stimulus_line(case_lines));
+
+    while ((beats_pending() || !ring_quiet() || commands_sent < command_line.size()) && !finished)
+      @(negedge clk);
+    reset_registers();
+    foreach (command_line[index])
+      if (command_write[index] && command_hop[index] < NODES
+          && register_mask(command_hop[index], command_address[index]) != 0)
+        register_value[command_hop[index]][command_address[index]] = command_data[index];
+  endtask
+
+  task automatic test_mode_sequence();
+
+    // Parked banks and the moving mark, from the model. The case ends with
+    // SHORT_PULSE set on every fiber.
+    replay_case("test_mode");
+    clear_status();
+    for (int fiber = 0; fiber < FIBERS; fiber++)
+      status_value[fiber] = 8'h01;
+
+    // M = 1 again, then a core reset in test mode clears SHORT_PULSE
     configure_fibers();
+    set_test_mode(1'b1);
+    core_reset_pulse(1'b0);
+    read_status(8'h00);
+
+    // The next pulse primes again under the fresh copy.
+    set_test_mode(1'b0);
     test_pulse(REST_SEED, 1'b0);
     test_pulse(REST_SEED, 1'b1);
     wait_beats();
 
-    // Parked banks: pulses of other phases in test mode leave every state
-    // as it was, so the next pulse at rest still gives 0.
+    // In test mode the start on the release line is taken, so the flag 10
+    // beats later is short. In function mode the first sample taken is two
+    // lines after the release, the second flag starts the pulse and nothing
+    // is short.
     set_test_mode(1'b1);
-    for (int pulse = 1; pulse <= 3; pulse++)
-      test_pulse(REST_SEED + 97 * pulse, 1'b0);
+    core_reset_pulse(1'b1);
+    read_status(8'h01);
     set_test_mode(1'b0);
-    test_pulse(REST_SEED, 1'b1);
-    wait_beats();
+    core_reset_pulse(1'b1);
+    read_status(8'h00);
 
-    // SHORT_PULSE on every fiber
-    test_pulse(REST_SEED, 1'b1, 1'b1);
-    wait_beats();
-    ring_wait(10);
-    for (int fiber = 0; fiber < FIBERS; fiber++)
-      status_value[fiber] = 8'h01;
-    for (int node = 0; node < NODES; node++)
-      ring_read(node, 5);
-    wait_ring_quiet();
-
-    // Core reset in test mode: SHORT_PULSE cleared, and the next pulse
-    // primes again under the fresh copy.
-    set_test_mode(1'b1);
-    hold_core_reset = 1'b1;
-    core_lines(12);
-    hold_core_reset = 1'b0;
-    ring_wait(60);
-    clear_status();
-    for (int node = 0; node < NODES; node++)
-      ring_read(node, 5);
-    wait_ring_quiet();
-    set_test_mode(1'b0);
+    // The configuration is written again, so the next start primes whatever
+    // the release pulses left.
+    configure_fibers();
     test_pulse(REST_SEED, 1'b0);
     test_pulse(REST_SEED, 1'b1);
     wait_beats();

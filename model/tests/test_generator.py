@@ -78,3 +78,66 @@ def test_ring_entries_too_close_are_rejected():
     case.ring.append(top.RingEntry(120, 1, 0x07, None, "r"))
     _, problems = generator.check(case, case.lines(), 40)
     assert any("too close" in problem for problem in problems)
+
+
+# -----------------------------------------------------------------------------
+# Test mode
+# -----------------------------------------------------------------------------
+
+def parked_case():
+    """Two pulses, three more in test mode with other phases, then two more."""
+    case = small_case()
+    track = case.tracks[0]
+    for _ in range(2):
+        track.pulse(Scene(4), 40)
+        track.idle(4, flags=0)
+    rise = len(track) + generator.DRAIN_LINES
+    track.until(rise + generator.DRAIN_LINES)
+    for _ in range(3):
+        track.pulse(Scene(5, drift=0.4), 40)
+        track.idle(4, flags=0)
+    fall = len(track) + generator.DRAIN_LINES
+    case.test_mode(rise, fall - rise)
+    track.until(fall + generator.DRAIN_LINES)
+    for _ in range(2):
+        track.pulse(Scene(4), 40)
+        track.idle(4, flags=0)
+    return case, rise, fall
+
+
+def test_banks_are_kept_through_test_mode():
+    case, rise, fall = parked_case()
+    lines = case.lines()
+    outcome, problems = generator.check(case, lines, 40)
+    assert problems == []
+
+    # the same lines with the test-mode pulses taken out
+    idle = [value & ~(1 << generator.TEST_MODE_BIT) & ~(1 << 57) if rise <= line < fall
+            else value for line, value in enumerate(lines)]
+    without = top.simulate(idle, case.ring, 40)
+    after = [beat for beat in outcome.beats[0] if beat.line >= fall]
+    assert len(after) == 80
+    assert after == [beat for beat in without.beats[0] if beat.line >= fall]
+
+    # and they differ when the banks are written in test mode
+    unparked = top.simulate(lines, case.ring, 40)
+    assert after != [beat for beat in unparked.beats[0] if beat.line >= fall]
+
+
+def test_sample_just_before_test_mode_is_rejected():
+    case = small_case()
+    track = case.tracks[0]
+    track.pulse(Scene(6), 40)
+    case.test_mode(len(track) + 10, 100)
+    track.until(len(track) + 200)
+    _, problems = generator.check(case, case.lines(), 40)
+    assert any("before test_mode changes" in problem for problem in problems)
+
+
+def test_beat_in_test_mode_window_is_rejected():
+    case, rise, fall = parked_case()
+    track = case.tracks[0]
+    del track.lines[fall:]
+    track.pulse(Scene(4), 40)
+    _, problems = generator.check(case, case.lines(), 40)
+    assert any("inside the test-mode window" in problem for problem in problems)
