@@ -57,14 +57,30 @@ source /opt/signoff/sdc.tcl
 # Core interface (clk)
 #------------------------------------------------------------------------------
 
-set core_inputs  [get_ports {smp_valid smp_pulse smp_iq[*] scan_in[0]}]
-set core_outputs [get_ports {res_valid res_pulse res_phase[*] scan_out[0]}]
+set core_inputs  [get_ports {smp_valid smp_pulse smp_iq[*]}]
+set core_outputs [get_ports {res_valid res_pulse res_phase[*]}]
 
+# A result may be held 0.1 ns less than the mean arrival outside: the top's
+# capture registers stand up to about 0.12 ns after the partition's mean
+# (Fiber Partition Layout, section 6.3).
 set core_outside [at_mean_arrival clk]
 set_input_delay  {*}$core_outside -max 4.0 $core_inputs
 set_input_delay  {*}$core_outside -min 0.0 $core_inputs
 set_output_delay {*}$core_outside -max 4.5 $core_outputs
-set_output_delay {*}$core_outside -min 0.0 $core_outputs
+set_output_delay {*}$core_outside -min -0.1 $core_outputs
+
+# Chain 0 shifts on clk. In func mode its ports keep the budgets of the
+# samples and results, in shift mode half the 40 ns shift period, as the
+# ring ports. A scan input may change 0.1 ns before the mean arrival, as the
+# die's scan pins reach the partition through buffers alone (Fiber Partition
+# Layout, section 6.3).
+set chain0_in  [get_ports {scan_in[0]}]
+set chain0_out [get_ports {scan_out[0]}]
+set chain0_max [expr {$mode eq "shift" ? {20.0 20.0} : {4.0 4.5}}]
+set_input_delay  {*}$core_outside -max [lindex $chain0_max 0] $chain0_in
+set_input_delay  {*}$core_outside -min -0.1 $chain0_in
+set_output_delay {*}$core_outside -max [lindex $chain0_max 1] $chain0_out
+set_output_delay {*}$core_outside -min 0.0 $chain0_out
 
 #------------------------------------------------------------------------------
 # Ring interface (ring_clk)
@@ -76,6 +92,7 @@ set ring_outputs [get_ports {ring_out_data[*] ring_out_frame scan_out[1]}]
 set ring_outside [at_mean_arrival ring_clk]
 set_input_delay  {*}$ring_outside -max 20.0 $ring_inputs
 set_input_delay  {*}$ring_outside -min 0.0  $ring_inputs
+set_input_delay  {*}$ring_outside -min -0.1 [get_ports {scan_in[1]}]
 set_output_delay {*}$ring_outside -max 20.0 $ring_outputs
 set_output_delay {*}$ring_outside -min 0.0  $ring_outputs
 

@@ -44,9 +44,9 @@ The table gives every bus.
        u_sample0 (58 registers): x 5 to 66, y 151 to 284
 
        u_fiber0 pins (58): x 91 to 91, y 156 to 281
-     - Metal2 12%, Metal3 83%, Metal4 3%, Metal5 2% of 6.1 mm
-     - 61
-     - setup 3.665 (slow), hold 0.067 (fast)
+     - Metal2 13%, Metal3 83%, Metal4 1%, Metal5 3% of 6.1 mm
+     - 69
+     - setup 3.733 (slow), hold 0.037 (fast)
    * - results_0
      - u_fiber0 pins (34): x 5107 to 5107, y 55 to 125
 
@@ -55,142 +55,142 @@ The table gives every bus.
        u_result0 output (34 registers): x 5160 to 5194, y 30 to 140
 
        ports (34 ports, east edge): x 5212 to 5212, y 55 to 125
-     - Metal2 33%, Metal3 59%, Metal4 9% of 3.5 mm
-     - 81
-     - setup 3.548 (slow), hold 0.101 (fast)
+     - Metal2 33%, Metal3 57%, Metal4 8%, Metal5 2% of 2.9 mm
+     - 62
+     - setup 3.556 (slow), hold 0.111 (fast)
    * - samples_1
      - ports (58 ports, west edge): x 0 to 0, y 527 to 652
 
        u_sample1 (58 registers): x 4 to 67, y 525 to 654
 
        u_fiber1 pins (58): x 91 to 91, y 527 to 652
-     - Metal2 10%, Metal3 82%, Metal4 4%, Metal5 3% of 6.0 mm
-     - 59
-     - setup 3.668 (slow), hold 0.064 (fast)
+     - Metal2 11%, Metal3 85%, Metal4 3%, Metal5 1% of 6.0 mm
+     - 66
+     - setup 3.739 (slow), hold 0.041 (fast)
    * - results_1
      - u_fiber1 pins (34): x 5107 to 5107, y 425 to 496
 
-       u_result1 capture (33 registers): x 5110 to 5136, y 397 to 499
+       u_result1 capture (33 registers): x 5110 to 5132, y 397 to 499
 
-       u_result1 output (34 registers): x 5169 to 5194, y 393 to 510
+       u_result1 output (34 registers): x 5170 to 5194, y 393 to 510
 
        ports (34 ports, east edge): x 5212 to 5212, y 425 to 496
-     - Metal2 29%, Metal3 46%, Metal4 23%, Metal5 1% of 3.6 mm
-     - 76
-     - setup 3.531 (slow), hold 0.101 (fast)
+     - Metal2 31%, Metal3 45%, Metal4 24% of 3.2 mm
+     - 64
+     - setup 3.563 (slow), hold 0.111 (fast)
    * - samples_2
      - ports (58 ports, west edge): x 0 to 0, y 897 to 1022
 
        u_sample2 (58 registers): x 6 to 66, y 892 to 1021
 
        u_fiber2 pins (58): x 91 to 91, y 897 to 1022
-     - Metal2 13%, Metal3 83%, Metal4 3%, Metal5 1% of 6.2 mm
-     - 61
-     - setup 3.676 (slow), hold 0.067 (fast)
+     - Metal2 12%, Metal3 85%, Metal4 3% of 6.1 mm
+     - 66
+     - setup 3.659 (slow), hold 0.053 (fast)
    * - results_2
      - u_fiber2 pins (34): x 5107 to 5107, y 795 to 866
 
-       u_result2 capture (33 registers): x 5110 to 5141, y 775 to 869
+       u_result2 capture (33 registers): x 5110 to 5146, y 775 to 869
 
-       u_result2 output (34 registers): x 5160 to 5194, y 764 to 866
+       u_result2 output (34 registers): x 5161 to 5194, y 764 to 866
 
        ports (34 ports, east edge): x 5212 to 5212, y 795 to 866
-     - Metal2 39%, Metal3 53%, Metal4 7% of 3.3 mm
-     - 71
-     - setup 3.530 (slow), hold 0.104 (fast)
+     - Metal2 36%, Metal3 53%, Metal4 10% of 3.6 mm
+     - 66
+     - setup 3.515 (slow), hold 0.103 (fast)
    * - samples_3
      - ports (58 ports, west edge): x 0 to 0, y 1268 to 1393
 
        u_sample3 (58 registers): x 6 to 68, y 1263 to 1391
 
        u_fiber3 pins (58): x 91 to 91, y 1268 to 1393
-     - Metal2 10%, Metal3 85%, Metal4 3%, Metal5 2% of 6.0 mm
-     - 67
-     - setup 3.103 (slow), hold 0.073 (fast)
+     - Metal2 10%, Metal3 85%, Metal4 3%, Metal5 2% of 5.9 mm
+     - 71
+     - setup 3.693 (slow), hold 0.047 (fast)
    * - results_3
      - u_fiber3 pins (34): x 5107 to 5107, y 1166 to 1236
 
        u_result3 capture (33 registers): x 5110 to 5157, y 1172 to 1342
 
-       u_result3 output (34 registers): x 5166 to 5193, y 1176 to 1308
+       u_result3 output (34 registers): x 5165 to 5193, y 1176 to 1308
 
        ports (34 ports, east edge): x 5212 to 5212, y 1166 to 1236
-     - Metal2 25%, Metal3 41%, Metal4 35% of 4.4 mm
-     - 59
-     - setup 3.539 (slow), hold 0.102 (fast)
+     - Metal2 29%, Metal3 41%, Metal4 30% of 4.6 mm
+     - 64
+     - setup 3.535 (slow), hold 0.106 (fast)
    * - raw_in
      - ports (232 ports, west edge): x 0 to 0, y 5 to 1484
 
        station A (232 registers): x 2 to 71, y 4 to 1482
-     - Metal2 23%, Metal3 43%, Metal4 25%, Metal5 8% of 15.7 mm
-     - 257
-     - setup 2.349 (slow), hold 0.034 (fast)
+     - Metal2 20%, Metal3 44%, Metal4 26%, Metal5 10% of 15.2 mm
+     - 283
+     - setup 2.862 (slow), hold 0.033 (fast)
    * - raw_a_to_b
      - station A (232 registers): x 2 to 71, y 4 to 1482
 
        station B (232 registers): x 5110 to 5194, y 4 to 1482
-     - Metal2 1%, Metal3 49%, Metal4 1%, Metal5 49% of 1215.4 mm
+     - Metal2 1%, Metal3 49%, Metal4 1%, Metal5 50% of 1215.5 mm
      - 2473
-     - setup 2.595 (slow), hold 0.880 (fast)
+     - setup 2.654 (slow), hold 0.872 (fast)
    * - raw_out
      - station B (232 registers): x 5110 to 5194, y 4 to 1482
 
        ports (232 ports, east edge): x 5212 to 5212, y 5 to 1484
-     - Metal2 15%, Metal3 50%, Metal4 16%, Metal5 18% of 20.5 mm
-     - 250
-     - setup 2.297 (slow), hold 0.100 (fast)
+     - Metal2 15%, Metal3 51%, Metal4 17%, Metal5 17% of 20.3 mm
+     - 240
+     - setup 2.312 (slow), hold 0.106 (fast)
    * - ring_in
      - ports (9 ports, west edge): x 0 to 0, y 82 to 89
 
        u_fiber0 pins (9): x 91 to 91, y 82 to 89
-     - Metal2 4%, Metal3 95%, Metal4 1% of 0.9 mm
-     - 17
-     - setup 22.623 (slow), hold 0.202 (fast)
+     - Metal2 3%, Metal3 97% of 0.8 mm
+     - 12
+     - setup 22.606 (slow), hold 0.160 (fast)
    * - ring_hop_1
      - u_fiber0 pins (9): x 91 to 91, y 296 to 302
 
        u_fiber1 pins (9): x 91 to 91, y 453 to 459
-     - Metal2 43%, Metal3 5%, Metal4 53% of 1.5 mm
+     - Metal2 43%, Metal3 5%, Metal4 52% of 1.5 mm
      - 0
-     - setup 38.113 (slow), hold 0.395 (fast)
+     - setup 38.100 (slow), hold 0.401 (fast)
    * - ring_hop_2
      - u_fiber1 pins (9): x 91 to 91, y 666 to 673
 
        u_fiber2 pins (9): x 91 to 91, y 823 to 830
-     - Metal2 36%, Metal3 5%, Metal4 58% of 1.5 mm
+     - Metal2 38%, Metal3 6%, Metal4 56% of 1.5 mm
      - 0
-     - setup 38.119 (slow), hold 0.388 (fast)
+     - setup 38.116 (slow), hold 0.391 (fast)
    * - ring_hop_3
      - u_fiber2 pins (9): x 91 to 91, y 1037 to 1043
 
        u_fiber3 pins (9): x 91 to 91, y 1194 to 1200
-     - Metal2 32%, Metal3 5%, Metal4 63% of 1.5 mm
+     - Metal2 32%, Metal3 6%, Metal4 62% of 1.5 mm
      - 0
-     - setup 38.080 (slow), hold 0.391 (fast)
+     - setup 38.101 (slow), hold 0.394 (fast)
    * - ring_return
      - u_fiber3 pins (9): x 91 to 91, y 1407 to 1414
 
        u_ring_node (40 registers): x 5110 to 5194, y 1058 to 1334
-     - Metal2 2%, Metal3 43%, Metal4 8%, Metal5 47% of 50.8 mm
+     - Metal2 1%, Metal3 47%, Metal4 9%, Metal5 43% of 50.8 mm
      - 99
-     - setup 34.546 (slow), hold 1.199 (fast)
+     - setup 34.388 (slow), hold 1.174 (fast)
    * - ring_out
      - u_ring_node output (9 registers): x 5171 to 5194, y 1145 to 1168
 
        ports (9 ports, east edge): x 5212 to 5212, y 1113 to 1117
-     - Metal2 26%, Metal3 33%, Metal4 40%, Metal5 1% of 0.7 mm
+     - Metal2 15%, Metal3 32%, Metal4 53%, Metal5 1% of 0.7 mm
      - 9
-     - setup 22.822 (slow), hold 0.151 (fast)
+     - setup 22.915 (slow), hold 0.165 (fast)
    * - clock_clk
      - port (1 ports, west edge): x 0 to 0, y 743 to 743
-     - Metal2 19%, Metal3 15%, Metal4 23%, Metal5 29%, TopMetal1 14% of 30.6 mm
-     - 254
-     - slow mean 2.385, off mean 0.148 ns; fast mean 0.984, off mean 0.056 ns
+     - Metal2 19%, Metal3 15%, Metal4 26%, Metal5 28%, TopMetal1 12% of 31.5 mm
+     - 260
+     - slow mean 2.355, off mean 0.151 ns; fast mean 0.975, off mean 0.054 ns
    * - clock_ring_clk
      - port (1 ports, west edge): x 0 to 0, y 743 to 743
-     - Metal2 7%, Metal3 5%, Metal4 16%, Metal5 60%, TopMetal1 12% of 12.4 mm
-     - 56
-     - slow mean 1.463, off mean 0.172 ns; fast mean 0.629, off mean 0.061 ns
+     - Metal2 6%, Metal3 5%, Metal4 16%, Metal5 63%, TopMetal1 10% of 14.1 mm
+     - 65
+     - slow mean 1.525, off mean 0.106 ns; fast mean 0.653, off mean 0.055 ns
 
 2. Control Nets
 ===============
@@ -249,48 +249,48 @@ The table gives every control net.
    * - rst_n
      - port (1 ports, west edge): x 0 to 0, y 744 to 744
 
-       u_core_reset_sync (2 registers): x 50 to 69, y 790 to 790
-     - 18.0
-     - Metal2 22%, Metal3 24%, Metal4 26%, Metal5 28%
-     - 153
+       u_core_reset_sync (2 registers): x 52 to 71, y 790 to 794
+     - 19.2
+     - Metal2 21%, Metal3 37%, Metal4 28%, Metal5 14%
+     - 161
      - 4 partition pins
 
        570 register resets (RESET_B), 10 west and 560 east
 
        3 register data (D, SCD), 3 west and 0 east
-     - setup 0.925 (slow), hold 0.173 (fast)
+     - setup 0.868 (slow), hold 0.174 (fast)
    * - ring_rst_n
      - port (1 ports, west edge): x 0 to 0, y 744 to 744
 
-       u_ring_reset_sync (2 registers): x 55 to 71, y 696 to 699
-     - 14.3
-     - Metal2 6%, Metal3 27%, Metal4 17%, Metal5 50%
-     - 96 (5 inverters)
+       u_ring_reset_sync (2 registers): x 56 to 71, y 696 to 699
+     - 14.2
+     - Metal2 8%, Metal3 29%, Metal4 16%, Metal5 47%
+     - 90 (4 inverters)
      - 4 partition pins
 
        104 register resets (RESET_B), 2 west and 102 east
 
        3 register data (D, SCD), 2 west and 1 east
-     - setup 7.051 (slow), hold 0.190 (fast)
+     - setup 7.086 (slow), hold 0.189 (fast)
    * - scan_en
      - port (1 ports, west edge): x 0 to 0, y 745 to 745
 
        no registers
-     - 26.2
-     - Metal2 37%, Metal3 39%, Metal4 13%, Metal5 11%
-     - 296 (19 inverters)
+     - 27.7
+     - Metal2 34%, Metal3 42%, Metal4 17%, Metal5 7%
+     - 291 (30 inverters)
      - 4 partition pins
 
        1419 scan enables (SCE), 468 west and 951 east
-     - setup 29.065 (slow), no hold check
+     - setup 29.313 (slow), no hold check
    * - test_mode
      - port (1 ports, west edge): x 0 to 0, y 745 to 745
 
        no registers
      - 1.3
-     - Metal2 21%, Metal3 3%, Metal4 68%, Metal5 8%
+     - Metal2 27%, Metal3 4%, Metal4 62%, Metal5 7%
      - 1
      - 4 partition pins
 
        2 test multiplexer selects (S), 2 west and 0 east
-     - setup 30.111 (slow), no hold check
+     - setup 30.901 (slow), no hold check

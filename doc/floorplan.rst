@@ -174,57 +174,202 @@ the 3% static drop per rail, 1.5% is the partition's share.
 
 Port delays count from the mean clock arrival at the partition's registers,
 as the top's do. Every input is driven by ``sg13g2_buf_4`` and every output
-loads 10 fF. The budgets hold in all four copies, since each copy sees the
-same neighbours at the same distances.
+loads 10 fF. One set of budgets serves all four copies, and section 6.4 gives
+each copy's figures against it.
 
 6.2 Budgets
 -----------
 
-The table gives the delay outside the partition (the SDC's port delay) and
-the time left inside it after 250 ps of uncertainty. The slack inside is that
-of the routed partition in func mode at the slow corner, on extracted wires
-with the clock tree built.
+The table gives each budget of the partition's sign-off configuration, the
+port delays that the partition's SDC applies, and the time left inside the
+partition after 250 ps of setup uncertainty. The sign-off requires the SDC's
+maximum delay to be at least the budget's and its minimum delay at most the
+budget's, so the SDC may only tighten the partition. A budget without a mode
+holds in both modes.
 
-==========================  ==========  ========  ==============  ================
-Ports                       Clock       Outside   Left inside     Slack routed
-==========================  ==========  ========  ==============  ================
-``smp_*``                   clk         4.0 ns    3.75 ns         2.48 ns
-``res_*``                   clk         4.5 ns    3.25 ns         0.83 ns
-``ring_in_*``               ring_clk    20 ns     19.75 ns        19.05 ns
-``ring_out_*``              ring_clk    20 ns     19.75 ns        18.94 ns
-``scan_in[0]``              clk         4.0 ns    3.75 ns         2.47 ns
-``scan_out[0]``             clk         4.5 ns    3.25 ns         2.40 ns
-``scan_in[1]``              ring_clk    20 ns     19.75 ns        19.04 ns
-``scan_out[1]``             ring_clk    20 ns     19.75 ns        16.85 ns
-==========================  ==========  ========  ==============  ================
+==========================  ==========  =====  ==============  ==============  ==============
+Ports                       Clock       Mode   Budget          SDC delay       Left inside
+==========================  ==========  =====  ==============  ==============  ==============
+``smp_*``                   clk         both   0.0 to 4.0 ns   0.0 to 4.0 ns   3.75 ns
+``res_*``                   clk         both   -0.1 to 4.5 ns  -0.1 to 4.5 ns  3.25 ns
+``ring_in_*``               ring_clk    both   0.0 to 20 ns    0.0 to 20 ns    19.75 ns
+``ring_out_*``              ring_clk    both   0.0 to 20 ns    0.0 to 20 ns    19.75 ns
+``scan_in[0]``              clk         func   0.0 to 4.0 ns   -0.1 to 4.0 ns  3.75 ns
+``scan_out[0]``             clk         func   0.0 to 4.5 ns   0.0 to 4.5 ns   3.25 ns
+``scan_in[0]``              clk         shift  -0.1 to 20 ns   -0.1 to 20 ns   19.75 ns
+``scan_out[0]``             clk         shift  0.0 to 20 ns    0.0 to 20 ns    19.75 ns
+``scan_in[1]``              ring_clk    func   0.0 to 4.0 ns   -0.1 to 20 ns   19.75 ns
+``scan_out[1]``             ring_clk    func   0.0 to 4.5 ns   0.0 to 20 ns    19.75 ns
+``scan_in[1]``              ring_clk    shift  -0.1 to 20 ns   -0.1 to 20 ns   19.75 ns
+``scan_out[1]``             ring_clk    shift  0.0 to 20 ns    0.0 to 20 ns    19.75 ns
+==========================  ==========  =====  ==============  ==============  ==============
 
-6.3 Reasoning
--------------
+The scan budgets of func mode only bound the SDC, since the chains do not
+shift there. The SDC times chain 1 with the ring ports at 20 ns in both
+modes, which meets them.
+
+6.3 Derivation
+--------------
+
+The budgets were first sized from the floorplan, before the top was laid
+out, with 0.0 ns on the hold side of every port and the scan ports at the
+budgets of the samples and results in both modes. The measurement of
+section 6.4 then found two kinds of miss in the placed copies, and the
+budgets and the partition's SDC were derived again from it, as below. The
+other budgets stand as first sized.
 
 Samples come from the top's sample input register in the west column, about
-100 um from the partition's west edge. That side needs a clock-to-output
-delay, a port buffer and a short wire, under 1.5 ns at the slow corner, so
-4.0 ns leaves it more than half its budget spare. Inside, the partition's own
-input register stands at the pins and needs under 0.5 ns of its 3.75 ns.
+100 um from the partition's west edge. That side was estimated at under
+1.5 ns at the slow corner for a clock-to-output delay, a port buffer and a
+short wire, so 4.0 ns leaves more than half the budget spare. Inside, the
+partition's own input register stands at the pins and needs under 0.5 ns of
+its 3.75 ns.
 
 Results go to the top's capture register in the east column, which also
-subtracts the reference phase (about 2 ns of logic). With the wire across the
-column, a port buffer and the setup time, that side needs about 3 ns of its
-4.5 ns. Inside, 3.25 ns covers the result register's clock-to-output delay
-and the buffer to the pin.
+subtracts the reference phase (about 2 ns of logic). With the wire across
+the column, a port buffer and the setup time, that side was estimated at
+about 3 ns of its 4.5 ns. Inside, 3.25 ns covers the result register's
+clock-to-output delay and the buffer to the pin. On the hold side, the top's
+capture registers are clocked up to about 0.12 ns after the copy's mean
+arrival and stand close to the pins, so the outside needs a result held up
+to 17 ps past the mean (section 6.4, first measurement). The partition now
+holds its results 0.1 ns longer: the budget's hold side is -0.1 ns, and the
+SDC's minimum output delay of -0.1 ns makes the partition's hold repair
+give it.
 
 The ring runs on ``ring_clk`` (40 ns) from one partition to the next across a
 40 um channel, and from ``u_fiber3`` back to the top node in the east column,
-about 4.7 mm, which repeaters cover in a few nanoseconds. Half the period on
-each side leaves both far more than they need. The partition registers its
+about 4.7 mm, which repeaters cover in a few nanoseconds. Each side was given
+half the period, far more than either needs. The partition registers its
 ring output, so the partition's own share is short too.
+
+The scan chains shift at 40 ns on both clocks. The top's SDC gives each of
+the die's scan pins 40% of the shift period, 16 ns, and the die's scan pins
+reach the partitions through buffers alone, so 4.0 ns and 4.5 ns, the
+budgets of the samples and results at the 8 ns core period, cannot hold in
+shift mode (section 6.4, first measurement, 16.27 ns to 17.11 ns). Both
+chains now have half the shift period on each side in shift mode, as the
+ring ports. On the hold side the same buffers bring a scan input to the
+partition about as early as the clock tree brings the mean arrival, within
+a few picoseconds either way, so a scan input may change 0.1 ns before the
+mean. The SDC sets that minimum input delay on both scan inputs in both
+modes, so that the partition's hold repair, which runs in func mode, covers
+the scan data pins too. In func mode the scan ports keep the budgets of the
+samples and results, and ``scan_en`` and ``test_mode`` are held at 0.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and bounded by a 8 ns
 ``set_max_delay`` from the pin, with no hold check. Crossings between ``clk``
 and ``ring_clk`` are bounded to 8 ns each way in the same manner.
 
-In shift mode both clocks run at 40 ns, ``scan_en`` and ``test_mode`` are
-held at 1, and the same port delays apply. In func mode both are held at 0.
+6.4 Placed Copies
+-----------------
+
+Each copy was timed flat, with the top's final netlist and parasitics and
+the partition's netlist and parasitics read under each instance, in one
+session for each mode (func and shift) and each of the slow and fast
+corners. ``make port-budgets`` runs the four sessions and compares every
+copy with the budgets of the sign-off configuration, and fails when a figure
+is outside its budget or can't be measured. ``make port-budgets-fails``
+shows that a sample budget below the measured figure, and a sample pin
+without a timed path, are refused.
+
+The figures count from the mean clock arrival at the copy's own registers
+of the port's clock, midway between early and late, as the budgets do. The
+banks and the clock gates are left out, as in the partition's SDC. The table
+gives these means from the sessions of ``make port-budgets``, which are the
+same in both modes.
+
+============  ==============  ==============  ===================  ===================
+Copy          clk slow (ns)   clk fast (ns)   ring_clk slow (ns)   ring_clk fast (ns)
+============  ==============  ==============  ===================  ===================
+``u_fiber0``  2.277           0.950           1.467                0.628
+``u_fiber1``  2.278           0.952           1.467                0.627
+``u_fiber2``  2.267           0.948           1.495                0.636
+``u_fiber3``  2.268           0.949           1.480                0.622
+============  ==============  ==============  ===================  ===================
+
+From its clock pin to that mean, ``clk`` takes 1.894 ns to 1.896 ns at the
+slow corner and 0.798 ns to 0.799 ns at the fast corner, slightly less than
+in the partition alone (section 9).
+
+The delay outside a pin is taken as follows, the latest at the slow corner
+and the earliest at the fast corner:
+
+* input: the arrival at the pin less the mean;
+* output, latest: the clock period plus the mean, less the setup required
+  time at the pin;
+* output, earliest: the mean less the hold required time at the pin.
+
+The sessions set the clock uncertainty to zero, because the budgets of
+section 6.2 keep the 250 ps setup and 50 ps hold uncertainty inside the
+partition. The figures therefore carry none, and they stand directly against
+the budgets. A partition pin is no point of the timing graph, so its times
+are read at the leaf pins beside it, on the side that makes each figure
+worse: arrivals at the partition's input buffer (latest) and at the driver
+outside (earliest), required times at the partition's output buffer (setup)
+and at the loads outside (hold).
+
+The sample, result and ring ports are measured in func mode, and the scan
+ports in shift mode. In shift mode ``scan_en`` is held at 1, so every
+register takes its scan input and the functional paths carry no data. In
+func mode it is held at 0, so the chains do not shift, although the timer
+still checks the scan data pins. Each group is reported as untimed by design
+in its other mode, and a group without a timed path in its own mode fails
+the comparison.
+
+The table, made by ``make port-budgets`` on the layouts of release 1.0
+(run record ``release_1_0``), gives each copy and port group against its
+budget. The margin is the distance inside the budget, and a negative margin
+lies outside it.
+
+============  =============  =====  ============  =================  ===========  ===================  ===========  ======
+Instance      Ports          Mode   Budget (ns)   Latest, slow (ns)  Margin (ns)  Earliest, fast (ns)  Margin (ns)  Result
+============  =============  =====  ============  =================  ===========  ===================  ===========  ======
+``u_fiber0``  ``smp*``       func   0.0 to 4.0    0.664              3.336        0.072                0.072        pass
+``u_fiber0``  ``res*``       func   -0.1 to 4.5   1.802              2.698        -0.019               0.081        pass
+``u_fiber0``  ``ring_in*``   func   0.0 to 20.0   16.408             3.592        0.028                0.028        pass
+``u_fiber0``  ``ring_out*``  func   0.0 to 20.0   0.722              19.278       0.224                0.224        pass
+``u_fiber0``  ``scan_in*``   shift  -0.1 to 20.0  16.261             3.739        0.003                0.103        pass
+``u_fiber0``  ``scan_out*``  shift  0.0 to 20.0   17.332             2.668        0.061                0.061        pass
+``u_fiber1``  ``smp*``       func   0.0 to 4.0    0.661              3.339        0.081                0.081        pass
+``u_fiber1``  ``res*``       func   -0.1 to 4.5   1.815              2.685        -0.017               0.083        pass
+``u_fiber1``  ``ring_in*``   func   0.0 to 20.0   0.964              19.036       0.216                0.216        pass
+``u_fiber1``  ``ring_out*``  func   0.0 to 20.0   0.685              19.315       0.212                0.212        pass
+``u_fiber1``  ``scan_in*``   shift  -0.1 to 20.0  16.272             3.728        0.005                0.105        pass
+``u_fiber1``  ``scan_out*``  shift  0.0 to 20.0   17.401             2.599        0.061                0.061        pass
+``u_fiber2``  ``smp*``       func   0.0 to 4.0    0.622              3.378        0.066                0.066        pass
+``u_fiber2``  ``res*``       func   -0.1 to 4.5   2.510              1.990        -0.008               0.092        pass
+``u_fiber2``  ``ring_in*``   func   0.0 to 20.0   0.943              19.057       0.210                0.210        pass
+``u_fiber2``  ``ring_out*``  func   0.0 to 20.0   0.726              19.274       0.224                0.224        pass
+``u_fiber2``  ``scan_in*``   shift  -0.1 to 20.0  16.274             3.726        0.006                0.106        pass
+``u_fiber2``  ``scan_out*``  shift  0.0 to 20.0   17.421             2.579        0.079                0.079        pass
+``u_fiber3``  ``smp*``       func   0.0 to 4.0    0.619              3.381        0.063                0.063        pass
+``u_fiber3``  ``res*``       func   -0.1 to 4.5   2.352              2.148        -0.016               0.084        pass
+``u_fiber3``  ``ring_in*``   func   0.0 to 20.0   0.958              19.042       0.230                0.230        pass
+``u_fiber3``  ``ring_out*``  func   0.0 to 20.0   4.481              15.519       0.997                0.997        pass
+``u_fiber3``  ``scan_in*``   shift  -0.1 to 20.0  16.283             3.717        0.008                0.108        pass
+``u_fiber3``  ``scan_out*``  shift  0.0 to 20.0   17.422             2.578        0.052                0.052        pass
+============  =============  =====  ============  =================  ===========  ===================  ===========  ======
+
+Every copy is within every budget at both corners, and ``make port-budgets``
+passes (48 figures, 48 more untimed by design). The smallest margins are on
+the hold side: 28 ps on ``ring_in`` of ``u_fiber0``, 52 ps on ``scan_out``
+of ``u_fiber3`` and 63 ps on the samples of ``u_fiber3``. On the setup side
+the smallest is 1.99 ns, on the results of ``u_fiber2``.
+
+The first measurement, on the layouts signed off before the budgets were
+derived again, failed 10 of 48 figures. The scan ports of every copy were
+about 12 ns outside the 4.0 ns and 4.5 ns that then held in shift mode too
+(16.27 ns to 16.38 ns on ``scan_in``, 17.08 ns to 17.11 ns on
+``scan_out``), and the results of ``u_fiber2`` and ``u_fiber3`` were
+outside the hold side of 0.0 ns by 17 ps (``res_phase[12]``) and 9 ps
+(``res_phase[15]``) at the fast corner. The flat hold slack of those result
+buses was still 0.104 ns and 0.102 ns, because the partition's
+clock-to-output path is longer than its own hold check at the pin needs.
+After the budgets and the SDC were changed as section 6.3 gives, the first
+rebuild put ``scan_in[0]`` of ``u_fiber0`` less than 1 ps outside a hold
+side of 0.0 ns in shift mode, which led to the -0.1 ns on the scan inputs. The
+table above is from the rebuild after that.
 
 7. Density Split
 ================

@@ -3,6 +3,7 @@
 #------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. flow top settings.tcl]
+source [file join [file dirname [info script]] flat_design.tcl]
 
 set corner        $::env(FLAT_CORNER)
 set output        $::env(FLAT_OUTPUT)
@@ -17,23 +18,7 @@ file mkdir [file dirname $output]
 # Both levels
 #------------------------------------------------------------------------------
 
-foreach lib [concat $libraries($corner) [list $sram_libraries($corner)]] {
-    read_liberty $lib
-}
-read_verilog $fiber_netlist
-read_verilog $top_netlist
-link_design $design
-
-set fibers [lsort [lmap cell [get_cells -filter "ref_name == $fiber" *] {get_full_name $cell}]]
-if {$fibers ne {u_fiber0 u_fiber1 u_fiber2 u_fiber3}} {
-    error "flat_timing: expected u_fiber0 to u_fiber3, found '$fibers'"
-}
-
-# Each partition reads the same extraction, by its own instance path.
-read_spef $top_spef
-foreach inst $fibers {
-    read_spef -path $inst $fiber_spef
-}
+set fibers [read_flat_design $corner $top_netlist $top_spef $fiber_netlist $fiber_spef flat_timing]
 
 set ::clock_tree_built 1
 set mode func

@@ -3,6 +3,7 @@
 #------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. flow top settings.tcl]
+source [file join [file dirname [info script]] flat_design.tcl]
 source [file join [file dirname [info script]] handoff_ports.tcl]
 
 set corner        $::env(FLAT_CORNER)
@@ -18,22 +19,7 @@ file mkdir [file dirname $output]
 # Both levels
 #------------------------------------------------------------------------------
 
-foreach lib [concat $libraries($corner) [list $sram_libraries($corner)]] {
-    read_liberty $lib
-}
-read_verilog $fiber_netlist
-read_verilog $top_netlist
-link_design $design
-
-set fibers [lsort [lmap cell [get_cells -filter "ref_name == $fiber" *] {get_full_name $cell}]]
-if {$fibers ne {u_fiber0 u_fiber1 u_fiber2 u_fiber3}} {
-    error "handoff_flat: expected u_fiber0 to u_fiber3, found '$fibers'"
-}
-
-read_spef $top_spef
-foreach inst $fibers {
-    read_spef -path $inst $fiber_spef
-}
+set fibers [read_flat_design $corner $top_netlist $top_spef $fiber_netlist $fiber_spef handoff_flat]
 
 with_output_to_variable annotation report_parasitic_annotation
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing] || $missing != 0} {

@@ -39,7 +39,7 @@ input_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "res*"
-output_ns = [0.0, 4.5]
+output_ns = [-0.1, 4.5]
 
 [[timing.port]]
 name = "ring_in*"
@@ -51,11 +51,23 @@ output_ns = [0.0, 20.0]
 
 [[timing.port]]
 name = "scan_in*"
+modes = ["func"]
 input_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "scan_out*"
+modes = ["func"]
 output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [-0.1, 20.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 20.0]
 
 [[timing.port]]
 name = "*"

@@ -1,0 +1,27 @@
+#------------------------------------------------------------------------------
+# flat_design.tcl: both levels read flat, each partition under its instance
+#------------------------------------------------------------------------------
+
+# Reads the libraries of one corner, both netlists and the parasitics of both
+# levels, the partition's read once for each instance path, and returns the
+# partition instances. The top's settings must be sourced first.
+proc read_flat_design {corner top_netlist top_spef fiber_netlist fiber_spef caller} {
+    global libraries sram_libraries design fiber
+    foreach lib [concat $libraries($corner) [list $sram_libraries($corner)]] {
+        read_liberty $lib
+    }
+    read_verilog $fiber_netlist
+    read_verilog $top_netlist
+    link_design $design
+
+    set fibers [lsort [lmap cell [get_cells -filter "ref_name == $fiber" *] {get_full_name $cell}]]
+    if {$fibers ne {u_fiber0 u_fiber1 u_fiber2 u_fiber3}} {
+        error "$caller: expected u_fiber0 to u_fiber3, found '$fibers'"
+    }
+
+    read_spef $top_spef
+    foreach inst $fibers {
+        read_spef -path $inst $fiber_spef
+    }
+    return $fibers
+}
