@@ -272,7 +272,7 @@ $(HANDOFF_FLAT_SDC): constraints/das_top.sdc
 
 # $(call handoff_flat,CORNER)
 define handoff_flat
-$(eval $(call handoff_stamp,flat_$(1),scripts/handoff_flat.tcl scripts/handoff_ports.tcl flow/top/settings.tcl \
+$(eval $(call handoff_stamp,flat_$(1),scripts/handoff_flat.tcl scripts/flat_design.tcl scripts/handoff_ports.tcl flow/top/settings.tcl \
     $(HANDOFF_TOP_FINAL).v $(HANDOFF_TOP_FINAL).$(1).spef \
     $(HANDOFF_FIBER_VIEWS)/das_fiber.v $(HANDOFF_FIBER_VIEWS)/das_fiber_$(1).spef,$(1),$(HANDOFF_FLAT_SDC)))
 
