@@ -28,11 +28,13 @@ ci:
 #------------------------------------------------------------------------------
 
 # Both levels to GDS, the sign-off command on each, then the floorplan and
-# netlist checks and flat timing. Every step runs even after a failure, and
-# the summary lists them all.
+# netlist checks, flat timing, the bus plan, the partition budgets in their
+# four copies and the hand-off set with its read-back. Every step runs even
+# after a failure, and the summary lists them all.
 SIGNOFF_OUT   := build/netlist_checks/signoff
 SIGNOFF_STEPS := fiber-gds views-fiber top signoff-fiber signoff-top check-floorplan-fiber \
-                 check-floorplan-top equivalence-fiber equivalence-top scan-sim reset-sim latency-sim flat-timing
+                 check-floorplan-top equivalence-fiber equivalence-top scan-sim reset-sim latency-sim flat-timing \
+                 bus-plan port-budgets handoff handoff-readback
 
 .PHONY: signoff-fiber signoff-top
 

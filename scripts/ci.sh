@@ -78,6 +78,14 @@ signoff_early() {
     check latency              make latency-sim
     check latency_bad          make latency-sim-fails
     check bus_plan_bad         make bus-plan-fails
+    check port_budgets         make port-budgets
+    check port_budgets_bad     make port-budgets-fails
+    check handoff              make handoff
+    check handoff_readback     make handoff-readback
+    check handoff_readback_bad make handoff-readback-fails
+    check handoff_abstract_bad make handoff-abstract-fails
+    check handoff_sdc_bad      make handoff-sdc-fails
+    check handoff_manifest_bad make handoff-manifest-fails
     check layout_results       python3 scripts/check_layout_results.py
     check layout_results_bad   bash -c '! python3 scripts/check_layout_results.py --build tests/cases/layout_results_bad'
 ) &
