@@ -1,0 +1,701 @@
+..
+   ---------------------------------------------------------------------------
+   integration.rst: das_top integration notes for the ASIC
+   ---------------------------------------------------------------------------
+
+==============================
+Bixbyite-DAS Integration Notes
+==============================
+
+1. Design
+=========
+
+Bixbyite-DAS (``das_top``) is the four-fiber phase-sensitive OTDR
+demodulator of the interrogator, in IHP SG13G2 with a 125 MHz core clock. It
+takes one slot of the ASIC between the acquisition block to the west and the
+band-energy block to the east. Samples, the register ring and every control
+enter at the west edge, and results and the ring leave at the east edge. A
+232-bit raw-sample bus that belongs to the acquisition block passes through
+from west to east.
+
+The block is a hard macro of 5,212.32 x 1,489.32 um (7.76 mm2, 3.50:1) with
+its long axis west to east. It was laid out, timed and checked in
+orientation R0, with its origin at the south-west corner, and every
+coordinate in this document is in um from that corner. The four partitions
+``u_fiber0`` to ``u_fiber3`` (``das_fiber``, one fiber each) are rows from
+south to north, and the top's own cells stand in a west column and an east
+column. The channels between the rows and the margins along the south and
+north edges carry the long buses and are called lanes (lane 0 is the south
+margin, lanes 1 to 3 the channels, lane 4 the north margin).
+
+.. code-block:: text
+
+           +---------+--------------------------------------------+---------+
+           |         |  lane 4 (north margin)                     |         |
+           |         +--------------------------------------------+         |
+   samples |  west   |  u_fiber3                                  |  east   | results
+   raw_in  | column  +--------------------------------------------+ column  | raw_out
+   ring_in |         |  lane 3                                    |         | ring_out
+   clocks, |  sample |       ...                                  | result  | scan_out
+   resets, |  regs,  +--------------------------------------------+ path,   |
+   test,   |  raw    |  u_fiber0                                  | raw     |
+   scan_in |  station+--------------------------------------------+ station |
+           |  A      |  lane 0 (south margin)                     | B       |
+           +---------+--------------------------------------------+---------+
+           VDD and VSS: TopMetal2 straps, west to east over the whole die
+
+The partitions are placed as given below, each 5,016.96 x 332.64 um in
+orientation R0 (final DEF, ``make top``).
+
+============ ====================== ======================== =============
+Instance     Lower left (um)        Lanes below and above    Orientation
+============ ====================== ======================== =============
+u_fiber0     (90.24, 22.68)         0 and 1                  R0
+u_fiber1     (90.24, 393.12)        1 and 2                  R0
+u_fiber2     (90.24, 763.56)        2 and 3                  R0
+u_fiber3     (90.24, 1,134.00)      3 and 4                  R0
+============ ====================== ======================== =============
+
+The regions of the die are listed below. Sizes are derived in the
+Bixbyite-DAS Top-Level Floorplan, section 2.
+
+======================= ================================ ======================
+Region                  Extent (um)                      Size
+======================= ================================ ======================
+West column             x 0 to 90.24                     90.24 um wide
+East column             x 5,107.20 to 5,212.32           105.12 um wide
+South margin (lane 0)   y 0 to 22.68                     22.68 um high
+Channel 0 (lane 1)      y 355.32 to 393.12               37.80 um high
+Channel 1 (lane 2)      y 725.76 to 763.56               37.80 um high
+Channel 2 (lane 3)      y 1,096.20 to 1,134.00           37.80 um high
+North margin (lane 4)   y 1,466.64 to 1,489.32           22.68 um high
+======================= ================================ ======================
+
+Each partition holds one fiber's datapath, four 512x64 single-port SRAMs
+(``RM_IHPSG13_1P_512x64_c2_bm_bist``) and 6,099 scan flops. The west column
+holds the sample input registers of every fiber, raw station A and the reset
+synchronizers. The east column holds the result path with the reference
+subtraction, raw station B, the last node of the register ring and the top
+registers. The lanes hold the repeaters of the raw bus, the ring return,
+the resets, ``scan_en`` and the top's two scan chains. Besides fill, the top
+holds 10,100 standard cells, 1,419 of them scan flops and 449 antenna
+diodes (final DEF, ``make top``), with 187,103 um2 of cell area (run record
+das_top_signoff_3).
+
+2. Pins
+=======
+
+The block has 876 signal pins, 489 on the west edge and 387 on the east
+edge, and the two supply pins of section 4. Every signal pin is a rectangle
+on Metal3 or Metal5, 0.72 um deep from the die edge (x 0 to 0.72 on the
+west, x 5,211.60 to 5,212.32 on the east) and 0.20 um high, centred on the
+horizontal track grid of those layers (0.42 um pitch). The north and south
+edges carry no pin.
+
+The ports of one fiber lie within the height of their own partition, level
+with the partition pins that they feed or come from, and repeat 370.44 um
+(one partition and one channel) higher for each fiber. The table gives
+every group of pins with the centres of its lowest and highest pin for
+fiber 0. Port functions are listed in the Bixbyite-DAS Interface, section
+1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 16 44
+
+   * - Ports
+     - Edge
+     - Layer
+     - Centres, y (um)
+   * - smpN_valid, smpN_pulse, smpN_iq[55:0]
+     - west
+     - Metal3
+     - 156.24 to 281.40, plus 370.44 N
+   * - scan_in[2N], scan_in[2N+1]
+     - west
+     - Metal3
+     - 108.36 to 109.20, plus 370.44 N
+   * - ring_in_data[7:0], ring_in_frame
+     - west
+     - Metal3
+     - 82.32 to 89.04
+   * - clk, rst_n, scan_en, scan_in[8]
+     - west
+     - Metal3
+     - 743.40, 744.24, 745.08, 745.92 (lane 2)
+   * - ring_clk, ring_rst_n, test_mode, scan_in[9]
+     - west
+     - Metal5
+     - 743.40, 744.24, 745.08, 745.92 (lane 2)
+   * - raw_in[231:0]
+     - west
+     - Metal3, Metal5
+     - in the five lanes, see below
+   * - resN_valid, resN_pulse, resN_phase[31:0]
+     - east
+     - Metal3
+     - 54.60 to 125.16, plus 370.44 N
+   * - scan_out[2N], scan_out[2N+1]
+     - east
+     - Metal3
+     - 183.12 to 183.96, plus 370.44 N
+   * - scan_out[8], scan_out[9]
+     - east
+     - Metal3, Metal5
+     - 744.66 (lane 2)
+   * - ring_out_data[7:0], ring_out_frame
+     - east
+     - Metal3 (even data bits and frame), Metal5 (odd data bits)
+     - 1,113.42 to 1,116.78 (lane 3)
+   * - raw_out[231:0]
+     - east
+     - Metal3, Metal5
+     - in the five lanes, see below
+
+Each lane takes its raw bits in pairs from its lowest bit upward, the first
+bit of a pair on Metal3 and the second on Metal5 at the same height. Lanes 0
+and 4 hold 29 bits, so their last bits (28 and 231) lie alone on Metal3.
+The table gives the bits of each lane. ``raw_out`` takes the heights of
+``raw_in`` bit for bit, except bits 115, 116 and 169 to 177, which lie one
+track (0.42 um) lower beside ``scan_out[8]``, ``scan_out[9]`` and the ring
+outputs.
+
+====== ============= ======================== ==========
+Lane   Bits          Centres, y (um)          Pins
+====== ============= ======================== ==========
+0      0 to 28       5.46 to 17.22            29
+1      29 to 86      362.46 to 385.98         58
+2      87 to 144     732.90 to 756.42         58
+3      145 to 202    1,103.34 to 1,126.86     58
+4      203 to 231    1,472.10 to 1,483.86     29
+====== ============= ======================== ==========
+
+Pins of the fiber groups lie at least two tracks (0.84 um) apart on their
+layer. In the lanes each pair of raw bits is two tracks from the next, and
+the clock, reset, test, scan and ring pins take the track between two pairs.
+Neighbouring pins on one layer are therefore one track (0.42 um) apart
+there, with 0.22 um of space between them. The pin positions above are
+those of the final DEF (``make top``), and the abstract of the hand-off
+set holds the same shapes (section 9).
+
+3. Routing over the Block
+=========================
+
+The block uses every metal layer across the whole die. Metal1 holds the
+supply rails. Metal2 to Metal5 carry the signals of the partitions and of
+the top everywhere, including the raw bus and the ring return along the
+full length of the lanes. TopMetal1 holds the partitions' own straps over
+each partition and the top's signal wires and supply stripes over the
+columns and lanes. TopMetal2 holds the supply straps over the whole die.
+The routing limits of the sign-off command hold the top's signals to
+TopMetal1 and below and its supply to TopMetal2, and they passed in run
+record das_top_signoff_3. A routing obstruction on TopMetal1 over each
+partition keeps the top's wires off the partitions' straps (Bixbyite-DAS
+Top-Level Floorplan, section 4).
+
+The ASIC therefore may not route over the block on any layer, and the
+abstract closes Metal1 to TopMetal2 over the whole outline. Nets between
+the ASIC's other blocks must go around it.
+
+The block asks for no keep-out of its own at the die edge. Its signal pins
+reach the edge, its rows and rails stop 1.92 um inside the west and east
+edges, and its TopMetal2 straps end 1.92 um inside them. The ASIC's own
+shapes must keep the kit's spacing of each layer from the outline, as they
+would from any obstruction.
+
+4. Power
+========
+
+4.1 Hookup
+----------
+
+``VDD`` and ``VSS`` are the block's only supplies, at 1.2 V nominal. Their
+pins are the TopMetal2 straps themselves, which run west to east over the
+whole die. Below them the top's TopMetal1 stripes in the columns and lanes
+join its Metal1 rails, and TopVia2 joins the straps to each partition's
+TopMetal1 straps (Bixbyite-DAS Fiber Partition Layout, section 5). The
+SRAM supplies ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` inside the
+partition.
+
+TopMetal2 is the highest routing layer of the kit, and the abstract closes
+it over the whole die. The ASIC can therefore reach the straps only on
+TopMetal2 at their west and east ends. The ends lie 1.92 um inside the
+outline, under the obstruction, so each hookup wire must reach 1.92 um into
+the outline to meet its strap. The ASIC's power grid step must draw these
+joins, because a signal router will not enter the obstruction. A hookup of
+this kind has not been tried on the abstract.
+
+4.2 Straps
+----------
+
+The layers of the top's grid are given below (final DEF, ``make top``).
+
+========== ========= ============= ======================== ======================================
+Layer      Width     Pitch, a net  First centre             Extent
+========== ========= ============= ======================== ======================================
+TopMetal2  3.00 um   15.12 um      VSS y 5.78, VDD y 13.34  x 1.92 to 5,210.40, 98 straps a net
+TopMetal1  2.20 um   30.0 um       VSS x 6.92, VDD x 21.92  columns, channels and margins only
+Metal1     0.44 um   3.78 um       the top's rows           the top's rows
+========== ========= ============= ======================== ======================================
+
+The last straps are VSS at y 1,472.42 and VDD at y 1,479.98, and every VDD
+strap lies 7.56 um above a VSS strap. A strap is 5,208.48 um long.
+
+4.3 Static drop
+---------------
+
+The static drop allowed is 3% of the supply on each rail, of which 1.5% is
+the top's share and 1.5% the partition's. The measured drops are given
+below, at the typical corner and at the power of the workload of section
+4.4.
+
+================ ======== ========== ======================
+Level            Net      Drop       Run record
+================ ======== ========== ======================
+das_top          VDD      0.053%     das_top_signoff_3
+das_fiber        VDD      0.060%     das_fiber_signoff_3
+================ ======== ========== ======================
+
+Both nets passed at each level. The VSS figures are not recorded. Taken
+together the two levels come to 0.113% of the 3%.
+
+The sign-off command feeds each net over its block pins on their highest
+layer, as an ideal source along the whole length of every strap. At the top
+these are all 98 TopMetal2 straps of each net, and in a partition its
+TopMetal1 straps. The figures hold for that hookup only. A hookup that
+feeds the straps at their ends, or at any other set of points, will see
+more drop, and that case was not measured.
+
+A hand estimate from the final DEF and the power of section 4.4 shows the
+size of it. With the resistance of TopMetal2 that the sign-off command uses
+(0.0145 ohm a square), a strap has 25.2 ohm from end to end. The block's
+383.66 mW at 1.2 V is 320 mA, or 3.26 mA a strap.
+Spread evenly along a strap fed at both ends, that gives about 10 mV
+(0.86%) in the middle of each strap, on the straps alone. A strap fed at one
+end only would see four times as much, above the 3% of the rail. The ASIC's
+hookup must be analysed with the block in place before the drop can be
+counted as met.
+
+4.4 Power
+---------
+
+The block draws 383.66 mW (run record das_top_signoff_3), and the
+partition's own run gives 89.3 mW (run record das_fiber_signoff_3). The
+sign-off command computes both at the typical corner (1.20 V, 25 C) from
+the switching activity of the testbench's workload case at 125 MHz, in which every fiber
+streams channels at M = 1 in back-to-back pulses of 1,024 beats after a
+priming pulse. Glitch power is not included, because the activity comes
+from a simulation without cell delays.
+
+5. Clocks, Resets and Modes
+===========================
+
+5.1 Clocks
+----------
+
+Both clocks enter at the west edge in lane 2 and are distributed inside the
+block by its own trees. The table gives the clocks and their mean arrival
+at the block's registers in the flat run of both levels (Bixbyite-DAS Bus
+Plan, section 1, ``make flat-timing bus-plan``).
+
+========= ========= ========== ============ =========== ===========
+Clock     Function  Scan shift Pin          Mean, slow  Mean, fast
+========= ========= ========== ============ =========== ===========
+clk       125 MHz   25 MHz     Metal3, west 2.385 ns    0.984 ns
+ring_clk  25 MHz    25 MHz     Metal5, west 1.463 ns    0.629 ns
+========= ========= ========== ============ =========== ===========
+
+``clk`` and ``ring_clk`` are asynchronous to each other. Every crossing
+between them inside the block uses a two-stage synchronizer on a level,
+with the data held stable until acknowledged (Bixbyite-DAS Specification,
+section 6.3). The ASIC needs no synchronizer of its own for the block,
+provided that each port changes only with its own clock as listed in the
+Bixbyite-DAS Interface, section 1.1.
+
+5.2 Resets
+----------
+
+``rst_n`` resets the core domain (``clk``) and ``ring_rst_n`` the ring
+domain (``ring_clk``), as the Bixbyite-DAS Specification, section 7.2,
+describes. Both are active low and may be asserted and released
+asynchronously. The release passes a two-stage reset synchronizer in the
+top's west column (``u_core_reset_sync``, ``u_ring_reset_sync``) and another
+inside each partition. If k is the first edge at which the synchronizer
+samples its reset high, the domain leaves reset after edge k + 1, and the
+first sample or ring byte accepted is the one at the port at edge k + 2. A
+core reset must last at least 2 ``clk`` cycles.
+
+Either domain can be reset alone, with the effects below.
+
+- A core reset empties the datapath and the phase engine and ignores the
+  samples while it lasts, with ``resN_valid`` low. The core copy of the
+  configuration returns to its reset values and a fresh copy of the
+  ring-domain registers is requested, which is applied, and the channels
+  primed again, at the first accepted pulse start after it arrives. The ring
+  keeps running and keeps every register value.
+- A ring reset returns every register to its reset value and drops the
+  frame in progress, and no frame is accepted or forwarded while it lasts.
+  The core domain keeps running under its present configuration, and
+  results keep flowing until the reset values arrive and are applied at the
+  next accepted pulse start.
+- Neither reset touches the raw-bus stations, which have no reset and keep
+  passing the bus.
+
+The testbench covers each reset alone in mid-traffic (Bixbyite-DAS
+Verification, section 4). The netlist reset simulation releases ``rst_n``
+first and ``ring_rst_n`` 17 ns later, from an unknown state (Bixbyite-DAS
+Netlist Checks, section 3).
+
+5.3 Modes
+---------
+
+``scan_en`` and ``test_mode`` are static in each mode. The table gives the
+settings.
+
+=============== ========= =========== =========== ===========================================
+Mode            scan_en   test_mode   Clocks      Behaviour
+=============== ========= =========== =========== ===========================================
+func            0         0           125, 25 MHz normal operation
+shift           1         1           25, 25 MHz  chains shift, clock gates held open, banks
+                                                  disabled, resets must stay released
+test mode       0         1           as func     as func, with the reset synchronizers
+                                                  bypassed and the banks parked
+=============== ========= =========== =========== ===========================================
+
+``scan_en`` high with ``test_mode`` low is not a mode of the block.
+
+With ``test_mode`` high every reset synchronizer is bypassed, so a domain is
+held in reset exactly while its pin is low and leaves reset at the release
+of the pin. Every bank is parked, neither read nor written, and keeps its
+contents. Results given while ``test_mode`` is high, and until the datapath
+has drained after it falls, are not defined. The datapath drains 64
+``clk`` cycles after its last sample, and ``test_mode`` must change only on
+a drained datapath, because a bank write in flight at the change is lost or
+stores an undefined state (Bixbyite-DAS Specification, section 7.3).
+
+6. Port Budgets
+===============
+
+6.1 Port environment
+--------------------
+
+The block was timed with every input driven by ``sg13g2_buf_4`` (pin X) and
+every output loaded with 10 fF. Clock uncertainty is 0.25 ns for setup and
+0.05 ns for hold, and cell and net delays are derated by 5% early and late.
+
+Every port delay counts from the mean clock arrival at the block's
+registers, not from the clock pin. The hand-off SDCs name the register
+nearest that mean over the three corners as the reference of each port
+delay. The ASIC's tree should therefore clock the neighbouring registers at
+the mean arrivals of section 5.1. A neighbour clocked earlier eats
+into the block's hold margin, which is 34 ps on ``raw_in`` in the flat run
+(``make flat-timing``).
+
+6.2 Budgets
+-----------
+
+The table gives the largest delay outside the block that the constraints
+assume at each port group, in each mode, and the time then left inside the
+block in function mode after the setup uncertainty. The smallest delay is
+0.0 ns at every port.
+
+=========================== ========== ===== =========== =========== =============
+Ports                       Clock      Dir   func (ns)   shift (ns)  Inside, func
+=========================== ========== ===== =========== =========== =============
+smpN_*                      clk        in    3.2         3.2         4.55 ns
+raw_in                      clk        in    4.0         4.0         3.75 ns
+ring_in_*                   ring_clk   in    16.0        16.0        23.75 ns
+scan_in[0, 2, 4, 6, 8]      clk        in    3.2         16.0        4.55 ns
+scan_in[1, 3, 5, 7, 9]      ring_clk   in    16.0        16.0        23.75 ns
+resN_*                      clk        out   3.2         3.2         4.55 ns
+raw_out                     clk        out   4.4         4.4         3.35 ns
+ring_out_*                  ring_clk   out   16.0        16.0        23.75 ns
+scan_out[0, 2, 4, 6, 8]     clk        out   3.2         16.0        4.55 ns
+scan_out[1, 3, 5, 7, 9]     ring_clk   out   16.0        16.0        23.75 ns
+=========================== ========== ===== =========== =========== =============
+
+The scan ports take 40% of their clock's period, as the sample and result
+ports do, since no budget was set for them.
+
+``rst_n`` and ``ring_rst_n`` have no port delay. Their path from the pin is
+bounded to one core period (8 ns) in function mode, where they reach only
+the reset synchronizers, and to one shift period (40 ns) in shift mode,
+where ``test_mode`` takes them to every register. They have no hold check.
+``scan_en`` and ``test_mode`` are held constant in each mode and have no
+budget.
+
+6.3 Measured at the ports
+-------------------------
+
+The port registers of the top's columns lie within 118 ps of the mean
+clock arrival (run record das_top_signoff_3), against a bound of 300 ps.
+Each partition's port registers count at its clock pin's arrival plus the
+latency of its timing view (Bixbyite-DAS Top-Level Floorplan, section 7).
+
+The worst slacks of the block are given below.
+
+================================== ============ =============================
+Check                              Slack        Source
+================================== ============ =============================
+Setup, func, slow corner           +0.912 ns    run record das_top_signoff_3
+Hold, fast corner                  +0.102 ns    run record das_top_signoff_3
+Setup, shift, slow corner          +6.606 ns    run record das_top_signoff_3
+Setup, flat, worst bus             +0.925 ns    ``make flat-timing``
+Hold, flat, worst bus (raw_in)     +0.034 ns    ``make flat-timing``
+================================== ============ =============================
+
+The latencies between the ports and the block's registers are fixed. They
+were measured on the flat final netlist (``make latency-sim``, Bixbyite-DAS
+Netlist Checks, section 4).
+
+========================================== =========== ==================
+Path                                       Measured    Required
+========================================== =========== ==================
+West port to partition sample register     2 cycles    at most 4, equal
+Partition result register to east port     2 cycles    at most 4, equal
+``raw_in`` to ``raw_out``                  2 cycles    exactly 2
+========================================== =========== ==================
+
+The budgets of the partition's own ports are tabled in the Bixbyite-DAS
+Fiber Partition Layout, section 6. ``make port-budgets`` writes them, with
+the times measured flat at the partition pins, into the hand-off set as
+``build/handoff/port_budgets.tsv`` and ``.rst``.
+
+7. Test
+=======
+
+Every flop of the block is a scan flop on exactly one of ten chains, 25,815
+in all. Each partition has one chain on ``clk`` and one on ``ring_clk``,
+and the top has one of each for its own flops. A chain holds the flops of
+one clock only, so no lockup latch is needed. The table gives the chains of
+the final netlists, whose lengths the shift simulation measured equal to
+the traced ones (``make scan-sim``, Bixbyite-DAS Netlist Checks, section
+2.3).
+
+========== ============== =============== ========== ======== ===================
+Chain      Input          Output          Clock      Flops    Runs through
+========== ============== =============== ========== ======== ===================
+2N         scan_in[2N]    scan_out[2N]    clk        6,006    u_fiberN, chain 0
+2N + 1     scan_in[2N+1]  scan_out[2N+1]  ring_clk   93       u_fiberN, chain 1
+8          scan_in[8]     scan_out[8]     clk        1,258    the top's own flops
+9          scan_in[9]     scan_out[9]     ring_clk   161      the top's own flops
+========== ============== =============== ========== ======== ===================
+
+N is the fiber, 0 to 3. Chains 8 and 9 cross the die on lanes 1 and 2. Both
+clocks shift at 25 MHz, so a full load of the longest chain takes 6,006
+cycles of 40 ns, 240.24 us. The shift simulation ran both clocks in phase.
+
+In shift mode ``scan_en`` and ``test_mode`` are both high and both resets
+are released. ``scan_en`` selects the scan path and holds every clock gate
+open. ``test_mode`` disables the banks and takes both resets past their
+synchronizers, and the synchronizer flops shift like any other. The
+raw-bus stations are on chain 8, and ``raw_out`` carries scan data while
+the chains shift.
+
+8. Raw Bus
+==========
+
+The raw-sample bus belongs to the acquisition block's owner and passes
+through two stations of 232 plain flops each, without reset or enable.
+``raw_out`` follows ``raw_in`` exactly 2 ``clk`` cycles later (``make
+latency-sim``). The stations stand in the two columns over the full height
+of the die, as given below (lower-left corners of the station flops, final
+DEF).
+
+=========== ============= ======================== ========================
+Station     Column        x (um)                   y (um)
+=========== ============= ======================== ========================
+A           west          1.92 to 70.56            3.78 to 1,481.76
+B           east          5,109.60 to 5,193.60     3.78 to 1,481.76
+=========== ============= ======================== ========================
+
+Between the stations each bit runs along its lane on Metal3 and Metal5,
+about 5,040 um, through 10 repeaters (``sg13g2_buf_4``) at even steps
+(Bixbyite-DAS Top-Level Floorplan, section 8). The table gives the three
+stretches of the bus in the flat run of both levels, worst over the slow
+and fast corners (Bixbyite-DAS Bus Plan, section 1, ``make flat-timing
+bus-plan``).
+
+=================== ============ ============= ============= ===========
+Stretch             Wire         Buffers       Setup slack   Hold slack
+=================== ============ ============= ============= ===========
+raw_in to A         15.7 mm      257           +2.349 ns     +0.034 ns
+A to B              1,215.4 mm   2,473         +2.595 ns     +0.880 ns
+B to raw_out        20.5 mm      250           +2.297 ns     +0.100 ns
+=================== ============ ============= ============= ===========
+
+The buffers are the repeaters and every other buffer on the stretch's nets
+at the top.
+
+9. Hand-off Files
+=================
+
+9.1 Set
+-------
+
+``make handoff`` builds the hand-off set in ``build/handoff/`` from the
+final databases of both levels, and builds no layout. The files are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - File
+     - Use
+   * - ``das_top/das_top.gds``
+     - layout of the whole block, the partitions and SRAMs merged in, for
+       the ASIC's GDS merge, DRC and LVS
+   * - ``das_top/das_top.lef``
+     - abstract for placement and routing: size, signal pins as in the
+       final DEF, the TopMetal2 straps as ``VDD`` and ``VSS``, and Metal1
+       to TopMetal2 closed over the whole die
+   * - ``das_top/das_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing view of the block at each corner, for timing the ASIC with
+       the block as a cell
+   * - ``das_top/das_top.v``
+     - netlist of the top, with the four partitions as ``das_fiber``
+       instances
+   * - ``das_top/das_top_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - parasitics of the top's nets at each corner
+   * - ``das_top/das_top_func.sdc``, ``das_top_shift.sdc``
+     - the block's constraints in each mode, with every object and value
+       resolved, valid at all three corners
+   * - ``das_fiber/``
+     - the same eleven files for the partition, which with the top's
+       netlist and parasitics time the block flat
+   * - ``port_budgets.tsv``, ``port_budgets.rst``
+     - port budgets of the partitions, timed flat at their pins (``make
+       port-budgets``)
+   * - ``bus_plan.rst``
+     - the Bixbyite-DAS Bus Plan as committed
+   * - ``MANIFEST.tsv``
+     - every file of the set with its level, view, corner or mode, size
+       and SHA-256
+
+The GDS holds the kit's standard cells and the SRAM under their kit names.
+A merge into the ASIC's GDS meets them a second time and must take them as
+equal to its own copies, without adding their shapes twice. The top's
+``drc`` and ``lvs`` checks passed on this GDS with the partitions as black
+boxes, and each partition passed its own (run records das_top_signoff_3 and
+das_fiber_signoff_3).
+
+Each SDC is read back in a session of its own and must give the same worst
+slacks as the project's constraints, and the abstract is checked against
+the final DEF, both within ``make handoff``.
+
+9.2 Corners
+-----------
+
+The views and parasitics are given at three corners. The table lists the
+kit's Liberty of each, and the scale on the kit's one set of extraction
+rules.
+
+======== ================================== ================================================== ============
+Corner   Standard cells                     SRAM                                               Capacitance
+======== ================================== ================================================== ============
+slow     sg13g2_stdcell_slow_1p08V_125C     RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C    1.12
+typ      sg13g2_stdcell_typ_1p20V_25C       RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C      1.00
+fast     sg13g2_stdcell_fast_1p32V_m40C     RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C    0.88
+======== ================================== ================================================== ============
+
+The fast corner takes the cells at -40 C and the SRAM at -55 C, as the kit
+provides them.
+
+9.3 Timing views
+----------------
+
+The Liberty views are written one corner a session, because with several
+corners loaded every view takes the slow corner's clock-to-output. They are
+written from the function-mode constraints without the driving cell, so
+the ASIC's own drivers apply. ``scan_en`` and ``test_mode`` are left free,
+so the views keep the scan ports' checks and the arcs of both modes.
+
+``scan_en`` has a setup time of
+10.75 ns to ``clk`` at the slow corner, longer than the core period, so it
+must be held at 0 by case analysis whenever the block is timed in function
+mode. ``rst_n`` has a setup time of 4.91 ns to ``clk`` at the slow corner,
+which is the test-mode path past the synchronizers. In function mode only
+the synchronizers see the pin. The bounds of the crossings between ``clk``
+and ``ring_clk`` (one core period each way) are not in the views. They concern
+paths inside the block alone and were met in sign-off (run record
+das_top_signoff_3).
+
+The clock-to-output arcs of the views are written without the block's
+cell-delay derates, while the setup and hold arcs include them. The views
+must therefore be timed with the block's derates of 0.95 early and 1.05
+late. Read without them, every output figure comes out 5% short, which is
+0.10 ns to 0.21 ns optimistic at the slow corner.
+
+The hand-off SDCs name internal register clock pins as the reference of the
+port delays. They therefore serve with ``das_top.v`` and the SPEF files,
+which hold those pins, and not with the Liberty views and the abstract.
+
+9.4 Read-back
+-------------
+
+``make handoff-readback`` reads the abstract and the three Liberty views
+back, with the kit's own LEF and Liberty files, and compares every port
+group at each corner (48 group figures) with a flat run of both levels from
+their netlists and parasitics. A port figure may differ by at most 20 ps.
+The ports see ideal edges, so the tables are read at their first index,
+except the output load of 10 fF, which falls between the table points of
+0.65 fF and 23.4 fF. Every group passed. The table gives the largest
+difference of each group over the three corners, of the setup and hold
+figures for inputs and the late and early clock-to-output figures for
+outputs.
+
+=================== ========== ======= ===================
+Ports               Clock      Pins    Largest difference
+=================== ========== ======= ===================
+smp0 to smp3        clk        58 each 0 ps
+raw_in              clk        232     0 ps
+scan_in, even       clk        5       1 ps
+resN_*              clk        34 each 2 ps
+raw_out             clk        232     2 ps
+scan_out, even      clk        5       3 ps
+ring_in_*           ring_clk   9       2 ps
+scan_in, odd        ring_clk   5       2 ps
+ring_out_*          ring_clk   9       1 ps
+scan_out, odd       ring_clk   5       8 ps (slow, late)
+=================== ========== ======= ===================
+
+The read-back compares port figures alone. It does not time paths inside
+the block, which the flat run of ``make flat-timing`` covers.
+
+10. Open Items
+==============
+
+The items below were not checked or not measured.
+
+- The static drop with the ASIC's hookup. Sign-off fed every TopMetal2 strap
+  along its whole length, and a hookup at the strap ends will see more
+  (section 4.3).
+- The VSS drop figures, and the drop at any corner or workload other than
+  the typical corner with the workload case. Dynamic drop was not analysed.
+- Glitch power (section 4.4).
+- The kit's extra DRC rules and its density rules, at both levels. Metal
+  density over the block is therefore unchecked, and the ASIC's fill cannot
+  reach it, because the abstract closes every layer.
+- The partitions inside the top's ``drc`` and ``lvs`` checks, which take them
+  as black boxes with the partition's own passing run.
+- Antennas on nets that cross a partition's edge, which the sign-off command
+  does not see. The kit's antenna deck, made stricter, found none in the top
+  GDS before the merge was mended (run record das_top_signoff_2, section 3),
+  and the merge changed no shape.
+- Flat timing across both levels by the sign-off command, which times the
+  partitions at the top by their Liberty views. The flat timing of section
+  6.3 is the project's own (``make flat-timing``).
+- Timing with ``test_mode`` high and ``scan_en`` low, which is neither of the
+  two modes of the constraints, and the changes of ``scan_en`` and
+  ``test_mode``, which the constraints hold constant.
+- Test patterns. The chains were shifted in simulation, but no pattern set
+  was generated and no fault coverage was measured.
+- Any orientation other than R0.
+- The abstract and the views in the ASIC's own flow. They were read back
+  with the kit's files only (section 9.4), and no hookup of the supply
+  straps was drawn against the abstract (section 4.1).
+- The manifest and the port budget files. They were not yet in
+  ``build/handoff`` when this document was written, because ``make
+  handoff`` writes them only once ``make port-budgets`` has run. The set
+  must be built again, and its manifest read, before it is delivered.
