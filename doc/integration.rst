@@ -78,9 +78,9 @@ synchronizers. The east column holds the result path with the reference
 subtraction, raw station B, the last node of the register ring and the top
 registers. The lanes hold the repeaters of the raw bus, the ring return,
 the resets, ``scan_en`` and the top's two scan chains. Besides fill, the top
-holds 10,100 standard cells, 1,419 of them scan flops and 449 antenna
-diodes (final DEF, ``make top``), with 187,103 um2 of cell area (run record
-das_top_signoff_3).
+holds 10,098 standard cells, 1,419 of them scan flops and 449 antenna
+diodes (final DEF, ``make top``), with 187,473 um2 of cell area (run record
+release_1_0).
 
 2. Pins
 =======
@@ -189,7 +189,7 @@ each partition and the top's signal wires and supply stripes over the
 columns and lanes. TopMetal2 holds the supply straps over the whole die.
 The routing limits of the sign-off command hold the top's signals to
 TopMetal1 and below and its supply to TopMetal2, and they passed in run
-record das_top_signoff_3. A routing obstruction on TopMetal1 over each
+record release_1_0. A routing obstruction on TopMetal1 over each
 partition keeps the top's wires off the partitions' straps (Bixbyite-DAS
 Top-Level Floorplan, section 4).
 
@@ -252,12 +252,14 @@ below, at the typical corner and at the power of the workload of section
 ================ ======== ========== ======================
 Level            Net      Drop       Run record
 ================ ======== ========== ======================
-das_top          VDD      0.053%     das_top_signoff_3
-das_fiber        VDD      0.060%     das_fiber_signoff_3
+das_top          VDD      0.059%     release_1_0
+das_top          VSS      0.057%     release_1_0
+das_fiber        VDD      0.060%     release_1_0
+das_fiber        VSS      0.049%     release_1_0
 ================ ======== ========== ======================
 
-Both nets passed at each level. The VSS figures are not recorded. Taken
-together the two levels come to 0.113% of the 3%.
+Both nets passed at each level. Taken together the two levels come to
+0.119% of the 3% on VDD and 0.106% on VSS.
 
 The sign-off command feeds each net over its block pins on their highest
 layer, as an ideal source along the whole length of every strap. At the top
@@ -269,7 +271,7 @@ more drop, and that case was not measured.
 A hand estimate from the final DEF and the power of section 4.4 shows the
 size of it. With the resistance of TopMetal2 that the sign-off command uses
 (0.0145 ohm a square), a strap has 25.2 ohm from end to end. The block's
-383.66 mW at 1.2 V is 320 mA, or 3.26 mA a strap.
+383.88 mW at 1.2 V is 320 mA, or 3.26 mA a strap.
 Spread evenly along a strap fed at both ends, that gives about 10 mV
 (0.86%) in the middle of each strap, on the straps alone. A strap fed at one
 end only would see four times as much, above the 3% of the rail. The ASIC's
@@ -279,8 +281,8 @@ counted as met.
 4.4 Power
 ---------
 
-The block draws 383.66 mW (run record das_top_signoff_3), and the
-partition's own run gives 89.3 mW (run record das_fiber_signoff_3). The
+The block draws 383.88 mW, and the partition's own run gives 89.35 mW
+(run record release_1_0). The
 sign-off command computes both at the typical corner (1.20 V, 25 C) from
 the switching activity of the testbench's workload case at 125 MHz, in which every fiber
 streams channels at M = 1 in back-to-back pulses of 1,024 beats after a
@@ -301,8 +303,8 @@ Plan, section 1, ``make flat-timing bus-plan``).
 ========= ========= ========== ============ =========== ===========
 Clock     Function  Scan shift Pin          Mean, slow  Mean, fast
 ========= ========= ========== ============ =========== ===========
-clk       125 MHz   25 MHz     Metal3, west 2.385 ns    0.984 ns
-ring_clk  25 MHz    25 MHz     Metal5, west 1.463 ns    0.629 ns
+clk       125 MHz   25 MHz     Metal3, west 2.355 ns    0.975 ns
+ring_clk  25 MHz    25 MHz     Metal5, west 1.525 ns    0.653 ns
 ========= ========= ========== ============ =========== ===========
 
 ``clk`` and ``ring_clk`` are asynchronous to each other. Every crossing
@@ -388,7 +390,7 @@ registers, not from the clock pin. The hand-off SDCs name the register
 nearest that mean over the three corners as the reference of each port
 delay. The ASIC's tree should therefore clock the neighbouring registers at
 the mean arrivals of section 5.1. A neighbour clocked earlier eats
-into the block's hold margin, which is 34 ps on ``raw_in`` in the flat run
+into the block's hold margin, which is 33 ps on ``raw_in`` in the flat run
 (``make flat-timing``).
 
 6.2 Budgets
@@ -427,8 +429,9 @@ budget.
 6.3 Measured at the ports
 -------------------------
 
-The port registers of the top's columns lie within 118 ps of the mean
-clock arrival (run record das_top_signoff_3), against a bound of 300 ps.
+The port registers of the top's columns lie within 122 ps of the mean
+clock arrival (run record release_1_0), against the sign-off command's
+bound of 500 ps for a block with macros.
 Each partition's port registers count at its clock pin's arrival plus the
 latency of its timing view (Bixbyite-DAS Top-Level Floorplan, section 7).
 
@@ -437,11 +440,11 @@ The worst slacks of the block are given below.
 ================================== ============ =============================
 Check                              Slack        Source
 ================================== ============ =============================
-Setup, func, slow corner           +0.912 ns    run record das_top_signoff_3
-Hold, fast corner                  +0.102 ns    run record das_top_signoff_3
-Setup, shift, slow corner          +6.606 ns    run record das_top_signoff_3
-Setup, flat, worst bus             +0.925 ns    ``make flat-timing``
-Hold, flat, worst bus (raw_in)     +0.034 ns    ``make flat-timing``
+Setup, func, slow corner           +0.793 ns    run record release_1_0
+Hold, fast corner                  +0.126 ns    run record release_1_0
+Setup, shift, slow corner          +6.564 ns    run record release_1_0
+Setup, flat, worst bus             +0.868 ns    ``make flat-timing``
+Hold, flat, worst bus (raw_in)     +0.033 ns    ``make flat-timing``
 ================================== ============ =============================
 
 The latencies between the ports and the block's registers are fixed. They
@@ -519,9 +522,9 @@ bus-plan``).
 =================== ============ ============= ============= ===========
 Stretch             Wire         Buffers       Setup slack   Hold slack
 =================== ============ ============= ============= ===========
-raw_in to A         15.7 mm      257           +2.349 ns     +0.034 ns
-A to B              1,215.4 mm   2,473         +2.595 ns     +0.880 ns
-B to raw_out        20.5 mm      250           +2.297 ns     +0.100 ns
+raw_in to A         15.2 mm      283           +2.862 ns     +0.033 ns
+A to B              1,215.5 mm   2,473         +2.654 ns     +0.872 ns
+B to raw_out        20.3 mm      240           +2.312 ns     +0.106 ns
 =================== ============ ============= ============= ===========
 
 The buffers are the repeaters and every other buffer on the stretch's nets
@@ -577,8 +580,7 @@ The GDS holds the kit's standard cells and the SRAM under their kit names.
 A merge into the ASIC's GDS meets them a second time and must take them as
 equal to its own copies, without adding their shapes twice. The top's
 ``drc`` and ``lvs`` checks passed on this GDS with the partitions as black
-boxes, and each partition passed its own (run records das_top_signoff_3 and
-das_fiber_signoff_3).
+boxes, and each partition passed its own (run record release_1_0).
 
 Each SDC is read back in a session of its own and must give the same worst
 slacks as the project's constraints, and the abstract is checked against
@@ -612,14 +614,14 @@ the ASIC's own drivers apply. ``scan_en`` and ``test_mode`` are left free,
 so the views keep the scan ports' checks and the arcs of both modes.
 
 ``scan_en`` has a setup time of
-10.75 ns to ``clk`` at the slow corner, longer than the core period, so it
-must be held at 0 by case analysis whenever the block is timed in function
-mode. ``rst_n`` has a setup time of 4.91 ns to ``clk`` at the slow corner,
-which is the test-mode path past the synchronizers. In function mode only
+10.44 ns to ``clk`` at the slow corner (first table point), longer than the
+core period, so it must be held at 0 by case analysis whenever the block is
+timed in function mode. ``rst_n`` has a setup time of 4.29 ns to ``clk`` at
+the slow corner, which is the test-mode path past the synchronizers. In function mode only
 the synchronizers see the pin. The bounds of the crossings between ``clk``
 and ``ring_clk`` (one core period each way) are not in the views. They concern
 paths inside the block alone and were met in sign-off (run record
-das_top_signoff_3).
+release_1_0).
 
 The clock-to-output arcs of the views are written without the block's
 cell-delay derates, while the setup and hold arcs include them. The views
@@ -650,14 +652,14 @@ Ports               Clock      Pins    Largest difference
 =================== ========== ======= ===================
 smp0 to smp3        clk        58 each 0 ps
 raw_in              clk        232     0 ps
-scan_in, even       clk        5       1 ps
-resN_*              clk        34 each 2 ps
+scan_in, even       clk        5       0 ps
+resN_*              clk        34 each 1 ps
 raw_out             clk        232     2 ps
 scan_out, even      clk        5       3 ps
 ring_in_*           ring_clk   9       2 ps
-scan_in, odd        ring_clk   5       2 ps
+scan_in, odd        ring_clk   5       3 ps
 ring_out_*          ring_clk   9       1 ps
-scan_out, odd       ring_clk   5       8 ps (slow, late)
+scan_out, odd       ring_clk   5       9 ps (slow, late)
 =================== ========== ======= ===================
 
 The read-back compares port figures alone. It does not time paths inside
@@ -671,8 +673,8 @@ The items below were not checked or not measured.
 - The static drop with the ASIC's hookup. Sign-off fed every TopMetal2 strap
   along its whole length, and a hookup at the strap ends will see more
   (section 4.3).
-- The VSS drop figures, and the drop at any corner or workload other than
-  the typical corner with the workload case. Dynamic drop was not analysed.
+- The drop at any corner or workload other than the typical corner with the
+  workload case. Dynamic drop was not analysed.
 - Glitch power (section 4.4).
 - The kit's extra DRC rules and its density rules, at both levels. Metal
   density over the block is therefore unchecked, and the ASIC's fill cannot
@@ -681,8 +683,8 @@ The items below were not checked or not measured.
   as black boxes with the partition's own passing run.
 - Antennas on nets that cross a partition's edge, which the sign-off command
   does not see. The kit's antenna deck, made stricter, found none in the top
-  GDS before the merge was mended (run record das_top_signoff_2, section 3),
-  and the merge changed no shape.
+  GDS of the release (run record release_1_0, section 5), but that is the
+  project's own run, not a sign-off check.
 - Flat timing across both levels by the sign-off command, which times the
   partitions at the top by their Liberty views. The flat timing of section
   6.3 is the project's own (``make flat-timing``).
@@ -695,7 +697,7 @@ The items below were not checked or not measured.
 - The abstract and the views in the ASIC's own flow. They were read back
   with the kit's files only (section 9.4), and no hookup of the supply
   straps was drawn against the abstract (section 4.1).
-- The manifest and the port budget files. They were not yet in
-  ``build/handoff`` when this document was written, because ``make
-  handoff`` writes them only once ``make port-budgets`` has run. The set
-  must be built again, and its manifest read, before it is delivered.
+- The hand-off set itself is not committed. ``make handoff`` rebuilds it,
+  manifest included, from the final databases of a build of the release
+  commit, and the manifest of the release build is in the run record
+  release_1_0.

@@ -236,8 +236,10 @@ one is missing. CI runs them after the flows, because its top flow takes
 both levels to their final netlists. The reset simulation runs there on the
 placed netlists, and every other check on the final ones, each followed by
 its failing copy. ``make signoff`` builds both levels to GDS, runs the
-sign-off command on each, then the proofs, ``scan-sim``, ``reset-sim``,
-``latency-sim`` and ``flat-timing``, and prints one line a step.
+sign-off command on each, then the floorplan checks, the proofs,
+``scan-sim``, ``reset-sim``, ``latency-sim``, ``flat-timing``, ``bus-plan``,
+``port-budgets``, ``handoff`` and ``handoff-readback``, 17 steps in all, and
+prints one line a step.
 
 The targets are listed below.
 

@@ -432,6 +432,11 @@ das_fiber   control  16 of 20     17 of 20     0           3           14
 The runs took 234 s before and 331 s after at the partition, and 519 s and
 584 s at the top, on three cores.
 
+The whole runs of release 1.0 (run record ``release_1_0``), whose test-mode
+test replays the model's case ``test_mode`` (section 5.2), gave the counts
+of the column "after" at both levels, with the same survivors, and the
+coverage of section 9.3.
+
 Before the cases were extended, the top's draw caught 24 of 30 and 18 of
 20. The cases changed as follows, and the table gives the earlier survivors
 that each change answers (Bixbyite-DAS Reference Model, section 4.4).
