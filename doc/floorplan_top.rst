@@ -148,7 +148,9 @@ The table gives each group of ports with its edge, layer and height.
    * - raw_out[231:0]
      - east
      - Metal3, Metal5
-     - as raw_in, bit for bit
+     - as raw_in, bit for bit, except bits 115, 116 and 169 to 177, which
+       lie one track (0.42 um) lower beside scan_out[8], scan_out[9] and the
+       ring outputs (final DEF)
    * - VDD, VSS
      - all
      - TopMetal2
