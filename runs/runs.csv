@@ -45,3 +45,5 @@ das_fiber,routed_hold,final fast func,2.430,0.000,0.124,0,0,724664
 das_fiber,routed_hold,final slow shift,2.650,0.000,0.378,0,0,724664
 das_fiber,routed_hold,final fast shift,5.885,0.000,0.124,0,0,724664
 das_top,signoff_3,sign-off,0.912,,0.102,0,0,187103
+das_fiber,release_1_0,sign-off,0.516,,0.121,0,0,724795
+das_top,release_1_0,sign-off,0.793,,0.126,0,0,187473

@@ -10,46 +10,44 @@ neighbouring block through two stations. The partition `das_fiber` (one fiber,
 four 512x64 SRAMs) is hardened once and placed four times under the top
 `das_top`.
 
-![Routed top: four partitions as rows, top logic in the west and east columns](runs/das_top_first_route.png)
+![Routed top: four partitions as rows, top logic in the west and east columns](runs/das_top_release_1_0.png)
 
-**Status: both levels are signed off.** The partition `das_fiber` passed its
-whole sign-off run (SIGNOFF PASS, 30 checks, run record `das_fiber_signoff_3`,
-commit `650203e`), and the assembled block `das_top` passed its own (SIGNOFF
-PASS, 31 checks, run record `das_top_signoff_3`, commit `3174569`). Both
-levels are routed to GDS at full size on the designed floorplan, and the RTL
-is frozen. The top's earlier whole runs never ended because its GDS held the
-kit's cells many times over. The GDS merge was mended, and the layout is
-otherwise unchanged. `make signoff` in a fresh clone at commit `ac8af94`
-rebuilt both levels and passed all 14 of its steps, both whole sign-off runs
-among them (`das_top_signoff_3`, section 6). See Open items for what remains.
+**Status: release 1.0, commit `359e3bf` (tag `v1.0`), signed off at both
+levels.** In a fresh clone of that commit with an empty build folder and an
+empty `HOME`, `make signoff` rebuilt both levels and passed all 17 of its
+steps, among them the whole sign-off run of each level (SIGNOFF PASS,
+`das_fiber` 30 checks passed, `das_top` 31), and `signoff run --release`
+then gave SIGNOFF PASS at both levels. The run record is
+`runs/release_1_0.rst`. The RTL is frozen, and both levels are routed to GDS
+at full size within the die-area goals that the outline fixed. The
+partition's port budgets hold in all four placed copies. What is open is
+listed under Open items.
 
 ## Targets and results
 
-The sign-off figures come from the whole runs of the run records
-`das_fiber_signoff_3` (commit `650203e`) and `das_top_signoff_3` (commit
-`3174569`), which judged the same layouts that the flow built at commit
-`9eba067` (partition) and `7d7cd5e` (top), byte for byte apart from the
-top's GDS merge. The flat timing per bus and the bus plan come from the
-final views at commit `913783e`, and the latencies from the netlist
-simulations at commit `afa335b`. Records are in `runs/`, the run table in
-`runs/runs.csv`.
+Every figure below comes from the runs of release 1.0 at commit `359e3bf`
+(run record `release_1_0`): the whole sign-off runs of both levels, and the
+project's own steps of `make signoff` named in the last column. The bar's
+source is the requirements unless the table says otherwise. Records are in
+`runs/`, the run table in `runs/runs.csv`.
 
-| Target | Specification | Measured | Run |
+| Target | Bar | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 8.0 ns | partition +0.509 ns setup, top +0.912 ns; flat across both levels, worst bus +0.925 ns (core reset trunk) | das_fiber_signoff_3, das_top_signoff_3, `make flat-timing` |
-| Hold at the fast corner | 50 ps uncertainty | partition +0.105 ns, top +0.102 ns; flat, worst bus +0.034 ns (raw_in) | same |
-| Ring clock and scan shift | 40 ns | met in both modes at both corners (partition shift +2.33 ns, top shift +6.61 ns) | das_fiber_signoff_1, das_top_signoff_3 |
-| Port registers against the mean clock arrival | 300 ps | top columns 118 ps, partition 70 ps | das_top_signoff_3, das_fiber_signoff_1 |
+| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 8.0 ns | partition +0.516 ns setup, top +0.793 ns; flat across both levels, worst bus +0.868 ns (core reset trunk) | sign-off runs; `make flat-timing` |
+| Hold at the fast corner, 50 ps uncertainty | no negative slack | partition +0.121 ns, top +0.126 ns; flat, worst bus +0.033 ns (raw_in) | sign-off runs; `make flat-timing` |
+| Ring clock and scan shift | 40 ns | met in both modes at all three corners (shift setup: partition +6.84 ns, top +6.56 ns) | sign-off runs |
+| Port registers against the mean clock arrival (bar of the sign-off command) | 500 ps | top 122 ps, partition 69 ps | sign-off runs |
+| One set of partition port budgets in all four placed copies | every copy within budget | 48 of 48 figures within budget at both corners, smallest margin 28 ps | `make port-budgets` |
 | Result channels per cycle per fiber (M = 1) | at least 2.0 | 2.0, lowest of the four fibers | testbench `case=workload` |
 | West port to sample input register | at most 4 cycles, equal | 2 cycles, all fibers, flat final netlist | `make latency-sim` |
 | Result register to east port | at most 4 cycles, equal | 2 cycles, all fibers, flat final netlist | `make latency-sim` |
 | Raw bus | exactly 2 cycles | 2 cycles, flat final netlist | `make latency-sim` |
-| Outline | 3.5:1 | 5,212.32 x 1,489.32 um (3.50), 7.76 mm2 | das_top_first_route |
-| Partition utilization (cells over core beside macros) | 63% | 62.9% at floorplan | das_fiber_signoff_1 |
-| Channels between partitions | at most 40 um | 37.8 um | das_top_first_route |
-| Static IR drop | 1.5% a level | partition 0.06%, top 0.053% | das_fiber_signoff_3, das_top_signoff_3 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 28 / 20, partition 30 / 17 | das_fiber_signoff_3, das_top_signoff_3; survivors in the verification document, section 9 |
-| Coverage, lines / branches | 90% / 90% | top 99.8% / 99.5%, partition 100% / 100% | das_fiber_signoff_3, das_top_signoff_3 |
+| Outline | 3.5:1; die-area goals of the locked limits, 7,763,000 um2 (top) and 1,669,000 um2 (partition) | 5,212.32 x 1,489.32 um (3.50), 7,762,812 um2; partition 1,668,842 um2 | sign-off runs (`goals`) |
+| Partition utilization (cells over core beside macros) | 63% | 62.9% at floorplan | `make fiber` |
+| Channels between partitions | at most 40 um | 37.8 um | `make top` |
+| Static IR drop | 3% per rail, 1.5% a level | partition 0.060% VDD, 0.049% VSS; top 0.059% VDD, 0.057% VSS; straps fed along their length | sign-off runs |
+| Mutants caught, all / control (bars of the sign-off command) | 85% / 70% | top 28 of 30 (93%) / 20 of 20; partition 30 of 30 / 17 of 20 (85%) | sign-off runs; survivors in Bixbyite-DAS Verification, section 9 |
+| Coverage, lines / branches (bars of the sign-off command) | 90% / 90% | top 99.8% / 99.5%, partition 100% / 100%, by the project's bench alone | sign-off runs |
 
 ## Building
 
@@ -61,26 +59,32 @@ whose SIGNOFF PASS alone counts as signed off. `build/` is the build folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, model tests, testbench, mutants and coverage at both levels, both levels to GDS, early sign-off, floorplan checks, equivalence, netlist simulations, router and slack gate |
+| `make ci` | the test command: lock, model tests, testbench, mutants and coverage at both levels, both levels to GDS, early sign-off, floorplan checks, equivalence, netlist simulations, port budgets, the hand-off set and its read-back, router and slack gate, and the failing twin of each own check |
 | `make fiber`, `make top` | the partition through placement; the top (with the partition's views) to GDS |
-| `make signoff` | both levels to GDS, the whole sign-off of each, and every check of the project's own |
+| `make signoff` | both levels to GDS, the whole sign-off of each, and every check of the project's own (17 steps) |
 | `make flat-timing bus-plan` | flat timing across both levels per bus, and the bus plan table |
+| `make port-budgets` | the partition's port budgets against each of its four placed copies, at both corners |
+| `make handoff` | the hand-off set in `build/handoff/`: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, budgets, bus plan and manifest |
+| `make handoff-readback` | the top's abstract and Liberty views read back against a flat run |
+| `make sizes` | synthesized sizes per unit and level against the estimates |
 | `python3 model/generate_cases.py --latency 34` | regenerates the test cases from the reference model |
 
 ## Documents
 
-- `doc/specification.rst`: the specification, with floorplan, clocking and the RTL freeze
+- `doc/specification.rst`: the specification, with floorplan, clocking, sizes and the RTL freeze
 - `doc/interface.rst`: ports, registers and the outcome wherever requests meet
 - `doc/design_review.rst`: review findings, fixes and the runs that cover them
-- `doc/floorplan.rst`, `doc/floorplan_top.rst`, `doc/bus_plan.rst`: sizes, pins, grid, buses
+- `doc/floorplan.rst`, `doc/floorplan_top.rst`, `doc/bus_plan.rst`: sizes, pins, grid, port budgets, buses
+- `doc/integration.rst`: integration notes for the ASIC: pins, routing, power hookup, clocks, resets, test, hand-off files
 - `doc/model.rst`, `doc/verification.rst`, `doc/netlist_checks.rst`: model, test plan, netlist checks
 
 ## Open items
 
 `signoff/pending` lists no miss at either level, and no check has failed.
 
-- The kit's extra DRC rules and its density rules are left out of both
-  levels' runs (`[decks]`), as at a release of this size.
+- The kit's extra DRC rules and its density rules are not run at either
+  level: the sign-off command leaves them out of a design of over 10,000
+  cells, at `--release` too. Metal density over the block is unchecked.
 - The top's `drc` and `lvs` checks take the partitions as black boxes with
   the partition's own passing run.
 - The sign-off command times the partitions at the top by their Liberty
@@ -88,7 +92,16 @@ whose SIGNOFF PASS alone counts as signed off. `build/` is the build folder.
   (`make flat-timing`).
 - Antennas on nets across a partition's edge are not seen by the sign-off
   command. The kit's antenna deck, made stricter, found none in the top GDS
-  before the merge was mended (run record `das_top_signoff_2`, section 3),
-  and the merge changed no shape.
-- Three partition mutants and two top mutants survive, each with its reason
-  in the verification document, section 9.
+  of release 1.0 (run record `release_1_0`, section 5), but that run is the
+  project's own, not a sign-off check.
+- The static IR drop was measured with every TopMetal2 strap fed along its
+  whole length. A hookup at the strap ends will see more; a hand estimate
+  puts both ends at about 0.9% and one end above 3% (Bixbyite-DAS Integration
+  Notes, section 4.3). The ASIC's hookup has to be analysed with the block in place.
+- The Liberty views' clock-to-output arcs carry no derate, so the ASIC must
+  time them with the block's 0.95 and 1.05 (Bixbyite-DAS Integration Notes,
+  section 9.3).
+- Two top mutants and three partition mutants survive, each with its reason
+  in Bixbyite-DAS Verification, section 9.
+- No test patterns were generated and no fault coverage was measured; the
+  chains were shifted in simulation (`make scan-sim`).
