@@ -215,11 +215,18 @@ partition and 31 at the top, top setup +0.912 ns, hold +0.102 ns,
 383.66 mW). No release item was raised. Their logs were kept on a build
 machine that has since been replaced, so only these lines stand.
 
-7. Not run
+7. CI
+=====
+
+``.ci/run`` in a fresh clone of ``766e970``, the commit that brought this
+record and differs from ``359e3bf`` only in documents and run records, with
+an empty ``HOME``: 35 of 35 checks passed in 8 minutes, the new port-budget
+and hand-off checks and their failing twins among them.
+
+8. Not run
 ==========
 
 - The kit's extra DRC rules and its density check, at either level.
 - DRC and LVS of the top with the partitions flattened in.
-- CI (``make ci``) by hand at this commit. It runs at landing.
 - Flat timing by the sign-off command; the flat timing is the project's own
   (``make flat-timing``).
