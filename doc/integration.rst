@@ -203,6 +203,32 @@ edges, and its TopMetal2 straps end 1.92 um inside them. The ASIC's own
 shapes must keep the kit's spacing of each layer from the outline, as they
 would from any obstruction.
 
+The block's GDS carries no fill on any layer. The sign-off command does not
+check density on a design of this size, so the kit's density deck was run
+on the release's GDS by itself (run record release_1_0, section 5). Over
+the outline it gave the densities below, and it also found 800 x 800 um
+windows under the 25% coverage of their layer: 39 on Metal2, 18 on Metal3,
+33 on Metal4 and 39 on Metal5.
+
+==========  ========  ==========
+Layer       Density   Kit range
+==========  ========  ==========
+Activ       34.63%    35 to 55%
+GatPoly     20.68%    at least 15%
+Metal1      31.34%    35 to 60%
+Metal2      17.01%    35 to 60%
+Metal3      22.61%    35 to 60%
+Metal4      17.86%    35 to 60%
+Metal5      14.53%    35 to 60%
+TopMetal1   13.18%    25 to 70%
+TopMetal2   39.45%    25 to 70%
+==========  ========  ==========
+
+The ASIC's fill step must therefore fill inside the outline on the merged
+GDS, on Activ, GatPoly and Metal1 to TopMetal1, keeping the kit's fill
+rules against the block's shapes. The abstract's obstructions keep the
+ASIC's router out and do not ask the fill to stay out.
+
 4. Power
 ========
 
@@ -222,7 +248,8 @@ it over the whole die. The ASIC can therefore reach the straps only on
 TopMetal2 at their west and east ends. The ends lie 1.92 um inside the
 outline, under the obstruction, so each hookup wire must reach 1.92 um into
 the outline to meet its strap. The ASIC's power grid step must draw these
-joins, because a signal router will not enter the obstruction. A hookup of
+joins, because a signal router will not enter the obstruction. Every strap
+must be joined at both ends, 196 joins a net (section 4.3). A hookup of
 this kind has not been tried on the abstract.
 
 4.2 Straps
@@ -245,38 +272,46 @@ strap lies 7.56 um above a VSS strap. A strap is 5,208.48 um long.
 ---------------
 
 The static drop allowed is 3% of the supply on each rail, of which 1.5% is
-the top's share and 1.5% the partition's. The measured drops are given
-below, at the typical corner and at the power of the workload of section
-4.4.
+the top's share and 1.5% the partition's. The top's sign-off configuration
+feeds each net at the hookup of section 4.1: at both ends of each of its 98
+TopMetal2 straps, 1.08 um inside the strap's end (x 3.00 and x 5,209.32 um,
+196 points a net). The partition is fed over its TopMetal1 straps, which
+the top's TopMetal2 straps cross every 7.56 um. The measured drops are
+given below, at the typical corner and at the power of the workload of
+section 4.4.
 
 ================ ======== ========== ======================
 Level            Net      Drop       Run record
 ================ ======== ========== ======================
-das_top          VDD      0.059%     release_1_0
-das_top          VSS      0.057%     release_1_0
+das_top          VDD      0.361%     release_1_0
+das_top          VSS      0.358%     release_1_0
 das_fiber        VDD      0.060%     release_1_0
 das_fiber        VSS      0.049%     release_1_0
 ================ ======== ========== ======================
 
 Both nets passed at each level. Taken together the two levels come to
-0.119% of the 3% on VDD and 0.106% on VSS.
+0.421% of the 3% on VDD and 0.407% on VSS.
 
-The sign-off command feeds each net over its block pins on their highest
-layer, as an ideal source along the whole length of every strap. At the top
-these are all 98 TopMetal2 straps of each net, and in a partition its
-TopMetal1 straps. The figures hold for that hookup only. A hookup that
-feeds the straps at their ends, or at any other set of points, will see
-more drop, and that case was not measured.
+The top's figure is optimistic. The sign-off command times the partitions
+at the top as blocks, and its drop analysis joins the supply pins of a block
+inside it, as if each partition carried its supply from end to end without
+loss. A run fed at the west ends alone showed it: the drop was largest in
+the middle of the die (0.635% on VDD, 0.609% on VSS, at x 3,540 um and
+3,620 um) and smaller towards the unfed east end, which only a path through
+the partitions can give (run record release_1_0, section 6). Inside a
+partition that path is its own Metal5 straps, which the top's analysis does
+not see.
 
-A hand estimate from the final DEF and the power of section 4.4 shows the
-size of it. With the resistance of TopMetal2 that the sign-off command uses
-(0.0145 ohm a square), a strap has 25.2 ohm from end to end. The block's
-383.88 mW at 1.2 V is 320 mA, or 3.26 mA a strap.
-Spread evenly along a strap fed at both ends, that gives about 10 mV
-(0.86%) in the middle of each strap, on the straps alone. A strap fed at one
-end only would see four times as much, above the 3% of the rail. The ASIC's
-hookup must be analysed with the block in place before the drop can be
-counted as met.
+A hand estimate from the final DEF bounds the top's share from above by
+the TopMetal2 straps alone. With the resistance of TopMetal2 that the
+sign-off command uses (0.0145 ohm a square), a strap of 3.00 x 5,208.48 um
+has 25.2 ohm from end to end. The block's 383.88 mW at 1.2 V is 320 mA, or
+3.26 mA a strap. Spread evenly along a strap fed at both ends, that gives
+about 10 mV (0.86%) in the middle of the strap, which with the partition's
+0.06% is within the 3% of the rail and the 1.5% of each level. The
+partitions' Metal5 straps lie in parallel and only lower it. A strap fed at
+one end only would see four times as much, about 3.4%, above the 3% of the
+rail. The ASIC must therefore join every strap at both ends.
 
 4.4 Power
 ---------
@@ -670,15 +705,18 @@ the block, which the flat run of ``make flat-timing`` covers.
 
 The items below were not checked or not measured.
 
-- The static drop with the ASIC's hookup. Sign-off fed every TopMetal2 strap
-  along its whole length, and a hookup at the strap ends will see more
-  (section 4.3).
+- The top's drop with the partitions' own grids in the path. The sign-off
+  command joins a partition's supply pins inside it, so its figure with the
+  straps fed at both ends is optimistic, and the bound of section 4.3 is a
+  hand estimate (section 4.3).
 - The drop at any corner or workload other than the typical corner with the
   workload case. Dynamic drop was not analysed.
 - Glitch power (section 4.4).
-- The kit's extra DRC rules and its density rules, at both levels. Metal
-  density over the block is therefore unchecked, and the ASIC's fill cannot
-  reach it, because the abstract closes every layer.
+- The kit's extra DRC rules, at both levels, and density within the
+  sign-off command. The kit's density deck, run by itself on the unfilled
+  GDS, fails the global minimum on Activ, Metal1 to Metal5 and TopMetal1
+  and the window coverage on Metal2 to Metal5 (section 3). The block needs
+  fill before tape-out, which this release does not hold.
 - The partitions inside the top's ``drc`` and ``lvs`` checks, which take them
   as black boxes with the partition's own passing run.
 - Antennas on nets that cross a partition's edge, which the sign-off command

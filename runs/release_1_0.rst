@@ -10,58 +10,71 @@ Release 1.0 sign-off
 1. Scope
 ========
 
-Release 1.0 is commit ``359e3bf``. It holds the partition port budgets
+Release 1.0 is commit ``c4aad59``. It holds the partition port budgets
 derived again from their measurement in the four placed copies (Fiber
 Partition Layout, section 6), with the partition's SDC to match, and so a
-partition and a top laid out anew from the same synthesized netlists.
-Every figure below was made at that commit.
+partition and a top laid out anew from the same synthesized netlists; and
+the top's sign-off fed at both ends of each supply strap, the hookup that
+the ASIC can make (section 6). Commit ``359e3bf`` before it had the same
+layouts and the top fed along its whole straps.
 
 The runs, in order:
 
 ===== ========== ===================================================== ===================================
-Run   Folder     Command                                               Result
+Run   Tree       Command                                               Result
 ===== ========== ===================================================== ===================================
-A     main       ``signoff run signoff/das_fiber.toml --record -j 8``  SIGNOFF PASS, 29 checks, 14
+A     checkout   ``signoff run signoff/das_fiber.toml --record -j 8``  SIGNOFF PASS, 29 checks, 14
                                                                        figures written, 7 minutes
-B     main       ``signoff run signoff/das_top.toml --record -j 8``    SIGNOFF PASS, 30 checks, 14
+B     checkout   ``signoff run signoff/das_top.toml --record -j 8``    SIGNOFF PASS, 30 checks, 14
                                                                        figures written, 8 minutes
-C     clone      ``make signoff``                                      17 of 17 steps passed, 18 minutes
-D     clone      ``signoff run signoff/das_fiber.toml --release -j 8`` SIGNOFF PASS, 30 checks, 8 minutes
-E     clone      ``signoff run signoff/das_top.toml --release -j 8``   SIGNOFF PASS, 31 checks, 8 minutes
+C     359e3bf    ``make signoff`` in a fresh clone                     17 of 17 steps passed, 18 minutes
+D     359e3bf    ``signoff run signoff/das_fiber.toml --release -j 8`` SIGNOFF PASS, 30 checks, 8 minutes
+E     359e3bf    ``signoff run signoff/das_top.toml --release -j 8``   SIGNOFF PASS, 31 checks, 8 minutes
+F, G  checkout   ``--only ir`` on copies of the top's configuration    section 6
+                 with sources at the strap ends
+H     checkout   ``signoff run signoff/das_top.toml -j 8``, sources    SIGNOFF PASS, 31 checks, 9 minutes
+                 at both strap ends
+I     c4aad59    ``make signoff`` in a fresh clone                     17 of 17 steps passed, 20 minutes
+J     c4aad59    ``signoff run signoff/das_fiber.toml --release -j 8`` SIGNOFF PASS, 30 checks, 8 minutes
+K     c4aad59    ``signoff run signoff/das_top.toml --release -j 8``   SIGNOFF PASS, 31 checks, 9 minutes
 ===== ========== ===================================================== ===================================
 
 Runs A and B were made in the working checkout on a build of the commit
 before ``359e3bf``, which differs from it only by the figures that they
-wrote into ``runs/signoff.csv``. Runs C to E were made in a fresh clone of
-``359e3bf`` with an empty build folder and an empty ``HOME``. The clone's
+wrote into ``runs/signoff.csv``, and run H on the same build with the
+configuration of ``c4aad59``. Runs C to E and I to K were made in fresh
+clones with an empty build folder and an empty ``HOME``. Every clone's
 final DEFs and GDS equal those of runs A and B byte for byte (MD5 of the
 top's DEF ``ae9353c6...``, of its GDS ``c3a1d7f5...``, of the partition's
 DEF ``74d1dbd9...``), and the figures of every sign-off run below are
-equal to those of runs A and B.
+equal to those of runs A and B. Only the top's static drop differs between
+the two commits: 0.059% on VDD and 0.057% on VSS fed along the straps
+(runs B to E), 0.361% and 0.358% fed at their ends (runs H to K).
 
 2. make signoff
 ===============
 
-The summary of run C, as ``make signoff`` printed it:
+The summary of run I, as ``make signoff`` printed it (run C at ``359e3bf``
+gave the same lines, with 400 s for ``signoff-top``):
 
 .. code-block:: text
 
-   PASS  fiber-gds                 52 s
+   PASS  fiber-gds                 55 s
    PASS  views-fiber               11 s
-   PASS  top                       25 s
-   PASS  signoff-fiber            421 s
-   PASS  signoff-top              400 s
-   PASS  check-floorplan-fiber      5 s
-   PASS  check-floorplan-top        5 s
-   PASS  equivalence-fiber         20 s
-   PASS  equivalence-top            4 s
-   PASS  scan-sim                  20 s
-   PASS  reset-sim                 14 s
-   PASS  latency-sim                7 s
+   PASS  top                       27 s
+   PASS  signoff-fiber            433 s
+   PASS  signoff-top              502 s
+   PASS  check-floorplan-fiber      6 s
+   PASS  check-floorplan-top        6 s
+   PASS  equivalence-fiber         27 s
+   PASS  equivalence-top            6 s
+   PASS  scan-sim                  18 s
+   PASS  reset-sim                 16 s
+   PASS  latency-sim                8 s
    PASS  flat-timing               18 s
-   PASS  bus-plan                   7 s
-   PASS  port-budgets              21 s
-   PASS  handoff                   22 s
+   PASS  bus-plan                   8 s
+   PASS  port-budgets              22 s
+   PASS  handoff                   25 s
    PASS  handoff-readback          17 s
    17 passed, 0 failed
 
@@ -92,7 +105,7 @@ Setup, func, slow                  +0.516 ns                 +0.793 ns
 Hold, func, fast                   +0.121 ns                 +0.126 ns
 Setup, shift, slow                 +6.841 ns                 +6.564 ns
 Port registers from the mean, slow 69 ps (bar 500 ps)        122 ps (bar 500 ps)
-Static drop, VDD / VSS             0.060% / 0.049%           0.059% / 0.057%
+Static drop, VDD / VSS             0.060% / 0.049%           0.361% / 0.358%
 Power, typical, workload           89.35 mW                  383.88 mW
 Mutants, all / control             30 of 30 / 17 of 20       28 of 30 / 20 of 20
 Coverage, lines / branches         100% / 100%               99.8% / 99.5%
@@ -105,7 +118,7 @@ false in a design of over 10,000 cells; the top's ``drc`` and ``lvs`` take
 the partitions by their Liberty views; ``rtl`` at the partition rests 176
 of 19,476 compare points on 20,000 random cycles.
 
-The project's own steps of run C gave: both floorplan checks with no target
+The project's own steps of runs C and I gave: both floorplan checks with no target
 missed; both equivalence checks equal to the RTL; every chain shifted
 through at its traced length (6,006 flops the longest); no unknown control
 output after reset in 4,240 checks; every fixed latency met (2 cycles west
@@ -119,10 +132,12 @@ views within 20 ps of the flat run in all 48 port groups (largest 9 ps).
 3. Release bars
 ===============
 
-Runs D and E hold both levels to the release bars, with nothing open. Run
-D wrote into ``build/das_fiber/signoff``, which the top's ``levels`` check
-of run E then read. Both passed with the figures of section 2 and raised no
-item, so ``signoff/pending`` has no row at either level.
+Runs J and K hold both levels of ``c4aad59`` to the release bars, with
+nothing open, as runs D and E did at ``359e3bf``. Run J wrote into
+``build/das_fiber/signoff``, which the top's ``levels`` check of run K then
+read. Both passed with the figures of section 2 and raised no item, so
+``signoff/pending`` has no row at either level. The verdict lines of runs J
+and K:
 
 .. code-block:: text
 
@@ -188,8 +203,8 @@ hold from +0.105 ns to +0.121 ns, and at the top setup went from +0.912 ns
 to +0.793 ns (``u_result2.window_log[2]`` to ``u_result2.out_phase[25]``)
 and hold from +0.102 ns to +0.126 ns.
 
-5. Antennas at the partition edges
-==================================
+5. Antennas and density
+=======================
 
 The sign-off command does not see antennas on nets that cross a partition's
 edge. The kit's antenna deck, made stricter so that only a diode on the net
@@ -204,7 +219,64 @@ tables, took 15 minutes on three threads, and gave no marker.
        -rd report=antenna.lyrdb -rd threads=3
    antenna.lyrdb: 31 categories, 0 items
 
-6. Earlier runs of this round
+The sign-off command does not check density on a design of this size. The
+kit's density deck was run by itself on the same GDS, in 17 minutes on four
+threads. The block holds no fill, and the deck failed:
+
+.. code-block:: text
+
+   python3 $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=top.gds \
+       --topcell=das_top --density_only --density_thr=4
+   Activ      Density % = 34.63%  [Min = 35.00%,  Max = 55.00%]
+   GatPoly    Density % = 20.68%  [Min = 15.00%]
+   Metal1     Density % = 31.34%  [Min = 35.00%,  Max = 60.00%]
+   Metal2     Density % = 17.01%  [Min = 35.00%,  Max = 60.00%]
+   Metal3     Density % = 22.61%  [Min = 35.00%,  Max = 60.00%]
+   Metal4     Density % = 17.86%  [Min = 35.00%,  Max = 60.00%]
+   Metal5     Density % = 14.53%  [Min = 35.00%,  Max = 60.00%]
+   TopMetal1  Density % = 13.18%  [Min = 25.00%,  Max = 70.00%]
+   TopMetal2  Density % = 39.45%  [Min = 25.00%,  Max = 70.00%]
+   Violated rules: AFil.g, M1.j, M2.j, M3.j, M4.j, M5.j, TM1.c (global, one each),
+                   M2Fil.h 39, M3Fil.h 18, M4Fil.h 33, M5Fil.h 39 (800 x 800 um windows)
+
+Fill is not part of this release. The Integration Notes, section 3, give the
+figures and leave the fill inside the outline to the ASIC's fill step.
+
+6. Static drop at the hookup
+============================
+
+The top's configuration first fed each supply net over its block pins, the
+98 TopMetal2 straps, as ideal sources along their whole length, and gave
+0.059% on VDD and 0.057% on VSS (runs B to E). The
+ASIC can reach the straps only at their ends (Integration Notes, section
+4.1), so two runs of the ``ir`` check alone (F and G) were made on copies of the
+configuration with ``[power] sources`` at the strap ends, on the same
+layout, kept outside the repository:
+
+.. code-block:: text
+
+   signoff run build/scratch/das_top_both_ends.toml --only ir -j 4   (both ends, 196 points a net)
+   drop/VDD 0.36108 % (at most 1.5), 4.33 mV at raw_lane_1933678 (2467.18, 1110.83)
+   drop/VSS 0.35842 % (at most 1.5), 4.3 mV at raw_lane_1783393 (2383.08, 1107.92)
+
+   signoff run build/scratch/das_top_west_end.toml --only ir -j 4    (west ends, 98 points a net)
+   drop/VDD 0.63517 % (at most 1.5), 7.62 mV at raw_lane_1663161 (3537.1, 1118.39)
+   drop/VSS 0.60908 % (at most 1.5), 7.31 mV at raw_lane_1733294 (3622.92, 1114.72)
+
+In the west-fed run the lowest voltage of the top's cells, taken in bins of
+500 um, fell from 1.1978 V at the west end to 1.1924 V at x 3,000 to
+3,500 um and rose again to 1.1937 V at the east end. With every source in
+the west, only a path through the partitions, whose supply pins the
+analysis joins inside each block, can raise the east end, so the figures
+at the top are optimistic. The hand estimate of the Integration Notes,
+section 4.3, bounds them from above by the TopMetal2 straps alone: about
+0.86% with both ends fed and 3.4% with one end.
+
+The sources at both ends were then put into ``signoff/das_top.toml``
+(``c4aad59``), so that the top's sign-off judges the hookup that the ASIC
+will make, and runs H to K gave the figures of run F.
+
+7. Earlier runs of this round
 =============================
 
 Before the budgets were derived again, the layouts of the run records
@@ -215,7 +287,7 @@ partition and 31 at the top, top setup +0.912 ns, hold +0.102 ns,
 383.66 mW). No release item was raised. Their logs were kept on a build
 machine that has since been replaced, so only these lines stand.
 
-7. CI
+8. CI
 =====
 
 ``.ci/run`` in a fresh clone of ``766e970``, the commit that brought this
@@ -223,10 +295,11 @@ record and differs from ``359e3bf`` only in documents and run records, with
 an empty ``HOME``: 35 of 35 checks passed in 8 minutes, the new port-budget
 and hand-off checks and their failing twins among them.
 
-8. Not run
+9. Not run
 ==========
 
-- The kit's extra DRC rules and its density check, at either level.
+- The kit's extra DRC rules at either level, and density within the sign-off
+  command (section 5 gives the deck's own run).
 - DRC and LVS of the top with the partitions flattened in.
 - Flat timing by the sign-off command; the flat timing is the project's own
   (``make flat-timing``).

@@ -12,7 +12,7 @@ four 512x64 SRAMs) is hardened once and placed four times under the top
 
 ![Routed top: four partitions as rows, top logic in the west and east columns](runs/das_top_release_1_0.png)
 
-**Status: release 1.0, commit `359e3bf` (tag `v1.0`), signed off at both
+**Status: release 1.0, commit `c4aad59` (tag `v1.0`), signed off at both
 levels.** In a fresh clone of that commit with an empty build folder and an
 empty `HOME`, `make signoff` rebuilt both levels and passed all 17 of its
 steps, among them the whole sign-off run of each level (SIGNOFF PASS,
@@ -25,7 +25,7 @@ listed under Open items.
 
 ## Targets and results
 
-Every figure below comes from the runs of release 1.0 at commit `359e3bf`
+Every figure below comes from the runs of release 1.0 at commit `c4aad59`
 (run record `release_1_0`): the whole sign-off runs of both levels, and the
 project's own steps of `make signoff` named in the last column. The bar's
 source is the requirements unless the table says otherwise. Records are in
@@ -45,7 +45,7 @@ source is the requirements unless the table says otherwise. Records are in
 | Outline | 3.5:1; die-area goals of the locked limits, 7,763,000 um2 (top) and 1,669,000 um2 (partition) | 5,212.32 x 1,489.32 um (3.50), 7,762,812 um2; partition 1,668,842 um2 | sign-off runs (`goals`) |
 | Partition utilization (cells over core beside macros) | 63% | 62.9% at floorplan | `make fiber` |
 | Channels between partitions | at most 40 um | 37.8 um | `make top` |
-| Static IR drop | 3% per rail, 1.5% a level | partition 0.060% VDD, 0.049% VSS; top 0.059% VDD, 0.057% VSS; straps fed along their length | sign-off runs |
+| Static IR drop | 3% per rail, 1.5% a level | partition 0.060% VDD, 0.049% VSS; top 0.361% VDD, 0.358% VSS with every TopMetal2 strap fed at both ends (optimistic: the analysis joins a partition's supply inside it; hand bound over the straps alone 0.86%) | sign-off runs; Bixbyite-DAS Integration Notes, section 4.3 |
 | Mutants caught, all / control (bars of the sign-off command) | 85% / 70% | top 28 of 30 (93%) / 20 of 20; partition 30 of 30 / 17 of 20 (85%) | sign-off runs; survivors in Bixbyite-DAS Verification, section 9 |
 | Coverage, lines / branches (bars of the sign-off command) | 90% / 90% | top 99.8% / 99.5%, partition 100% / 100%, by the project's bench alone | sign-off runs |
 
@@ -82,9 +82,15 @@ whose SIGNOFF PASS alone counts as signed off. `build/` is the build folder.
 
 `signoff/pending` lists no miss at either level, and no check has failed.
 
-- The kit's extra DRC rules and its density rules are not run at either
-  level: the sign-off command leaves them out of a design of over 10,000
-  cells, at `--release` too. Metal density over the block is unchecked.
+- The kit's extra DRC rules and its density rules are not run by the
+  sign-off command at either level: it leaves them out of a design of over
+  10,000 cells, at `--release` too. The block carries no fill, and the
+  kit's density deck, run by itself on the release GDS, fails the global
+  minimum on Activ (34.6% of 35%), Metal1 to Metal5 (14.5% to 31.3% of 35%)
+  and TopMetal1 (13.2% of 25%), and the 800 um window coverage on Metal2 to
+  Metal5 (run record `release_1_0`, section 5). Fill inside the outline is
+  left to the ASIC's fill step on the merged GDS (Bixbyite-DAS Integration
+  Notes, section 3).
 - The top's `drc` and `lvs` checks take the partitions as black boxes with
   the partition's own passing run.
 - The sign-off command times the partitions at the top by their Liberty
@@ -94,10 +100,12 @@ whose SIGNOFF PASS alone counts as signed off. `build/` is the build folder.
   command. The kit's antenna deck, made stricter, found none in the top GDS
   of release 1.0 (run record `release_1_0`, section 5), but that run is the
   project's own, not a sign-off check.
-- The static IR drop was measured with every TopMetal2 strap fed along its
-  whole length. A hookup at the strap ends will see more; a hand estimate
-  puts both ends at about 0.9% and one end above 3% (Bixbyite-DAS Integration
-  Notes, section 4.3). The ASIC's hookup has to be analysed with the block in place.
+- The top's static drop is measured with every TopMetal2 strap fed at both
+  ends, the hookup the ASIC can make, but the analysis joins each
+  partition's supply pins inside it, so the figure is optimistic. A hand
+  estimate over the straps alone bounds it at about 0.86%, and puts a
+  hookup at one end only at about 3.4%, over the rail's 3%: every strap
+  must be joined at both ends (Bixbyite-DAS Integration Notes, section 4.3).
 - The Liberty views' clock-to-output arcs carry no derate, so the ASIC must
   time them with the block's 0.95 and 1.05 (Bixbyite-DAS Integration Notes,
   section 9.3).
