@@ -297,8 +297,10 @@ at the top as blocks, and its drop analysis joins the supply pins of a block
 inside it, as if each partition carried its supply from end to end without
 loss. A run fed at the west ends alone showed it: the drop was largest in
 the middle of the die (0.635% on VDD, 0.609% on VSS, at x 3,540 um and
-3,620 um) and smaller towards the unfed east end, which only a path through
-the partitions can give (run record release_1_0, section 6). Inside a
+3,620 um) and smaller towards the unfed east end, and of the 320 mA that
+the block draws, the VDD straps carried only 23 mA along TopMetal2 past
+x 750 um. The rest passed through the partitions (run record release_1_0,
+section 6). Inside a
 partition that path is its own Metal5 straps, which the top's analysis does
 not see.
 

@@ -265,10 +265,13 @@ layout, kept outside the repository:
 
 In the west-fed run the lowest voltage of the top's cells, taken in bins of
 500 um, fell from 1.1978 V at the west end to 1.1924 V at x 3,000 to
-3,500 um and rose again to 1.1937 V at the east end. With every source in
-the west, only a path through the partitions, whose supply pins the
-analysis joins inside each block, can raise the east end, so the figures
-at the top are optimistic. The hand estimate of the Integration Notes,
+3,500 um and rose again to 1.1937 V at the east end. The current that the
+VDD straps carry along TopMetal2, summed over the 98 straps
+(``ir/VDD.current.csv``), fell from 179 mA at x 250 um to 23 mA at x 750 um
+and 7 mA at x 1,250 um, although the block draws 320 mA over its whole
+length. The rest leaves the straps over the partitions' west ends and
+reaches the east through the partitions, whose supply pins the analysis
+joins inside each block, so the figures at the top are optimistic. The hand estimate of the Integration Notes,
 section 4.3, bounds them from above by the TopMetal2 straps alone: about
 0.86% with both ends fed and 3.4% with one end.
 
@@ -290,10 +293,11 @@ machine that has since been replaced, so only these lines stand.
 8. CI
 =====
 
-``.ci/run`` in a fresh clone of ``766e970``, the commit that brought this
-record and differs from ``359e3bf`` only in documents and run records, with
-an empty ``HOME``: 35 of 35 checks passed in 8 minutes, the new port-budget
-and hand-off checks and their failing twins among them.
+``.ci/run`` in fresh clones with an empty ``HOME``: 35 of 35 checks passed
+at ``766e970`` (8 minutes), whose build inputs are those of ``359e3bf``, and
+again at ``c1e08cd`` (7 minutes), which holds the configuration of
+``c4aad59``. The new port-budget and hand-off checks and their failing twins
+are among them.
 
 9. Not run
 ==========
