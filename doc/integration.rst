@@ -740,4 +740,4 @@ The items below were not checked or not measured.
 - The hand-off set itself is not committed. ``make handoff`` rebuilds it,
   manifest included, from the final databases of a build of the release
   commit, and the manifest of the release build is in the run record
-  release_1_0.
+  release_1_0, section 7.

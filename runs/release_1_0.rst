@@ -279,7 +279,42 @@ The sources at both ends were then put into ``signoff/das_top.toml``
 (``c4aad59``), so that the top's sign-off judges the hookup that the ASIC
 will make, and runs H to K gave the figures of run F.
 
-7. Earlier runs of this round
+7. Hand-off set
+===============
+
+``make handoff`` in run I wrote the set below into ``build/handoff/``, with
+its manifest (``MANIFEST.tsv``). The checksums are SHA-256, shortened here
+to their first 16 digits.
+
+.. code-block:: text
+
+   das_fiber/das_fiber.gds        layout        -        50711502  0dd21d405e1abed5
+   das_fiber/das_fiber.lef        abstract      -           58314  4199c0ed794b8730
+   das_fiber/das_fiber.v          netlist       -         5477087  9df5367c76010be9
+   das_fiber/das_fiber_fast.lib   timing        fast       413323  1e0dd65e7714bfd7
+   das_fiber/das_fiber_fast.spef  parasitics    fast     56065538  b9caa43dfab623e5
+   das_fiber/das_fiber_func.sdc   constraints   func        57778  a6a7117426b6697b
+   das_fiber/das_fiber_shift.sdc  constraints   shift       57783  06bd2208f9ab17ec
+   das_fiber/das_fiber_slow.lib   timing        slow       408578  6b9944a1ad4d1ce4
+   das_fiber/das_fiber_slow.spef  parasitics    slow     56065538  7b09e126d13be1fc
+   das_fiber/das_fiber_typ.lib    timing        typ        408298  0f195c0d0dc4357a
+   das_fiber/das_fiber_typ.spef   parasitics    typ      56065537  bc55b638ed724b32
+   das_top/das_top.gds            layout        -        69515546  a038a8c7cf485ebd
+   das_top/das_top.lef            abstract      -          357429  90617c8ae0d67cc5
+   das_top/das_top.v              netlist       -         1169661  799703032ba3c531
+   das_top/das_top_fast.lib       timing        fast      2916366  c8296ea0bb2f6616
+   das_top/das_top_fast.spef      parasitics    fast     14436815  737eaf41a5b737f2
+   das_top/das_top_func.sdc       constraints   func       402112  b4dd90003803d96e
+   das_top/das_top_shift.sdc      constraints   shift      402126  f7a380d44dab61e7
+   das_top/das_top_slow.lib       timing        slow      2893174  c0a4f50232de3bff
+   das_top/das_top_slow.spef      parasitics    slow     14436815  57c7d45649cc72a0
+   das_top/das_top_typ.lib        timing        typ       2933141  d2af709c5b02672b
+   das_top/das_top_typ.spef       parasitics    typ      14436814  4ccc2fda2a900ec5
+   bus_plan.rst                   bus plan      -           10669  8e04fa192dc0aa31
+   port_budgets.rst               port budgets  -            3983  18630a899022f91c
+   port_budgets.tsv               port budgets  -           14405  326ec6417bb2c945
+
+8. Earlier runs of this round
 =============================
 
 Before the budgets were derived again, the layouts of the run records
@@ -290,7 +325,7 @@ partition and 31 at the top, top setup +0.912 ns, hold +0.102 ns,
 383.66 mW). No release item was raised. Their logs were kept on a build
 machine that has since been replaced, so only these lines stand.
 
-8. CI
+9. CI
 =====
 
 ``.ci/run`` in fresh clones with an empty ``HOME``: 35 of 35 checks passed
@@ -299,8 +334,8 @@ again at ``c1e08cd`` (7 minutes), which holds the configuration of
 ``c4aad59``. The new port-budget and hand-off checks and their failing twins
 are among them.
 
-9. Not run
-==========
+10. Not run
+===========
 
 - The kit's extra DRC rules at either level, and density within the sign-off
   command (section 5 gives the deck's own run).
