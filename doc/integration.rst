@@ -203,9 +203,10 @@ edges, and its TopMetal2 straps end 1.92 um inside them. The ASIC's own
 shapes must keep the kit's spacing of each layer from the outline, as they
 would from any obstruction.
 
-The block's GDS carries no fill on any layer. The sign-off command does not
-check density on a design of this size, so the kit's density deck was run
-on the release's GDS by itself (run record release_1_0, section 5). Over
+The block's GDS carries no fill on any layer. The sign-off configurations
+of this release do not set ``decks.density``, so the sign-off command did
+not check density, and the kit's density deck was run on the release's GDS
+by itself (run record release_1_0, section 5). Over
 the outline it gave the densities below, and it also found 800 x 800 um
 windows under the 25% coverage of their layer: 39 on Metal2, 18 on Metal3,
 33 on Metal4 and 39 on Metal5.
@@ -715,7 +716,7 @@ The items below were not checked or not measured.
   workload case. Dynamic drop was not analysed.
 - Glitch power (section 4.4).
 - The kit's extra DRC rules, at both levels, and density within the
-  sign-off command. The kit's density deck, run by itself on the unfilled
+  sign-off command, which the configurations did not ask for. The kit's density deck, run by itself on the unfilled
   GDS, fails the global minimum on Activ, Metal1 to Metal5 and TopMetal1
   and the window coverage on Metal2 to Metal5 (section 3). The block needs
   fill before tape-out, which this release does not hold.

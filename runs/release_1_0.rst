@@ -112,8 +112,9 @@ Coverage, lines / branches         100% / 100%               99.8% / 99.5%
 ================================== ========================= =========================
 
 The notes of both runs are those of earlier records, among them: the kit's
-extra DRC rules and density were not run, as ``decks.extra_rules`` is
-false in a design of over 10,000 cells; the top's ``drc`` and ``lvs`` take
+extra DRC rules were not run, as ``decks.extra_rules`` is false in a design
+of over 10,000 cells, and density was not checked, as neither
+configuration set ``decks.density``; the top's ``drc`` and ``lvs`` take
 ``das_fiber`` as a black box with its passing run; the top's slack times
 the partitions by their Liberty views; ``rtl`` at the partition rests 176
 of 19,476 compare points on 20,000 random cycles.
@@ -219,7 +220,10 @@ tables, took 15 minutes on three threads, and gave no marker.
        -rd report=antenna.lyrdb -rd threads=3
    antenna.lyrdb: 31 categories, 0 items
 
-The sign-off command does not check density on a design of this size. The
+Density was not checked by the sign-off command, because neither
+configuration set ``decks.density``. (An earlier version of this record said
+that the command leaves density out on a design of this size. That is
+wrong: only the kit's extra rules are left out above 10,000 cells.) The
 kit's density deck was run by itself on the same GDS, in 17 minutes on four
 threads. The block holds no fill, and the deck failed:
 
@@ -337,8 +341,9 @@ are among them.
 10. Not run
 ===========
 
-- The kit's extra DRC rules at either level, and density within the sign-off
-  command (section 5 gives the deck's own run).
+- The kit's extra DRC rules at either level.
+- Density within the sign-off command, which neither configuration asked
+  for (section 5 gives the deck's own run).
 - DRC and LVS of the top with the partitions flattened in.
 - Flat timing by the sign-off command; the flat timing is the project's own
   (``make flat-timing``).

@@ -1,127 +1,9 @@
 # das_fiber: sign-off of the fiber partition as the layout flow builds it.
-include = "signoff/das_fiber.limits.toml"
-design = "designs/das_fiber.json"
+include = "signoff/das_fiber.common.toml"
 
-# A whole run takes over an hour at this size, most of it in the extra DRC
-# rules, which run on one core.
-patience = 3
-
-# The flow's build folder, which -D build=FOLDER moves for a trial layout.
-[vars]
-build = "build/das_fiber"
-
-[files]
-synth = "$build/synth/das_fiber.v"
-def = "$build/12_final.def"
-gds = "$build/12_final.gds"
-
-# The kit's extra rules run on one core and took 85 minutes here. They
-# passed on the layout before the last hold repair, and are left out as at a
-# release.
+# The kit's density rules judge the filled GDS. Its extra rules are left out
+# as at a release, because they run on one core for over an hour here;
+# das_fiber_extra.toml runs them.
 [decks]
+density = true
 extra_rules = false
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/das_fiber.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/das_fiber.sdc"]
-
-# Partition port budgets (Bixbyite-DAS Floorplan, section 5)
-[[timing.port]]
-name = "smp*"
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "res*"
-output_ns = [-0.1, 4.5]
-
-[[timing.port]]
-name = "ring_in*"
-input_ns = [0.0, 20.0]
-
-[[timing.port]]
-name = "ring_out*"
-output_ns = [0.0, 20.0]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 4.5]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["shift"]
-input_ns = [-0.1, 20.0]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["shift"]
-output_ns = [0.0, 20.0]
-
-[[timing.port]]
-name = "*"
-driver = "sg13g2_buf_4"
-load_ff = 10.0
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched by location in the layout; the RTL ties scan_out low"
-
-# Crossings between clk and ring_clk (Bixbyite-DAS Specification, section 6.3)
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.request"]
-reason = "request level of the configuration handshake, ring_clk to clk through the two-stage synchronizer u_regs.u_request_sync"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.acknowledge"]
-reason = "acknowledge level of the configuration handshake, clk to ring_clk through the two-stage synchronizer u_regs.u_acknowledge_sync"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.want"]
-reason = "request for a fresh configuration after a core reset, a level from clk to ring_clk through the two-stage synchronizer u_regs.u_want_sync"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.short_pulse"]
-reason = "sticky SHORT_PULSE status, a level from clk to ring_clk through the two-stage synchronizer u_regs.u_short_pulse_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.hold"]
-reason = "the holding register does not change between request and acknowledge, and clk captures it only on the synchronized request"
-
-# Resets (Bixbyite-DAS Specification, section 7.2)
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "asserted asynchronously and released through the two-stage reset synchronizers u_core_reset_sync and u_ring_reset_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode takes each reset straight from its pin past the synchronizer, so the chains can shift through the synchronizer flops; both resets stay released while they shift"
-
-# Pulses spaced apart and back to back at the odd-beat limit, the thirteenth
-# case of the generated set, beside the twelve runs of the bench
-[[extra_bench]]
-top = "das_top_tb"
-files = ["tb/das_top_tb.sv"]
-plusargs = ["+case=spacing"]

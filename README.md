@@ -82,9 +82,10 @@ whose SIGNOFF PASS alone counts as signed off. `build/` is the build folder.
 
 `signoff/pending` lists no miss at either level, and no check has failed.
 
-- The kit's extra DRC rules and its density rules are not run by the
-  sign-off command at either level: it leaves them out of a design of over
-  10,000 cells, at `--release` too. The block carries no fill, and the
+- The kit's extra DRC rules are not run by the sign-off command at either
+  level: it leaves them out of a design of over 10,000 cells, at `--release`
+  too. Density was not checked by it either, because neither configuration
+  sets `decks.density`. The block carries no fill, and the
   kit's density deck, run by itself on the release GDS, fails the global
   minimum on Activ (34.6% of 35%), Metal1 to Metal5 (14.5% to 31.3% of 35%)
   and TopMetal1 (13.2% of 25%), and the 800 um window coverage on Metal2 to
