@@ -5,7 +5,7 @@
 BUDGET_BUILD   := build/budgets
 BUDGET_STAMPS  := $(BUDGET_BUILD)/stamps
 BUDGET_FAILS   := $(BUDGET_BUILD)/fails
-BUDGET_CONFIG  := signoff/das_fiber.toml
+BUDGET_CONFIG  := signoff/das_fiber.common.toml
 BUDGET_MODES   := func shift
 BUDGET_CORNERS := slow fast
 BUDGET_THREADS := 4
