@@ -11,8 +11,8 @@ source [file join [file dirname [info script]] load.tcl]
 # Filler cells
 #------------------------------------------------------------------------------
 
-# Fill goes in ahead of the route, so the router sees its rails.
-filler_placement $filler_cells
+# Decaps and fill go in ahead of the route, so the router sees their rails.
+filler_placement [concat $decap_cells $filler_cells]
 global_connect
 check_placement
 

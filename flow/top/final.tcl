@@ -16,7 +16,7 @@ set antenna_faults [check_antennas -report_file $stage_output.antenna.rpt]
 puts "final: $antenna_faults antenna violations"
 
 save_stage
-write_verilog -remove_cells $filler_cells $stage_output.v
+write_verilog -remove_cells [concat $decap_cells $filler_cells] $stage_output.v
 
 #------------------------------------------------------------------------------
 # Parasitics

@@ -181,8 +181,12 @@ set congestion_iterations 100
 set antenna_diode   sg13g2_antennanp
 set antenna_margin  30
 
-# Plain fill only, because decap cells break the kit's M1.b rule.
-set filler_cells    {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Decap cells take every gap of four sites or more, because the kit's fill
+# cells hold too little diffusion for the die's Activ density minimum. They
+# go in ahead of detailed routing, since routed around later they break the
+# kit's M1.b.
+set decap_cells     {sg13g2_decap_8 sg13g2_decap_4}
+set filler_cells    {sg13g2_fill_2 sg13g2_fill_1}
 
 #------------------------------------------------------------------------------
 # Timing report
