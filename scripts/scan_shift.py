@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 
 import argparse
+import fnmatch
 import os
 import random
 import re
@@ -481,6 +482,8 @@ def main():
                         help="CHAIN:CLOCK[:INSTANCE], the clock of every flop of a chain and the partition it runs through")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--trace-only", action="store_true")
+    parser.add_argument("--spare", action="append", default=[],
+                        help="name pattern of spare flops, which stay off the chains")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
@@ -525,10 +528,20 @@ def main():
                                                        problem or "ok"))
         if problem:
             failures.append("chain %d: %s" % (chain.index, problem))
-    plain_flops = [name for name, cell in flops if PLAIN_FLOP.match(cell)]
+    # Spare flops wait unconnected for a metal-only change, so no chain may
+    # run through them.
+    def is_spare(name):
+        return any(fnmatch.fnmatchcase(name.split("/")[-1], pattern) for pattern in args.spare)
+
+    spare_flops = [name for name, cell in flops if is_spare(name)]
+    plain_flops = [name for name, cell in flops if PLAIN_FLOP.match(cell) and not is_spare(name)]
     missed = [name for name, cell in flops if SCAN_FLOP.match(cell) and name not in on_chain]
-    print("flops %d, scan flops %d, on chains %d, plain %d" % (
-        len(flops), len(flops) - len(plain_flops), len(on_chain), len(plain_flops)))
+    print("flops %d, scan flops %d, on chains %d, plain %d, spare %d" % (
+        len(flops), len(flops) - len(plain_flops) - len(spare_flops), len(on_chain), len(plain_flops),
+        len(spare_flops)))
+    chained_spares = [name for name in spare_flops if name in on_chain]
+    if chained_spares:
+        failures.append("%d spare flops on a chain, first %s" % (len(chained_spares), chained_spares[0]))
     if plain_flops:
         failures.append("%d flops without scan, first %s" % (len(plain_flops), plain_flops[0]))
     if missed:

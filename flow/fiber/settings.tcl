@@ -209,3 +209,28 @@ set filler_cells    {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 #------------------------------------------------------------------------------
 
 set report_paths 20
+
+#------------------------------------------------------------------------------
+# Spare cells
+#------------------------------------------------------------------------------
+
+# Clusters lie closer over the phase engine, the spatial averager and the
+# configuration registers, where a change is most likely, and farther apart
+# over the rest. Pitches are in microns. Patterns match instance names.
+set spare_units        {u_engine.* u_average.* u_regs.*}
+set spare_dense_pitch  150.0
+set spare_sparse_pitch 300.0
+
+set spare_cells {
+    sg13g2_nand2_1  2
+    sg13g2_nor2_1   2
+    sg13g2_inv_1    2
+    sg13g2_mux2_1   1
+    sg13g2_xor2_1   1
+    sg13g2_buf_1    1
+    sg13g2_dfrbp_1  1
+}
+set spare_tie_low    sg13g2_tielo
+set spare_tie_high   sg13g2_tiehi
+set spare_high_pins  {RESET_B}
+set spare_tie_fanout 8

@@ -193,3 +193,28 @@ set filler_cells    {sg13g2_fill_2 sg13g2_fill_1}
 #------------------------------------------------------------------------------
 
 set report_paths    20
+
+#------------------------------------------------------------------------------
+# Spare cells
+#------------------------------------------------------------------------------
+
+# Clusters lie closer over the result, sample and register blocks and the
+# ring's node, where a change is most likely, and farther apart over the
+# rest of the columns. Pitches are in microns. Patterns match instance names.
+set spare_units        {u_result* u_sample* u_top_regs.* u_ring_node.*}
+set spare_dense_pitch  350.0
+set spare_sparse_pitch 600.0
+
+set spare_cells {
+    sg13g2_nand2_1  2
+    sg13g2_nor2_1   2
+    sg13g2_inv_1    2
+    sg13g2_mux2_1   1
+    sg13g2_xor2_1   1
+    sg13g2_buf_1    1
+    sg13g2_dfrbp_1  1
+}
+set spare_tie_low    sg13g2_tielo
+set spare_tie_high   sg13g2_tiehi
+set spare_high_pins  {RESET_B}
+set spare_tie_fanout 8
