@@ -19,7 +19,7 @@ FIBER_RTL ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(
 GATESYN := gatesyn
 LAYPNR  := laypnr -threads $(FIBER_THREADS) -no_splash -exit
 
-FIBER_STAGES := 1_floorplan 2_macros 3_pins 4_scan_swap 5_grid 6_global 7_scan_stitch 8_place
+FIBER_STAGES := 1_floorplan 2_macros 3_pins 4_scan_swap 5_grid 6_global 7_scan_stitch 8_place 8_1_spares
 FIBER_SHARED := flow/common
 FIBER_COMMON := $(FIBER_FLOW)/settings.tcl $(FIBER_FLOW)/load.tcl $(FIBER_SHARED)/open.tcl $(FIBER_SDC)
 FIBER_STAMPS := $(FIBER_BUILD)/stamps
@@ -89,7 +89,8 @@ $(eval $(call fiber_stage,5_grid,grid,$(FIBER_BUILD)/4_scan_swap.odb))
 $(eval $(call fiber_stage,6_global,global,$(FIBER_BUILD)/5_grid.odb))
 $(eval $(call fiber_stage,7_scan_stitch,scan_stitch,$(FIBER_BUILD)/6_global.odb,$(FIBER_SHARED)/scan.tcl))
 $(eval $(call fiber_stage,8_place,place,$(FIBER_BUILD)/7_scan_stitch.odb))
-$(eval $(call fiber_stage,9_cts,cts,$(FIBER_BUILD)/8_place.odb))
+$(eval $(call fiber_stage,8_1_spares,spares,$(FIBER_BUILD)/8_place.odb,$(FIBER_SHARED)/spares.tcl))
+$(eval $(call fiber_stage,9_cts,cts,$(FIBER_BUILD)/8_1_spares.odb))
 $(eval $(call fiber_stage,10_groute,groute,$(FIBER_BUILD)/9_cts.odb,$(FIBER_SHARED)/repair.tcl))
 $(eval $(call fiber_stage,11_droute,droute,$(FIBER_BUILD)/10_groute.odb))
 $(eval $(call fiber_stage,12_final,final,$(FIBER_BUILD)/11_droute.odb,$(FIBER_SHARED)/parasitics.tcl))

@@ -59,10 +59,11 @@ sim_present = @for file in $(1); do test -s $$file || { echo "$@: $$file is miss
 # Scan shift
 #------------------------------------------------------------------------------
 
-SCAN_EXPECT_FIBER := --expect 0:clk --expect 1:ring_clk
+SCAN_EXPECT_FIBER := --expect 0:clk --expect 1:ring_clk --spare 'spare_*'
 SCAN_EXPECT_TOP   := --expect 0:clk:u_fiber0 --expect 1:ring_clk:u_fiber0 --expect 2:clk:u_fiber1 \
                      --expect 3:ring_clk:u_fiber1 --expect 4:clk:u_fiber2 --expect 5:ring_clk:u_fiber2 \
-                     --expect 6:clk:u_fiber3 --expect 7:ring_clk:u_fiber3 --expect 8:clk:- --expect 9:ring_clk:-
+                     --expect 6:clk:u_fiber3 --expect 7:ring_clk:u_fiber3 --expect 8:clk:- --expect 9:ring_clk:- \
+                     --spare 'spare_*'
 
 scan-sim-fiber:
 	$(call sim_present,$(SIM_FIBER_final))
