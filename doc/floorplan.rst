@@ -460,3 +460,120 @@ The routed partition has no overflow, no router violation and no antenna
 violation, with 1,929 mm of signal wire and 313,373 vias. Every port that
 switches has a buffer of its own between the pin and the logic.
 
+
+11. Spare Cells
+===============
+
+11.1 Cluster
+------------
+
+Spare cells allow a logic change after tape-out to be made in the metal
+layers alone. They are placed in clusters, and each cluster contains the
+cells below, as the kit gives them. Every input is held by a tie cell, and
+every output is left open.
+
+==================  =====  ==============================================
+Cell                Count  Use
+==================  =====  ==============================================
+``sg13g2_nand2_1``  2      gating, inversion with a tied input
+``sg13g2_nor2_1``   2      gating, inversion with a tied input
+``sg13g2_inv_1``    2      polarity fixes
+``sg13g2_mux2_1``   1      select between two sources
+``sg13g2_xor2_1``   1      compare, toggle
+``sg13g2_buf_1``    1      delay or isolation
+``sg13g2_dfrbp_1``  1      a register with asynchronous reset
+``sg13g2_tielo``    3      inputs held low, at most 8 pins each
+``sg13g2_tiehi``    1      the flop's ``RESET_B`` held inactive
+==================  =====  ==============================================
+
+The flop is a plain flop, its clock is tied low, and it is on no scan
+chain. A change that uses it must connect its clock to a leaf of the tree
+and accept that it is not scan tested. The cells are named
+``spare_NN_<cell>_<n>`` and ``spare_NN_tie_<n>``, and they are fixed and
+marked ``dont_touch``, so that repair, the tree and routing leave them
+alone.
+
+11.2 Number and spacing
+-----------------------
+
+The spares total about 1% of the partition's logic cells: 43 clusters, or
+430 spare cells and 172 tie cells against 38,784 logic cells. A change is
+most likely in the phase engine (``u_engine``), the spatial averager
+(``u_average``) and the configuration registers (``u_regs``), so clusters
+are laid over those units on a 150 um grid, one in each grid square that
+holds their cells, and over the rest of the partition on a 300 um grid
+where no cluster is nearer. The stage that places them reports the worst
+Manhattan distance from a cell to its nearest cluster: 149 um for the
+cells of the three units and 291 um for every logic cell.
+
+The clusters are placed after detailed placement and before the clock
+tree, on free sites found by query, so that no placed cell moves. The
+fixed clusters take sites that the tree builder would otherwise use, and
+the clock's mean latency rose from 1.92 to 2.14 ns at the slow corner with
+them.
+
+12. Fill
+========
+
+12.1 Layers
+-----------
+
+The partition carries its own fill, so that it meets the kit's density
+rules alone and the top needs no fill inside it. The fill is drawn into
+the partition's GDS only, on the kit's filler purpose (datatype 22), after
+the final database is written, so the database, the abstract and the
+parasitics of the routed partition are those of the unfilled layout.
+
+The fill keeps the kit's filler rules against every shape of the
+hierarchy, the banks' own layout and the pins included, and stays 1 um
+inside the outline. Activ fill goes only where no cell with devices lies,
+and no metal fill goes over a bank on a layer that the bank uses. Metal
+fill keeps further from the signal wires than the kit's 0.42 um where the
+density allows it, because each extra tenth of a micron lowers the
+coupling to the wires. The table gives the distances.
+
+==========  ================  ===============  ==============================
+Layer       Shapes            Space to wires   Pattern
+==========  ================  ===============  ==============================
+Activ       3 and 1.5 um      0.42 um          squares, off every cell
+Metal1      3 um squares      0.60 um          then 1 um wide cells of 5 um
+Metal2      3 um squares      0.50 um          then 1 um wide cells of 5 um
+Metal3      3 um squares      0.42 um          then 1 um wide cells of 5 um
+Metal4      3 um squares      1.20 um          then 1 um wide cells of 5 um
+Metal5      3 um squares      1.20 um          then 1 um wide cells of 5 um
+TopMetal1   7 and 5 um        3.0 um           squares
+TopMetal2   5.9 x 10 um       3.1 um           under the top's straps
+==========  ================  ===============  ==============================
+
+12.2 TopMetal2
+--------------
+
+TopMetal2 over the partition belongs to the top's supply straps, which are
+3 um wide on lines 7.56 um apart, at 5.78 um + 7.56 um k above the
+partition's lower edge in every copy. The gaps between them are too narrow
+for the kit's 5 um filler with 3 um of space on both sides, so the
+partition's TopMetal2 fill lies on every second strap line, 5.9 um wide and
+10 um long with 3 um between pieces. The top's strap covers each piece and
+joins it, and the next strap stays 3.1 um away. The pieces give the
+partition alone 29.8% of TopMetal2 against the kit's 25%.
+
+12.3 Densities
+--------------
+
+The table gives the global densities over the partition's bounding box
+before and after fill, and the lowest window of 800 um (clipped to the
+partition's height) after fill, as the fill step reports them.
+
+==========  ========  ========  ==============  ==========
+Layer       Before    After     Lowest window   Kit range
+==========  ========  ========  ==============  ==========
+Activ       35.86%    36.88%    36.27%          35 to 55%
+GatPoly     19.73%    19.73%    19.08%          at least 15%
+Metal1      33.86%    41.30%    40.46%          35 to 60%
+Metal2      19.36%    38.68%    35.89%          35 to 60%
+Metal3      23.98%    39.14%    37.73%          35 to 60%
+Metal4      20.26%    42.33%    34.18%          35 to 60%
+Metal5      14.73%    40.97%    30.70%          35 to 60%
+TopMetal1   13.34%    31.40%    30.99%          25 to 70%
+TopMetal2   0%        29.83%    not judged      25 to 70%
+==========  ========  ========  ==============  ==========

@@ -373,3 +373,54 @@ Raw bus, station A to B, flat   2.612 ns
 Global route overflow           0
 Detailed route violations       0
 =============================== =========
+
+10. Spare Cells
+===============
+
+The top holds spare clusters of the same contents as the partition's
+(Fiber Partition Layout, section 11.1), in its west and east columns only.
+A change at the top is most likely in the result logic (``u_result0`` to
+``u_result3``), the sample registers (``u_sample0`` to ``u_sample3``), the
+registers (``u_top_regs``) and the ring's top node (``u_ring_node``), so
+clusters lie on a 350 um grid over those cells and on a 600 um grid over
+the rest of the columns. Ten clusters (100 spare cells and 40 tie cells,
+1.1% of 9,138 logic cells) give a worst Manhattan distance of 260 um from a
+cell of those units and 282 um from any cell in the columns. The channels
+hold only repeaters and get no spares, so a repeater in mid-channel can be
+up to 2.7 mm from a cluster.
+
+11. Decap Cells
+===============
+
+Every gap of four sites or more in the top's rows is filled with
+``sg13g2_decap_8`` and ``sg13g2_decap_4`` ahead of the detailed route, and
+the rest with ``sg13g2_fill_2`` and ``sg13g2_fill_1``. The kit's fill cells
+hold too little diffusion, and with them alone the die's Activ density was
+34.6% against the kit's minimum of 35%. With the decap cells it is 35.8%,
+and Metal1 rises from 31.3% to 34.3%. Placed before routing, the decap
+cells leave the kit's rule M1.b clean.
+
+12. Fill
+========
+
+The top fills its own cell outside the four partitions, which carry their
+own fill (Fiber Partition Layout, section 12). The fill is drawn into the
+merged GDS only, after the final database, with the partition's rules and
+distances to the wires, on Activ, Metal1 to Metal5 and TopMetal1.
+TopMetal2 needs none, because the top's straps already cover 39.7% of the
+die. The fill reads the partitions' shapes and fill, so nothing of it
+comes nearer to them than the kit allows. The table gives the global
+densities of the merged die before and after the top's own fill, with the
+partitions filled in both columns, and the lowest 800 um window after it.
+
+==========  ========  ========  ==============  ==========
+Layer       Before    After     Lowest window   Kit range
+==========  ========  ========  ==============  ==========
+Activ       36.73%    36.80%    36.00%          35 to 55%
+Metal1      40.83%    42.15%    41.41%          35 to 60%
+Metal2      33.71%    41.47%    38.96%          35 to 60%
+Metal3      35.75%    39.22%    37.14%          35 to 60%
+Metal4      36.89%    43.69%    36.66%          35 to 60%
+Metal5      37.20%    40.28%    30.34%          35 to 60%
+TopMetal1   28.77%    29.05%    27.35%          25 to 70%
+==========  ========  ========  ==============  ==========

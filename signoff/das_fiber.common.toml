@@ -12,7 +12,7 @@ build = "build/das_fiber"
 [files]
 synth = "$build/synth/das_fiber.v"
 def = "$build/12_final.def"
-gds = "$build/12_final.gds"
+gds = "$build/13_fill.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

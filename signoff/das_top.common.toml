@@ -13,7 +13,7 @@ fiber_views = "build/das_fiber/views"
 [files]
 synth = "$build/synth/das_top.v"
 def = "$build/8_final.def"
-gds = "$build/8_final.gds"
+gds = "$build/9_fill.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -234,3 +234,19 @@ set spare_tie_low    sg13g2_tielo
 set spare_tie_high   sg13g2_tiehi
 set spare_high_pins  {RESET_B}
 set spare_tie_fanout 8
+
+#------------------------------------------------------------------------------
+# Fill
+#------------------------------------------------------------------------------
+
+# TopMetal2 over the partition belongs to the top's straps, 3 um wide on
+# lines 7.56 um apart, at 5.78 um + 7.56 um k in every copy. Fill pieces
+# 5.9 um wide lie on every second line, so the top's strap covers each one
+# and the next strap stays 3.1 um away, over the kit's 3 um.
+set strap_fill_layer  TopMetal2
+set strap_fill_first  5.78
+set strap_fill_pitch  15.12
+set strap_fill_width  5.9
+set strap_fill_length 10.0
+set strap_fill_gap    3.0
+set strap_fill_margin 1.0
