@@ -26,7 +26,7 @@ FIBER_STAMPS := $(FIBER_BUILD)/stamps
 
 .PHONY: synth-fiber floorplan-fiber place-fiber fiber report-fiber check-floorplan-fiber \
         check-floorplan-fiber-fails pictures-fiber clean-fiber route-fiber fiber-gds timing-fiber \
-        views-fiber picture-route-fiber FORCE
+        views-fiber picture-route-fiber fill-timing-fiber FORCE
 FORCE:
 
 #------------------------------------------------------------------------------
@@ -103,11 +103,30 @@ FIBER_FINAL_FILES := $(addprefix $(FIBER_FINAL),.v .lef .gds .slow.spef .typ.spe
 $(FIBER_FINAL_FILES): $(FIBER_FINAL).odb
 	@test -s $@
 
+# Fill goes into the top cell of the final GDS only, and the database stays
+# as routed. The banks' own layout keeps fill off the layers they use.
+FIBER_FILLED := $(FIBER_BUILD)/13_fill
+
+$(eval $(call fiber_stamp,fill,flow/common/fill.py $(FIBER_FLOW)/strap_fill.py $(FIBER_FLOW)/settings.tcl $(FIBER_FINAL).gds,fill))
+
+$(FIBER_FILLED).gds: $(FIBER_STAMPS)/fill.sha
+	@mkdir -p $(FIBER_BUILD)/logs
+	$${PYTHON_EXE:-python3} flow/common/fill.py --gds $(FIBER_FINAL).gds --top $(FIBER_TOP) \
+	    --macro 'RM_IHPSG13_*' --output $(FIBER_FILLED)_layers.gds --boxes $(FIBER_FILLED).boxes.txt \
+	    > $(FIBER_BUILD)/logs/13_fill.log 2>&1 || { tail -30 $(FIBER_BUILD)/logs/13_fill.log; exit 1; }
+	$${PYTHON_EXE:-python3} $(FIBER_FLOW)/strap_fill.py --gds $(FIBER_FILLED)_layers.gds --top $(FIBER_TOP) \
+	    --settings $(FIBER_FLOW)/settings.tcl --output $@ --boxes $(FIBER_FILLED).boxes.txt \
+	    >> $(FIBER_BUILD)/logs/13_fill.log 2>&1 || { tail -30 $(FIBER_BUILD)/logs/13_fill.log; exit 1; }
+	@sed -n '/^Layer/,$$p' $(FIBER_BUILD)/logs/13_fill.log
+
+$(FIBER_FILLED).boxes.txt: $(FIBER_FILLED).gds
+	@test -s $@
+
 floorplan-fiber: $(FIBER_BUILD)/5_grid.odb
 place-fiber: $(FIBER_BUILD)/8_place.odb report-fiber
 fiber: place-fiber
 route-fiber: $(FIBER_BUILD)/11_droute.odb
-fiber-gds: $(FIBER_FINAL_FILES) timing-fiber
+fiber-gds: $(FIBER_FINAL_FILES) $(FIBER_FILLED).gds timing-fiber
 
 #------------------------------------------------------------------------------
 # Reports
@@ -149,6 +168,34 @@ $(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call fiber_timing,
 timing-fiber: $(FIBER_TIMED)
 
 #------------------------------------------------------------------------------
+# Timing with metal fill
+#------------------------------------------------------------------------------
+
+# The fill is in the GDS only. Its boxes join the ground net for one more
+# extraction, and each corner's report sets the slack with fill beside the
+# slack without.
+FIBER_FILL_BOXES ?= $(FIBER_FILLED).boxes.txt
+FIBER_FILL       := $(FIBER_BUILD)/fill
+
+# $(call fiber_fill_timing,CORNER)
+define fiber_fill_timing
+$(eval $(call fiber_stamp,fill_$(1),$(FIBER_SHARED)/fill_parasitics.tcl $(FIBER_SHARED)/parasitics.tcl $(FIBER_COMMON) $(FIBER_FINAL).odb $(FIBER_FINAL).$(1).spef $(FIBER_FILL_BOXES),$(1)))
+
+$(FIBER_FILL)/12_final_fill_$(1).fill.rpt: $(FIBER_STAMPS)/fill_$(1).sha
+	@test -f "$(FIBER_FILL_BOXES)" || { echo "fill-timing-fiber: FIBER_FILL_BOXES names no boxes file"; exit 1; }
+	@mkdir -p $(FIBER_FILL) $(FIBER_BUILD)/logs
+	FLOW_LEVEL=fiber FLOW_CORNER=$(1) FLOW_SPEF=$(FIBER_FINAL).$(1).spef FILL_BOXES=$(FIBER_FILL_BOXES) \
+	FLOW_INPUT=$(FIBER_FINAL).odb FLOW_OUTPUT=$(FIBER_FILL)/12_final_fill_$(1) FLOW_SDC=$(FIBER_SDC) \
+	    $(LAYPNR) $(FIBER_SHARED)/fill_parasitics.tcl > $(FIBER_BUILD)/logs/fill_$(1).log 2>&1 \
+	    || { tail -30 $(FIBER_BUILD)/logs/fill_$(1).log; exit 1; }
+	@grep -h "^summary" $$@
+endef
+
+$(foreach corner,slow fast,$(eval $(call fiber_fill_timing,$(corner))))
+
+fill-timing-fiber: $(FIBER_FILL)/12_final_fill_slow.fill.rpt $(FIBER_FILL)/12_final_fill_fast.fill.rpt
+
+#------------------------------------------------------------------------------
 # Views for the top
 #------------------------------------------------------------------------------
 
@@ -181,6 +228,11 @@ $(FIBER_VIEWS)/$(FIBER_TOP)_$(1).spef: $(FIBER_FINAL).$(1).spef
 endef
 
 $(foreach corner,slow typ fast,$(eval $(call fiber_view,$(corner))))
+
+# The top takes the filled GDS.
+$(FIBER_VIEWS)/$(FIBER_TOP).gds: $(FIBER_FILLED).gds
+	@mkdir -p $(FIBER_VIEWS)
+	cp $< $@
 
 $(FIBER_VIEWS)/$(FIBER_TOP).%: $(FIBER_FINAL).%
 	@mkdir -p $(FIBER_VIEWS)

@@ -150,7 +150,7 @@ $(foreach level,das_top das_fiber,$(foreach mode,$(HANDOFF_MODES),$(eval $(call 
 # Copies of the final views
 #------------------------------------------------------------------------------
 
-$(eval $(call handoff_copy,$(HANDOFF_TOP)/das_top.gds,$(HANDOFF_TOP_FINAL).gds))
+$(eval $(call handoff_copy,$(HANDOFF_TOP)/das_top.gds,build/das_top/9_fill.gds))
 $(eval $(call handoff_copy,$(HANDOFF_TOP)/das_top.v,$(HANDOFF_TOP_FINAL).v))
 $(foreach corner,$(HANDOFF_CORNERS), \
     $(eval $(call handoff_copy,$(HANDOFF_TOP)/das_top_$(corner).spef,$(HANDOFF_TOP_FINAL).$(corner).spef)))

@@ -30,7 +30,7 @@ TOP_ENV      = FLOW_SDC=$(TOP_SDC) FIBER_VIEWS=$(FIBER_VIEWS)
 
 .PHONY: synth-top floorplan-top place-top report-top image-top top check-floorplan-top \
         check-floorplan-top-fails clean-top route-top top-gds picture-route-top flat-timing \
-        flat-timing-fails bus-plan bus-plan-fails FORCE
+        flat-timing-fails bus-plan bus-plan-fails fill-timing-top FORCE
 FORCE:
 
 #------------------------------------------------------------------------------
@@ -121,10 +121,50 @@ $(TOP_FINAL).gds: $(TOP_STAMPS)/gds.sha
 	    || { tail -30 $(TOP_BUILD)/logs/gds.log; exit 1; }
 	@test -s $@
 
+# The top fills its columns, channels and margins in its own cell, around
+# the partitions, which carry their own fill.
+TOP_FILLED := $(TOP_BUILD)/9_fill
+
+$(eval $(call top_stamp,fill,flow/common/fill.py $(TOP_FINAL).gds,fill))
+
+$(TOP_FILLED).gds: $(TOP_STAMPS)/fill.sha
+	@mkdir -p $(TOP_BUILD)/logs
+	$${PYTHON_EXE:-python3} flow/common/fill.py --gds $(TOP_FINAL).gds --top $(TOP_DESIGN) \
+	    --outside das_fiber --output $@ --boxes $(TOP_FILLED).boxes.txt \
+	    > $(TOP_BUILD)/logs/9_fill.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/9_fill.log; exit 1; }
+	@sed -n '/^Layer/,/^fill: .* written/p' $(TOP_BUILD)/logs/9_fill.log
+
+$(TOP_FILLED).boxes.txt: $(TOP_FILLED).gds
+	@test -s $@
+
+# Timing with the fill: its boxes join the ground net for one more
+# extraction, and each corner's report sets the slack with fill beside the
+# slack without.
+TOP_FILL_BOXES ?= $(TOP_FILLED).boxes.txt
+TOP_FILL       := $(TOP_BUILD)/fill
+
+# $(call top_fill_timing,CORNER)
+define top_fill_timing
+$(eval $(call top_stamp,fill_$(1),$(TOP_SHARED)/fill_parasitics.tcl $(TOP_SHARED)/parasitics.tcl $(TOP_COMMON) $(TOP_FINAL).odb $(TOP_FINAL).$(1).spef $(TOP_FILL_BOXES),$(1)))
+
+$(TOP_FILL)/8_final_fill_$(1).fill.rpt: $(TOP_STAMPS)/fill_$(1).sha
+	@test -f "$(TOP_FILL_BOXES)" || { echo "fill-timing-top: TOP_FILL_BOXES names no boxes file"; exit 1; }
+	@mkdir -p $(TOP_FILL) $(TOP_BUILD)/logs
+	FLOW_LEVEL=top FLOW_CORNER=$(1) FLOW_SPEF=$(TOP_FINAL).$(1).spef FILL_BOXES=$(TOP_FILL_BOXES) \
+	FLOW_INPUT=$(TOP_FINAL).odb FLOW_OUTPUT=$(TOP_FILL)/8_final_fill_$(1) $(TOP_ENV) \
+	    $(TOP_LAYPNR) $(TOP_SHARED)/fill_parasitics.tcl > $(TOP_BUILD)/logs/fill_$(1).log 2>&1 \
+	    || { tail -30 $(TOP_BUILD)/logs/fill_$(1).log; exit 1; }
+	@grep -h "^summary" $$@
+endef
+
+$(foreach corner,slow fast,$(eval $(call top_fill_timing,$(corner))))
+
+fill-timing-top: $(TOP_FILL)/8_final_fill_slow.fill.rpt $(TOP_FILL)/8_final_fill_fast.fill.rpt
+
 floorplan-top: $(TOP_BUILD)/3_grid.odb
 place-top: $(TOP_BUILD)/4_place.odb report-top
 route-top: $(TOP_BUILD)/7_droute.odb
-top-gds: $(TOP_FINAL_FILES) $(TOP_FINAL).gds
+top-gds: $(TOP_FINAL_FILES) $(TOP_FINAL).gds $(TOP_FILLED).gds
 top: place-top image-top top-gds
 
 #------------------------------------------------------------------------------
