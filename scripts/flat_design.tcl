@@ -2,6 +2,8 @@
 # flat_design.tcl: both levels read flat, each partition under its instance
 #------------------------------------------------------------------------------
 
+source [file join [file dirname [info script]] .. flow common annotation.tcl]
+
 # Reads the libraries of one corner, both netlists and the parasitics of both
 # levels, the partition's read once for each instance path, and returns the
 # partition instances. The top's settings must be sourced first.

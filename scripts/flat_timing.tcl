@@ -34,7 +34,7 @@ set details [open $output.paths.rpt w]
 puts $summary "corner $corner"
 
 # Every driver of both levels must carry extracted parasitics.
-with_output_to_variable text report_parasitic_annotation
+set text [parasitic_annotation]
 puts $summary "section annotation"
 foreach line [split [string trim $text] \n] {
     puts $summary "annotation $line"

@@ -21,7 +21,7 @@ file mkdir [file dirname $output]
 
 set fibers [read_flat_design $corner $top_netlist $top_spef $fiber_netlist $fiber_spef handoff_flat]
 
-with_output_to_variable annotation report_parasitic_annotation
+set annotation [parasitic_annotation]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing] || $missing != 0} {
     error "handoff_flat: drivers without parasitics\n$annotation"
 }

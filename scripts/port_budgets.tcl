@@ -32,7 +32,7 @@ set_clock_uncertainty -hold 0.0 [all_clocks]
 set report [open $output.rpt.new w]
 puts $report "corner $corner"
 puts $report "mode $mode"
-with_output_to_variable text report_parasitic_annotation
+set text [parasitic_annotation]
 foreach line [split [string trim $text] \n] {
     puts $report "annotation $line"
 }

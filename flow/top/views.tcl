@@ -9,11 +9,12 @@ set stage_corners $::env(FLOW_CORNER)
 set ::clock_tree_built 1
 set scan_enable_free 1
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] .. common annotation.tcl]
 unset_case_analysis [get_ports test_mode]
 
 read_spef $::env(FLOW_SPEF)
 
-with_output_to_variable annotation report_parasitic_annotation
+set annotation [parasitic_annotation]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing] || $missing != 0} {
     error "views: drivers without parasitics\n$annotation"
 }
