@@ -47,7 +47,7 @@ endef
 # Both levels flat as in flat-timing, one session for each mode and corner.
 # $(call budget_session,MODE,CORNER)
 define budget_session
-$(eval $(call budget_stamp,$(1)_$(2),scripts/port_budgets.tcl scripts/flat_design.tcl flow/top/settings.tcl constraints/das_top.sdc \
+$(eval $(call budget_stamp,$(1)_$(2),scripts/port_budgets.tcl scripts/flat_design.tcl flow/common/annotation.tcl flow/top/settings.tcl constraints/das_top.sdc \
     $(BUDGET_TOP_FINAL).v $(BUDGET_TOP_FINAL).$(2).spef \
     $(BUDGET_FIBER_VIEWS)/das_fiber.v $(BUDGET_FIBER_VIEWS)/das_fiber_$(2).spef,$(1) $(2)))
 

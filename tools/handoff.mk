@@ -80,7 +80,7 @@ $(HANDOFF_TOP)/das_top.lef: $(HANDOFF_STAMPS)/abstract.sha
 # set_driving_cell line, which would count the slow corner's driver into
 # every arc.
 HANDOFF_VIEW_SDC := $(HANDOFF_WORK)/views_sdc/das_top.sdc
-HANDOFF_TOP_FLOW := flow/top/views.tcl flow/top/settings.tcl flow/top/load.tcl flow/common/open.tcl
+HANDOFF_TOP_FLOW := flow/top/views.tcl flow/top/settings.tcl flow/top/load.tcl flow/common/open.tcl flow/common/annotation.tcl
 
 $(HANDOFF_VIEW_SDC): constraints/das_top.sdc
 	@mkdir -p $(@D)
@@ -272,7 +272,7 @@ $(HANDOFF_FLAT_SDC): constraints/das_top.sdc
 
 # $(call handoff_flat,CORNER)
 define handoff_flat
-$(eval $(call handoff_stamp,flat_$(1),scripts/handoff_flat.tcl scripts/flat_design.tcl scripts/handoff_ports.tcl flow/top/settings.tcl \
+$(eval $(call handoff_stamp,flat_$(1),scripts/handoff_flat.tcl scripts/flat_design.tcl flow/common/annotation.tcl scripts/handoff_ports.tcl flow/top/settings.tcl \
     $(HANDOFF_TOP_FINAL).v $(HANDOFF_TOP_FINAL).$(1).spef \
     $(HANDOFF_FIBER_VIEWS)/das_fiber.v $(HANDOFF_FIBER_VIEWS)/das_fiber_$(1).spef,$(1),$(HANDOFF_FLAT_SDC)))
 

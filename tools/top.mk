@@ -216,7 +216,7 @@ FLAT_TABLE := $(FLAT_BUILD)/flat_timing.tsv
 
 # $(call flat_corner,CORNER)
 define flat_corner
-$(eval $(call top_stamp,flat_$(1),scripts/flat_timing.tcl scripts/flat_design.tcl $(TOP_FLOW)/settings.tcl $(TOP_SDC) \
+$(eval $(call top_stamp,flat_$(1),scripts/flat_timing.tcl scripts/flat_design.tcl flow/common/annotation.tcl $(TOP_FLOW)/settings.tcl $(TOP_SDC) \
     $(TOP_FINAL).v $(TOP_FINAL).$(1).spef $(FIBER_VIEWS)/das_fiber.v $(FIBER_VIEWS)/das_fiber_$(1).spef,$(1)))
 
 $(FLAT_BUILD)/$(1).rpt: $(TOP_STAMPS)/flat_$(1).sha
