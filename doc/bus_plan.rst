@@ -41,156 +41,156 @@ The table gives every bus.
    * - samples_0
      - ports (58 ports, west edge): x 0 to 0, y 156 to 281
 
-       u_sample0 (58 registers): x 5 to 66, y 151 to 284
+       u_sample0 (58 registers): x 8 to 70, y 151 to 280
 
        u_fiber0 pins (58): x 91 to 91, y 156 to 281
-     - Metal2 13%, Metal3 83%, Metal4 1%, Metal5 3% of 6.1 mm
-     - 69
-     - setup 3.733 (slow), hold 0.037 (fast)
+     - Metal2 11%, Metal3 84%, Metal4 4%, Metal5 1% of 6.1 mm
+     - 62
+     - setup 3.192 (slow), hold 0.115 (fast)
    * - results_0
      - u_fiber0 pins (34): x 5107 to 5107, y 55 to 125
 
-       u_result0 capture (33 registers): x 5110 to 5143, y 34 to 136
+       u_result0 capture (33 registers): x 5110 to 5133, y 30 to 144
 
-       u_result0 output (34 registers): x 5160 to 5194, y 30 to 140
+       u_result0 output (34 registers): x 5151 to 5194, y 30 to 144
 
        ports (34 ports, east edge): x 5212 to 5212, y 55 to 125
-     - Metal2 33%, Metal3 57%, Metal4 8%, Metal5 2% of 2.9 mm
-     - 62
-     - setup 3.556 (slow), hold 0.111 (fast)
+     - Metal2 32%, Metal3 53%, Metal4 15% of 2.7 mm
+     - 54
+     - setup 3.505 (slow), hold 0.107 (fast)
    * - samples_1
      - ports (58 ports, west edge): x 0 to 0, y 527 to 652
 
-       u_sample1 (58 registers): x 4 to 67, y 525 to 654
+       u_sample1 (58 registers): x 6 to 68, y 522 to 654
 
        u_fiber1 pins (58): x 91 to 91, y 527 to 652
-     - Metal2 11%, Metal3 85%, Metal4 3%, Metal5 1% of 6.0 mm
-     - 66
-     - setup 3.739 (slow), hold 0.041 (fast)
+     - Metal2 10%, Metal3 84%, Metal4 4%, Metal5 2% of 6.1 mm
+     - 61
+     - setup 3.313 (slow), hold 0.117 (fast)
    * - results_1
      - u_fiber1 pins (34): x 5107 to 5107, y 425 to 496
 
-       u_result1 capture (33 registers): x 5110 to 5132, y 397 to 499
+       u_result1 capture (33 registers): x 5110 to 5135, y 393 to 499
 
-       u_result1 output (34 registers): x 5170 to 5194, y 393 to 510
+       u_result1 output (34 registers): x 5177 to 5194, y 386 to 507
 
        ports (34 ports, east edge): x 5212 to 5212, y 425 to 496
-     - Metal2 31%, Metal3 45%, Metal4 24% of 3.2 mm
-     - 64
-     - setup 3.563 (slow), hold 0.111 (fast)
+     - Metal2 29%, Metal3 44%, Metal4 27% of 3.1 mm
+     - 54
+     - setup 3.401 (slow), hold 0.104 (fast)
    * - samples_2
      - ports (58 ports, west edge): x 0 to 0, y 897 to 1022
 
-       u_sample2 (58 registers): x 6 to 66, y 892 to 1021
+       u_sample2 (58 registers): x 4 to 67, y 892 to 1021
 
        u_fiber2 pins (58): x 91 to 91, y 897 to 1022
-     - Metal2 12%, Metal3 85%, Metal4 3% of 6.1 mm
-     - 66
-     - setup 3.659 (slow), hold 0.053 (fast)
+     - Metal2 13%, Metal3 84%, Metal4 2%, Metal5 1% of 6.1 mm
+     - 72
+     - setup 3.703 (slow), hold 0.023 (fast)
    * - results_2
      - u_fiber2 pins (34): x 5107 to 5107, y 795 to 866
 
-       u_result2 capture (33 registers): x 5110 to 5146, y 775 to 869
+       u_result2 capture (33 registers): x 5110 to 5130, y 779 to 885
 
-       u_result2 output (34 registers): x 5161 to 5194, y 764 to 866
+       u_result2 output (34 registers): x 5173 to 5194, y 684 to 888
 
        ports (34 ports, east edge): x 5212 to 5212, y 795 to 866
-     - Metal2 36%, Metal3 53%, Metal4 10% of 3.6 mm
-     - 66
-     - setup 3.515 (slow), hold 0.103 (fast)
+     - Metal2 33%, Metal3 49%, Metal4 18% of 3.2 mm
+     - 56
+     - setup 3.462 (slow), hold 0.104 (fast)
    * - samples_3
      - ports (58 ports, west edge): x 0 to 0, y 1268 to 1393
 
-       u_sample3 (58 registers): x 6 to 68, y 1263 to 1391
+       u_sample3 (58 registers): x 3 to 67, y 1263 to 1391
 
        u_fiber3 pins (58): x 91 to 91, y 1268 to 1393
-     - Metal2 10%, Metal3 85%, Metal4 3%, Metal5 2% of 5.9 mm
-     - 71
-     - setup 3.693 (slow), hold 0.047 (fast)
+     - Metal2 12%, Metal3 84%, Metal4 3%, Metal5 1% of 6.1 mm
+     - 69
+     - setup 3.704 (slow), hold 0.022 (fast)
    * - results_3
      - u_fiber3 pins (34): x 5107 to 5107, y 1166 to 1236
 
-       u_result3 capture (33 registers): x 5110 to 5157, y 1172 to 1342
+       u_result3 capture (33 registers): x 5110 to 5165, y 1168 to 1331
 
-       u_result3 output (34 registers): x 5165 to 5193, y 1176 to 1308
+       u_result3 output (34 registers): x 5170 to 5194, y 1168 to 1315
 
        ports (34 ports, east edge): x 5212 to 5212, y 1166 to 1236
-     - Metal2 29%, Metal3 41%, Metal4 30% of 4.6 mm
-     - 64
-     - setup 3.535 (slow), hold 0.106 (fast)
+     - Metal2 28%, Metal3 42%, Metal4 29%, Metal5 1% of 3.9 mm
+     - 56
+     - setup 3.521 (slow), hold 0.103 (fast)
    * - raw_in
      - ports (232 ports, west edge): x 0 to 0, y 5 to 1484
 
        station A (232 registers): x 2 to 71, y 4 to 1482
-     - Metal2 20%, Metal3 44%, Metal4 26%, Metal5 10% of 15.2 mm
-     - 283
-     - setup 2.862 (slow), hold 0.033 (fast)
+     - Metal2 23%, Metal3 42%, Metal4 26%, Metal5 10% of 15.9 mm
+     - 293
+     - setup 2.363 (slow), hold 0.025 (fast)
    * - raw_a_to_b
      - station A (232 registers): x 2 to 71, y 4 to 1482
 
        station B (232 registers): x 5110 to 5194, y 4 to 1482
-     - Metal2 1%, Metal3 49%, Metal4 1%, Metal5 50% of 1215.5 mm
+     - Metal2 1%, Metal3 49%, Metal4 1%, Metal5 49% of 1215.9 mm
      - 2473
-     - setup 2.654 (slow), hold 0.872 (fast)
+     - setup 2.679 (slow), hold 0.864 (fast)
    * - raw_out
      - station B (232 registers): x 5110 to 5194, y 4 to 1482
 
        ports (232 ports, east edge): x 5212 to 5212, y 5 to 1484
-     - Metal2 15%, Metal3 51%, Metal4 17%, Metal5 17% of 20.3 mm
-     - 240
-     - setup 2.312 (slow), hold 0.106 (fast)
+     - Metal2 14%, Metal3 52%, Metal4 18%, Metal5 17% of 20.7 mm
+     - 237
+     - setup 2.250 (slow), hold 0.109 (fast)
    * - ring_in
      - ports (9 ports, west edge): x 0 to 0, y 82 to 89
 
        u_fiber0 pins (9): x 91 to 91, y 82 to 89
-     - Metal2 3%, Metal3 97% of 0.8 mm
-     - 12
-     - setup 22.606 (slow), hold 0.160 (fast)
+     - Metal2 3%, Metal3 97%, Metal4 1% of 0.8 mm
+     - 9
+     - setup 22.691 (slow), hold 0.159 (fast)
    * - ring_hop_1
      - u_fiber0 pins (9): x 91 to 91, y 296 to 302
 
        u_fiber1 pins (9): x 91 to 91, y 453 to 459
-     - Metal2 43%, Metal3 5%, Metal4 52% of 1.5 mm
+     - Metal2 25%, Metal3 6%, Metal4 69% of 1.5 mm
      - 0
-     - setup 38.100 (slow), hold 0.401 (fast)
+     - setup 38.169 (slow), hold 0.395 (fast)
    * - ring_hop_2
      - u_fiber1 pins (9): x 91 to 91, y 666 to 673
 
        u_fiber2 pins (9): x 91 to 91, y 823 to 830
-     - Metal2 38%, Metal3 6%, Metal4 56% of 1.5 mm
+     - Metal2 32%, Metal3 5%, Metal4 63% of 1.5 mm
      - 0
-     - setup 38.116 (slow), hold 0.391 (fast)
+     - setup 38.110 (slow), hold 0.393 (fast)
    * - ring_hop_3
      - u_fiber2 pins (9): x 91 to 91, y 1037 to 1043
 
        u_fiber3 pins (9): x 91 to 91, y 1194 to 1200
-     - Metal2 32%, Metal3 6%, Metal4 62% of 1.5 mm
+     - Metal2 27%, Metal3 7%, Metal4 66% of 1.5 mm
      - 0
-     - setup 38.101 (slow), hold 0.394 (fast)
+     - setup 38.157 (slow), hold 0.396 (fast)
    * - ring_return
      - u_fiber3 pins (9): x 91 to 91, y 1407 to 1414
 
-       u_ring_node (40 registers): x 5110 to 5194, y 1058 to 1334
-     - Metal2 1%, Metal3 47%, Metal4 9%, Metal5 43% of 50.8 mm
+       u_ring_node (40 registers): x 5110 to 5192, y 1066 to 1323
+     - Metal2 2%, Metal3 47%, Metal4 8%, Metal5 43% of 50.8 mm
      - 99
-     - setup 34.388 (slow), hold 1.174 (fast)
+     - setup 34.614 (slow), hold 1.204 (fast)
    * - ring_out
-     - u_ring_node output (9 registers): x 5171 to 5194, y 1145 to 1168
+     - u_ring_node output (9 registers): x 5169 to 5192, y 1077 to 1164
 
        ports (9 ports, east edge): x 5212 to 5212, y 1113 to 1117
-     - Metal2 15%, Metal3 32%, Metal4 53%, Metal5 1% of 0.7 mm
+     - Metal2 38%, Metal3 40%, Metal4 17%, Metal5 5% of 0.6 mm
      - 9
-     - setup 22.915 (slow), hold 0.165 (fast)
+     - setup 22.926 (slow), hold 0.172 (fast)
    * - clock_clk
      - port (1 ports, west edge): x 0 to 0, y 743 to 743
-     - Metal2 19%, Metal3 15%, Metal4 26%, Metal5 28%, TopMetal1 12% of 31.5 mm
-     - 260
-     - slow mean 2.355, off mean 0.151 ns; fast mean 0.975, off mean 0.054 ns
+     - Metal2 19%, Metal3 14%, Metal4 22%, Metal5 31%, TopMetal1 13% of 30.3 mm
+     - 259
+     - slow mean 2.541, off mean 0.217 ns; fast mean 1.041, off mean 0.081 ns
    * - clock_ring_clk
      - port (1 ports, west edge): x 0 to 0, y 743 to 743
-     - Metal2 6%, Metal3 5%, Metal4 16%, Metal5 63%, TopMetal1 10% of 14.1 mm
-     - 65
-     - slow mean 1.525, off mean 0.106 ns; fast mean 0.653, off mean 0.055 ns
+     - Metal2 7%, Metal3 5%, Metal4 20%, Metal5 58%, TopMetal1 9% of 12.1 mm
+     - 53
+     - slow mean 1.329, off mean 0.117 ns; fast mean 0.592, off mean 0.058 ns
 
 2. Control Nets
 ===============
@@ -249,48 +249,48 @@ The table gives every control net.
    * - rst_n
      - port (1 ports, west edge): x 0 to 0, y 744 to 744
 
-       u_core_reset_sync (2 registers): x 52 to 71, y 790 to 794
-     - 19.2
-     - Metal2 21%, Metal3 37%, Metal4 28%, Metal5 14%
-     - 161
+       u_core_reset_sync (2 registers): x 47 to 55, y 786 to 790
+     - 15.9
+     - Metal2 25%, Metal3 17%, Metal4 25%, Metal5 33%
+     - 155
      - 4 partition pins
 
        570 register resets (RESET_B), 10 west and 560 east
 
        3 register data (D, SCD), 3 west and 0 east
-     - setup 0.868 (slow), hold 0.174 (fast)
+     - setup 0.698 (slow), hold 0.175 (fast)
    * - ring_rst_n
      - port (1 ports, west edge): x 0 to 0, y 744 to 744
 
-       u_ring_reset_sync (2 registers): x 56 to 71, y 696 to 699
+       u_ring_reset_sync (2 registers): x 48 to 71, y 782 to 786
      - 14.2
-     - Metal2 8%, Metal3 29%, Metal4 16%, Metal5 47%
-     - 90 (4 inverters)
+     - Metal2 7%, Metal3 29%, Metal4 16%, Metal5 49%
+     - 92 (4 inverters)
      - 4 partition pins
 
        104 register resets (RESET_B), 2 west and 102 east
 
        3 register data (D, SCD), 2 west and 1 east
-     - setup 7.086 (slow), hold 0.189 (fast)
+     - setup 6.930 (slow), hold 0.164 (fast)
    * - scan_en
      - port (1 ports, west edge): x 0 to 0, y 745 to 745
 
        no registers
-     - 27.7
-     - Metal2 34%, Metal3 42%, Metal4 17%, Metal5 7%
-     - 291 (30 inverters)
+     - 26.0
+     - Metal2 37%, Metal3 41%, Metal4 15%, Metal5 7%
+     - 282 (23 inverters)
      - 4 partition pins
 
        1419 scan enables (SCE), 468 west and 951 east
-     - setup 29.313 (slow), no hold check
+     - setup 24.570 (slow), no hold check
    * - test_mode
      - port (1 ports, west edge): x 0 to 0, y 745 to 745
 
        no registers
      - 1.3
-     - Metal2 27%, Metal3 4%, Metal4 62%, Metal5 7%
+     - Metal2 3%, Metal3 3%, Metal4 86%, Metal5 8%
      - 1
      - 4 partition pins
 
        2 test multiplexer selects (S), 2 west and 0 east
-     - setup 30.901 (slow), no hold check
+     - setup 30.711 (slow), no hold check
