@@ -282,14 +282,14 @@ same in both modes.
 ============  ==============  ==============  ===================  ===================
 Copy          clk slow (ns)   clk fast (ns)   ring_clk slow (ns)   ring_clk fast (ns)
 ============  ==============  ==============  ===================  ===================
-``u_fiber0``  2.277           0.950           1.467                0.628
-``u_fiber1``  2.278           0.952           1.467                0.627
-``u_fiber2``  2.267           0.948           1.495                0.636
-``u_fiber3``  2.268           0.949           1.480                0.622
+``u_fiber0``  2.441           1.006           1.285                0.566
+``u_fiber1``  2.440           1.006           1.280                0.566
+``u_fiber2``  2.459           1.009           1.261                0.559
+``u_fiber3``  2.460           1.009           1.262                0.560
 ============  ==============  ==============  ===================  ===================
 
-From its clock pin to that mean, ``clk`` takes 1.894 ns to 1.896 ns at the
-slow corner and 0.798 ns to 0.799 ns at the fast corner, slightly less than
+From its clock pin to that mean, ``clk`` takes 2.127 ns to 2.129 ns at the
+slow corner and 0.874 ns to 0.874 ns at the fast corner, slightly less than
 in the partition alone (section 9).
 
 The delay outside a pin is taken as follows, the latest at the slow corner
@@ -325,37 +325,46 @@ lies outside it.
 ============  =============  =====  ============  =================  ===========  ===================  ===========  ======
 Instance      Ports          Mode   Budget (ns)   Latest, slow (ns)  Margin (ns)  Earliest, fast (ns)  Margin (ns)  Result
 ============  =============  =====  ============  =================  ===========  ===================  ===========  ======
-``u_fiber0``  ``smp*``       func   0.0 to 4.0    0.664              3.336        0.072                0.072        pass
-``u_fiber0``  ``res*``       func   -0.1 to 4.5   1.802              2.698        -0.019               0.081        pass
-``u_fiber0``  ``ring_in*``   func   0.0 to 20.0   16.408             3.592        0.028                0.028        pass
-``u_fiber0``  ``ring_out*``  func   0.0 to 20.0   0.722              19.278       0.224                0.224        pass
-``u_fiber0``  ``scan_in*``   shift  -0.1 to 20.0  16.261             3.739        0.003                0.103        pass
-``u_fiber0``  ``scan_out*``  shift  0.0 to 20.0   17.332             2.668        0.061                0.061        pass
-``u_fiber1``  ``smp*``       func   0.0 to 4.0    0.661              3.339        0.081                0.081        pass
-``u_fiber1``  ``res*``       func   -0.1 to 4.5   1.815              2.685        -0.017               0.083        pass
-``u_fiber1``  ``ring_in*``   func   0.0 to 20.0   0.964              19.036       0.216                0.216        pass
-``u_fiber1``  ``ring_out*``  func   0.0 to 20.0   0.685              19.315       0.212                0.212        pass
-``u_fiber1``  ``scan_in*``   shift  -0.1 to 20.0  16.272             3.728        0.005                0.105        pass
-``u_fiber1``  ``scan_out*``  shift  0.0 to 20.0   17.401             2.599        0.061                0.061        pass
-``u_fiber2``  ``smp*``       func   0.0 to 4.0    0.622              3.378        0.066                0.066        pass
-``u_fiber2``  ``res*``       func   -0.1 to 4.5   2.510              1.990        -0.008               0.092        pass
-``u_fiber2``  ``ring_in*``   func   0.0 to 20.0   0.943              19.057       0.210                0.210        pass
-``u_fiber2``  ``ring_out*``  func   0.0 to 20.0   0.726              19.274       0.224                0.224        pass
-``u_fiber2``  ``scan_in*``   shift  -0.1 to 20.0  16.274             3.726        0.006                0.106        pass
-``u_fiber2``  ``scan_out*``  shift  0.0 to 20.0   17.421             2.579        0.079                0.079        pass
-``u_fiber3``  ``smp*``       func   0.0 to 4.0    0.619              3.381        0.063                0.063        pass
-``u_fiber3``  ``res*``       func   -0.1 to 4.5   2.352              2.148        -0.016               0.084        pass
-``u_fiber3``  ``ring_in*``   func   0.0 to 20.0   0.958              19.042       0.230                0.230        pass
-``u_fiber3``  ``ring_out*``  func   0.0 to 20.0   4.481              15.519       0.997                0.997        pass
-``u_fiber3``  ``scan_in*``   shift  -0.1 to 20.0  16.283             3.717        0.008                0.108        pass
-``u_fiber3``  ``scan_out*``  shift  0.0 to 20.0   17.422             2.578        0.052                0.052        pass
+``u_fiber0``  ``smp*``       func   0.0 to 4.0    0.605              3.395        0.077                0.077        pass
+``u_fiber0``  ``res*``       func   -0.1 to 4.5   1.610              2.890        -0.029               0.071        pass
+``u_fiber0``  ``ring_in*``   func   0.0 to 20.0   16.317             3.683        0.038                0.038        pass
+``u_fiber0``  ``ring_out*``  func   0.0 to 20.0   0.726              19.274       0.215                0.215        pass
+``u_fiber0``  ``scan_in*``   shift  -0.1 to 20.0  16.291             3.709        0.005                0.105        pass
+``u_fiber0``  ``scan_out*``  shift  0.0 to 20.0   16.951             3.049        0.041                0.041        pass
+``u_fiber1``  ``smp*``       func   0.0 to 4.0    0.653              3.347        0.084                0.084        pass
+``u_fiber1``  ``res*``       func   -0.1 to 4.5   2.254              2.246        -0.029               0.071        pass
+``u_fiber1``  ``ring_in*``   func   0.0 to 20.0   0.892              19.108       0.213                0.213        pass
+``u_fiber1``  ``ring_out*``  func   0.0 to 20.0   0.771              19.229       0.214                0.214        pass
+``u_fiber1``  ``scan_in*``   shift  -0.1 to 20.0  16.295             3.705        0.006                0.106        pass
+``u_fiber1``  ``scan_out*``  shift  0.0 to 20.0   17.113             2.887        0.040                0.040        pass
+``u_fiber2``  ``smp*``       func   0.0 to 4.0    0.646              3.354        0.077                0.077        pass
+``u_fiber2``  ``res*``       func   -0.1 to 4.5   2.075              2.425        -0.029               0.071        pass
+``u_fiber2``  ``ring_in*``   func   0.0 to 20.0   0.911              19.089       0.220                0.220        pass
+``u_fiber2``  ``ring_out*``  func   0.0 to 20.0   0.719              19.281       0.216                0.216        pass
+``u_fiber2``  ``scan_in*``   shift  -0.1 to 20.0  16.295             3.705        0.002                0.102        pass
+``u_fiber2``  ``scan_out*``  shift  0.0 to 20.0   17.160             2.840        0.040                0.040        pass
+``u_fiber3``  ``smp*``       func   0.0 to 4.0    0.675              3.325        0.078                0.078        pass
+``u_fiber3``  ``res*``       func   -0.1 to 4.5   1.925              2.575        -0.023               0.077        pass
+``u_fiber3``  ``ring_in*``   func   0.0 to 20.0   0.898              19.102       0.218                0.218        pass
+``u_fiber3``  ``ring_out*``  func   0.0 to 20.0   4.333              15.667       1.026                1.026        pass
+``u_fiber3``  ``scan_in*``   shift  -0.1 to 20.0  16.303             3.697        0.006                0.106        pass
+``u_fiber3``  ``scan_out*``  shift  0.0 to 20.0   17.152             2.848        0.042                0.042        pass
 ============  =============  =====  ============  =================  ===========  ===================  ===========  ======
+
+``smp*``, ``res*``, ``ring_in*`` and ``ring_out*`` are not measured in shift
+mode, because scan_en is held at 1 in shift mode, so every register takes its
+scan input and the functional paths carry no data.
+
+``scan_in*`` and ``scan_out*`` are not measured in func mode, because scan_en
+is held at 0 in func mode, so the chains do not shift and the timer's checks
+at the scan data pins have no meaning.
 
 Every copy is within every budget at both corners, and ``make port-budgets``
 passes (48 figures, 48 more untimed by design). The smallest margins are on
-the hold side: 28 ps on ``ring_in`` of ``u_fiber0``, 52 ps on ``scan_out``
-of ``u_fiber3`` and 63 ps on the samples of ``u_fiber3``. On the setup side
-the smallest is 1.99 ns, on the results of ``u_fiber2``.
+the hold side: 38 ps on ``ring_in`` of ``u_fiber0``, 40 ps on ``scan_out``
+of ``u_fiber1`` and ``u_fiber2``, and 71 ps on the results. On the setup
+side the smallest is 2.25 ns, on the results of ``u_fiber1``. These are the
+figures of release 1.1 (run record release_1_1).
 
 The first measurement, on the layouts signed off before the budgets were
 derived again, failed 10 of 48 figures. The scan ports of every copy were

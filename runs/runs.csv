@@ -47,3 +47,9 @@ das_fiber,routed_hold,final fast shift,5.885,0.000,0.124,0,0,724664
 das_top,signoff_3,sign-off,0.912,,0.102,0,0,187103
 das_fiber,release_1_0,sign-off,0.516,,0.121,0,0,724795
 das_top,release_1_0,sign-off,0.793,,0.126,0,0,187473
+das_fiber,release_1_1,sign-off,0.467,,0.121,0,0,731404
+das_top,release_1_1,sign-off,0.704,,0.139,0,0,188780
+das_fiber,release_1_1,fill extraction slow setup,0.328,,,,,
+das_fiber,release_1_1,fill extraction fast hold,,,0.127,,,
+das_top,release_1_1,fill extraction slow setup,0.515,,,,,
+das_top,release_1_1,fill extraction fast hold,,,0.087,,,
