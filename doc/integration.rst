@@ -78,9 +78,9 @@ synchronizers. The east column holds the result path with the reference
 subtraction, raw station B, the last node of the register ring and the top
 registers. The lanes hold the repeaters of the raw bus, the ring return,
 the resets, ``scan_en`` and the top's two scan chains. Besides fill, the top
-holds 10,098 standard cells, 1,419 of them scan flops and 449 antenna
-diodes (final DEF, ``make top``), with 187,473 um2 of cell area (run record
-release_1_0).
+holds 10,186 placed cells, 1,419 of them scan flops, 449 antenna diodes
+and 140 spare and tie cells, with 188,780 um2 of cell area (run record
+release_1_1).
 
 2. Pins
 =======
@@ -189,7 +189,7 @@ each partition and the top's signal wires and supply stripes over the
 columns and lanes. TopMetal2 holds the supply straps over the whole die.
 The routing limits of the sign-off command hold the top's signals to
 TopMetal1 and below and its supply to TopMetal2, and they passed in run
-record release_1_0. A routing obstruction on TopMetal1 over each
+record release_1_1. A routing obstruction on TopMetal1 over each
 partition keeps the top's wires off the partitions' straps (Bixbyite-DAS
 Top-Level Floorplan, section 4).
 
@@ -203,32 +203,48 @@ edges, and its TopMetal2 straps end 1.92 um inside them. The ASIC's own
 shapes must keep the kit's spacing of each layer from the outline, as they
 would from any obstruction.
 
-The block's GDS carries no fill on any layer. The sign-off configurations
-of this release do not set ``decks.density``, so the sign-off command did
-not check density, and the kit's density deck was run on the release's GDS
-by itself (run record release_1_0, section 5). Over
-the outline it gave the densities below, and it also found 800 x 800 um
-windows under the 25% coverage of their layer: 39 on Metal2, 18 on Metal3,
-33 on Metal4 and 39 on Metal5.
+The block's GDS is filled inside its outline, and the ASIC's fill step
+must add nothing inside it. Each partition carries its own fill, and the
+top fills its columns, channels and margins around them (Fiber Partition
+Layout, section 12, and Top-Level Floorplan, section 12). The fill is on
+the kit's filler purpose (datatype 22) of Activ, Metal1 to Metal5,
+TopMetal1 and, in the partitions under the top's straps, TopMetal2. It
+lies in the GDS only: the abstract, the netlist and the parasitics of the
+hand-off set are those of the unfilled database. Its shapes stay 1 um
+inside each outline, so the ASIC's fill outside the block must keep the
+kit's filler spacing from the block's outline and may come no nearer.
 
-==========  ========  ==========
-Layer       Density   Kit range
-==========  ========  ==========
-Activ       34.63%    35 to 55%
-GatPoly     20.68%    at least 15%
-Metal1      31.34%    35 to 60%
-Metal2      17.01%    35 to 60%
-Metal3      22.61%    35 to 60%
-Metal4      17.86%    35 to 60%
-Metal5      14.53%    35 to 60%
-TopMetal1   13.18%    25 to 70%
-TopMetal2   39.45%    25 to 70%
-==========  ========  ==========
+The table gives the densities of the whole block over its outline before
+and after fill, from the fill step of the release build. The sign-off
+command runs the kit's density deck on the filled GDS at both levels
+(``decks.density``), and both pass it.
 
-The ASIC's fill step must therefore fill inside the outline on the merged
-GDS, on Activ, GatPoly and Metal1 to TopMetal1, keeping the kit's fill
-rules against the block's shapes. The abstract's obstructions keep the
-ASIC's router out and do not ask the fill to stay out.
+==========  ========  ========  ==========
+Layer       Before    After     Kit range
+==========  ========  ========  ==========
+Activ       35.81%    36.80%    35 to 55%
+GatPoly     20.96%    20.96%    at least 15%
+Metal1      34.32%    42.15%    35 to 60%
+Metal2      17.01%    41.47%    35 to 60%
+Metal3      22.61%    39.22%    35 to 60%
+Metal4      17.86%    43.69%    35 to 60%
+Metal5      14.53%    40.28%    35 to 60%
+TopMetal1   13.18%    29.05%    25 to 70%
+TopMetal2   39.45%    52.11%    25 to 70%
+==========  ========  ========  ==========
+
+The lowest 800 x 800 um window after fill is 30.3% on Metal5 against the
+kit's 25%, and the highest 47.5% on Metal4 against its 75%.
+
+The extraction of the flow and of the sign-off command reads the database
+and so does not see the fill. Its cost was bounded by one extraction that
+takes every fill shape as wire of the ground net, which gives more
+capacitance than floating fill (``make fill-timing-fiber`` and
+``make fill-timing-top``). With it the partition's worst setup slack falls
+from 0.462 to 0.328 ns at the slow corner and the top's from 0.698 to
+0.515 ns, on the reset recovery into ``u_result3``. Hold slack rises by 2
+to 4 ps at both levels. The block's timing figures in this document are
+those without fill, and the slack left with it covers the difference.
 
 4. Power
 ========
@@ -284,14 +300,14 @@ section 4.4.
 ================ ======== ========== ======================
 Level            Net      Drop       Run record
 ================ ======== ========== ======================
-das_top          VDD      0.361%     release_1_0
-das_top          VSS      0.358%     release_1_0
-das_fiber        VDD      0.060%     release_1_0
-das_fiber        VSS      0.049%     release_1_0
+das_top          VDD      0.351%     release_1_1
+das_top          VSS      0.326%     release_1_1
+das_fiber        VDD      0.056%     release_1_1
+das_fiber        VSS      0.051%     release_1_1
 ================ ======== ========== ======================
 
 Both nets passed at each level. Taken together the two levels come to
-0.421% of the 3% on VDD and 0.407% on VSS.
+0.407% of the 3% on VDD and 0.377% on VSS.
 
 The top's figure is optimistic. The sign-off command times the partitions
 at the top as blocks, and its drop analysis joins the supply pins of a block
@@ -308,7 +324,7 @@ not see.
 A hand estimate from the final DEF bounds the top's share from above by
 the TopMetal2 straps alone. With the resistance of TopMetal2 that the
 sign-off command uses (0.0145 ohm a square), a strap of 3.00 x 5,208.48 um
-has 25.2 ohm from end to end. The block's 383.88 mW at 1.2 V is 320 mA, or
+has 25.2 ohm from end to end. The block's 383.28 mW at 1.2 V is 319 mA, or
 3.26 mA a strap. Spread evenly along a strap fed at both ends, that gives
 about 10 mV (0.86%) in the middle of the strap, which with the partition's
 0.06% is within the 3% of the rail and the 1.5% of each level. The
@@ -319,8 +335,8 @@ rail. The ASIC must therefore join every strap at both ends.
 4.4 Power
 ---------
 
-The block draws 383.88 mW, and the partition's own run gives 89.35 mW
-(run record release_1_0). The
+The block draws 383.28 mW, and the partition's own run gives 89.19 mW
+(run record release_1_1). The
 sign-off command computes both at the typical corner (1.20 V, 25 C) from
 the switching activity of the testbench's workload case at 125 MHz, in which every fiber
 streams channels at M = 1 in back-to-back pulses of 1,024 beats after a
@@ -467,8 +483,8 @@ budget.
 6.3 Measured at the ports
 -------------------------
 
-The port registers of the top's columns lie within 122 ps of the mean
-clock arrival (run record release_1_0), against the sign-off command's
+The port registers of the top's columns lie within 141 ps of the mean
+clock arrival (run record release_1_1), against the sign-off command's
 bound of 500 ps for a block with macros.
 Each partition's port registers count at its clock pin's arrival plus the
 latency of its timing view (Bixbyite-DAS Top-Level Floorplan, section 7).
@@ -478,11 +494,11 @@ The worst slacks of the block are given below.
 ================================== ============ =============================
 Check                              Slack        Source
 ================================== ============ =============================
-Setup, func, slow corner           +0.793 ns    run record release_1_0
-Hold, fast corner                  +0.126 ns    run record release_1_0
-Setup, shift, slow corner          +6.564 ns    run record release_1_0
-Setup, flat, worst bus             +0.868 ns    ``make flat-timing``
-Hold, flat, worst bus (raw_in)     +0.033 ns    ``make flat-timing``
+Setup, func, slow corner           +0.704 ns    run record release_1_1
+Hold, fast corner                  +0.139 ns    run record release_1_1
+Setup, shift, slow corner          +6.561 ns    run record release_1_1
+Setup, flat, worst bus             +0.698 ns    ``make flat-timing``
+Hold, flat, worst bus (samples_3)  +0.022 ns    ``make flat-timing``
 ================================== ============ =============================
 
 The latencies between the ports and the block's registers are fixed. They
@@ -560,9 +576,9 @@ bus-plan``).
 =================== ============ ============= ============= ===========
 Stretch             Wire         Buffers       Setup slack   Hold slack
 =================== ============ ============= ============= ===========
-raw_in to A         15.2 mm      283           +2.862 ns     +0.033 ns
-A to B              1,215.5 mm   2,473         +2.654 ns     +0.872 ns
-B to raw_out        20.3 mm      240           +2.312 ns     +0.106 ns
+raw_in to A         15.9 mm      293           +2.363 ns     +0.025 ns
+A to B              1,215.9 mm   2,473         +2.679 ns     +0.864 ns
+B to raw_out        20.7 mm      237           +2.250 ns     +0.109 ns
 =================== ============ ============= ============= ===========
 
 The buffers are the repeaters and every other buffer on the stretch's nets
@@ -618,7 +634,7 @@ The GDS holds the kit's standard cells and the SRAM under their kit names.
 A merge into the ASIC's GDS meets them a second time and must take them as
 equal to its own copies, without adding their shapes twice. The top's
 ``drc`` and ``lvs`` checks passed on this GDS with the partitions as black
-boxes, and each partition passed its own (run record release_1_0).
+boxes, and each partition passed its own (run record release_1_1).
 
 Each SDC is read back in a session of its own and must give the same worst
 slacks as the project's constraints, and the abstract is checked against
@@ -659,7 +675,7 @@ the slow corner, which is the test-mode path past the synchronizers. In function
 the synchronizers see the pin. The bounds of the crossings between ``clk``
 and ``ring_clk`` (one core period each way) are not in the views. They concern
 paths inside the block alone and were met in sign-off (run record
-release_1_0).
+release_1_1).
 
 The clock-to-output arcs of the views are written without the block's
 cell-delay derates, while the setup and hold arcs include them. The views
@@ -703,7 +719,34 @@ scan_out, odd       ring_clk   5       9 ps (slow, late)
 The read-back compares port figures alone. It does not time paths inside
 the block, which the flat run of ``make flat-timing`` covers.
 
-10. Open Items
+10. Spare Cells
+===============
+
+The block holds 43 spare clusters in each partition and 10 in the top's
+west and east columns, placed by the flow ahead of the clock tree. Each
+cluster contains two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two
+``sg13g2_inv_1`` and one each of ``sg13g2_mux2_1``, ``sg13g2_xor2_1``,
+``sg13g2_buf_1`` and ``sg13g2_dfrbp_1``, with three ``sg13g2_tielo`` and
+one ``sg13g2_tiehi`` holding every input. Outputs are open. The cells are
+named ``spare_NN_<cell>_<n>`` (ties ``spare_NN_tie_<n>``) in the netlists,
+so ``spare_*`` finds every one, and they are fixed and marked
+``dont_touch``. The flop's clock is tied low and it is on no scan chain.
+
+Every logic cell of a partition has a cluster within 291 um (Manhattan),
+and every cell of the phase engine, the spatial averager and the
+configuration registers one within 149 um. At the top the figures are
+282 um for the columns and 260 um for the result, sample and register
+logic and the ring's top node. The channels hold repeaters only and no
+spares (Fiber Partition Layout, section 11, and Top-Level Floorplan,
+section 10).
+
+A metal-only change disconnects a spare's inputs from their tie net, wires
+them and its output to the logic in Metal1 to Metal5, and leaves the base
+layers untouched. The spare flop needs its clock joined to a leaf of the
+tree. The changed block must then pass the sign-off command again, with a
+``[frozen]`` start of the released database that keeps the base layers.
+
+11. Open Items
 ==============
 
 The items below were not checked or not measured.
@@ -715,17 +758,27 @@ The items below were not checked or not measured.
 - The drop at any corner or workload other than the typical corner with the
   workload case. Dynamic drop was not analysed.
 - Glitch power (section 4.4).
-- The kit's extra DRC rules, at both levels, and density within the
-  sign-off command, which the configurations did not ask for. The kit's density deck, run by itself on the unfilled
-  GDS, fails the global minimum on Activ, Metal1 to Metal5 and TopMetal1
-  and the window coverage on Metal2 to Metal5 (section 3). The block needs
-  fill before tape-out, which this release does not hold.
+- The kit's extra DRC rules at the top. They ran on the partition and
+  passed (run record release_1_1, section 5), but the top's run did not
+  complete: parts of it were killed for memory while other runs shared the
+  machine, among them the part with the extra filler rules.
+- The fill's effect on crosstalk. Its capacitance was bounded with the
+  fill grounded (section 3), which does not bound the coupling between
+  signals through floating fill.
+- The partition's 800 um density windows at the partition's level. The
+  kit's deck drops every window that reaches past the die, and the
+  partition is 333 um high, so only the top's run judges them, on the
+  merged die.
+- The partition's TopMetal2 fill lies under the top's straps and relies on
+  their places (Fiber Partition Layout, section 12.2). Another parent must
+  put its straps on the same lines or take the fill out.
 - The partitions inside the top's ``drc`` and ``lvs`` checks, which take them
   as black boxes with the partition's own passing run.
 - Antennas on nets that cross a partition's edge, which the sign-off command
   does not see. The kit's antenna deck, made stricter, found none in the top
-  GDS of the release (run record release_1_0, section 5), but that is the
-  project's own run, not a sign-off check.
+  GDS of release 1.0 (run record release_1_0, section 5), but that is the
+  project's own run, not a sign-off check, and it was not run again on
+  the layouts of release 1.1.
 - Flat timing across both levels by the sign-off command, which times the
   partitions at the top by their Liberty views. The flat timing of section
   6.3 is the project's own (``make flat-timing``).
@@ -741,4 +794,4 @@ The items below were not checked or not measured.
 - The hand-off set itself is not committed. ``make handoff`` rebuilds it,
   manifest included, from the final databases of a build of the release
   commit, and the manifest of the release build is in the run record
-  release_1_0, section 7.
+  release_1_1, section 6.
