@@ -77,6 +77,9 @@ def main():
 
     options = db.SaveLayoutOptions()
     options.write_context_info = False
+    # No time stamps, so that the same inputs give the same file, and a
+    # sign-off run of this GDS still names the file that a rebuild gives
+    options.gds2_write_timestamps = False
     layout.write(arguments.output, options)
     with open(arguments.boxes, "a") as channel:
         for box in boxes:
