@@ -1,29 +1,29 @@
 name,figure,value
 das_fiber,bench_fiber_channels_per_cycle,2
-das_fiber,cell_area_um2,724795
+das_fiber,cell_area_um2,731405
 das_fiber,core_area_um2,1.66756e+06
 das_fiber,die_area_um2,1.66884e+06
 das_fiber,excepted_endpoints,3306
 das_fiber,exceptions,12
-das_fiber,hold_slack_ns,0.121403
+das_fiber,hold_slack_ns,0.12051
 das_fiber,max_delays_ns,8
 das_fiber,period_ns,8
-das_fiber,power_mw,89.3458
-das_fiber,setup_slack_ns,0.516049
+das_fiber,power_mw,89.1927
+das_fiber,setup_slack_ns,0.467391
 das_fiber,synth_cells,35102
 das_fiber,timed_endpoints,28040
-das_fiber,wire_length_um,1.93059e+06
+das_fiber,wire_length_um,1.9414e+06
 das_top,bench_fiber_channels_per_cycle,2
-das_top,cell_area_um2,187473
+das_top,cell_area_um2,188785
 das_top,core_area_um2,7.71772e+06
 das_top,die_area_um2,7.76281e+06
 das_top,excepted_endpoints,1660
 das_top,exceptions,12
-das_top,hold_slack_ns,0.126097
+das_top,hold_slack_ns,0.138545
 das_top,max_delays_ns,48
 das_top,period_ns,8
-das_top,power_mw,383.881
-das_top,setup_slack_ns,0.792645
-das_top,synth_cells,4966
+das_top,power_mw,383.281
+das_top,setup_slack_ns,0.704408
+das_top,synth_cells,4970
 das_top,timed_endpoints,8378
-das_top,wire_length_um,1.61445e+06
+das_top,wire_length_um,1.60921e+06
