@@ -760,8 +760,14 @@ The items below were not checked or not measured.
 - Glitch power (section 4.4).
 - The kit's extra DRC rules at the top. They ran on the partition and
   passed (run record release_1_1, section 5), but the top's run did not
-  complete: parts of it were killed for memory while other runs shared the
-  machine, among them the part with the extra filler rules.
+  complete in two tries: three of the extra deck's six parts were killed
+  for memory, among them the part with the extra filler rules, once with
+  the machine to itself. The parts that completed found no marker.
+- Eight markers of the kit's ``M2.b`` rule that the top's run reports inside
+  the partitions (two places in each copy, on the Metal2 pad of a Via1 in
+  the bottom row) and the partition's own runs of the same geometry do not.
+  The sign-off command leaves them out as inside a black box; their cause
+  was not found (run record release_1_1, section 5).
 - The fill's effect on crosstalk. Its capacitance was bounded with the
   fill grounded (section 3), which does not bound the coupling between
   signals through floating fill.
@@ -775,10 +781,9 @@ The items below were not checked or not measured.
 - The partitions inside the top's ``drc`` and ``lvs`` checks, which take them
   as black boxes with the partition's own passing run.
 - Antennas on nets that cross a partition's edge, which the sign-off command
-  does not see. The kit's antenna deck, made stricter, found none in the top
-  GDS of release 1.0 (run record release_1_0, section 5), but that is the
-  project's own run, not a sign-off check, and it was not run again on
-  the layouts of release 1.1.
+  does not see. The kit's antenna deck, made stricter, found none in the
+  filled top GDS of release 1.1 (run record release_1_1, section 9), but
+  that is the project's own run, not a sign-off check.
 - Flat timing across both levels by the sign-off command, which times the
   partitions at the top by their Liberty views. The flat timing of section
   6.3 is the project's own (``make flat-timing``).
@@ -794,4 +799,8 @@ The items below were not checked or not measured.
 - The hand-off set itself is not committed. ``make handoff`` rebuilds it,
   manifest included, from the final databases of a build of the release
   commit, and the manifest of the release build is in the run record
-  release_1_1, section 6.
+  release_1_1, section 6. At the release commit the partition's GDS
+  carries the time of its build, so its checksum differs from build to
+  build; from the commit after it (run record release_1_1, section 9) every
+  build gives the same file, SHA-256 ``7e6394ac2422896d...``, with the same
+  geometry.

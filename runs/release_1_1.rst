@@ -35,9 +35,16 @@ G     184dcb8    ``make signoff`` in a fresh clone, twice                 16 of 
                                                                           then 17 of 17, 39 minutes
 H     184dcb8    ``signoff run signoff/das_fiber.toml --release -j 4``    SIGNOFF PASS, 29 checks, 19 minutes
 I     184dcb8    ``signoff run signoff/das_top.toml --release -j 4``      SIGNOFF PASS, 30 checks, 32 minutes
+J     checkout   ``signoff run signoff/das_top_extra.toml -j 4``, alone   no verdict on the extra rules: parts
+                                                                          killed for memory (section 5)
+K     5c18cf4    ``signoff run signoff/das_fiber.toml --record -j 4``     SIGNOFF PASS, 29 checks (section 9)
+L     5c18cf4    ``signoff run signoff/das_top.toml --record -j 4``       SIGNOFF PASS, 30 checks, 27 minutes
+M     5c18cf4    ``make signoff`` with its 15 other steps                 15 of 15 (section 9)
+N     5c18cf4    the kit's antenna deck, made stricter, on the top GDS    31 rule tables, no marker (section 9)
 ===== ========== ======================================================== ====================================
 
-Runs A to F were made in the working checkout. Runs C to F read the
+Runs A to F and J were made in the working checkout; runs K to N at the
+commit after the release (section 9). Runs C to F read the
 layouts of the release commit: the commits after C and D changed only the
 project's own checks' handling of the spares' open outputs, the bus plan
 and documents, none of them a layout input, and an edit of the fill
@@ -220,6 +227,69 @@ via rules still running, to free the machine for run G and the CI run of
 the release, so it gave no verdict. A clean run needs the machine to
 itself: the top's extra deck in four lanes holds about 35 GB.
 
+Run J ran the top's variant once more, whole, at ``-j 4``, with nothing
+else on the machine (00:15 to 02:44 on 23 December). It gave
+no verdict on the extra rules either:
+
+.. code-block:: text
+
+   ERROR drc          2 of 3 items passed, 9321 s
+           error run: klayout exited with -9: no output; see .../drc/extra4.log
+   SIGNOFF FAIL das_top (not signed off): 27 passed; failed: drc, lvs, levels, record; ...
+
+The kernel killed KLayout processes for memory at 01:01 (20.5 GB
+resident), 01:35 (12.8 GB) and 02:02 (12.2 GB), while the bench, mutant
+and gate-level simulations of the same run held another 6 GB. Three parts
+of the extra deck gave no output: the part that holds every extra rule the
+command does not split off (the filler widths and spaces among them), the
+LU.d1 part and the LU.c/LU.c1 part. These parts completed and reported no
+marker of the kit's rules:
+
+=========================================== ================ =============
+Part                                        Time             Markers
+=========================================== ================ =============
+main deck, front end (tiled)                2,194 s          0
+main deck, back end (tiled)                 2,192 s          0 counted [1]_
+main deck, wells                            479 s            0
+density                                     1,207 s          0
+extra, LU.a                                 4,025 s          0
+extra, LU.d                                 6,496 s          0
+extra, metal, via, slot and metal fill      2,387 s          0 (88 rules)
+=========================================== ================ =============
+
+.. [1] The back end's report holds 16,384 ``metal1_pin_Offgrid`` markers
+   (the report's limit), every one of them on one of the kit's SRAMs inside
+   the four partitions, which the command takes as black boxes judged by
+   their own run. The top's back end in the release configuration (the
+   whole run of ``make signoff`` in the checkout) reports none of them, so
+   they come from the extra-rules setting of the main deck; the partition's
+   run E, with the same setting, reported none, since there the SRAMs are
+   black boxes. That release-configuration run reports 8 ``M2.b`` markers
+   instead, at the same two places in each copy of the partition, on the
+   Metal2 pad of a Via1 in its bottom row (partition coordinates 4071.46,
+   2.375 and 4748.77, 5.98), which the partition's own runs, on the same
+   geometry, do not report. The command leaves them out as inside a black
+   box; their cause was not found.
+
+The ``lvs``, ``levels`` and ``record`` failures of run J have one cause,
+not in the layout: the partition's filled GDS had been written again after
+its last whole run in the checkout, and ``strap_fill.py`` wrote time stamps
+into it, so its checksum changed and the top's run found no run of the
+partition on that file (``lvs``: "nothing shows that this macro is clean";
+``levels``: "no run of its own has judged this GDS"). Without that run the
+partitions' power is left out of the top's total (26.51 mW against
+383.88 mW recorded), which failed ``record``. Section 9 gives the fix and
+the runs after it.
+
+The parts of the top's extra deck scale far beyond the die's area. Against
+the partition's run E (1.67 mm2) the top (7.76 mm2) took 22 times as long
+for LU.a, 12 times for LU.d and 8.5 times for the metal and via part. The
+part that was killed holds the rules that took the partition 2,077 s, the
+longest of run E; at the same ratios it needs 5 to 13 hours on one thread,
+above 20 GB. Run flat in one thread, it does not fit in a working session
+on this machine, so the kit's extra rules stay not judged at the top; the
+parts that did complete found no marker.
+
 The filler rules of the extra deck were run on the partition in run E and
 passed. At the top they were not run by the sign-off command; the top's
 fill uses the same script and values as the partition's.
@@ -367,15 +437,78 @@ steps (section 6).
 8. Not run
 ==========
 
-- The kit's extra DRC rules at the top, whose run did not complete
-  (section 5).
+- The kit's extra DRC rules at the top: two runs (F and J) did not
+  complete, and three of the extra deck's six parts never gave a result
+  there (section 5).
 - The top's ``drc`` and ``lvs`` with the partitions flattened in: they take
   ``das_fiber`` as a black box with its passing run.
 - Crosstalk delay with the fill floating. Section 4 bounds the capacitance
   only.
 - The partition's density windows, which the kit's deck does not judge at
   that level (section 3).
-- ``--record``: ``runs/signoff.csv`` still holds the figures of release
-  1.0, and every run here passed ``record`` against them.
-- Antennas across the partitions' edges with the kit's stricter deck, which
-  was run on release 1.0 only.
+- ``--record`` at the release commit: runs A to J passed ``record``
+  against the figures of release 1.0; runs K and L wrote the release's
+  figures after it (section 9).
+
+9. After the release
+====================
+
+Run J's ``levels`` and ``lvs`` failures (section 5) came from
+``flow/fiber/strap_fill.py``, which wrote GDS time stamps into the
+partition's filled GDS, so that every rebuild of that file changed its
+checksum and orphaned the partition's last sign-off run. Commit
+``5c18cf4`` writes it without them. Two rebuilds then gave the same file
+(MD5 ``1bb39faf...``), and KLayout's layout compare found it equal, in
+every cell and shape, to the file that a build of the release commit had
+written. The top's merged and filled GDS
+did not change (``06ddd598...``).
+
+Runs K to N were made at ``5c18cf4`` in the working checkout, one at a
+time except N, which ran beside K and L.
+
+Run K, ``signoff run signoff/das_fiber.toml --record -j 4``:
+
+.. code-block:: text
+
+   figures: ... power_mw=89.193 period_ns=8 setup_slack_ns=0.46739 hold_slack_ns=0.12051 ...
+   SIGNOFF PASS das_fiber: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Run L, ``signoff run signoff/das_top.toml --record -j 4``, 27 minutes,
+with ``levels`` and ``lvs`` reading run K:
+
+.. code-block:: text
+
+   PASS  lvs          10 of 10 items passed, 583 s
+   PASS  drc          3 of 3 items passed, 1627 s
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: ... power_mw=383.28 period_ns=8 setup_slack_ns=0.70441 hold_slack_ns=0.13855 ...
+   SIGNOFF PASS das_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Both wrote their figures to ``runs/signoff.csv`` in place of release
+1.0's; they equal the figures of runs C, D, H and I.
+
+Run M, ``make signoff`` with ``SIGNOFF_STEPS`` set to its other 15 steps
+(runs K and L were its two whole runs), passed 15 of 15, with the
+hand-off set rebuilt from the new partition GDS. The hand-off manifest
+changed only in that file's checksum:
+
+.. code-block:: text
+
+   das_fiber/das_fiber.gds        layout        -          70370832  7e6394ac2422896d
+   das_top/das_top.gds            layout        -         104529568  5fc911c9b4e71a58
+
+Run N ran the kit's antenna deck, made stricter as in run record
+release_1_0, section 5 (only a diode on the net itself counts; a copy of
+the deck outside the repository), on the filled top GDS with the
+partitions merged (``build/das_top/9_fill.gds``):
+
+.. code-block:: text
+
+   klayout -b -r strict.drc -rd input=9_fill.gds -rd topcell=das_top \
+       -rd report=antenna.lyrdb -rd threads=3
+   antenna.lyrdb: 31 categories, 0 items        (16 minutes)
+
+In the release configuration the main deck took 212 s for the back end
+and 110 s for the front end in run L, against 2,192 s and 2,194 s with the
+extra rules in run J: the extra-rules setting slows the main deck tenfold
+or more as well.

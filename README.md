@@ -21,7 +21,12 @@ build folder and an empty `HOME`, `make signoff` passed all 17 of its steps
 (on its second run: in the first, 16 of 17, the top's whole run was killed
 for memory by the other runs on the machine), `signoff run --release` gave
 SIGNOFF PASS at both levels, and CI passed 35 of 35. The run
-record is `runs/release_1_1.rst`. What is open is listed under Open items.
+record is `runs/release_1_1.rst`. The commit after it, `5c18cf4`, writes
+the partition's filled GDS without time stamps, so that every build gives
+the same file (same geometry as the release's); at that commit both levels
+gave SIGNOFF PASS again in whole runs that also wrote their figures to
+`runs/signoff.csv`, and the other 15 steps of `make signoff` passed (run
+record, section 9). What is open is listed under Open items.
 
 ## Targets and results
 
@@ -88,10 +93,19 @@ whose SIGNOFF PASS alone counts as signed off. `build/` is the build folder.
 - The kit's extra DRC rules, which the release configurations leave out
   over 10,000 cells, were run with `signoff/das_fiber_extra.toml` on the
   filled partition and passed (862 rules, no marker). The top's run with
-  `signoff/das_top_extra.toml` did not complete: three parts of the extra
-  deck and the front end of the main deck were killed for memory while
-  other runs shared the machine (run record `release_1_1`, section 5). The
+  `signoff/das_top_extra.toml` did not complete in two tries (runs F and J
+  of run record `release_1_1`, section 5). In run J, alone on the machine,
+  the kernel killed three of the extra deck's six parts for memory; the
+  parts that completed (the main deck, density, LU.a, LU.d, and the metal,
+  via, slot and metal-fill rules) found no marker. The part that holds the
+  remaining extra rules, the filler rules among them, runs flat in one
+  thread and is estimated at 5 to 13 hours above 20 GB at the top. The
   extra rules are not judged at the top.
+- At the top, the kit's deck reports 8 `M2.b` markers inside the partitions
+  (two places in each copy, on the Metal2 pad of a Via1 in the bottom row)
+  that the partition's own runs of the same geometry do not report. The
+  sign-off command leaves them out as inside a black box; their cause was
+  not found (run record `release_1_1`, section 5).
 - Fill is drawn into the GDS only, so the sign-off extraction does not see
   it. An extraction with every fill shape as ground wire bounds its cost:
   partition setup 0.462 to 0.328 ns, top 0.698 to 0.515 ns in the flow's
@@ -111,9 +125,9 @@ whose SIGNOFF PASS alone counts as signed off. `build/` is the build folder.
   views. Flat timing across both levels is the project's own
   (`make flat-timing`); its worst hold is 22 ps on `samples_3`.
 - Antennas on nets across a partition's edge are not seen by the sign-off
-  command. The kit's antenna deck, made stricter, found none in the top GDS
-  of release 1.0 (run record `release_1_0`, section 5); that project's own
-  run was not repeated on release 1.1.
+  command. The kit's antenna deck, made stricter, found none in the filled
+  top GDS of release 1.1 (31 rule tables, run record `release_1_1`,
+  section 9); that is the project's own run, not a sign-off check.
 - The top's static drop is measured with every TopMetal2 strap fed at both
   ends, the hookup the ASIC can make, but the analysis joins each
   partition's supply pins inside it, so the figure is optimistic. A hand
@@ -127,5 +141,5 @@ whose SIGNOFF PASS alone counts as signed off. `build/` is the build folder.
   in Bixbyite-DAS Verification, section 9.
 - No test patterns were generated and no fault coverage was measured; the
   chains were shifted in simulation (`make scan-sim`).
-- `runs/signoff.csv` still holds the figures of release 1.0; every run of
-  release 1.1 passed `record` against them.
+- `runs/signoff.csv` holds the figures of runs K and L at `5c18cf4`, which
+  equal those of release 1.1.
