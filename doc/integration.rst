@@ -763,11 +763,6 @@ The items below were not checked or not measured.
   complete in two tries: three of the extra deck's six parts were killed
   for memory, among them the part with the extra filler rules, once with
   the machine to itself. The parts that completed found no marker.
-- Eight markers of the kit's ``M2.b`` rule that the top's run reports inside
-  the partitions (two places in each copy, on the Metal2 pad of a Via1 in
-  the bottom row) and the partition's own runs of the same geometry do not.
-  The sign-off command leaves them out as inside a black box; their cause
-  was not found (run record release_1_1, section 5).
 - The fill's effect on crosstalk. Its capacitance was bounded with the
   fill grounded (section 3), which does not bound the coupling between
   signals through floating fill.

@@ -267,9 +267,14 @@ extra, metal, via, slot and metal fill      2,387 s          0 (88 rules)
    black boxes. That release-configuration run reports 8 ``M2.b`` markers
    instead, at the same two places in each copy of the partition, on the
    Metal2 pad of a Via1 in its bottom row (partition coordinates 4071.46,
-   2.375 and 4748.77, 5.98), which the partition's own runs, on the same
-   geometry, do not report. The command leaves them out as inside a black
-   box; their cause was not found.
+   2.375 and 4748.77, 5.98), which the partition's own runs do not report.
+   The command leaves them out as inside a black box. At the first place
+   the reduced copy of the partition in that run's ``drc/checked.gds``
+   draws the via's Metal2 pad 0.20 um high (y 2.42 to 2.62) where the
+   partition's GDS has 0.29 um (2.375 to 2.665), which leaves a 45 nm jog.
+   In the filled GDS the Metal2 at both places is the same in the partition
+   and in the top (KLayout XOR of a 4 um window: no difference), and a
+   merged-region check there finds no Metal2 space or notch under 0.21 um.
 
 The ``lvs``, ``levels`` and ``record`` failures of run J have one cause,
 not in the layout: the partition's filled GDS had been written again after

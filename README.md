@@ -101,11 +101,6 @@ whose SIGNOFF PASS alone counts as signed off. `build/` is the build folder.
   remaining extra rules, the filler rules among them, runs flat in one
   thread and is estimated at 5 to 13 hours above 20 GB at the top. The
   extra rules are not judged at the top.
-- At the top, the kit's deck reports 8 `M2.b` markers inside the partitions
-  (two places in each copy, on the Metal2 pad of a Via1 in the bottom row)
-  that the partition's own runs of the same geometry do not report. The
-  sign-off command leaves them out as inside a black box; their cause was
-  not found (run record `release_1_1`, section 5).
 - Fill is drawn into the GDS only, so the sign-off extraction does not see
   it. An extraction with every fill shape as ground wire bounds its cost:
   partition setup 0.462 to 0.328 ns, top 0.698 to 0.515 ns in the flow's
