@@ -760,9 +760,9 @@ The items below were not checked or not measured.
 - Glitch power (section 4.4).
 - The kit's extra DRC rules at the top. They ran on the partition and
   passed (run record release_1_1, section 5), but the top's run did not
-  complete in two tries: three of the extra deck's six parts were killed
-  for memory, among them the part with the extra filler rules, once with
-  the machine to itself. The parts that completed found no marker.
+  complete in two tries, once with the machine to itself: KLayout was
+  killed for memory, and three of the extra deck's six parts gave no
+  result, among them the part with the extra filler rules. The parts that completed found no marker.
 - The fill's effect on crosstalk. Its capacitance was bounded with the
   fill grounded (section 3), which does not bound the coupling between
   signals through floating fill.

@@ -88,15 +88,18 @@ whose SIGNOFF PASS alone counts as signed off. `build/` is the build folder.
 
 ## Open items
 
-`signoff/pending` lists no miss at either level, and no check has failed.
+`signoff/pending` lists no miss at either level, and no check of the
+release configurations has failed. The top's run with the kit's extra
+rules failed `drc`, since parts of its deck were killed for memory (first
+item below).
 
 - The kit's extra DRC rules, which the release configurations leave out
   over 10,000 cells, were run with `signoff/das_fiber_extra.toml` on the
   filled partition and passed (862 rules, no marker). The top's run with
   `signoff/das_top_extra.toml` did not complete in two tries (runs F and J
   of run record `release_1_1`, section 5). In run J, alone on the machine,
-  the kernel killed three of the extra deck's six parts for memory; the
-  parts that completed (the main deck, density, LU.a, LU.d, and the metal,
+  the kernel killed KLayout for memory, and three of the extra deck's six
+  parts gave no result; the parts that completed (the main deck, density, LU.a, LU.d, and the metal,
   via, slot and metal-fill rules) found no marker. The part that holds the
   remaining extra rules, the filler rules among them, runs flat in one
   thread and is estimated at 5 to 13 hours above 20 GB at the top. The
