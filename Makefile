@@ -16,6 +16,7 @@ include tools/flow.mk
 -include tools/budgets.mk
 -include tools/handoff.mk
 -include tools/sizes.mk
+-include tools/eco.mk
 
 clean: $(CLEAN_TARGETS)
 
@@ -27,16 +28,21 @@ ci:
 # Sign-off
 #------------------------------------------------------------------------------
 
-# Both levels to GDS, the sign-off command on each, then the floorplan and
-# netlist checks, flat timing, the bus plan, the partition budgets in their
-# four copies and the hand-off set with its read-back. Every step runs even
-# after a failure, and the summary lists them all.
+# Release 1.1 at both levels to GDS with the sign-off command on each, then
+# ECO 1 on its databases with the sign-off command on each of its levels,
+# and the project's own checks on the ECO's design: equivalence, scan
+# shift, reset, latencies, the bench flat, flat timing, the bus plan, the
+# partition budgets in their four copies, the metal-only comparison and the
+# hand-off set of release 1.2 with its read-back. Every step runs even after
+# a failure, and the summary lists them all.
 SIGNOFF_OUT   := build/netlist_checks/signoff
-SIGNOFF_STEPS := fiber-gds views-fiber top signoff-fiber signoff-top check-floorplan-fiber \
-                 check-floorplan-top equivalence-fiber equivalence-top scan-sim reset-sim latency-sim flat-timing \
-                 bus-plan port-budgets handoff handoff-readback
+SIGNOFF_STEPS := fiber-gds views-fiber top signoff-fiber signoff-top eco-fiber eco-top signoff-fiber-eco1 \
+                 signoff-top-eco1 check-floorplan-fiber check-floorplan-top eco-check-equivalence-fiber \
+                 eco-check-equivalence-top eco-check-scan-sim eco-check-reset-sim eco-check-latency-sim \
+                 eco-check-bench-flat eco-check-flat-timing eco-check-bus-plan eco-check-port-budgets \
+                 eco-metal-only handoff handoff-readback
 
-.PHONY: signoff-fiber signoff-top
+.PHONY: signoff-fiber signoff-top signoff-fiber-eco1 signoff-top-eco1
 
 # The top's levels check reads the partition's run where its configuration
 # names it
@@ -45,6 +51,12 @@ signoff-fiber:
 
 signoff-top:
 	signoff run signoff/das_top.toml --out $(SIGNOFF_OUT)/das_top
+
+signoff-fiber-eco1:
+	signoff run signoff/das_fiber_eco1.toml --out build/das_fiber_eco1/signoff
+
+signoff-top-eco1:
+	signoff run signoff/das_top_eco1.toml --out $(SIGNOFF_OUT)/das_top_eco1
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)

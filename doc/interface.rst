@@ -105,8 +105,12 @@ Address Name        Bits   Reset    Field
 0x04    FILTER      [3:0]  0x04     high-pass shift K (0 to 15)
 0x05    STATUS      [0]    0        SHORT_PULSE: a pulse start was ignored (read only)
 0x05    STATUS      [1]    0        BUSY: a transfer is pending or in flight (read only)
+0x05    STATUS      [2]    0        FRAME_ERROR: a frame not of 3 bytes passed (write 1 to clear)
 0x07    ID          [7:0]  0xD1     identifies a partition node (read only)
 ======= =========== ====== ======== ===============================================
+
+``FRAME_ERROR`` is new in release 1.2 (Specification, section 6.4). In
+release 1.1 bit 2 of ``STATUS`` reads 0 and ignores writes, at every node.
 
 3.2 Top node
 ------------
@@ -122,6 +126,7 @@ Address        Name           Bits   Reset    Field
 0x12 + 4N      REF_CTRL       [2:0]  0x0      W: the window has 2^W pairs
 0x12 + 4N      REF_CTRL       [7]    0        reference subtraction enabled
 0x05           STATUS         [1]    0        BUSY, as in a partition (read only)
+0x05           STATUS         [2]    0        FRAME_ERROR, as in a partition (write 1 to clear)
 0x07           ID             [7:0]  0xD0     identifies the top node (read only)
 ============== ============== ====== ======== ===========================================
 
@@ -129,7 +134,8 @@ Address        Name           Bits   Reset    Field
 ===============================
 
 The table gives the outcome wherever two requests can meet on one resource,
-address or time.
+address or time. Outcomes marked (1.2) hold from release 1.2, and release 1.1
+has none of them.
 
 =================================================== ==================================================================
 Case                                                Outcome
@@ -146,10 +152,18 @@ Two writes before the first transfer ends           the second starts a new tran
 Write and read of one register in one frame         impossible: a frame carries one command
 Ring frame during a ring reset                      dropped, not forwarded
 Ring reset ends in mid-frame                        the rest of that frame is ignored until the frame bit is low
-Frame of 1 or 2 bytes                               forwarded with the hop count decremented; no register changes
-Frame of more than 3 bytes                          forwarded; a write is not done; a read returns byte 2
+Frame of 1 or 2 bytes                               forwarded with the hop count decremented; no register changes; sets FRAME_ERROR at every node (1.2)
+Frame of more than 3 bytes                          forwarded; a write is not done; a read returns byte 2; sets FRAME_ERROR at every node (1.2)
 Frames without a low cycle between them             form one frame, handled as an over-long frame
-Hop count of 5 or more                              no node acts; the frame leaves with the count reduced by 5
+Hop count of 5 or more                              no node acts; the frame leaves with the count reduced by 5; one not of 3 bytes sets FRAME_ERROR at every node (1.2)
+Setting frame and clearing write (1.2)              never in one cycle; the one that ends last decides
+Write of STATUS with bit 2 low (1.2)                FRAME_ERROR unchanged
+Clearing write addressed to another node (1.2)      FRAME_ERROR of this node unchanged
+Ring reset alone (1.2)                              clears FRAME_ERROR
+Core reset alone (1.2)                              FRAME_ERROR unchanged
+Frame cut by a ring reset (1.2)                     sets no FRAME_ERROR; the reset clears it and the rest of the frame is ignored
+First frame after a ring reset (1.2)                handled as any frame; one not of 3 bytes sets FRAME_ERROR
+Scan shift (1.2)                                    FRAME_ERROR undefined until cleared or the ring is reset
 Write to a read-only or unmapped address            ignored
 Samples during a core reset                         ignored; ``res_valid`` is low
 Core reset during a transfer                        the core copy returns to reset values and a fresh copy is sent

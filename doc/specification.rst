@@ -395,6 +395,27 @@ configuration at the next ``res_pulse`` of each fiber).
 ``SHORT_PULSE`` is set in the core domain and reaches ``STATUS`` through a
 two-stage synchronizer.
 
+6.4 Frame error flag
+--------------------
+
+From release 1.2 every node, the four partition nodes and the top node, has
+a sticky flag ``FRAME_ERROR`` in bit 2 of its ``STATUS`` register (Interface,
+section 3). Release 1.1 has no such flag, and bit 2 of ``STATUS`` reads 0
+there. The flag is set when the node receives a frame whose length is not
+3 bytes, that is a frame of 1 or 2 bytes or of more than 3, which includes
+frames that run together without a low cycle. It is set at every node that
+the frame passes, whatever its hop count, in the first idle cycle after the
+frame.
+
+The flag is cleared by a write of 3 bytes to ``STATUS`` addressed to that
+node with data bit 2 set (write one to clear), and by a ring reset. A core
+reset leaves it as it is, and a write to ``STATUS`` with bit 2 clear changes
+nothing. A setting frame and a clearing write never act in the same cycle,
+because each acts in the first idle cycle after its own frame, so the one
+that ends last decides. A frame that a ring reset cuts sets nothing, because
+the reset clears the flag and the node ignores the rest of that frame. The
+flag is undefined after scan shift until it is cleared or the ring is reset.
+
 7. Clocks, resets and modes
 ===========================
 
@@ -449,6 +470,14 @@ the chains shift, the clock gates are held open by ``scan_en``, and the banks
 are disabled by ``test_mode``. Every flop is a scan flop. Each partition has
 one chain on ``clk`` and one on ``ring_clk``, and the top has one of each for
 its own flops (Interface, section 2).
+
+From release 1.2 the ``FRAME_ERROR`` flop of each node is the one exception.
+It was added on a spare flop after the chains were stitched, so it is on no
+chain. No scan pattern sees a fault at its input, and capture patterns that
+load address 0x05 into a node can see its state in bit 2 of the reply. Test
+of these flops is functional, over the ring: a frame of 2 bytes, a read of
+``STATUS`` (bit 2 high), a write of 0x04 to ``STATUS``, and a read (bit 2
+low), at each node.
 
 With ``test_mode`` high and ``scan_en`` low the design runs as in function
 mode, with two differences. Every reset synchronizer is bypassed, so a domain

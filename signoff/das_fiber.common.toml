@@ -1,13 +1,8 @@
-# das_fiber.common.toml: partition sign-off, all but the decks
+# das_fiber.common.toml: partition sign-off, all but design, build and decks
 include = "signoff/das_fiber.limits.toml"
-design = "designs/das_fiber.json"
 
 # Time-outs stretched for the decks on a layout of this size
 patience = 3
-
-# The flow's build folder, which -D build=FOLDER moves for a trial layout.
-[vars]
-build = "build/das_fiber"
 
 [files]
 synth = "$build/synth/das_fiber.v"

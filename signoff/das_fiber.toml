@@ -1,5 +1,10 @@
 # das_fiber: sign-off of the fiber partition as the layout flow builds it.
 include = "signoff/das_fiber.common.toml"
+design = "designs/das_fiber.json"
+
+# The flow's build folder, which -D build=FOLDER moves for a trial layout.
+[vars]
+build = "build/das_fiber"
 
 # The kit's density rules judge the filled GDS. Its extra rules are left out
 # as at a release, because they run on one core for over an hour here;

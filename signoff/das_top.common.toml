@@ -1,14 +1,8 @@
-# das_top.common.toml: top sign-off, all but the decks
+# das_top.common.toml: top sign-off, all but design, builds and decks
 include = "signoff/das_top.limits.toml"
-design = "design.json"
 
 # The flat layout holds four partitions of about 40,000 cells each.
 patience = 3
-
-# The flow's build folders, which -D moves for a trial layout.
-[vars]
-build = "build/das_top"
-fiber_views = "build/das_fiber/views"
 
 [files]
 synth = "$build/synth/das_top.v"
@@ -24,7 +18,7 @@ name = "das_fiber"
 lef = "$fiber_views/das_fiber.lef"
 gds = "$fiber_views/das_fiber.gds"
 lib = { slow = "$fiber_views/das_fiber_slow.lib", typical = "$fiber_views/das_fiber_typ.lib", fast = "$fiber_views/das_fiber_fast.lib" }
-report = "build/das_fiber/signoff/report.json"
+report = "$fiber_report"
 
 [[mode]]
 name = "func"

@@ -1,5 +1,13 @@
 # das_top: sign-off of the assembled block as the layout flow builds it.
 include = "signoff/das_top.common.toml"
+design = "design.json"
+
+# The flow's build folders, which -D moves for a trial layout, and the
+# partition's own whole run, which the levels check reads.
+[vars]
+build = "build/das_top"
+fiber_views = "build/das_fiber/views"
+fiber_report = "build/das_fiber/signoff/report.json"
 
 # The kit's density rules judge the filled GDS, partitions and all. Its
 # extra rules are left out as at a release, because they run on one core
