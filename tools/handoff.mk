@@ -13,11 +13,15 @@ HANDOFF_LAYPNR  := laypnr -threads $(HANDOFF_THREADS) -no_splash -exit
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift
 
-# Signed-off databases of both levels, only ever read here
-HANDOFF_TOP_FINAL   := build/das_top/8_final
-HANDOFF_FIBER_FINAL := build/das_fiber/12_final
-HANDOFF_FIBER_VIEWS := build/das_fiber/views
-HANDOFF_BUDGETS     := build/budgets
+# Signed-off databases of both levels, only ever read here. The set is
+# release 1.2's, from the ECO's builds (tools/eco.mk).
+HANDOFF_TOP_FINAL   := build/das_top_eco1/8_final
+HANDOFF_TOP_GDS     := build/das_top_eco1/9_fill.gds
+HANDOFF_FIBER_FINAL := build/das_fiber_eco1/12_final
+HANDOFF_FIBER_VIEWS := build/das_fiber_eco1/views
+HANDOFF_BUDGETS     := build/budgets_eco1
+HANDOFF_BUDGET_VARS := BUDGET_BUILD=$(HANDOFF_BUDGETS) BUDGET_TOP_FINAL=$(HANDOFF_TOP_FINAL) \
+                       BUDGET_FIBER_VIEWS=$(HANDOFF_FIBER_VIEWS)
 
 .PHONY: handoff handoff-budgets-rule handoff-readback handoff-readback-fails handoff-abstract-fails \
         handoff-sdc-fails handoff-manifest-fails clean-handoff FORCE
@@ -36,7 +40,7 @@ define handoff_stamp
 $(HANDOFF_STAMPS)/$(1).sha: FORCE $(4)
 	@mkdir -p $$(@D)
 	@sha256sum $(2) $(4) > $$@.new || { rm -f $$@.new; \
-	    echo "handoff: an input of $(1) is missing, and the hand-off builds no layout (make top-gds views-fiber)"; exit 1; }
+	    echo "handoff: an input of $(1) is missing, and the hand-off builds no layout (make eco-top)"; exit 1; }
 	@echo '$(3)' >> $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
 endef
@@ -150,7 +154,7 @@ $(foreach level,das_top das_fiber,$(foreach mode,$(HANDOFF_MODES),$(eval $(call 
 # Copies of the final views
 #------------------------------------------------------------------------------
 
-$(eval $(call handoff_copy,$(HANDOFF_TOP)/das_top.gds,build/das_top/9_fill.gds))
+$(eval $(call handoff_copy,$(HANDOFF_TOP)/das_top.gds,$(HANDOFF_TOP_GDS)))
 $(eval $(call handoff_copy,$(HANDOFF_TOP)/das_top.v,$(HANDOFF_TOP_FINAL).v))
 $(foreach corner,$(HANDOFF_CORNERS), \
     $(eval $(call handoff_copy,$(HANDOFF_TOP)/das_top_$(corner).spef,$(HANDOFF_TOP_FINAL).$(corner).spef)))
@@ -181,7 +185,8 @@ handoff-budgets-rule:
 
 HANDOFF_BUDGET_FILES := $(HANDOFF)/port_budgets.tsv $(HANDOFF)/port_budgets.rst
 
-$(HANDOFF_BUDGET_FILES): handoff-budgets-rule port-budgets
+$(HANDOFF_BUDGET_FILES): handoff-budgets-rule
+	@$(MAKE) --no-print-directory $(HANDOFF_BUDGET_VARS) port-budgets
 	@mkdir -p $(@D)
 	@test -s $(HANDOFF_BUDGETS)/$(@F) || { echo "handoff: port-budgets wrote no $(HANDOFF_BUDGETS)/$(@F)"; exit 1; }
 	@cmp -s $(HANDOFF_BUDGETS)/$(@F) $@ || { cp $(HANDOFF_BUDGETS)/$(@F) $@ && echo "handoff: $@ from $(HANDOFF_BUDGETS)/$(@F)"; }

@@ -156,3 +156,26 @@ latency-sim-fails:
 	@cat $(SIM_BUILD)/latency_bypass/result.log
 	@grep -q "^FAIL raw_in to raw_out" $(SIM_BUILD)/latency_bypass/result.log
 	@echo "latency-sim-fails: the short raw path was found, as it must be"
+
+#------------------------------------------------------------------------------
+# Bench on the flat netlists
+#------------------------------------------------------------------------------
+
+# The bench's own ring and test-mode tests run on the final netlists of both
+# levels together, every partition as its routed netlist. BENCH_FLAT_SOURCES
+# names the copy whose bench is run, and BENCH_FLAT_TESTS its tests.
+BENCH_FLAT_SOURCES ?= .
+BENCH_FLAT_TESTS   ?= ring,test_mode
+BENCH_FLAT         := $(SIM_BUILD)/bench_flat
+
+bench-flat:
+	$(call sim_present,$(SIM_TOP_final) $(SIM_PARTITION_final) $(BENCH_FLAT_SOURCES)/tb/das_top_tb.sv)
+	@rm -rf $(BENCH_FLAT) && mkdir -p $(BENCH_FLAT)
+	printf '%s\n' $(abspath $(SIM_CELLS) $(SIM_TOP_final) $(SIM_PARTITION_final) \
+	    $(BENCH_FLAT_SOURCES)/tb/das_top_tb.sv) > $(BENCH_FLAT)/files.f
+	ln -s $(abspath tests) $(BENCH_FLAT)/tests
+	cd $(BENCH_FLAT) && poppy sim -f files.f --top das_top_tb -nospecify --threads $(SIM_THREADS) --seed 1 \
+	    +test=$(BENCH_FLAT_TESTS) > run.log 2>&1; echo $$? > exit
+	@grep "^test \|^ring frames\|^BENCH" $(BENCH_FLAT)/run.log
+	@test "$$(cat $(BENCH_FLAT)/exit)" = 0 && grep -q "^BENCH PASS" $(BENCH_FLAT)/run.log \
+	    || { tail -20 $(BENCH_FLAT)/run.log; echo "bench-flat: the bench failed on the flat netlists"; exit 1; }
