@@ -24,8 +24,8 @@ ECO_TOP_VARS   := $(ECO_FIBER_VARS) FIBER_VIEWS=$(ECO_FIBER)/views TOP_BUILD=$(E
 ECO_CHECK_VARS := $(ECO_TOP_VARS) SIM_BUILD=build/netlist_checks/$(ECO) \
                   EQ_ROOT=$(realpath build)/netlist_checks/$(ECO)
 
-.PHONY: eco-src eco-fiber eco-top eco-route eco-views-fiber eco-synth-fiber eco-synth-top \
-        eco-equivalence-fiber eco-equivalence-top eco-metal-only eco-metal-only-fails
+.PHONY: eco-src eco-fiber eco-top eco-route eco-route-fiber eco-route-top eco-synth-fiber eco-synth-top eco-timing-top \
+        eco-metal-only eco-metal-only-fiber eco-metal-only-top eco-metal-only-fails
 
 #------------------------------------------------------------------------------
 # Patched copy
@@ -62,7 +62,7 @@ eco-route-top: top-gds eco-fiber
 	$(MAKE) --no-print-directory $(ECO_TOP_VARS) $(ECO_TOP)/8_final.odb
 
 eco-top: top-gds eco-synth-top
-	$(MAKE) --no-print-directory $(ECO_TOP_VARS) top-gds
+	$(MAKE) --no-print-directory $(ECO_TOP_VARS) top-gds eco-timing-top
 
 eco-route: eco-route-fiber eco-route-top
 
@@ -107,6 +107,18 @@ $(TOP_BUILD)/eco_terms.tsv: $(TOP_STAMPS)/eco_terms.sha
 
 $(eval $(call top_stage,8_final,$(TOP_ECO),$(ECO_TOP_START)/8_final.odb,$(TOP_SHARED)/parasitics.tcl $(TOP_SHARED)/eco.tcl $(TOP_BUILD)/eco_terms.tsv))
 
+# Worst slacks of the changed top at both corners, as the detailed route
+# stage reports them
+$(eval $(call top_stamp,eco_timing,$(TOP_FLOW)/timing.tcl $(TOP_COMMON) $(TOP_FINAL).odb,timing))
+
+$(TOP_BUILD)/logs/timing.log: $(TOP_STAMPS)/eco_timing.sha
+	FLOW_INPUT=$(TOP_FINAL).odb FLOW_OUTPUT=$(TOP_BUILD)/reports/8_final_timing $(TOP_ENV) \
+	    $(TOP_LAYPNR) $(TOP_FLOW)/timing.tcl > $@.part 2>&1 || { tail -30 $@.part; exit 1; }
+	mv $@.part $@
+	@grep "^worst slack" $@
+
+eco-timing-top: $(TOP_BUILD)/logs/timing.log
+
 $(eval $(call top_stamp,fill,flow/common/eco_fill.py flow/common/fill.py scripts/density_table.py $(ECO_TOP_START)/8_final.gds $(ECO_TOP_START)/9_fill.boxes.txt $(TOP_FINAL).gds,fill))
 
 $(TOP_FILLED).gds: $(TOP_STAMPS)/fill.sha
@@ -131,3 +143,35 @@ ECO_STEP_VARS := $(ECO_CHECK_VARS) FLAT_BUILD=build/flat_$(ECO) BUDGET_BUILD=bui
 
 eco-check-%:
 	$(MAKE) --no-print-directory $(ECO_STEP_VARS) $*
+
+#------------------------------------------------------------------------------
+# Metal-only comparison of the filled GDS
+#------------------------------------------------------------------------------
+
+# Only Metal1 to Metal4 and Via1 to Via3 may differ from the release. The
+# release's GDS is no prerequisite, so that no release file is rebuilt here.
+METAL_ONLY  := $${PYTHON_EXE:-python3} scripts/gds_metal_only.py
+ECO_PLANTED := build/$(ECO)/metal_only_planted
+
+eco-metal-only-fiber:
+	$(METAL_ONLY) $(ECO_FIBER_START)/13_fill.gds $(ECO_FIBER)/13_fill.gds
+
+eco-metal-only-top:
+	$(METAL_ONLY) $(ECO_TOP_START)/9_fill.gds $(ECO_TOP)/9_fill.gds
+
+eco-metal-only: eco-metal-only-fiber eco-metal-only-top
+
+# The check must refuse a copy of the partition with a box added on Metal5
+# and one on Activ, and name both layers. Any other exit fails here.
+eco-metal-only-fails:
+	@test -s $(ECO_FIBER_START)/13_fill.gds
+	@mkdir -p $(ECO_PLANTED)
+	$${PYTHON_EXE:-python3} tests/cases/gds_add_shape.py $(ECO_FIBER_START)/13_fill.gds $(ECO_PLANTED)/13_fill.gds
+	@$(METAL_ONLY) $(ECO_FIBER_START)/13_fill.gds $(ECO_PLANTED)/13_fill.gds > $(ECO_PLANTED)/check.log; \
+	status=$$?; verdict=$$(grep '^gds_metal_only: FAIL' $(ECO_PLANTED)/check.log); \
+	if [ $$status -eq 1 ] && echo "$$verdict" | grep -q ' 1/0 Activ' && echo "$$verdict" | grep -q ' 67/0 Metal5'; then \
+	    echo "eco-metal-only-fails: the planted copy was refused on Activ and Metal5, as it must be"; \
+	else \
+	    cat $(ECO_PLANTED)/check.log; \
+	    echo "eco-metal-only-fails: exit $$status, the planted copy was not refused on both layers"; exit 1; \
+	fi
