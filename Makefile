@@ -69,3 +69,32 @@ signoff:
 	done
 	@echo "$$(grep -c '^PASS' $(SIGNOFF_OUT)/summary.txt) passed, $$(grep -c '^FAIL' $(SIGNOFF_OUT)/summary.txt) failed"
 	@! grep -q '^FAIL' $(SIGNOFF_OUT)/summary.txt
+
+#------------------------------------------------------------------------------
+# The kit's extra DRC rules, standing in for the top's sign-off variant
+#------------------------------------------------------------------------------
+
+# The kit's own runner, hierarchical and split over processes, on release
+# 1.2's filled GDS. The top takes hours, so it runs outside make signoff.
+DRC_EXTRA_DIR       := build/drc_extra
+DRC_EXTRA_PROCESSES := 4
+
+.PHONY: drc-extra-fiber drc-extra-top drc-extra-fails
+
+drc-extra-fiber:
+	rm -rf $(DRC_EXTRA_DIR)/das_fiber
+	scripts/drc_extra.sh build/das_fiber_eco1/13_fill.gds das_fiber $(DRC_EXTRA_DIR)/das_fiber $(DRC_EXTRA_PROCESSES)
+	python3 scripts/drc_extra_summary.py $(DRC_EXTRA_DIR)/das_fiber
+
+drc-extra-top:
+	rm -rf $(DRC_EXTRA_DIR)/das_top
+	scripts/drc_extra.sh build/das_top_eco1/9_fill.gds das_top $(DRC_EXTRA_DIR)/das_top $(DRC_EXTRA_PROCESSES)
+	python3 scripts/drc_extra_summary.py $(DRC_EXTRA_DIR)/das_top
+
+# The summary must refuse a run with one marker outside the SRAMs.
+drc-extra-fails:
+	@mkdir -p $(DRC_EXTRA_DIR)
+	@if python3 scripts/drc_extra_summary.py tests/cases/drc_extra_bad > $(DRC_EXTRA_DIR)/bad.log 2>&1; then \
+	    cat $(DRC_EXTRA_DIR)/bad.log; echo "drc-extra-fails: the planted marker passed"; exit 1; fi
+	@grep "FAIL" $(DRC_EXTRA_DIR)/bad.log
+	@echo "drc-extra-fails: the marker outside the SRAMs was refused, as it must be"

@@ -129,3 +129,70 @@ and the run records in ``runs/``.
        modulo 16 turns, so an overflow causes no step (Specification, 3.5).
      - Model tests (a channel at rest after priming, a quarter turn of drift
        for over 1,024 pulses); run ``priming``.
+
+2. Release 1.2
+==============
+
+The plan of ECO 1, the ``FRAME_ERROR`` flag made on spare cells of release
+1.1, was read once by a reviewer who had no part in it. The table lists its
+findings in the same form. Run records are named by title.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ``[frozen] layers`` names the layers that must not change. Listing
+       the changed layers instead fails the first ECO wire on Metal2, and
+       the partition's failure then fails the top's ``levels``.
+     - serious
+     - Both ECO configurations list Via4, Metal5, TopVia1, TopMetal1,
+       TopVia2 and TopMetal2, and keep ports, placement, base layers, pins,
+       pin order and outline.
+     - ``frozen`` in both ECO runs (Run Record Release 1.2).
+   * - E2
+     - The spare flop's clock must join a ``ring_clk`` leaf with at most
+       seven sinks. The partition's ring tree had 93 sinks on 12 leaves under
+       the fanout limit of 8, and a ninth sink fails ``electrical`` in every
+       mode and corner, which a metal-only change can't repair.
+     - serious
+     - The ECO stage takes the clock and reset nets of the ring node's own
+       registers that can take one more load, nearest the node's output
+       register, and the spare flop nearest that leaf. It reports the
+       leaf's loads.
+     - ``electrical`` and ``slack`` in both ECO runs; leaf loads and the
+       flop's hold slack in the run record.
+   * - E3
+     - The logic is about 14 two-input cells a node, so a node takes about
+       three clusters, at the top some beyond 260 um.
+     - minor
+     - Terms that the netlist already holds are found by function and used
+       (the partition's STATUS decode and register write, parts of the top's
+       decode), so the partition takes two clusters and the top three, the
+       farthest cell 485 um from the node at 40 ns.
+     - Run record: spares used, distances and clusters left.
+   * - E4
+     - The new flop is on no scan chain. A fault at its input is seen by no
+       scan pattern, and its state shows in capture patterns that load
+       address 0x05.
+     - serious
+     - The exception is stated (Specification, 7.3), with a functional ring
+       pattern for production test: a frame of 2 bytes, a read, a clear and
+       a read at each node.
+     - Scan shift simulation with the new flops listed as unscanned; bench
+       test ``frame_error``.
+   * - E5
+     - An unconstrained incremental route detours onto Metal5 near the bank
+       strip and fails ``layer/Metal5``.
+     - serious
+     - The touched nets are routed on Metal2 to Metal4 only. The router
+       also moved an untouched bus's Via4 at the top to make way, so every
+       other net with wire above Metal4 near a used spare is held fixed for
+       the route.
+     - ``frozen`` layer items and the metal-only comparison of the filled
+       GDS at both levels.

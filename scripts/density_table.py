@@ -4,7 +4,6 @@
 # =============================================================================
 
 import argparse
-import fnmatch
 import math
 import sys
 
@@ -157,59 +156,15 @@ def table(result):
 
 
 # -----------------------------------------------------------------------------
-# Density inside instances
-# -----------------------------------------------------------------------------
-
-def outline_of(cell):
-    layout = cell.layout()
-    for layer, datatype in PR_BOUNDARY:
-        index = layout.find_layer(layer, datatype)
-        if index is not None and not cell.bbox(index).empty():
-            return cell.bbox(index)
-    return cell.bbox()
-
-
-def inside_check(layout, top, cell_name, name, minimum):
-    """Density of one layer inside the outline of each instance of a cell,
-    the whole hierarchy flattened. Returns the report lines and whether all
-    instances reach the minimum."""
-    included, subtracted = LAYERS[name]
-    lines, passed = [], True
-    instances = [instance for instance in top.each_inst() if fnmatch.fnmatchcase(instance.cell.name, cell_name)]
-    if not instances:
-        return [f"FAIL no instance of {cell_name} in {top.name}"], False
-    for instance in sorted(instances, key=lambda item: (item.trans.disp.y, item.trans.disp.x)):
-        outline = outline_of(instance.cell).transformed(instance.cplx_trans)
-        material = db.Region()
-        removed = db.Region()
-        for pairs, target in ((included, material), (subtracted, removed)):
-            for layer, datatype in pairs:
-                index = layout.find_layer(layer, datatype)
-                if index is not None:
-                    target.insert(db.Region(top.begin_shapes_rec_touching(index, outline)))
-        covered = ((material - removed) & db.Region(outline)).area()
-        density = 100.0 * covered / outline.area()
-        label = instance.property(1) or f"at ({instance.dcplx_trans.disp.x:g}, {instance.dcplx_trans.disp.y:g})"
-        verdict = "PASS" if density >= minimum else "FAIL"
-        passed = passed and density >= minimum
-        lines.append(f"{verdict} {cell_name} {label} {name} {density:.2f}% (minimum {minimum:g}%)")
-    return lines, passed
-
-
-# -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description="Prints layer densities of a GDS as a reStructuredText table, "
-                                                 "or checks one layer inside the instances of a cell.")
+    parser = argparse.ArgumentParser(description="Prints layer densities of a GDS as a reStructuredText table.")
     parser.add_argument("gds")
     parser.add_argument("--top", help="top cell (default: the only top cell)")
     parser.add_argument("--layers", default=",".join(LAYERS), help="comma-separated layer names")
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--inside", help="cell whose instances in the top cell are checked")
-    parser.add_argument("--layer", help="layer checked inside the instances")
-    parser.add_argument("--min", type=float, help="lowest density inside an instance in percent")
     arguments = parser.parse_args()
 
     layout = db.Layout()
@@ -222,13 +177,6 @@ def main():
         top = layout.top_cells()[0]
     else:
         sys.exit(f"density_table: {arguments.gds} has several top cells, give --top")
-
-    if arguments.inside:
-        if arguments.layer not in LAYERS or arguments.min is None:
-            sys.exit("density_table: --inside needs --layer (one of " + ", ".join(LAYERS) + ") and --min")
-        lines, passed = inside_check(layout, top, arguments.inside, arguments.layer, arguments.min)
-        print("\n".join(lines))
-        sys.exit(0 if passed else 1)
 
     names = [name.strip() for name in arguments.layers.split(",") if name.strip()]
     unknown = [name for name in names if name not in LAYERS]

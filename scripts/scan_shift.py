@@ -401,6 +401,18 @@ def all_flops(netlist, top, prefix=""):
     return found
 
 
+def flop_clocks(netlist, top, prefix=""):
+    """The net on the clock pin of every flop, by flop."""
+    found = {}
+    for item in netlist.modules[top].instances:
+        if item.cell in netlist.modules:
+            found.update(flop_clocks(netlist, item.cell, prefix + item.name + "/"))
+        elif SCAN_FLOP.match(item.cell) or PLAIN_FLOP.match(item.cell):
+            net = item.pins.get("CLK", "")
+            found[prefix + item.name] = ",".join(net) if isinstance(net, list) else str(net)
+    return found
+
+
 # -----------------------------------------------------------------------------
 # Shift testbench
 # -----------------------------------------------------------------------------
@@ -539,6 +551,12 @@ def main():
     print("flops %d, scan flops %d, on chains %d, plain %d, spare %d" % (
         len(flops), len(flops) - len(plain_flops) - len(spare_flops), len(on_chain), len(plain_flops),
         len(spare_flops)))
+    # A spare that a metal-only change has put into use runs on a clock of
+    # the design, off every chain, and is listed here by name.
+    clocks = flop_clocks(netlist, args.top)
+    for name in spare_flops:
+        if "spare_" not in clocks.get(name, "spare_"):
+            print("unscanned %s, a spare in use on %s" % (name, clocks[name]))
     chained_spares = [name for name in spare_flops if name in on_chain]
     if chained_spares:
         failures.append("%d spare flops on a chain, first %s" % (len(chained_spares), chained_spares[0]))

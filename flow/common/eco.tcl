@@ -347,6 +347,21 @@ proc eco_tie_high {inst} {
 # Antenna faults are cured with metal alone, because a diode is a new cell.
 proc eco_route {output {reach 20.0}} {
     global eco_touched eco_route_layers eco_used eco_layers
+
+    # A tie that lost all its loads leaves its output open, as on an unused
+    # spare, so that no net is left without parasitics.
+    foreach name [dict keys $eco_touched] {
+        set net [dict get $eco_touched $name]
+        if {[regexp {^spare_[0-9]+_tie_[0-9]+_net$} $name] && [eco_loads $net] == 0} {
+            dict unset eco_touched $name
+            foreach iterm [$net getITerms] {
+                [$iterm getInst] setDoNotTouch 0
+            }
+            $net setDoNotTouch 0
+            odb::dbNet_destroy $net
+            puts "eco: tie net $name has no load left and is removed"
+        }
+    }
     set nets {}
     foreach net [dict values $eco_touched] {
         lappend nets [get_nets [$net getName]]
@@ -401,6 +416,18 @@ proc eco_route {output {reach 20.0}} {
 #------------------------------------------------------------------------------
 # Report
 #------------------------------------------------------------------------------
+
+# Both checks at the new flop's input, at the stage's one corner. The
+# design's own slacks come from the level's timing runs on every corner.
+proc eco_report_timing {flag rc_rules} {
+    extract_parasitics -ext_model_file $rc_rules
+    set input [get_pins -of_objects [get_cells [$flag getName]] -filter "direction == input && name == D"]
+    foreach kind {max min} {
+        report_checks -path_delay $kind -to $input -format end
+        puts [format "eco: %s slack at %s/D %.3f ns" $kind [$flag getName] \
+                  [get_property [lindex [find_timing_paths -path_delay $kind -to $input] 0] slack]]
+    }
+}
 
 proc eco_report {file} {
     global eco_used eco_touched

@@ -110,3 +110,6 @@ write_abstract_lef -bloat_occupied_layers $stage_output.lef
 write_corner_spefs $stage_output $rc_rules [array get capacitance_scale]
 write_gds -tech $layer_tech -cells [list $cell_gds $sram_gds] \
           -allow_empty {^RM_IHPSG13_1P_BITKIT_} $stage_output.gds
+
+# Slack after the change
+eco_report_timing $flag $rc_rules

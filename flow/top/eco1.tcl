@@ -109,3 +109,6 @@ puts "eco: $wiring_faults wiring faults, $antenna_faults antenna violations"
 save_stage
 write_verilog -remove_cells [concat $decap_cells $filler_cells] $stage_output.v
 write_corner_spefs $stage_output $rc_rules [array get capacitance_scale]
+
+# Slack after the change
+eco_report_timing $flag $rc_rules
