@@ -82,6 +82,19 @@ holds 10,186 placed cells, 1,419 of them scan flops, 449 antenna diodes
 and 140 spare and tie cells, with 188,780 um2 of cell area (run record
 release_1_1).
 
+1.1 Release 1.2
+---------------
+
+Release 1.2 adds one function to release 1.1: a sticky ``FRAME_ERROR`` flag
+in bit 2 of ``STATUS`` at every ring node, the four partition nodes and the
+top node (Interface, section 3, and Specification, section 6.4). Software
+that tests ``STATUS`` for zero must mask bit 2. The change was made in
+metal on the spare cells of release 1.1, so only Metal1 to Metal4 and Via1
+to Via3 differ, at both levels. Every base layer, Via4 to TopMetal2, the
+pins, the outline and the partition's abstract are those of release 1.1,
+and so are the power hookup and every port budget. The flag's flop is on
+no scan chain (section 7).
+
 2. Pins
 =======
 
@@ -542,6 +555,14 @@ N is the fiber, 0 to 3. Chains 8 and 9 cross the die on lanes 1 and 2. Both
 clocks shift at 25 MHz, so a full load of the longest chain takes 6,006
 cycles of 40 ns, 240.24 us. The shift simulation ran both clocks in phase.
 
+From release 1.2 the ``FRAME_ERROR`` flop of each of the five ring nodes
+(``spare_08_dfrbp_0`` in the top, ``spare_00_dfrbp_0`` in each partition)
+is on no chain. Its input is tested functionally over the ring: a frame of
+2 bytes, a read of ``STATUS`` with bit 2 high, a write of 0x04 to
+``STATUS`` and a read with bit 2 low, at each node (Specification, section
+7.3). Patterns that capture a read of ``STATUS`` must mask bit 2 of the
+reply, which the flag sets while scan leaves it undefined.
+
 In shift mode ``scan_en`` and ``test_mode`` are both high and both resets
 are released. ``scan_en`` selects the scan path and holds every clock gate
 open. ``test_mode`` disables the banks and takes both resets past their
@@ -741,10 +762,38 @@ spares (Fiber Partition Layout, section 11, and Top-Level Floorplan,
 section 10).
 
 A metal-only change disconnects a spare's inputs from their tie net, wires
-them and its output to the logic in Metal1 to Metal5, and leaves the base
+them and its output to the logic in Metal1 to Metal4, and leaves the base
 layers untouched. The spare flop needs its clock joined to a leaf of the
 tree. The changed block must then pass the sign-off command again, with a
 ``[frozen]`` start of the released database that keeps the base layers.
+
+Release 1.2 (ECO 1) used the cells in the table below in each partition and
+in the top's east column. A cluster keeps its name, so ``spare_00`` is the
+same cluster in all four partitions.
+
+=========== ===================================================== ============================================
+Level       Cells used                                            Tie nets removed, all loads gone
+=========== ===================================================== ============================================
+das_fiber   cluster 00: dfrbp 0, xor2 0, nor2 0 and 1, nand2 0    spare_00_tie_0, _2 and _3 nets
+            and 1, inv 1, mux2 0; cluster 01: nand2 0, nor2 1,
+            mux2 0 (11 cells)
+das_top     cluster 08: dfrbp 0, xor2 0, nor2 0 and 1, nand2 0    spare_07_tie_0, spare_08_tie_0, _2 and _3
+            and 1, mux2 0; cluster 07: nor2 0 and 1, nand2 0      nets
+            and 1, mux2 0; cluster 09: nor2 0 and 1 (14 cells)
+=========== ===================================================== ============================================
+
+The table gives the spares left after release 1.2, by cell.
+
+=========== ======= ======= ===== ====== ====== ===== =======
+Level       nand2   nor2    inv   mux2   xor2   buf   dfrbp
+=========== ======= ======= ===== ====== ====== ===== =======
+das_fiber   83      83      85    41     42     43    42
+das_top     16      14      20    8      9      10    9
+=========== ======= ======= ===== ====== ====== ===== =======
+
+Clusters 00 and 01 of each partition and clusters 07, 08 and 09 of the top
+are partly used. A further change near the ring nodes finds its nearest
+complete clusters farther away.
 
 11. Open Items
 ==============

@@ -150,7 +150,9 @@ stimulus.hex    one line per cycle, 59 hex digits: bits 58N+57 to 58N hold
                 {``smpN_valid``, ``smpN_pulse``, ``smpN_iq``}, bit 232 holds
                 ``rst_n`` low, bit 233 ``ring_rst_n`` low
 ring.txt        ``LINE HOP ADDRESS DATA KIND`` (LINE decimal, the rest hex,
-                KIND ``w`` or ``r``): the frame starts at the first
+                KIND ``w`` or ``r``, and from release 1.2 ``f`` for a frame
+                that is not of 3 bytes, which only the patched model takes
+                and which no case holds): the frame starts at the first
                 ``ring_clk`` edge after line LINE, and for a read DATA is the
                 byte expected in byte 2 at ``ring_out``
 expect_fN.txt   ``PULSE PHASE LINE`` for each result beat of fiber N: PHASE

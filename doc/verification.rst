@@ -337,6 +337,35 @@ twelfth run with both own tests 243 us. In the sign-off bench check
 (``signoff run signoff/das_top.toml --only bench``) Verilator runs the twelfth
 run in 0.7 s, and all twelve runs in 2.6 s.
 
+5.3 Frame error test (release 1.2)
+----------------------------------
+
+``+test=frame_error`` exists in the patched bench of release 1.2
+(``eco/eco1_tb.patch``) and runs in the ECO configurations' plusargs
+after ``ring`` and ``test_mode``. Its register model holds ``FRAME_ERROR``
+per node (Specification, section 6.4), and every read of ``STATUS`` is
+judged with bit 2. At every node, partitions and top node alike, it sends
+frames of 1, 2, 4, 5 and 16 bytes and three pairs of frames without a gap,
+each followed by a read of ``STATUS``, a clear (0x04 to ``STATUS``) and a
+read. Frames of the wrong length with hop counts 5, 9 and 0xFF must set the
+flag everywhere, and three-byte frames with hop count 5 must not. A write
+of ``STATUS`` with bit 2 low, a clear to an unmapped address, to ``ID`` or
+to 0x45, a clear with hop count 5 or more, and a clear to each other node
+in turn must leave the flag set. Ring resets cut a frame in progress, and
+the first frame after each reset reaches a node on the first edge that
+takes bytes. A core reset, with reads of ``STATUS`` running back to back
+across its release, must leave the flag set. ``BUSY`` is not judged in the
+reads just after a reset, and is judged again 60 ring cycles later. Its
+watchdog is 200 us. Scan shift is not exercised, so the flag's undefined
+state after shift is not tested.
+
+The test failed on release 1.1's RTL at its first read of a flag, and it
+caught each of these mutants of the patched RTL: no set on frames of four
+bytes or more, a clear that ignores data bit 2, a clear that ignores the
+node's address, a core reset that clears the flag, the flag read in bit 1,
+a ring reset that sets the flag, a set at the target node alone, frames of
+one byte not counted, and a clear that decodes only the low address bits.
+
 6. Assertions in the RTL
 ========================
 
