@@ -25,7 +25,7 @@ ECO_CHECK_VARS := $(ECO_TOP_VARS) SIM_BUILD=build/netlist_checks/$(ECO) \
                   EQ_ROOT=$(realpath build)/netlist_checks/$(ECO)
 
 .PHONY: eco-src eco-fiber eco-top eco-route eco-route-fiber eco-route-top eco-synth-fiber eco-synth-top eco-timing-top \
-        eco-metal-only eco-metal-only-fiber eco-metal-only-top eco-metal-only-fails
+        eco-metal-only eco-metal-only-fiber eco-metal-only-top eco-metal-only-fails eco-rerouted
 
 #------------------------------------------------------------------------------
 # Patched copy
@@ -175,3 +175,15 @@ eco-metal-only-fails:
 	    cat $(ECO_PLANTED)/check.log; \
 	    echo "eco-metal-only-fails: exit $$status, the planted copy was not refused on both layers"; exit 1; \
 	fi
+
+#------------------------------------------------------------------------------
+# Nets that the change rerouted
+#------------------------------------------------------------------------------
+
+eco-rerouted:
+	@mkdir -p build/$(ECO)
+	python3 scripts/eco_rerouted.py $(ECO_FIBER_START)/12_final.def $(ECO_FIBER)/12_final.def \
+	    > build/$(ECO)/rerouted_das_fiber.txt
+	python3 scripts/eco_rerouted.py $(ECO_TOP_START)/8_final.def $(ECO_TOP)/8_final.def \
+	    > build/$(ECO)/rerouted_das_top.txt
+	@tail -qn 1 build/$(ECO)/rerouted_das_fiber.txt build/$(ECO)/rerouted_das_top.txt
