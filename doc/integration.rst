@@ -772,7 +772,7 @@ in the top's east column. A cluster keeps its name, so ``spare_00`` is the
 same cluster in all four partitions.
 
 =========== ===================================================== ============================================
-Level       Cells used                                            Tie nets removed, all loads gone
+Level       Cells used                                            Tie nets left without a load
 =========== ===================================================== ============================================
 das_fiber   cluster 00: dfrbp 0, xor2 0, nor2 0 and 1, nand2 0    spare_00_tie_0, _2 and _3 nets
             and 1, inv 1, mux2 0; cluster 01: nand2 0, nor2 1,

@@ -23,7 +23,10 @@ proc parasitic_annotation {} {
             continue
         }
         # A session read from the database gives NULL for a pin with no net.
-        if {[get_nets -quiet -of_objects $pin] in {"" NULL}} {
+        # A tie whose every load a metal-only change took drives a net of
+        # its own pin alone, which has no wire either.
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net in {"" NULL} || [llength [get_pins -quiet -of_objects $net]] <= 1} {
             incr open_spares
             lset counts end [expr {[lindex $counts end] - 1}]
         }

@@ -348,20 +348,6 @@ proc eco_tie_high {inst} {
 proc eco_route {output {reach 20.0}} {
     global eco_touched eco_route_layers eco_used eco_layers
 
-    # A tie that lost all its loads leaves its output open, as on an unused
-    # spare, so that no net is left without parasitics.
-    foreach name [dict keys $eco_touched] {
-        set net [dict get $eco_touched $name]
-        if {[regexp {^spare_[0-9]+_tie_[0-9]+_net$} $name] && [eco_loads $net] == 0} {
-            dict unset eco_touched $name
-            foreach iterm [$net getITerms] {
-                [$iterm getInst] setDoNotTouch 0
-            }
-            $net setDoNotTouch 0
-            odb::dbNet_destroy $net
-            puts "eco: tie net $name has no load left and is removed"
-        }
-    }
     set nets {}
     foreach net [dict values $eco_touched] {
         lappend nets [get_nets [$net getName]]
