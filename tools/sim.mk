@@ -179,3 +179,45 @@ bench-flat:
 	@grep "^test \|^ring frames\|^BENCH" $(BENCH_FLAT)/run.log
 	@test "$$(cat $(BENCH_FLAT)/exit)" = 0 && grep -q "^BENCH PASS" $(BENCH_FLAT)/run.log \
 	    || { tail -20 $(BENCH_FLAT)/run.log; echo "bench-flat: the bench failed on the flat netlists"; exit 1; }
+
+#------------------------------------------------------------------------------
+# Mutants of ECO 1's logic
+#------------------------------------------------------------------------------
+
+# The sign-off command draws its mutants over the whole design, and none of
+# its draws fell in the few new lines of ECO 1. Each sed script in
+# tests/cases/eco1_mutants changes one of them in a copy of the patched
+# ring node, and the bench's frame_error test must fail on every one, four
+# at a time. The unchanged copy must pass it.
+ECO_MUTANTS    := $(basename $(notdir $(sort $(wildcard tests/cases/eco1_mutants/*.sed))))
+ECO_MUTANT_RUN := $(SIM_BUILD)/eco1_mutants
+ECO_MUTANT_SRC := build/eco1/src/rtl/ring_node.sv
+
+eco-mutants:
+	$(call sim_present,$(ECO_MUTANT_SRC))
+	@rm -rf $(ECO_MUTANT_RUN) && mkdir -p $(ECO_MUTANT_RUN)
+	@python3 -c 'import json; d = json.load(open("designs/das_top_eco1.json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	    | sed 's|^|$(abspath .)/|' > $(ECO_MUTANT_RUN)/design.f
+	@for mutant in clean $(ECO_MUTANTS); do \
+	    mkdir -p $(ECO_MUTANT_RUN)/$$mutant; \
+	    { printf '%s\n' $(abspath $(SIM_CELLS)); cat $(ECO_MUTANT_RUN)/design.f; } > $(ECO_MUTANT_RUN)/$$mutant/files.f; \
+	    if [ $$mutant != clean ]; then \
+	        sed -f tests/cases/eco1_mutants/$$mutant.sed $(ECO_MUTANT_SRC) > $(ECO_MUTANT_RUN)/$$mutant/ring_node.sv; \
+	        sed -i 's|^$(abspath .)/$(ECO_MUTANT_SRC)$$|$(abspath $(ECO_MUTANT_RUN))/'$$mutant'/ring_node.sv|' \
+	            $(ECO_MUTANT_RUN)/$$mutant/files.f; \
+	    fi; \
+	    echo $$mutant; \
+	done | xargs -P 4 -I NAME sh -c 'cd $(ECO_MUTANT_RUN)/NAME && poppy sim -f files.f --top das_top_tb \
+	    --threads 1 --seed 1 +test=frame_error > run.log 2>&1'
+	@result=0; for mutant in clean $(ECO_MUTANTS); do \
+	    log=$(ECO_MUTANT_RUN)/$$mutant/run.log; verdict=$$(grep -h "^BENCH" $$log | tail -1); \
+	    if [ $$mutant != clean ] && cmp -s $(ECO_MUTANT_SRC) $(ECO_MUTANT_RUN)/$$mutant/ring_node.sv; then \
+	        echo "FAIL  $$mutant: the script changed nothing"; result=1; \
+	    elif [ $$mutant = clean ] && echo "$$verdict" | grep -q "^BENCH PASS"; then \
+	        echo "PASS  clean copy: $$verdict"; \
+	    elif [ $$mutant != clean ] && echo "$$verdict" | grep -q "^BENCH FAIL"; then \
+	        echo "PASS  $$mutant caught: $$verdict" | cut -c1-160; \
+	    else \
+	        echo "FAIL  $$mutant: $${verdict:-no verdict, see $$log}"; result=1; \
+	    fi; \
+	done; exit $$result
