@@ -31,16 +31,17 @@ ci:
 # Release 1.1 at both levels to GDS with the sign-off command on each, then
 # ECO 1 on its databases with the sign-off command on each of its levels,
 # and the project's own checks on the ECO's design: equivalence, scan
-# shift, reset, latencies, the bench flat, flat timing, the bus plan, the
-# partition budgets in their four copies, the metal-only comparison and the
-# hand-off set of release 1.2 with its read-back. Every step runs even after
-# a failure, and the summary lists them all.
+# shift, reset, latencies, the bench flat, mutants of the new logic, flat
+# timing, the bus plan, the partition budgets in their four copies, the
+# metal-only comparison and the hand-off set of release 1.2 with its
+# read-back. Every step runs even after a failure, and the summary lists
+# them all.
 SIGNOFF_OUT   := build/netlist_checks/signoff
 SIGNOFF_STEPS := fiber-gds views-fiber top signoff-fiber signoff-top eco-fiber eco-top signoff-fiber-eco1 \
                  signoff-top-eco1 check-floorplan-fiber check-floorplan-top eco-check-equivalence-fiber \
                  eco-check-equivalence-top eco-check-scan-sim eco-check-reset-sim eco-check-latency-sim \
-                 eco-check-bench-flat eco-check-flat-timing eco-check-bus-plan eco-check-port-budgets \
-                 eco-metal-only handoff handoff-readback
+                 eco-check-bench-flat eco-mutants eco-check-flat-timing eco-check-bus-plan \
+                 eco-check-port-budgets eco-metal-only handoff handoff-readback
 
 .PHONY: signoff-fiber signoff-top signoff-fiber-eco1 signoff-top-eco1
 

@@ -16,9 +16,9 @@ final DEF of the top, the partition abstract and the flat timing table of
 ``make flat-timing``, and is not edited by hand. It was made from these
 files:
 
-- ``build/flat/flat_timing.tsv``
-- ``build/das_top/8_final.def``
-- ``build/das_fiber/views/das_fiber.lef``
+- ``build/flat_eco1/flat_timing.tsv``
+- ``build/das_top_eco1/8_final.def``
+- ``build/das_fiber_eco1/views/das_fiber.lef``
 
 Each bus that crosses the die is listed with its stations, the layers of
 its wires at the top (as a share of their length), the repeaters and other
@@ -57,7 +57,7 @@ The table gives every bus.
        ports (34 ports, east edge): x 5212 to 5212, y 55 to 125
      - Metal2 32%, Metal3 53%, Metal4 15% of 2.7 mm
      - 54
-     - setup 3.505 (slow), hold 0.107 (fast)
+     - setup 3.504 (slow), hold 0.107 (fast)
    * - samples_1
      - ports (58 ports, west edge): x 0 to 0, y 527 to 652
 
@@ -77,7 +77,7 @@ The table gives every bus.
        ports (34 ports, east edge): x 5212 to 5212, y 425 to 496
      - Metal2 29%, Metal3 44%, Metal4 27% of 3.1 mm
      - 54
-     - setup 3.401 (slow), hold 0.104 (fast)
+     - setup 3.402 (slow), hold 0.104 (fast)
    * - samples_2
      - ports (58 ports, west edge): x 0 to 0, y 897 to 1022
 
@@ -117,7 +117,7 @@ The table gives every bus.
        ports (34 ports, east edge): x 5212 to 5212, y 1166 to 1236
      - Metal2 28%, Metal3 42%, Metal4 29%, Metal5 1% of 3.9 mm
      - 56
-     - setup 3.521 (slow), hold 0.103 (fast)
+     - setup 3.520 (slow), hold 0.103 (fast)
    * - raw_in
      - ports (232 ports, west edge): x 0 to 0, y 5 to 1484
 
@@ -138,49 +138,49 @@ The table gives every bus.
        ports (232 ports, east edge): x 5212 to 5212, y 5 to 1484
      - Metal2 14%, Metal3 52%, Metal4 18%, Metal5 17% of 20.7 mm
      - 237
-     - setup 2.250 (slow), hold 0.109 (fast)
+     - setup 2.249 (slow), hold 0.109 (fast)
    * - ring_in
      - ports (9 ports, west edge): x 0 to 0, y 82 to 89
 
        u_fiber0 pins (9): x 91 to 91, y 82 to 89
      - Metal2 3%, Metal3 97%, Metal4 1% of 0.8 mm
      - 9
-     - setup 22.691 (slow), hold 0.159 (fast)
+     - setup 22.692 (slow), hold 0.159 (fast)
    * - ring_hop_1
      - u_fiber0 pins (9): x 91 to 91, y 296 to 302
 
        u_fiber1 pins (9): x 91 to 91, y 453 to 459
      - Metal2 25%, Metal3 6%, Metal4 69% of 1.5 mm
      - 0
-     - setup 38.169 (slow), hold 0.395 (fast)
+     - setup 38.145 (slow), hold 0.395 (fast)
    * - ring_hop_2
      - u_fiber1 pins (9): x 91 to 91, y 666 to 673
 
        u_fiber2 pins (9): x 91 to 91, y 823 to 830
      - Metal2 32%, Metal3 5%, Metal4 63% of 1.5 mm
      - 0
-     - setup 38.110 (slow), hold 0.393 (fast)
+     - setup 38.092 (slow), hold 0.397 (fast)
    * - ring_hop_3
      - u_fiber2 pins (9): x 91 to 91, y 1037 to 1043
 
        u_fiber3 pins (9): x 91 to 91, y 1194 to 1200
      - Metal2 27%, Metal3 7%, Metal4 66% of 1.5 mm
      - 0
-     - setup 38.157 (slow), hold 0.396 (fast)
+     - setup 38.133 (slow), hold 0.396 (fast)
    * - ring_return
      - u_fiber3 pins (9): x 91 to 91, y 1407 to 1414
 
        u_ring_node (40 registers): x 5110 to 5192, y 1066 to 1323
      - Metal2 2%, Metal3 47%, Metal4 8%, Metal5 43% of 50.8 mm
      - 99
-     - setup 34.614 (slow), hold 1.204 (fast)
+     - setup 34.587 (slow), hold 1.204 (fast)
    * - ring_out
      - u_ring_node output (9 registers): x 5169 to 5192, y 1077 to 1164
 
        ports (9 ports, east edge): x 5212 to 5212, y 1113 to 1117
      - Metal2 38%, Metal3 40%, Metal4 17%, Metal5 5% of 0.6 mm
      - 9
-     - setup 22.926 (slow), hold 0.172 (fast)
+     - setup 22.923 (slow), hold 0.178 (fast)
    * - clock_clk
      - port (1 ports, west edge): x 0 to 0, y 743 to 743
      - Metal2 19%, Metal3 14%, Metal4 22%, Metal5 31%, TopMetal1 13% of 30.3 mm
@@ -188,9 +188,9 @@ The table gives every bus.
      - slow mean 2.541, off mean 0.217 ns; fast mean 1.041, off mean 0.081 ns
    * - clock_ring_clk
      - port (1 ports, west edge): x 0 to 0, y 743 to 743
-     - Metal2 7%, Metal3 5%, Metal4 20%, Metal5 58%, TopMetal1 9% of 12.1 mm
+     - Metal2 7%, Metal3 6%, Metal4 21%, Metal5 58%, TopMetal1 8% of 12.3 mm
      - 53
-     - slow mean 1.329, off mean 0.117 ns; fast mean 0.592, off mean 0.058 ns
+     - slow mean 1.333, off mean 0.132 ns; fast mean 0.594, off mean 0.064 ns
 
 2. Control Nets
 ===============
@@ -263,14 +263,16 @@ The table gives every control net.
      - port (1 ports, west edge): x 0 to 0, y 744 to 744
 
        u_ring_reset_sync (2 registers): x 48 to 71, y 782 to 786
-     - 14.2
-     - Metal2 7%, Metal3 29%, Metal4 16%, Metal5 49%
+     - 14.4
+     - Metal2 7%, Metal3 29%, Metal4 16%, Metal5 48%
      - 92 (4 inverters)
      - 4 partition pins
 
        104 register resets (RESET_B), 2 west and 102 east
 
        3 register data (D, SCD), 2 west and 1 east
+
+       1 sg13g2_dfrbp_1 RESET_B, 0 west and 1 east
      - setup 6.930 (slow), hold 0.164 (fast)
    * - scan_en
      - port (1 ports, west edge): x 0 to 0, y 745 to 745
@@ -293,4 +295,4 @@ The table gives every control net.
      - 4 partition pins
 
        2 test multiplexer selects (S), 2 west and 0 east
-     - setup 30.711 (slow), no hold check
+     - setup 30.490 (slow), no hold check

@@ -59,6 +59,7 @@ signoff_early() {
 (
     check eco_sources       make eco-src
     check eco_model         python3 -m pytest build/eco1/src/model/tests -q
+    check eco_mutants       make eco-mutants
     check eco_fiber_function signoff_only signoff/das_fiber_eco1.toml lock,design,bench,mutants,coverage $out/eco_fiber_function
     check eco_top_function  signoff_only signoff/das_top_eco1.toml lock,design,bench,mutants,coverage $out/eco_top_function
 ) &
