@@ -13,6 +13,20 @@ das_fiber,setup_slack_ns,0.467391
 das_fiber,synth_cells,35102
 das_fiber,timed_endpoints,28040
 das_fiber,wire_length_um,1.9414e+06
+das_fiber-eco1,bench_fiber_channels_per_cycle,2
+das_fiber-eco1,cell_area_um2,731405
+das_fiber-eco1,core_area_um2,1.66756e+06
+das_fiber-eco1,die_area_um2,1.66884e+06
+das_fiber-eco1,excepted_endpoints,3308
+das_fiber-eco1,exceptions,12
+das_fiber-eco1,hold_slack_ns,0.12098
+das_fiber-eco1,max_delays_ns,8
+das_fiber-eco1,period_ns,8
+das_fiber-eco1,power_mw,89.1952
+das_fiber-eco1,setup_slack_ns,0.467391
+das_fiber-eco1,synth_cells,35312
+das_fiber-eco1,timed_endpoints,28044
+das_fiber-eco1,wire_length_um,1.94243e+06
 das_top,bench_fiber_channels_per_cycle,2
 das_top,cell_area_um2,188785
 das_top,core_area_um2,7.71772e+06
@@ -27,3 +41,17 @@ das_top,setup_slack_ns,0.704408
 das_top,synth_cells,4970
 das_top,timed_endpoints,8378
 das_top,wire_length_um,1.60921e+06
+das_top-eco1,bench_fiber_channels_per_cycle,2
+das_top-eco1,cell_area_um2,188785
+das_top-eco1,core_area_um2,7.71772e+06
+das_top-eco1,die_area_um2,7.76281e+06
+das_top-eco1,excepted_endpoints,1662
+das_top-eco1,exceptions,12
+das_top-eco1,hold_slack_ns,0.138602
+das_top-eco1,max_delays_ns,48
+das_top-eco1,period_ns,8
+das_top-eco1,power_mw,383.297
+das_top-eco1,setup_slack_ns,0.704985
+das_top-eco1,synth_cells,4990
+das_top-eco1,timed_endpoints,8382
+das_top-eco1,wire_length_um,1.61615e+06
