@@ -337,6 +337,34 @@ proc eco_tie_high {inst} {
 }
 
 #------------------------------------------------------------------------------
+# Ring node pieces
+#------------------------------------------------------------------------------
+
+# A flop of the ring node: the spare nearest a ring_clk leaf that can take
+# one more load, joined to that leaf and to the reset net of the node's own
+# registers, with its output on a net of the given name.
+proc eco_ring_flop {anchor name} {
+    set clock_net [eco_leaf u_ring_node.* ring_clk $anchor]
+    set reset_net [eco_pin_net u_ring_node.* RESET_B $anchor]
+    set flop      [eco_take dfrbp {*}[eco_net_center $clock_net]]
+    eco_drive $flop Q $name
+    eco_connect $flop CLK $clock_net
+    eco_connect $flop RESET_B $reset_net
+    return $flop
+}
+
+# ORs a term into a register's input through a spare multiplexer, whose
+# other data input goes to its cluster's tie-high net.
+proc eco_or_into {register pin term anchor name} {
+    set input [eco_register_input $register $pin]
+    set mux   [eco_take mux2 {*}$anchor]
+    eco_connect $mux A0 $input
+    eco_connect $mux A1 [eco_tie_high $mux]
+    eco_connect $mux S $term
+    eco_connect $register $pin [eco_drive $mux X $name]
+}
+
+#------------------------------------------------------------------------------
 # Route
 #------------------------------------------------------------------------------
 

@@ -48,13 +48,9 @@ puts [format "eco: anchor %s at %.1f %.1f um" [$output_register getName] \
 #------------------------------------------------------------------------------
 
 # The flop joins a ring_clk leaf and the reset net of the ring node's own
-# registers, where they have room, and the spare nearest that leaf.
-set clock_net [eco_leaf u_ring_node.* ring_clk $anchor]
-set reset_net [eco_pin_net u_ring_node.* RESET_B $anchor]
-set flag      [eco_take dfrbp {*}[eco_net_center $clock_net]]
-set frame_error   [eco_drive $flag Q {u_ring_node.frame_error}]
-eco_connect $flag CLK $clock_net
-eco_connect $flag RESET_B $reset_net
+# registers, where they have room.
+set flag          [eco_ring_flop $anchor u_ring_node.frame_error]
+set frame_error   [[$flag findITerm Q] getNet]
 
 #------------------------------------------------------------------------------
 # Set and clear
@@ -81,13 +77,7 @@ eco_connect $flag D $next
 set read_high   [eco_gate nor2 {*}$anchor Y eco1_status_read_6_2 A $read_3_2_n B $address_6_4_n]
 set read_flag_n [eco_gate nand2 {*}$anchor Y eco1_status_read_flag_n A $read_high B $frame_error]
 set read_flag   [eco_gate nor2 {*}$anchor Y eco1_status_read_flag A $read_flag_n B $address_1_0_n]
-set reply       [eco_register_input $output_register D]
-set mux         [eco_take mux2 {*}$anchor]
-eco_connect $mux A0 $reply
-eco_connect $mux A1 [eco_tie_high $mux]
-eco_connect $mux S $read_flag
-set reply_bit   [eco_drive $mux X eco1_reply_bit_2]
-eco_connect $output_register D $reply_bit
+eco_or_into $output_register D $read_flag $anchor eco1_reply_bit_2
 
 #------------------------------------------------------------------------------
 # Route
