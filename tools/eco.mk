@@ -25,7 +25,7 @@ ECO_CHECK_VARS := $(ECO_TOP_VARS) SIM_BUILD=build/netlist_checks/$(ECO) \
                   EQ_ROOT=$(realpath build)/netlist_checks/$(ECO)
 
 .PHONY: eco-src eco-fiber eco-top eco-route eco-route-fiber eco-route-top eco-synth-fiber eco-synth-top eco-timing-top \
-        eco-metal-only eco-metal-only-fiber eco-metal-only-top eco-metal-only-fails eco-rerouted
+        eco-metal-only eco-metal-only-fiber eco-metal-only-top eco-metal-only-fails eco-rerouted picture-eco-fiber
 
 #------------------------------------------------------------------------------
 # Patched copy
@@ -187,3 +187,19 @@ eco-rerouted:
 	python3 scripts/eco_rerouted.py $(ECO_TOP_START)/8_final.def $(ECO_TOP)/8_final.def \
 	    > build/$(ECO)/rerouted_das_top.txt
 	@tail -qn 1 build/$(ECO)/rerouted_das_fiber.txt build/$(ECO)/rerouted_das_top.txt
+
+#------------------------------------------------------------------------------
+# Picture of the change
+#------------------------------------------------------------------------------
+
+# The wires that the change added around the partition's ring node, alone
+ECO_PICTURE_WINDOW := 20,45,200,125
+
+picture-eco-fiber:
+	@mkdir -p build/$(ECO)
+	$${PYTHON_EXE:-python3} scripts/gds_changes.py --before $(ECO_FIBER_START)/12_final.gds \
+	    --after $(ECO_FIBER)/12_final.gds --top das_fiber --window $(ECO_PICTURE_WINDOW) \
+	    --output build/$(ECO)/changes_das_fiber.gds
+	$${PYTHON_EXE:-python3} scripts/gds_picture.py --gds build/$(ECO)/changes_das_fiber.gds \
+	    --layers $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp --window $(ECO_PICTURE_WINDOW) \
+	    --output build/$(ECO)/changes_das_fiber.png
