@@ -55,3 +55,5 @@ das_top,release_1_1,fill extraction slow setup,0.515,,,,,
 das_top,release_1_1,fill extraction fast hold,,,0.087,,,
 das_fiber,release_1_1_after,sign-off,0.467,,0.121,0,0,731405
 das_top,release_1_1_after,sign-off,0.704,,0.139,0,0,188785
+das_fiber,release_1_2,sign-off,0.467,,0.121,0,0,731405
+das_top,release_1_2,sign-off,0.705,,0.139,0,0,188785
