@@ -27,7 +27,7 @@ itself is a script on release 1.1's routed databases (`flow/fiber/eco1.tcl`,
 its configurations still pass. The ECO configurations
 `signoff/das_fiber_eco1.toml` and `signoff/das_top_eco1.toml` gave SIGNOFF
 PASS in whole runs and with `--release`, with their `[frozen]` tables and
-no cell added, removed, moved or resized. In a fresh clone of that commit with an empty build folder and an empty `HOME`, `make signoff` passed all 24 of its steps in 88 minutes (release 1.1 rebuilt to its recorded checksums and both its configurations, ECO 1 and both its configurations, and 17 checks of the project's own), and CI passed 49 of 49 at `2662c59`. The commits after `39905b2` move repeated lines of the ECO scripts into procs (final DEF, GDS and netlists byte for byte the same), add a picture and write the documents. The run record
+no cell added, removed, moved or resized. In a fresh clone of that commit with an empty build folder and an empty `HOME`, `make signoff` passed all 24 of its steps in 88 minutes (release 1.1 rebuilt to its recorded checksums and both its configurations, ECO 1 and both its configurations, and 15 checks of the project's own), and CI passed 49 of 49 at `2662c59`. The commits after `39905b2` move repeated lines of the ECO scripts into procs (final DEF, GDS and netlists byte for byte the same), add a picture and write the documents. The run record
 is `runs/release_1_2.rst`. What is open is listed under Open items.
 
 ## Targets and results
