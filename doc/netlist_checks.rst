@@ -235,11 +235,13 @@ The targets build nothing: each checks that its netlists exist and fails if
 one is missing. CI runs them after the flows, because its top flow takes
 both levels to their final netlists. The reset simulation runs there on the
 placed netlists, and every other check on the final ones, each followed by
-its failing copy. ``make signoff`` builds both levels to GDS, runs the
-sign-off command on each, then the floorplan checks, the proofs,
-``scan-sim``, ``reset-sim``, ``latency-sim``, ``flat-timing``, ``bus-plan``,
-``port-budgets``, ``handoff`` and ``handoff-readback``, 17 steps in all, and
-prints one line a step.
+its failing copy. ``make signoff`` builds release 1.1 at both levels to
+GDS and runs the sign-off command on each, makes ECO 1 and runs the command
+on both ECO configurations, then runs the floorplan checks and, on the
+ECO's design (``eco-check-NAME``), the proofs, ``scan-sim``, ``reset-sim``,
+``latency-sim``, ``bench-flat``, ``eco-mutants``, ``flat-timing``,
+``bus-plan``, ``port-budgets``, ``eco-metal-only``, ``handoff`` and
+``handoff-readback``, 24 steps in all, and prints one line a step.
 
 The targets are listed below.
 
@@ -253,6 +255,11 @@ Target                          Checks
 ``latency-sim-synth``           flat synthesized top
 ``equivalence-fiber``           partition netlist against the RTL (``EQ_FIBER_STAGE``)
 ``equivalence-top``             top netlist against the RTL (``EQ_TOP_STAGE``)
+``bench-flat``                  the bench's ring and test-mode tests on the flat final
+                                netlists; on the ECO's design also ``frame_error``
+``eco-mutants``                 the bench's ``frame_error`` test on eight mutants of the
+                                ECO's new logic, each of which must fail
+``eco-check-NAME``              NAME on release 1.2's builds and patched sources
 ``*-fails``                     the same checks on the broken copies of sections 2 to 5
 =============================== ==========================================================
 
@@ -271,6 +278,8 @@ Target                          Checks
 - The latency run covers one configuration (M = 1, reference disabled). The
   reference subtraction is never enabled, so its arithmetic on the result
   path is not exercised here.
+- In release 1.2 the ``FRAME_ERROR`` flops are spares in use, off every
+  chain; the shift simulation lists them by name and does not test them.
 - The equivalence proofs hold under ``scan_en`` at 0, with glitches on clocks
   and resets unchecked. Scan mode is covered by the shift simulation alone.
 - The scan trace counts each chain's length from the netlist. A chain broken
