@@ -78,14 +78,14 @@ within the fanout limit of 8 and whose wire lies on Metal1 to Metal4.
 The spare flop joins the clock and reset nets of the ring node's own
 output register, which had room (review finding E2):
 
-============ ========================== ======= ========================= ======= ===========================
-Level        Clock leaf                 Loads   Reset net                 Loads   Flop, hold and setup slack
-============ ========================== ======= ========================= ======= ===========================
-das_fiber    ``clknet_leaf_3_ring_clk``  6 to 7  ``net2594``               6 to 7  ``spare_00_dfrbp_0``, 0.454
-                                                                                  and 37.780 ns
-das_top      ``clknet_leaf_25_ring_clk`` 7 to 8  ``net6263``               7 to 8  ``spare_08_dfrbp_0``, 0.464
-                                                                                  and 37.638 ns
-============ ========================== ======= ========================= ======= ===========================
+============ ============================ ======= =========== ======= =============================
+Level        Clock leaf                   Loads   Reset net   Loads   Flop, hold and setup slack
+============ ============================ ======= =========== ======= =============================
+das_fiber    ``clknet_leaf_3_ring_clk``   6 to 7  ``net2594`` 6 to 7  ``spare_00_dfrbp_0``, 0.454
+                                                                      and 37.780 ns
+das_top      ``clknet_leaf_25_ring_clk``  7 to 8  ``net6263`` 7 to 8  ``spare_08_dfrbp_0``, 0.464
+                                                                      and 37.638 ns
+============ ============================ ======= =========== ======= =============================
 
 The slacks are those of the stage's own session at the slow corner; the
 sign-off runs time every corner (section 6). Its flop's output net is named
