@@ -88,7 +88,7 @@ das_top      ``clknet_leaf_25_ring_clk``  7 to 8  ``net6263`` 7 to 8  ``spare_08
 ============ ============================ ======= =========== ======= =============================
 
 The slacks are those of the stage's own session at the slow corner; the
-sign-off runs time every corner (section 6). Its flop's output net is named
+sign-off runs time every corner (section 6). The flop's output net is named
 ``u_ring_node.frame_error``, the RTL register's output, so the equivalence
 checks pair it with no renaming.
 
@@ -131,7 +131,7 @@ to the cluster's multiplexer. The router moved the stack by 0.84 um to make
 room for the new wires, although the net was not touched, and it did so
 again with every untouched net under ``dont_touch``. The stage now marks
 every other net with wire above Metal4 within 20 um of a used spare as
-``FIXED`` for the route (46 nets at the top) and returns it to ``ROUTED``
+``FIXED`` for the route (22 nets at the partition, 46 at the top) and returns it to ``ROUTED``
 after. With that, ``frozen`` passed at both levels.
 
 A tie net whose every load was taken is left with its driver alone and no
