@@ -258,7 +258,9 @@ extra, metal, via, slot and metal fill      2,387 s          0 (88 rules)
 =========================================== ================ =============
 
 .. [1] The back end's report holds 16,384 ``metal1_pin_Offgrid`` markers
-   (the report's limit), every one of them on one of the kit's SRAMs inside
+   (16 SRAMs times the 1,024 that the kit's own runner finds in the SRAM's
+   cell, run record ``release_1_2``, section 7, so not a cut-off list),
+   every one of them on one of the kit's SRAMs inside
    the four partitions, which the command takes as black boxes judged by
    their own run. The top's back end in the release configuration (the
    whole run of ``make signoff`` in the checkout) reports none of them, so
