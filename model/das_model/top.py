@@ -16,6 +16,7 @@ LINE_DIGITS = 59
 
 STATUS = 0x05
 IDENTITY = 0x07
+FRAME_ERROR = 0x04
 
 # address: name, mask, reset value
 PARTITION_REGISTERS = {
@@ -43,6 +44,7 @@ TIMINGS = {
 Reference = namedtuple("Reference", "enabled start width")
 RESET_REFERENCE = Reference(False, 0, 0)
 
+# kind "w" a write, "r" a read, "f" a frame that is not three bytes long
 RingEntry = namedtuple("RingEntry", "line hop address data kind")
 
 
@@ -173,6 +175,7 @@ def simulate(lines, ring, latency=40, timing="late", depth=engine.BUFFER_DEPTH,
     subtractions = [Subtraction() for _ in range(FIBERS)]
     hops = list(range(FIBERS)) + [TOP_HOP]
     registers = {hop: reset_registers(hop) for hop in hops}
+    frame_errors = {hop: False for hop in hops}
     last_arrival = {hop: 0 for hop in hops}
     transfers = {hop: [] for hop in hops}
     outputs = [[] for _ in range(FIBERS)]
@@ -208,11 +211,16 @@ def simulate(lines, ring, latency=40, timing="late", depth=engine.BUFFER_DEPTH,
         if ring_reset:
             for hop in hops:
                 registers[hop] = reset_registers(hop)
+                frame_errors[hop] = False
         elif ring_reset_before:
             for hop in hops:
                 send(hop, line, "ring_reset")
         while entries and entries[0].line == line:
             entry = entries.pop(0)
+            if entry.kind == "f" and not ring_reset:
+                for hop in hops:
+                    frame_errors[hop] = True
+                continue
             if ring_reset or entry.hop > TOP_HOP:
                 if entry.kind == "r":
                     raise ValueError("line %d: ring read that no node answers" % line)
@@ -222,11 +230,15 @@ def simulate(lines, ring, latency=40, timing="late", depth=engine.BUFFER_DEPTH,
                 if entry.address in table:
                     registers[entry.hop][entry.address] = entry.data & table[entry.address][1]
                     send(entry.hop, line, "write")
+                elif entry.address == STATUS and entry.data & FRAME_ERROR:
+                    frame_errors[entry.hop] = False
                 continue
             if entry.address in table:
                 value = registers[entry.hop][entry.address]
             elif entry.address == STATUS:
                 value = busy(entry.hop, line) << 1
+                if frame_errors[entry.hop]:
+                    value |= FRAME_ERROR
                 if entry.hop != TOP_HOP:
                     value |= fibers[entry.hop].short_pulse
                     short_pulse_reads.append((entry.hop, line))

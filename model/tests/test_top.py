@@ -60,3 +60,45 @@ def test_line_encoding_round_trip():
     assert value < 1 << 234
     assert top.decode_line(value) == (fibers, 1, 0)
     assert len("%0*x" % (top.LINE_DIGITS, value)) == top.LINE_DIGITS
+
+
+IDLE = [(0, 0, 0)] * top.FIBERS
+HOPS = list(range(top.FIBERS)) + [top.TOP_HOP]
+
+
+def status_reads(ring, core_reset=range(0), ring_reset=range(0), length=600):
+    lines = [top.encode_line(IDLE, line in core_reset, line in ring_reset) for line in range(length)]
+    outcome = top.simulate(lines, ring, timing="early")
+    return [entry.data for entry in outcome.reads if entry.address == top.STATUS]
+
+
+def reads_at(line):
+    return [top.RingEntry(line + hop, hop, top.STATUS, None, "r") for hop in HOPS]
+
+
+def test_frame_error_set_at_every_node_whatever_its_hop():
+    for hop in (0, 3, top.TOP_HOP, 5, 0xFF):
+        ring = reads_at(20) + [top.RingEntry(40, hop, 0x05, None, "f")] + reads_at(60)
+        assert status_reads(ring) == [0] * 5 + [top.FRAME_ERROR] * 5
+
+
+def test_frame_error_cleared_by_write_one_to_its_own_node():
+    ring = [top.RingEntry(20, 1, 0x00, None, "f"),
+            top.RingEntry(30, 2, top.STATUS, 0xFB, "w"),
+            top.RingEntry(40, 5, top.STATUS, 0x04, "w"),
+            top.RingEntry(50, 0, 0x06, 0x04, "w"),
+            top.RingEntry(60, 3, top.STATUS, 0x04, "w")] + reads_at(80)
+    assert status_reads(ring) == [4, 4, 4, 0, 4]
+    ring += [top.RingEntry(100, hop, top.STATUS, 0xFF, "w") for hop in HOPS] + reads_at(120)
+    assert status_reads(ring)[5:] == [0] * 5
+
+
+def test_frame_error_kept_by_core_reset_cleared_by_ring_reset():
+    ring = [top.RingEntry(20, 0, 0x00, None, "f")] + reads_at(100) + reads_at(300)
+    assert status_reads(ring, core_reset=range(50, 90)) == [top.FRAME_ERROR] * 10
+    assert status_reads(ring, ring_reset=range(200, 240)) == [top.FRAME_ERROR] * 5 + [0] * 5
+
+
+def test_frame_during_ring_reset_sets_nothing():
+    ring = [top.RingEntry(220, 0, 0x00, None, "f")] + reads_at(300)
+    assert status_reads(ring, ring_reset=range(200, 240)) == [0] * 5
