@@ -20,16 +20,6 @@ LEVELS = {
         "wiring": "das_top/logs/gds.log",
         "route_log": "das_top/logs/7_droute.log",
     },
-    "das_fiber_eco1": {
-        "drc": "das_fiber_eco1/12_final.drc.rpt",
-        "wiring": "das_fiber_eco1/logs/12_final.log",
-        "summaries": "das_fiber_eco1/reports/12_final_*_*.summary.rpt",
-    },
-    "das_top_eco1": {
-        "drc": "das_top_eco1/8_final.drc.rpt",
-        "wiring": "das_top_eco1/logs/gds.log",
-        "route_log": "das_top_eco1/logs/timing.log",
-    },
 }
 
 

@@ -94,10 +94,7 @@ $(eval $(call fiber_stage,9_cts,cts,$(FIBER_BUILD)/8_1_spares.odb))
 $(eval $(call fiber_stage,10_groute,groute,$(FIBER_BUILD)/9_cts.odb,$(FIBER_SHARED)/repair.tcl))
 $(eval $(call fiber_stage,11_droute,droute,$(FIBER_BUILD)/10_groute.odb))
 
-# An ECO build makes its final stage from a release's own (tools/eco.mk).
-ifeq ($(FIBER_ECO),)
 $(eval $(call fiber_stage,12_final,final,$(FIBER_BUILD)/11_droute.odb,$(FIBER_SHARED)/parasitics.tcl))
-endif
 
 # The final stage also writes the netlist, the abstract, the GDS and the
 # parasitics of each corner beside its database.
@@ -111,7 +108,6 @@ $(FIBER_FINAL_FILES): $(FIBER_FINAL).odb
 # as routed. The banks' own layout keeps fill off the layers they use.
 FIBER_FILLED := $(FIBER_BUILD)/13_fill
 
-ifeq ($(FIBER_ECO),)
 $(eval $(call fiber_stamp,fill,flow/common/fill.py $(FIBER_FLOW)/strap_fill.py $(FIBER_FLOW)/settings.tcl $(FIBER_FINAL).gds,fill))
 
 $(FIBER_FILLED).gds: $(FIBER_STAMPS)/fill.sha
@@ -123,7 +119,6 @@ $(FIBER_FILLED).gds: $(FIBER_STAMPS)/fill.sha
 	    --settings $(FIBER_FLOW)/settings.tcl --output $@ --boxes $(FIBER_FILLED).boxes.txt \
 	    >> $(FIBER_BUILD)/logs/13_fill.log 2>&1 || { tail -30 $(FIBER_BUILD)/logs/13_fill.log; exit 1; }
 	@sed -n '/^Layer/,$$p' $(FIBER_BUILD)/logs/13_fill.log
-endif
 
 $(FIBER_FILLED).boxes.txt: $(FIBER_FILLED).gds
 	@test -s $@

@@ -13,13 +13,12 @@ HANDOFF_LAYPNR  := laypnr -threads $(HANDOFF_THREADS) -no_splash -exit
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift
 
-# Signed-off databases of both levels, only ever read here. The set is
-# release 1.2's, from the ECO's builds (tools/eco.mk).
-HANDOFF_TOP_FINAL   := build/das_top_eco1/8_final
-HANDOFF_TOP_GDS     := build/das_top_eco1/9_fill.gds
-HANDOFF_FIBER_FINAL := build/das_fiber_eco1/12_final
-HANDOFF_FIBER_VIEWS := build/das_fiber_eco1/views
-HANDOFF_BUDGETS     := build/budgets_eco1
+# Signed-off databases of both levels, only ever read here
+HANDOFF_TOP_FINAL   := build/das_top/8_final
+HANDOFF_TOP_GDS     := build/das_top/9_fill.gds
+HANDOFF_FIBER_FINAL := build/das_fiber/12_final
+HANDOFF_FIBER_VIEWS := build/das_fiber/views
+HANDOFF_BUDGETS     := build/budgets
 HANDOFF_BUDGET_VARS := BUDGET_BUILD=$(HANDOFF_BUDGETS) BUDGET_TOP_FINAL=$(HANDOFF_TOP_FINAL) \
                        BUDGET_FIBER_VIEWS=$(HANDOFF_FIBER_VIEWS)
 
@@ -40,7 +39,7 @@ define handoff_stamp
 $(HANDOFF_STAMPS)/$(1).sha: FORCE $(4)
 	@mkdir -p $$(@D)
 	@sha256sum $(2) $(4) > $$@.new || { rm -f $$@.new; \
-	    echo "handoff: an input of $(1) is missing, and the hand-off builds no layout (make eco-top)"; exit 1; }
+	    echo "handoff: an input of $(1) is missing, and the hand-off builds no layout (make top)"; exit 1; }
 	@echo '$(3)' >> $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
 endef

@@ -52,7 +52,7 @@ $(SIM_BUILD)/netlists/das_top_4_place.v: FORCE
 
 sim_present = @for file in $(1); do test -s $$file || { echo "$@: $$file is missing"; exit 1; }; done
 
-.PHONY: scan-sim scan-sim-fiber scan-sim-top scan-sim-fails reset-sim reset-sim-placed reset-sim-fails \
+.PHONY: bench-flat own-mutants scan-sim scan-sim-fiber scan-sim-top scan-sim-fails reset-sim reset-sim-placed reset-sim-fails \
         latency-sim latency-sim-synth latency-sim-fails
 
 #------------------------------------------------------------------------------
@@ -161,18 +161,16 @@ latency-sim-fails:
 # Bench on the flat netlists
 #------------------------------------------------------------------------------
 
-# The bench's own ring and test-mode tests run on the final netlists of both
-# levels together, every partition as its routed netlist. BENCH_FLAT_SOURCES
-# names the copy whose bench is run, and BENCH_FLAT_TESTS its tests.
-BENCH_FLAT_SOURCES ?= .
-BENCH_FLAT_TESTS   ?= ring,test_mode
+# The bench's own ring, test-mode and frame-error tests run on the final
+# netlists of both levels together, every partition as its routed netlist.
+BENCH_FLAT_TESTS   ?= ring,test_mode,frame_error
 BENCH_FLAT         := $(SIM_BUILD)/bench_flat
 
 bench-flat:
-	$(call sim_present,$(SIM_TOP_final) $(SIM_PARTITION_final) $(BENCH_FLAT_SOURCES)/tb/das_top_tb.sv)
+	$(call sim_present,$(SIM_TOP_final) $(SIM_PARTITION_final) tb/das_top_tb.sv)
 	@rm -rf $(BENCH_FLAT) && mkdir -p $(BENCH_FLAT)
 	printf '%s\n' $(abspath $(SIM_CELLS) $(SIM_TOP_final) $(SIM_PARTITION_final) \
-	    $(BENCH_FLAT_SOURCES)/tb/das_top_tb.sv) > $(BENCH_FLAT)/files.f
+	    tb/das_top_tb.sv) > $(BENCH_FLAT)/files.f
 	ln -s $(abspath tests) $(BENCH_FLAT)/tests
 	cd $(BENCH_FLAT) && poppy sim -f files.f --top das_top_tb -nospecify --threads $(SIM_THREADS) --seed 1 \
 	    +test=$(BENCH_FLAT_TESTS) > run.log 2>&1; echo $$? > exit
@@ -181,43 +179,47 @@ bench-flat:
 	    || { tail -20 $(BENCH_FLAT)/run.log; echo "bench-flat: the bench failed on the flat netlists"; exit 1; }
 
 #------------------------------------------------------------------------------
-# Mutants of ECO 1's logic
+# Mutants of changed lines
 #------------------------------------------------------------------------------
 
-# The sign-off command draws its mutants over the whole design, and none of
-# its draws fell in the few new lines of ECO 1. Each sed script in
-# tests/cases/eco1_mutants changes one of them in a copy of the patched
-# ring node, and the bench's frame_error test must fail on every one, four
-# at a time. The unchanged copy must pass it.
-ECO_MUTANTS    := $(basename $(notdir $(sort $(wildcard tests/cases/eco1_mutants/*.sed))))
-ECO_MUTANT_RUN := $(SIM_BUILD)/eco1_mutants
-ECO_MUTANT_SRC := build/eco1/src/rtl/ring_node.sv
+# The sign-off command draws its mutants over the whole design, and its draw
+# can miss a few changed lines. Each sed script in tests/cases/mutants/UNIT
+# changes one of them in a copy of rtl/UNIT.sv, and the bench, run with the
+# plusargs in that folder's file plusargs, must fail on every one, four at a
+# time. The unchanged RTL must pass each folder's run.
+MUTANT_UNITS := $(notdir $(patsubst %/,%,$(sort $(dir $(wildcard tests/cases/mutants/*/*.sed)))))
+MUTANT_RUN   := $(SIM_BUILD)/mutants
+MUTANT_JOBS  := 4
 
-eco-mutants:
-	$(call sim_present,$(ECO_MUTANT_SRC))
-	@rm -rf $(ECO_MUTANT_RUN) && mkdir -p $(ECO_MUTANT_RUN)
-	@python3 -c 'import json; d = json.load(open("designs/das_top_eco1.json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
-	    | sed 's|^|$(abspath .)/|' > $(ECO_MUTANT_RUN)/design.f
-	@for mutant in clean $(ECO_MUTANTS); do \
-	    mkdir -p $(ECO_MUTANT_RUN)/$$mutant; \
-	    { printf '%s\n' $(abspath $(SIM_CELLS)); cat $(ECO_MUTANT_RUN)/design.f; } > $(ECO_MUTANT_RUN)/$$mutant/files.f; \
-	    if [ $$mutant != clean ]; then \
-	        sed -f tests/cases/eco1_mutants/$$mutant.sed $(ECO_MUTANT_SRC) > $(ECO_MUTANT_RUN)/$$mutant/ring_node.sv; \
-	        sed -i 's|^$(abspath .)/$(ECO_MUTANT_SRC)$$|$(abspath $(ECO_MUTANT_RUN))/'$$mutant'/ring_node.sv|' \
-	            $(ECO_MUTANT_RUN)/$$mutant/files.f; \
-	    fi; \
-	    echo $$mutant; \
-	done | xargs -P 4 -I NAME sh -c 'cd $(ECO_MUTANT_RUN)/NAME && poppy sim -f files.f --top das_top_tb \
-	    --threads 1 --seed 1 +test=frame_error > run.log 2>&1'
-	@result=0; for mutant in clean $(ECO_MUTANTS); do \
-	    log=$(ECO_MUTANT_RUN)/$$mutant/run.log; verdict=$$(grep -h "^BENCH" $$log | tail -1); \
-	    if [ $$mutant != clean ] && cmp -s $(ECO_MUTANT_SRC) $(ECO_MUTANT_RUN)/$$mutant/ring_node.sv; then \
-	        echo "FAIL  $$mutant: the script changed nothing"; result=1; \
-	    elif [ $$mutant = clean ] && echo "$$verdict" | grep -q "^BENCH PASS"; then \
-	        echo "PASS  clean copy: $$verdict"; \
-	    elif [ $$mutant != clean ] && echo "$$verdict" | grep -q "^BENCH FAIL"; then \
-	        echo "PASS  $$mutant caught: $$verdict" | cut -c1-160; \
-	    else \
-	        echo "FAIL  $$mutant: $${verdict:-no verdict, see $$log}"; result=1; \
-	    fi; \
+own-mutants:
+	@rm -rf $(MUTANT_RUN) && mkdir -p $(MUTANT_RUN)
+	@python3 -c 'import json; d = json.load(open("$(TOP_JSON)")); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	    | sed 's|^|$(abspath .)/|' > $(MUTANT_RUN)/design.f
+	@for unit in $(MUTANT_UNITS); do \
+	    test -s tests/cases/mutants/$$unit/plusargs || { echo "own-mutants: no plusargs for $$unit" >&2; exit 1; }; \
+	    for mutant in clean $$(ls tests/cases/mutants/$$unit | sed -n 's/\.sed$$//p'); do \
+	        run=$(MUTANT_RUN)/$$unit/$$mutant; mkdir -p $$run; \
+	        { printf '%s\n' $(abspath $(SIM_CELLS)); cat $(MUTANT_RUN)/design.f; } > $$run/files.f; \
+	        if [ $$mutant != clean ]; then \
+	            sed -f tests/cases/mutants/$$unit/$$mutant.sed rtl/$$unit.sv > $$run/$$unit.sv; \
+	            sed -i 's|^$(abspath .)/rtl/'$$unit'.sv$$|$(abspath $(MUTANT_RUN))/'$$unit/$$mutant/$$unit'.sv|' $$run/files.f; \
+	        fi; \
+	        cp tests/cases/mutants/$$unit/plusargs $$run/plusargs; \
+	        echo $$unit/$$mutant; \
+	    done; \
+	done | xargs -P $(MUTANT_JOBS) -I NAME sh -c 'cd $(MUTANT_RUN)/NAME && ln -s $(abspath tests) tests && \
+	    poppy sim -f files.f --top das_top_tb --threads 1 --seed 1 $$(cat plusargs) > run.log 2>&1'
+	@result=0; for unit in $(MUTANT_UNITS); do \
+	    for mutant in clean $$(ls tests/cases/mutants/$$unit | sed -n 's/\.sed$$//p'); do \
+	        run=$(MUTANT_RUN)/$$unit/$$mutant; verdict=$$(grep -h "^BENCH" $$run/run.log | tail -1); \
+	        if [ $$mutant != clean ] && cmp -s rtl/$$unit.sv $$run/$$unit.sv; then \
+	            echo "FAIL  $$unit/$$mutant: the script changed nothing"; result=1; \
+	        elif [ $$mutant = clean ] && echo "$$verdict" | grep -q "^BENCH PASS"; then \
+	            echo "PASS  $$unit, unchanged: $$verdict"; \
+	        elif [ $$mutant != clean ] && echo "$$verdict" | grep -q "^BENCH FAIL"; then \
+	            echo "PASS  $$unit/$$mutant caught: $$verdict" | cut -c1-160; \
+	        else \
+	            echo "FAIL  $$unit/$$mutant: $${verdict:-no verdict, see $$run/run.log}"; result=1; \
+	        fi; \
+	    done; \
 	done; exit $$result

@@ -99,10 +99,7 @@ $(eval $(call top_stage,5_cts,cts,$(TOP_BUILD)/4_4_spares.odb))
 $(eval $(call top_stage,6_groute,groute,$(TOP_BUILD)/5_cts.odb,$(TOP_SHARED)/repair.tcl))
 $(eval $(call top_stage,7_droute,droute,$(TOP_BUILD)/6_groute.odb))
 
-# An ECO build makes its final stage from a release's own (tools/eco.mk).
-ifeq ($(TOP_ECO),)
 $(eval $(call top_stage,8_final,final,$(TOP_BUILD)/7_droute.odb,$(TOP_SHARED)/parasitics.tcl))
-endif
 
 # The final stage also writes the netlist and the parasitics of each corner.
 TOP_FINAL := $(TOP_BUILD)/8_final
@@ -129,7 +126,6 @@ $(TOP_FINAL).gds: $(TOP_STAMPS)/gds.sha
 # the partitions, which carry their own fill.
 TOP_FILLED := $(TOP_BUILD)/9_fill
 
-ifeq ($(TOP_ECO),)
 $(eval $(call top_stamp,fill,flow/common/fill.py $(TOP_FINAL).gds,fill))
 
 $(TOP_FILLED).gds: $(TOP_STAMPS)/fill.sha
@@ -138,7 +134,6 @@ $(TOP_FILLED).gds: $(TOP_STAMPS)/fill.sha
 	    --outside das_fiber --output $@ --boxes $(TOP_FILLED).boxes.txt \
 	    > $(TOP_BUILD)/logs/9_fill.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/9_fill.log; exit 1; }
 	@sed -n '/^Layer/,/^fill: .* written/p' $(TOP_BUILD)/logs/9_fill.log
-endif
 
 $(TOP_FILLED).boxes.txt: $(TOP_FILLED).gds
 	@test -s $@
