@@ -16,7 +16,6 @@ include tools/flow.mk
 -include tools/budgets.mk
 -include tools/handoff.mk
 -include tools/sizes.mk
--include tools/eco.mk
 
 clean: $(CLEAN_TARGETS)
 
@@ -28,36 +27,32 @@ ci:
 # Sign-off
 #------------------------------------------------------------------------------
 
-# Release 1.1 at both levels to GDS with the sign-off command on each, then
-# ECO 1 on its databases with the sign-off command on each of its levels,
-# and the project's own checks on the ECO's design: equivalence, scan
-# shift, reset, latencies, the bench flat, mutants of the new logic, flat
-# timing, the bus plan, the partition budgets in their four copies, the
-# metal-only comparison and the hand-off set of release 1.2 with its
-# read-back. Every step runs even after a failure, and the summary lists
-# them all.
+# Both levels to GDS with the sign-off command's whole run on each, then its
+# release run on each, and the project's own checks: floorplans,
+# equivalence, scan shift, reset, latencies, the bench flat, mutants of
+# changed lines, flat timing, the bus plan, the partition budgets in their
+# four copies and the hand-off set with its read-back. Every step runs even
+# after a failure, and the summary lists them all.
 SIGNOFF_OUT   := build/netlist_checks/signoff
-SIGNOFF_STEPS := fiber-gds views-fiber top signoff-fiber signoff-top eco-fiber eco-top signoff-fiber-eco1 \
-                 signoff-top-eco1 check-floorplan-fiber check-floorplan-top eco-check-equivalence-fiber \
-                 eco-check-equivalence-top eco-check-scan-sim eco-check-reset-sim eco-check-latency-sim \
-                 eco-check-bench-flat eco-mutants eco-check-flat-timing eco-check-bus-plan \
-                 eco-check-port-budgets eco-metal-only handoff handoff-readback
+SIGNOFF_STEPS := fiber-gds views-fiber top signoff-fiber signoff-top signoff-fiber-release signoff-top-release \
+                 check-floorplan-fiber check-floorplan-top equivalence-fiber equivalence-top scan-sim reset-sim \
+                 latency-sim bench-flat own-mutants flat-timing bus-plan port-budgets handoff handoff-readback
 
-.PHONY: signoff-fiber signoff-top signoff-fiber-eco1 signoff-top-eco1
+.PHONY: signoff-fiber signoff-top signoff-fiber-release signoff-top-release
 
-# The top's levels check reads the partition's run where its configuration
-# names it
+# The top's runs read the partition's whole run, where its configuration
+# names it. A release run has its own folder, since a run empties its own.
 signoff-fiber:
 	signoff run signoff/das_fiber.toml --out build/das_fiber/signoff
 
 signoff-top:
 	signoff run signoff/das_top.toml --out $(SIGNOFF_OUT)/das_top
 
-signoff-fiber-eco1:
-	signoff run signoff/das_fiber_eco1.toml --out build/das_fiber_eco1/signoff
+signoff-fiber-release:
+	signoff run signoff/das_fiber.toml --release --out $(SIGNOFF_OUT)/das_fiber_release
 
-signoff-top-eco1:
-	signoff run signoff/das_top_eco1.toml --out $(SIGNOFF_OUT)/das_top_eco1
+signoff-top-release:
+	signoff run signoff/das_top.toml --release --out $(SIGNOFF_OUT)/das_top_release
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
@@ -75,8 +70,8 @@ signoff:
 # The kit's extra DRC rules, standing in for the top's sign-off variant
 #------------------------------------------------------------------------------
 
-# The kit's own runner, hierarchical and split over processes, on release
-# 1.2's filled GDS. The top takes hours, so it runs outside make signoff.
+# The kit's own runner, hierarchical and split over processes, on the
+# filled GDS. The top takes over an hour, so it runs outside make signoff.
 DRC_EXTRA_DIR       := build/drc_extra
 DRC_EXTRA_PROCESSES := 4
 
@@ -84,12 +79,12 @@ DRC_EXTRA_PROCESSES := 4
 
 drc-extra-fiber:
 	rm -rf $(DRC_EXTRA_DIR)/das_fiber
-	scripts/drc_extra.sh build/das_fiber_eco1/13_fill.gds das_fiber $(DRC_EXTRA_DIR)/das_fiber $(DRC_EXTRA_PROCESSES)
+	scripts/drc_extra.sh build/das_fiber/13_fill.gds das_fiber $(DRC_EXTRA_DIR)/das_fiber $(DRC_EXTRA_PROCESSES)
 	python3 scripts/drc_extra_summary.py $(DRC_EXTRA_DIR)/das_fiber
 
 drc-extra-top:
 	rm -rf $(DRC_EXTRA_DIR)/das_top
-	scripts/drc_extra.sh build/das_top_eco1/9_fill.gds das_top $(DRC_EXTRA_DIR)/das_top $(DRC_EXTRA_PROCESSES)
+	scripts/drc_extra.sh build/das_top/9_fill.gds das_top $(DRC_EXTRA_DIR)/das_top $(DRC_EXTRA_PROCESSES)
 	python3 scripts/drc_extra_summary.py $(DRC_EXTRA_DIR)/das_top
 
 # The summary must refuse a run with one marker outside the SRAMs.

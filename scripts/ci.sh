@@ -57,11 +57,7 @@ signoff_early() {
     check fiber_function  signoff_only signoff/das_fiber.toml lock,design,bench,mutants,coverage $out/fiber_function
 ) &
 (
-    check eco_sources       make eco-src
-    check eco_model         python3 -m pytest build/eco1/src/model/tests -q
-    check eco_mutants       make eco-mutants
-    check eco_fiber_function signoff_only signoff/das_fiber_eco1.toml lock,design,bench,mutants,coverage $out/eco_fiber_function
-    check eco_top_function  signoff_only signoff/das_top_eco1.toml lock,design,bench,mutants,coverage $out/eco_top_function
+    check own_mutants     make own-mutants
 ) &
 (
     check fiber_flow           make fiber
@@ -88,14 +84,7 @@ signoff_early() {
     check bus_plan_bad         make bus-plan-fails
     check port_budgets         make port-budgets
     check port_budgets_bad     make port-budgets-fails
-    check eco_route            make eco-route
-    check eco_fiber_equivalence make eco-check-equivalence-fiber
-    check eco_top_equivalence  make eco-check-equivalence-top
-    check eco_build            make eco-top
-    check eco_metal_only       make eco-metal-only
-    check eco_metal_only_bad   make eco-metal-only-fails
-    check eco_scan_shift       make eco-check-scan-sim
-    check eco_bench_flat       make eco-check-bench-flat
+    check bench_flat           make bench-flat
     check handoff              make handoff
     check handoff_readback     make handoff-readback
     check handoff_readback_bad make handoff-readback-fails

@@ -12,3 +12,9 @@ build = "build/das_fiber"
 [decks]
 density = true
 extra_rules = false
+
+# Power bar of release 2.0, a tenth below release 1.2's 89.19 mW: this
+# release's own target, not the specification's
+[[goal]]
+figure = "power_mw"
+max = 80.0

@@ -15,3 +15,9 @@ fiber_report = "build/das_fiber/signoff/report.json"
 [decks]
 density = true
 extra_rules = false
+
+# Power bar of release 2.0, four partitions at 80.0 mW and 25.0 mW of the
+# top's own: this release's own target, not the specification's
+[[goal]]
+figure = "power_mw"
+max = 345.0
