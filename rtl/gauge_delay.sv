@@ -35,36 +35,101 @@ module gauge_delay #(
     output logic [28*LANES-1:0]    delay_old
 );
 
-    localparam int DEPTH = 32 + LANES;
+    // One beat a row, as far back as lane 0 reads at G = 32
+    localparam int ROWS      = 31 / LANES + 2;
+    localparam int WIDTH     = 28 * LANES;
+    localparam int TURN_BITS = $clog2(2 * ROWS);
 
     //--------------------------------------------------------------------------
-    // Delay line
+    // Write pointer
     //--------------------------------------------------------------------------
 
-    // line[0] holds the newest sample, the last lane of the latest beat
-    logic        line_clk;
-    logic [27:0] line [0:DEPTH-1];
+    // One-hot, at row 0 after a reset. The pointer runs on the free clock,
+    // because a simulation whose reset is low from the start sees no falling
+    // edge, and a gated pointer would then keep its start value.
+    logic [ROWS-1:0] write_row;
 
-    clock_gate u_line_gate (
-        .clk       (clk),
-        .enable    (sample_valid),
-        .scan_en   (scan_en),
-        .gated_clk (line_clk)
-    );
-
-    // Reset flops, so that the line never holds an unknown value
-    always_ff @(posedge line_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int k = 0; k < DEPTH; k++) begin
-                line[k] <= '0;
+            write_row <= ROWS'(1);
+        end else if (sample_valid) begin
+            write_row <= {write_row[ROWS-2:0], write_row[ROWS-1]};
+        end
+    end
+
+    //--------------------------------------------------------------------------
+    // Rows
+    //--------------------------------------------------------------------------
+
+    logic [WIDTH-1:0] line [0:ROWS-1];
+
+    for (genvar row = 0; row < ROWS; row++) begin : rows
+        logic             row_clk;
+        logic [WIDTH-1:0] row_in;
+        logic [WIDTH-1:0] row_q;
+
+        clock_gate u_row_gate (
+            .clk       (clk),
+            .enable    (sample_valid & write_row[row]),
+            .scan_en   (scan_en),
+            .gated_clk (row_clk)
+        );
+
+        // The samples reach only the row being written, because a stopped
+        // flop still pays for every toggle on its D input. The select comes
+        // straight from a pointer flop, so the other rows' inputs stay still.
+        assign row_in = sample_iq & {WIDTH{write_row[row]}};
+
+        // Reset flops, so that the line never holds an unknown value
+        always_ff @(posedge row_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                row_q <= '0;
+            end else begin
+                row_q <= row_in;
             end
-        end else begin
-            for (int k = 0; k < LANES; k++) begin
-                line[k] <= sample_iq[28*(LANES-1-k) +: 28];
-            end
-            for (int k = LANES; k < DEPTH; k++) begin
-                line[k] <= line[k-LANES];
-            end
+        end
+
+        assign line[row] = row_q;
+    end
+
+    //--------------------------------------------------------------------------
+    // Read rows
+    //--------------------------------------------------------------------------
+
+    // Sample n = LANES x beat + lane and its copy n - G (G = beat_gauge + 1)
+    // lie (LANES - lane + beat_gauge) div LANES beats apart, so the rows
+    // gauge_beat and gauge_beat + 1 beats back from the newest hold them all.
+    logic [TURN_BITS-1:0] gauge_beat;
+    logic [4:0]           gauge_lane;
+    logic [2*ROWS-1:0]    pointer_twice;
+    logic [ROWS-1:0]      pointer_turned;
+    logic [ROWS-1:0]      newest_row;
+    logic [ROWS-1:0]      recent_row;
+    logic [ROWS-1:0]      older_row;
+
+    assign gauge_beat     = TURN_BITS'(beat_gauge / LANES);
+    assign gauge_lane     = 5'(beat_gauge % LANES);
+    assign pointer_twice  = {write_row, write_row};
+    assign pointer_turned = pointer_twice[gauge_beat +: ROWS];
+
+    for (genvar row = 0; row < ROWS; row++) begin : row_select
+        assign newest_row[row] = write_row[(row + 1) % ROWS];
+        assign recent_row[row] = pointer_turned[(row + 1) % ROWS];
+        assign older_row[row]  = pointer_turned[(row + 2) % ROWS];
+    end
+
+    logic [WIDTH-1:0] newest_data;
+    logic [WIDTH-1:0] recent_data;
+    logic [WIDTH-1:0] older_data;
+
+    always_comb begin
+        newest_data = '0;
+        recent_data = '0;
+        older_data  = '0;
+        for (int row = 0; row < ROWS; row++) begin
+            newest_data |= line[row] & {WIDTH{newest_row[row]}};
+            recent_data |= line[row] & {WIDTH{recent_row[row]}};
+            older_data  |= line[row] & {WIDTH{older_row[row]}};
         end
     end
 
@@ -72,27 +137,40 @@ module gauge_delay #(
     // Gauge select
     //--------------------------------------------------------------------------
 
-    // Sample n = LANES x beat + lane sits at line[LANES - 1 - lane], and its
-    // copy n - G at line[LANES - 1 - lane + G]. The copy is zero for n < G.
+    // Word k is the sample k places behind the last lane of the recent row
+    logic [27:0] window [0:2*LANES-1];
+
+    for (genvar word = 0; word < LANES; word++) begin : window_words
+        assign window[word]         = recent_data[28*(LANES-1-word) +: 28];
+        assign window[LANES + word] = older_data[28*(LANES-1-word) +: 28];
+    end
+
     logic [28*LANES-1:0] select_new;
     logic [28*LANES-1:0] select_old;
 
+    assign select_new = newest_data;
+
+    // The copy is zero for n < G
     for (genvar lane = 0; lane < LANES; lane++) begin : lane_select
-        logic [27:0]         tap [0:31];
+        logic [27:0]         copy;
         logic [INDEX_BITS:0] beat_first;
         logic [INDEX_BITS:0] sample_number;
         logic                early;
 
-        for (genvar gauge = 0; gauge < 32; gauge++) begin : taps
-            assign tap[gauge] = line[LANES - lane + gauge];
+        always_comb begin
+            copy = '0;
+            for (int remainder = 0; remainder < LANES; remainder++) begin
+                if (gauge_lane == 5'(remainder)) begin
+                    copy = window[LANES - lane + remainder];
+                end
+            end
         end
 
         assign beat_first    = (INDEX_BITS + 1)'(LANES) * (INDEX_BITS + 1)'(beat_index);
         assign sample_number = beat_first + (INDEX_BITS + 1)'(lane);
         assign early = (sample_number <= (INDEX_BITS + 1)'(beat_gauge));
 
-        assign select_new[28*lane +: 28] = line[LANES - 1 - lane];
-        assign select_old[28*lane +: 28] = early ? 28'd0 : tap[beat_gauge];
+        assign select_old[28*lane +: 28] = early ? 28'd0 : copy;
     end
 
     //--------------------------------------------------------------------------
