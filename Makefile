@@ -94,3 +94,34 @@ drc-extra-fails:
 	    cat $(DRC_EXTRA_DIR)/bad.log; echo "drc-extra-fails: the planted marker passed"; exit 1; fi
 	@grep "FAIL" $(DRC_EXTRA_DIR)/bad.log
 	@echo "drc-extra-fails: the marker outside the SRAMs was refused, as it must be"
+
+#------------------------------------------------------------------------------
+# Power by group and by unit
+#------------------------------------------------------------------------------
+
+# Each level's whole sign-off run with its final DEF. The top counts every
+# partition at the figure of the partition's own run.
+POWER_DIR       := build/power
+POWER_FIBER_RUN := build/das_fiber/signoff
+POWER_FIBER_DEF := build/das_fiber/12_final.def
+POWER_TOP_RUN   := $(SIGNOFF_OUT)/das_top
+POWER_TOP_DEF   := build/das_top/8_final.def
+
+.PHONY: power-table-fiber power-table-top power-table-fails
+
+power-table-fiber:
+	python3 scripts/power_table.py $(POWER_FIBER_RUN) --def $(POWER_FIBER_DEF) \
+	    --rst $(POWER_DIR)/das_fiber.rst --csv $(POWER_DIR)/das_fiber
+
+power-table-top:
+	python3 scripts/power_table.py $(POWER_TOP_RUN) --def $(POWER_TOP_DEF) --partition $(POWER_FIBER_RUN) \
+	    --rst $(POWER_DIR)/das_top.rst --csv $(POWER_DIR)/das_top
+
+# The table must refuse a run whose instances do not add up to its power_mw.
+power-table-fails:
+	@mkdir -p $(POWER_DIR)
+	@if python3 scripts/power_table.py tests/cases/power_table_bad --def tests/cases/power_table_bad/final.def \
+	        --liberty tests/cases/power_table_bad/cells.lib > $(POWER_DIR)/bad.log 2>&1; then \
+	    cat $(POWER_DIR)/bad.log; echo "power-table-fails: the planted total passed"; exit 1; fi
+	@grep "FAIL" $(POWER_DIR)/bad.log
+	@echo "power-table-fails: the planted total was refused, as it must be"
