@@ -70,34 +70,72 @@ module cordic_atan #(
         if (!rst_n) begin
             for (int s = 0; s < LAST; s++) begin
                 stage_valid[s]  <= '0;
-                stage_pair[s]   <= '0;
                 stage_start[s]  <= 1'b0;
                 stage_config[s] <= 1'b0;
-                stage_filter[s] <= '0;
             end
             chan_valid  <= '0;
-            chan_pair   <= '0;
             chan_start  <= 1'b0;
             chan_config <= 1'b0;
-            chan_filter <= '0;
         end else begin
             stage_valid[0]  <= avg_valid;
-            stage_pair[0]   <= avg_pair;
             stage_start[0]  <= avg_start;
             stage_config[0] <= avg_config;
-            stage_filter[0] <= avg_filter;
             for (int s = 1; s < LAST; s++) begin
                 stage_valid[s]  <= stage_valid[s-1];
-                stage_pair[s]   <= stage_pair[s-1];
                 stage_start[s]  <= stage_start[s-1];
                 stage_config[s] <= stage_config[s-1];
-                stage_filter[s] <= stage_filter[s-1];
             end
             chan_valid  <= stage_valid[LAST-1];
-            chan_pair   <= stage_pair[LAST-1];
             chan_start  <= stage_start[LAST-1];
             chan_config <= stage_config[LAST-1];
-            chan_filter <= stage_filter[LAST-1];
+        end
+    end
+
+    // The phase engine reads the pair only with a valid lane and the filter
+    // only with a start, so a stage takes both only when its input carries
+    // either. Valid, start and config stay on the free clock, because a start
+    // can come without a valid lane and every one of them must clear again.
+    for (genvar s = 0; s <= LAST; s++) begin : tag
+        logic       load;
+        logic       tag_clk;
+        logic [9:0] pair_in;
+        logic [3:0] filter_in;
+        logic [9:0] pair;
+        logic [3:0] filter;
+
+        if (s == 0) begin : first
+            assign load      = |avg_valid | avg_start;
+            assign pair_in   = avg_pair;
+            assign filter_in = avg_filter;
+        end else begin : later
+            assign load      = |stage_valid[s-1] | stage_start[s-1];
+            assign pair_in   = stage_pair[s-1];
+            assign filter_in = stage_filter[s-1];
+        end
+
+        clock_gate u_gate (
+            .clk       (clk),
+            .enable    (load),
+            .scan_en   (scan_en),
+            .gated_clk (tag_clk)
+        );
+
+        always_ff @(posedge tag_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                pair   <= '0;
+                filter <= '0;
+            end else begin
+                pair   <= pair_in;
+                filter <= filter_in;
+            end
+        end
+
+        if (s < LAST) begin : inner
+            assign stage_pair[s]   = pair;
+            assign stage_filter[s] = filter;
+        end else begin : output_tags
+            assign chan_pair   = pair;
+            assign chan_filter = filter;
         end
     end
 
