@@ -48,25 +48,43 @@ module conj_product #(
             term_valid   <= 1'b0;
             term_start   <= 1'b0;
             term_config  <= 1'b0;
-            term_index   <= '0;
-            term_average <= '0;
-            term_filter  <= '0;
             prod_valid   <= 1'b0;
             prod_start   <= 1'b0;
             prod_config  <= 1'b0;
-            prod_index   <= '0;
-            prod_average <= '0;
-            prod_filter  <= '0;
         end else begin
             term_valid   <= delay_valid;
             term_start   <= delay_start;
             term_config  <= delay_config;
-            term_index   <= delay_index;
-            term_average <= delay_average;
-            term_filter  <= delay_filter;
             prod_valid   <= term_valid;
             prod_start   <= term_start;
             prod_config  <= term_config;
+        end
+    end
+
+    // Index, average and filter ride the product clocks. A start or a
+    // configuration here always comes with a valid beat, and the averager
+    // reads them only then.
+    logic term_clk;
+    logic prod_clk;
+
+    always_ff @(posedge term_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            term_index   <= '0;
+            term_average <= '0;
+            term_filter  <= '0;
+        end else begin
+            term_index   <= delay_index;
+            term_average <= delay_average;
+            term_filter  <= delay_filter;
+        end
+    end
+
+    always_ff @(posedge prod_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            prod_index   <= '0;
+            prod_average <= '0;
+            prod_filter  <= '0;
+        end else begin
             prod_index   <= term_index;
             prod_average <= term_average;
             prod_filter  <= term_filter;
@@ -76,9 +94,6 @@ module conj_product #(
     //--------------------------------------------------------------------------
     // Products
     //--------------------------------------------------------------------------
-
-    logic term_clk;
-    logic prod_clk;
 
     clock_gate u_term_gate (
         .clk       (clk),

@@ -89,6 +89,7 @@ module das_fiber #(
         .ring_rst_n        (ring_sync_rst_n),
         .clk               (clk),
         .rst_n             (core_rst_n),
+        .scan_en           (scan_en),
         .reg_write         (reg_write),
         .reg_address       (reg_address),
         .reg_write_data    (reg_write_data),
@@ -121,6 +122,7 @@ module das_fiber #(
     ) u_input (
         .clk               (clk),
         .rst_n             (core_rst_n),
+        .scan_en           (scan_en),
         .smp_valid         (smp_valid),
         .smp_pulse         (smp_pulse),
         .smp_iq            (smp_iq),
@@ -302,6 +304,7 @@ module das_fiber #(
     phase_engine u_engine (
         .clk             (clk),
         .rst_n           (core_rst_n),
+        .scan_en         (scan_en),
         .chan_valid      (chan_valid),
         .chan_pair       (chan_pair),
         .chan_phase      (chan_phase),
@@ -371,6 +374,7 @@ module das_fiber #(
     fiber_output u_output (
         .clk       (clk),
         .rst_n     (core_rst_n),
+        .scan_en   (scan_en),
         .upd_valid (upd_valid),
         .upd_pair  (upd_pair),
         .upd_phase (upd_phase),

@@ -9,6 +9,7 @@ module fiber_input #(
 ) (
     input  logic                   clk,
     input  logic                   rst_n,
+    input  logic                   scan_en,
 
     // Sample port
     input  logic                   smp_valid,
@@ -104,15 +105,26 @@ module fiber_input #(
     assign pending_mask  = ~({INDEX_BITS{1'b1}} << pending_shift);
     assign pending_last  = (INDEX_BITS'(cfg_pairs) << pending_shift) | pending_mask;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic config_clk;
+
+    clock_gate u_config_gate (
+        .clk       (clk),
+        .enable    (cfg_apply),
+        .scan_en   (scan_en),
+        .gated_clk (config_clk)
+    );
+
+    always_ff @(posedge config_clk or negedge rst_n) begin
         if (!rst_n) begin
             beat_gauge   <= 5'd0;
             beat_average <= 2'd0;
             beat_filter  <= 4'd4;
-        end else if (cfg_apply) begin
+            last_index   <= INDEX_BITS'(RESET_LAST);
+        end else begin
             beat_gauge   <= cfg_gauge;
             beat_average <= cfg_average;
             beat_filter  <= cfg_filter;
+            last_index   <= pending_last;
         end
     end
 
@@ -129,19 +141,22 @@ module fiber_input #(
     assign index_now = accept ? '0 : beat_index + 1'b1;
     assign last_now  = cfg_apply ? pending_last : last_index;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic beat_clk;
+
+    clock_gate u_beat_gate (
+        .clk       (clk),
+        .enable    (keep),
+        .scan_en   (scan_en),
+        .gated_clk (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk or negedge rst_n) begin
         if (!rst_n) begin
             active     <= 1'b0;
-            last_index <= INDEX_BITS'(RESET_LAST);
             beat_index <= '0;
         end else begin
-            if (cfg_apply) begin
-                last_index <= pending_last;
-            end
-            if (keep) begin
-                active     <= (index_now != last_now);
-                beat_index <= index_now;
-            end
+            active     <= (index_now != last_now);
+            beat_index <= index_now;
         end
     end
 

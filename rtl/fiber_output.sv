@@ -5,6 +5,7 @@
 module fiber_output (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic [1:0]  upd_valid,
     input  logic [9:0]  upd_pair,
@@ -15,6 +16,20 @@ module fiber_output (
     output logic        res_pulse,
     output logic [31:0] res_phase
 );
+
+    //--------------------------------------------------------------------------
+    // Phase clock
+    //--------------------------------------------------------------------------
+
+    // Both phase registers load only with a result
+    logic phase_clk;
+
+    clock_gate u_phase_gate (
+        .clk       (clk),
+        .enable    (|upd_valid),
+        .scan_en   (scan_en),
+        .gated_clk (phase_clk)
+    );
 
     //--------------------------------------------------------------------------
     // Held lane 0
@@ -33,7 +48,7 @@ module fiber_output (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge phase_clk) begin
         if (upd_valid[0]) begin
             held_phase <= upd_phase[15:0];
         end
@@ -53,13 +68,17 @@ module fiber_output (
         if (!rst_n) begin
             res_valid <= 1'b0;
             res_pulse <= 1'b0;
-            res_phase <= 32'h0;
         end else begin
             res_valid <= beat;
             res_pulse <= beat & (upd_pair == 10'd0);
-            if (beat) begin
-                res_phase <= {upd_phase[31:16], even_phase};
-            end
+        end
+    end
+
+    always_ff @(posedge phase_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            res_phase <= 32'h0;
+        end else if (beat) begin
+            res_phase <= {upd_phase[31:16], even_phase};
         end
     end
 

@@ -7,6 +7,7 @@ module fiber_regs (
     input  logic       ring_rst_n,
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       scan_en,
 
     input  logic       reg_write,
     input  logic [6:0] reg_address,
@@ -149,17 +150,34 @@ module fiber_regs (
             acknowledge <= 1'b0;
             want        <= 1'b1;
             cfg_pending <= 1'b0;
+        end else begin
+            acknowledge <= request_sync;
+            if (capture) begin
+                want <= 1'b0;
+            end
+            cfg_pending <= capture | (cfg_pending & ~cfg_apply);
+        end
+    end
+
+    // The copy is clocked only by the synchronized request, which is what
+    // qualifies the crossing from hold.
+    logic capture_clk;
+
+    clock_gate u_capture_gate (
+        .clk       (clk),
+        .enable    (capture),
+        .scan_en   (scan_en),
+        .gated_clk (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk or negedge rst_n) begin
+        if (!rst_n) begin
             cfg_gauge   <= RESET_GAUGE;
             cfg_average <= RESET_AVERAGE;
             cfg_pairs   <= RESET_PAIRS;
             cfg_filter  <= RESET_FILTER;
         end else begin
-            acknowledge <= request_sync;
-            if (capture) begin
-                want <= 1'b0;
-                {cfg_filter, cfg_pairs, cfg_average, cfg_gauge} <= hold;
-            end
-            cfg_pending <= capture | (cfg_pending & ~cfg_apply);
+            {cfg_filter, cfg_pairs, cfg_average, cfg_gauge} <= hold;
         end
     end
 

@@ -5,6 +5,7 @@
 module phase_engine (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
 
     input  logic [1:0]   chan_valid,
     input  logic [9:0]   chan_pair,
@@ -99,7 +100,6 @@ module phase_engine (
             highpass_write  <= 2'b00;
             highpass_result <= 2'b00;
             highpass_start  <= 1'b0;
-            mark            <= 12'd0;
         end else begin
             issue_valid     <= chan_valid;
             issue_start     <= chan_start;
@@ -117,23 +117,115 @@ module phase_engine (
             highpass_write  <= unwrap_write;
             highpass_result <= unwrap_result;
             highpass_start  <= unwrap_start;
-            if (|(access_written & access_primed)) begin
-                mark <= mark_after;
-            end else begin
-                mark <= mark_base;
-            end
+        end
+    end
+
+    //--------------------------------------------------------------------------
+    // Row stage clocks
+    //--------------------------------------------------------------------------
+
+    // The pair and phase of a row are read only behind its valid, write or
+    // result bits, so each stage register is clocked only when a row that
+    // needs it enters. A cancelled row goes no further than the fetch stage.
+    logic issue_clk;
+    logic access_clk;
+    logic fetch_clk;
+    logic unwrap_clk;
+    logic highpass_clk;
+    logic result_clk;
+
+    clock_gate u_issue_gate (
+        .clk       (clk),
+        .enable    (|chan_valid),
+        .scan_en   (scan_en),
+        .gated_clk (issue_clk)
+    );
+
+    clock_gate u_access_gate (
+        .clk       (clk),
+        .enable    (|issue_valid),
+        .scan_en   (scan_en),
+        .gated_clk (access_clk)
+    );
+
+    clock_gate u_fetch_gate (
+        .clk       (clk),
+        .enable    (|access_valid),
+        .scan_en   (scan_en),
+        .gated_clk (fetch_clk)
+    );
+
+    clock_gate u_unwrap_gate (
+        .clk       (clk),
+        .enable    (|fetch_write),
+        .scan_en   (scan_en),
+        .gated_clk (unwrap_clk)
+    );
+
+    clock_gate u_highpass_gate (
+        .clk       (clk),
+        .enable    (|unwrap_write),
+        .scan_en   (scan_en),
+        .gated_clk (highpass_clk)
+    );
+
+    clock_gate u_result_gate (
+        .clk       (clk),
+        .enable    (|highpass_result),
+        .scan_en   (scan_en),
+        .gated_clk (result_clk)
+    );
+
+    always_ff @(posedge issue_clk) begin
+        issue_pair <= chan_pair;
+    end
+
+    always_ff @(posedge access_clk) begin
+        access_pair <= issue_pair;
+    end
+
+    always_ff @(posedge fetch_clk) begin
+        fetch_pair <= access_pair;
+    end
+
+    always_ff @(posedge unwrap_clk) begin
+        unwrap_pair <= fetch_pair;
+    end
+
+    always_ff @(posedge highpass_clk) begin
+        highpass_pair <= unwrap_pair;
+    end
+
+    //--------------------------------------------------------------------------
+    // Pulse bookkeeping
+    //--------------------------------------------------------------------------
+
+    logic mark_load;
+    logic bookkeeping_clk;
+
+    assign mark_load = (access_start & access_config) | (|(access_written & access_primed));
+
+    clock_gate u_bookkeeping_gate (
+        .clk       (clk),
+        .enable    (mark_load | chan_start | unwrap_start),
+        .scan_en   (scan_en),
+        .gated_clk (bookkeeping_clk)
+    );
+
+    always_ff @(posedge bookkeeping_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mark <= 12'd0;
+        end else if (|(access_written & access_primed)) begin
+            mark <= mark_after;
+        end else begin
+            mark <= mark_base;
         end
     end
 
     // The filter shift of a pulse waits in filter_next until the pulse's
     // first row reaches the high-pass stage. Pulse starts are at least 32
     // rows apart, so no later start can overwrite it on the way.
-    always_ff @(posedge clk) begin
-        issue_pair    <= chan_pair;
-        access_pair   <= issue_pair;
-        fetch_pair    <= access_pair;
-        unwrap_pair   <= fetch_pair;
-        highpass_pair <= unwrap_pair;
+    always_ff @(posedge bookkeeping_clk) begin
         if (chan_start) begin
             filter_next <= chan_filter;
         end
@@ -172,7 +264,7 @@ module phase_engine (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge result_clk) begin
         upd_pair <= highpass_pair;
     end
 
@@ -191,21 +283,42 @@ module phase_engine (
         logic [15:0] access_phase;
         logic [15:0] fetch_phase;
 
-        always_ff @(posedge clk) begin
-            issue_phase  <= chan_phase[16*s +: 16];
+        always_ff @(posedge issue_clk) begin
+            issue_phase <= chan_phase[16*s +: 16];
+        end
+
+        always_ff @(posedge access_clk) begin
             access_phase <= issue_phase;
-            fetch_phase  <= access_phase;
+        end
+
+        always_ff @(posedge fetch_clk) begin
+            fetch_phase <= access_phase;
         end
 
         //----------------------------------------------------------------------
         // Read data at the bank pins
         //----------------------------------------------------------------------
 
+        // A bank output changes only on a read, so each word is taken only in
+        // the cycle after its bank was read.
         logic [63:0] read_word [2];
 
-        always_ff @(posedge clk) begin
-            read_word[0] <= bank_read_data[64*(2*s) +: 64];
-            read_word[1] <= bank_read_data[64*(2*s+1) +: 64];
+        for (genvar k = 0; k < 2; k++) begin : read_register
+            logic        read_clk;
+            logic [63:0] word;
+
+            clock_gate u_gate (
+                .clk       (clk),
+                .enable    (access_valid[s] & (access_pair[0] == 1'(k))),
+                .scan_en   (scan_en),
+                .gated_clk (read_clk)
+            );
+
+            always_ff @(posedge read_clk) begin
+                word <= bank_read_data[64*(2*s+k) +: 64];
+            end
+
+            assign read_word[k] = word;
         end
 
         //----------------------------------------------------------------------
@@ -232,7 +345,7 @@ module phase_engine (
 
         // A primed channel and a row without a result carry zero state, so
         // the later stages give S' = 0 for it with no select of their own.
-        always_ff @(posedge clk) begin
+        always_ff @(posedge unwrap_clk) begin
             unwrap_phase  <= fetch_phase;
             unwrap_offset <= fetch_result[s] ? offset_sum : 24'd0;
             unwrap_state  <= fetch_result[s] ? stored_state : 24'd0;
@@ -247,7 +360,7 @@ module phase_engine (
         logic [23:0] highpass_state;
         logic [23:0] highpass_output;
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge highpass_clk) begin
             highpass_phase  <= unwrap_phase;
             highpass_offset <= unwrap_offset;
             highpass_state  <= unwrap_state;
@@ -283,7 +396,7 @@ module phase_engine (
 
         logic [15:0] result;
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge result_clk) begin
             result <= result_phase;
         end
 
@@ -329,11 +442,18 @@ module phase_engine (
             end
         end
 
-        always_ff @(posedge clk) begin
-            if (hold_due) begin
-                buffer_pair <= due_pair;
-                buffer_data <= due_data;
-            end
+        logic buffer_clk;
+
+        clock_gate u_buffer_gate (
+            .clk       (clk),
+            .enable    (hold_due),
+            .scan_en   (scan_en),
+            .gated_clk (buffer_clk)
+        );
+
+        always_ff @(posedge buffer_clk) begin
+            buffer_pair <= due_pair;
+            buffer_data <= due_data;
         end
 
         // A second waiting write would be lost
@@ -360,9 +480,11 @@ module phase_engine (
 
             logic take_buffer;
             logic take_due;
+            logic selected;
 
             assign take_buffer = retire_buffer & (buffer_pair[0] == 1'(k));
             assign take_due    = write_due & (due_pair[0] == 1'(k));
+            assign selected    = read_now[k] | take_buffer | take_due;
 
             logic        enable;
             logic        read;
@@ -376,13 +498,24 @@ module phase_engine (
                     read   <= 1'b0;
                     write  <= 1'b0;
                 end else begin
-                    enable <= read_now[k] | take_buffer | take_due;
+                    enable <= selected;
                     read   <= read_now[k];
                     write  <= take_buffer | take_due;
                 end
             end
 
-            always_ff @(posedge clk) begin
+            // Address and data follow the bank enable, so they hold while the
+            // bank is idle.
+            logic pins_clk;
+
+            clock_gate u_gate (
+                .clk       (clk),
+                .enable    (selected),
+                .scan_en   (scan_en),
+                .gated_clk (pins_clk)
+            );
+
+            always_ff @(posedge pins_clk) begin
                 if (read_now[k]) begin
                     address <= chan_pair[9:1];
                 end else if (take_buffer) begin

@@ -123,15 +123,32 @@ module spatial_avg #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             avg_valid  <= '0;
-            avg_pair   <= '0;
             avg_start  <= 1'b0;
             avg_config <= 1'b0;
-            avg_filter <= '0;
         end else begin
             avg_valid  <= channel_valid;
-            avg_pair   <= pair_index;
             avg_start  <= prod_start;
             avg_config <= prod_config;
+        end
+    end
+
+    // The arctangent takes the pair and the filter only with a valid channel
+    // or a start.
+    logic tag_clk;
+
+    clock_gate u_tag_gate (
+        .clk       (clk),
+        .enable    (|channel_valid | prod_start),
+        .scan_en   (scan_en),
+        .gated_clk (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            avg_pair   <= '0;
+            avg_filter <= '0;
+        end else begin
+            avg_pair   <= pair_index;
             avg_filter <= prod_filter;
         end
     end
