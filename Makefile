@@ -16,6 +16,7 @@ include tools/flow.mk
 -include tools/budgets.mk
 -include tools/handoff.mk
 -include tools/sizes.mk
+-include tools/delay_line.mk
 
 clean: $(CLEAN_TARGETS)
 

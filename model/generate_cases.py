@@ -989,6 +989,103 @@ def case_test_mode():
     return case
 
 
+SWEEP_PAIRS = 64
+
+
+def sweep_order(fiber):
+    """The gauges of one fiber, taken in turn from the low and the high end."""
+    gauges = list(range(fiber + 1, 33, top.FIBERS))
+    order = []
+    while gauges:
+        order.append(gauges.pop(0))
+        if gauges:
+            order.append(gauges.pop())
+    return order
+
+
+def case_gauge_sweep():
+    case = Case("gauge_sweep", "every G from 1 to 32, eight on each fiber, a priming pulse and a pulse of results "
+                "at each, valid gaps on fibers 1 and 3, samples past the last channel on fiber 0", seed=14)
+    scenes = [Scene(141 + fiber) for fiber in range(top.FIBERS)]
+    orders = [sweep_order(fiber) for fiber in range(top.FIBERS)]
+    gaps = [0.0, 0.1, 0.0, 0.1]
+
+    # the slower fibers are written first
+    for fiber in (3, 1, 2):
+        case.configure(FIRST_RING_LINE, fiber, gauge=orders[fiber][0])
+    case.configure(FIRST_RING_LINE, 0, pairs=SWEEP_PAIRS)
+    for fiber in range(top.FIBERS):
+        case.start_when_free(fiber)
+
+    # The second pulse at each gauge carries the write of the next one and
+    # is cut on the line after its transfer. On fiber 0 most of its samples
+    # come after the last channel and only move the delay line.
+    for fiber, track in enumerate(case.tracks):
+        for index, gauge in enumerate(orders[fiber]):
+            track.pulse(scenes[fiber], SWEEP_PAIRS, gauge, gaps=gaps[fiber])
+            if index + 1 == len(orders[fiber]):
+                track.pulse(scenes[fiber], SWEEP_PAIRS, gauge, gaps=gaps[fiber])
+                break
+            start = len(track)
+            written = case.configure(start + 5, fiber, gauge=orders[fiber][index + 1])
+            end = max(written) + TRANSFER_LINES + 10
+            track.pulse(scenes[fiber], end - start, gauge, gaps=gaps[fiber])
+            del track.lines[end:]
+    return case
+
+
+def case_window_start():
+    case = Case("window_start", "configurations applied at pulse starts whose first beat closes no window, at "
+                "M = 4 and M = 8: FILTER written again, M and G changed, valid gaps after the start, starts 32 "
+                "beats apart", seed=15)
+    scenes = [Scene(151 + fiber) for fiber in range(top.FIBERS)]
+    case.configure(FIRST_RING_LINE, 0, average=4, pairs=40)
+    case.configure(FIRST_RING_LINE, 1, average=8, pairs=20)
+    case.configure(FIRST_RING_LINE, 2, pairs=32)
+    case.configure(FIRST_RING_LINE, 3, average=8, pairs=4, gauge=3)
+    for fiber in range(top.FIBERS):
+        case.start_when_free(fiber)
+
+    # M = 4: FILTER written, then the same value again, with cut pulses
+    # that leave a partial window at the next start
+    track = case.tracks[0]
+    pulses(track, scenes[0], 2, 160)
+    case.reconfigure_in_pulse(0, scenes[0], shift=6)
+    for beats in (157, 160, 160):
+        track.pulse(scenes[0], beats)
+    case.reconfigure_in_pulse(0, scenes[0], shift=6, force=True)
+    for beats in (159, 160, 160):
+        track.pulse(scenes[0], beats)
+
+    # M = 8: the start beat stands alone before a valid gap
+    track = case.tracks[1]
+    pulses(track, scenes[1], 2, 160)
+    case.reconfigure_in_pulse(1, scenes[1], shift=9)
+    track.pulse(scenes[1], 160, gap_before={1: 3})
+    track.pulse(scenes[1], 160, gap_before={1: 1, 2: 2, 3: 5})
+    track.pulse(scenes[1], 160)
+    case.reconfigure_in_pulse(1, scenes[1], shift=2)
+    track.pulse(scenes[1], 160, gap_before={1: 6})
+    pulses(track, scenes[1], 2, 160)
+
+    # M = 1 to M = 4, then M = 8 with FILTER
+    track = case.tracks[2]
+    pulses(track, scenes[2], 2, 32)
+    case.reconfigure_in_pulse(2, scenes[2], average=4)
+    pulses(track, scenes[2], 3, 128)
+    case.reconfigure_in_pulse(2, scenes[2], average=8, shift=7)
+    pulses(track, scenes[2], 3, 256)
+
+    # M = 8 with four pairs, starts 32 beats apart, FILTER and then G with FILTER
+    track = case.tracks[3]
+    pulses(track, scenes[3], 4, 32, 3)
+    case.reconfigure_in_pulse(3, scenes[3], 3, shift=5)
+    pulses(track, scenes[3], 4, 32, 3)
+    case.reconfigure_in_pulse(3, scenes[3], 3, gauge=30, shift=3)
+    pulses(track, scenes[3], 6, 32, 30)
+    return case
+
+
 CASES = [case_workload, case_average, case_gauge, case_gaps, case_back_to_back, case_spacing,
          case_short_pulse, case_priming, case_reference, case_core_reset, case_ring_reset,
          case_config_midpulse]
@@ -996,27 +1093,103 @@ CASES = [case_workload, case_average, case_gauge, case_gaps, case_back_to_back, 
 # Cases that the testbench's own tests replay rather than a run of their own
 REPLAYED = [case_test_mode]
 
+# Cases that the sign-off configurations run as extra benches, beyond the
+# twelve runs that the bench may have
+EXTRA = [case_gauge_sweep, case_window_start]
+
 
 # -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 
 README = """\
-===========
-Test cases
-===========
+.. ===========================================================================
+.. README.rst -- model cases and the inputs of failing checks
+.. ===========================================================================
 
-Every file in the folders below is generated by the reference model and must
-not be edited by hand. They are written again with the command below, from
-the root of the repository, whenever the model or the latency of the design
-changes.
+==========
+Test cases
+==========
+
+1. Cases from the model
+=======================
+
+Each folder named below holds one case of the reference model:
+``stimulus.hex``, ``ring.txt``, ``case.txt`` and ``expect_f0.txt`` to
+``expect_f3.txt``, in the format of the Bixbyite-DAS Reference Model
+document, section 4.1. These folders are written by
+``model/generate_cases.py`` and must not be edited by hand. They are written
+again with the command below, from the root of the repository, whenever the
+model or the latency of the design changes. The option ``--only NAME`` writes
+one case alone.
 
 .. code-block:: text
 
    {command} --latency {latency}
 
-The format of the files and the list of cases are given in the Bixbyite-DAS
-Reference Model document.
+The testbench runs each case as ``+case=NAME``, in the runs given below.
+
+=============== ===============================================================
+Folder          Run
+=============== ===============================================================
+workload        bench runs of ``design.json`` and ``designs/das_fiber.json``
+average         bench runs
+gauge           bench runs
+gaps            bench runs
+back_to_back    bench runs
+short_pulse     bench runs
+priming         bench runs
+reference       bench runs
+core_reset      bench runs
+ring_reset      bench runs
+config_midpulse bench runs
+spacing         extra bench of both sign-off configurations
+gauge_sweep     extra bench of both sign-off configurations
+window_start    extra bench of both sign-off configurations
+test_mode       replayed by the testbench's test-mode test (``+test=test_mode``)
+=============== ===============================================================
+
+2. Inputs of the checks that must fail
+======================================
+
+All other files here are written by hand. Each is the input of a check that
+spoils a copy of a good result, or brings a bad one of its own, and passes
+only when the project's check refuses it. The table gives the make target
+that uses each file and the name of that check in ``scripts/ci.sh``.
+
+=========================== ================================================ =============================== =====================
+File                        Fault                                            Make target                     CI check
+=========================== ================================================ =============================== =====================
+das_fiber_bad_floorplan.sed bank 2 flipped and ``scan_out[0]`` moved in the  ``check-floorplan-fiber-fails`` fiber_floorplan_bad
+                            placed partition DEF
+das_fiber_reset_tied.sed    result valid flop without reset in the           ``reset-sim-fails``             fiber_reset_bad
+                            synthesized partition
+das_fiber_scan_cut.sed      scan input of the result valid flop tied low in  ``scan-sim-fails``              scan_shift_bad
+                            the final partition
+das_fiber_tight_budget.sed  sample budget cut to 0.0 ns in the partition     ``port-budgets-fails``          port_budgets_bad
+                            budget configuration
+das_top_bad_floorplan.def   top floorplan with a flipped partition, a wide   ``check-floorplan-top-fails``   top_floorplan_bad
+                            channel, a result pin on the west edge and a
+                            stripe over the partitions
+das_top_bad_floorplan.lef   partition outline read with that DEF             ``check-floorplan-top-fails``   top_floorplan_bad
+das_top_raw_bypass.sed      raw bit 0 past station A in the synthesized top  ``latency-sim-fails``           latency_bad
+das_top_scan_en_cut.sed     ``scan_en`` buffer of ``u_fiber1`` cut off in    ``bus-plan-fails``              bus_plan_bad
+                            the final top DEF
+netlist_gate_change.sed     first NAND2 of a netlist made a NOR2             ``equivalence-fiber-fails``,    fiber_equivalence_bad
+                                                                             ``equivalence-top-fails``
+mutants/UNIT/               one changed line of ``rtl/UNIT.sv`` a script,    ``own-mutants``                 own_mutants
+                            and the bench's plusargs in ``plusargs``
+power_table_bad/            a sign-off run whose instances do not add up to  ``power-table-fails``           power_table_bad
+                            its ``power_mw``
+drc_extra_bad/              a run of the kit's extra rules with a marker     ``drc-extra-fails``             drc_extra_bad
+                            outside the SRAMs
+layout_results_bad/         layout reports with a router marker, wiring      none                            layout_results_bad
+                            faults and negative slack
+=========================== ================================================ =============================== =====================
+
+The check of ``layout_results_bad/`` runs ``scripts/check_layout_results.py``
+on that folder, outside make. The target ``equivalence-top-fails`` is not
+part of CI.
 """
 
 
@@ -1031,7 +1204,7 @@ def main(argv=None):
         raise SystemExit("more than %d cases" % MAX_CASES)
     failed = False
     total = 0
-    for build in CASES + REPLAYED:
+    for build in CASES + REPLAYED + EXTRA:
         case = build()
         if arguments.only and case.name not in arguments.only:
             continue

@@ -435,3 +435,10 @@ reason = "test_mode takes each reset straight from its pin past the synchronizer
 top = "das_top_tb"
 files = ["tb/das_top_tb.sv"]
 plusargs = ["+case=spacing"]
+
+# Every gauge from 1 to 32, and configurations applied at pulse starts whose
+# first beat closes no averaging window, at M = 4 and M = 8
+[[extra_bench]]
+top = "das_top_tb"
+files = ["tb/das_top_tb.sv"]
+plusargs = ["+case=gauge_sweep", "+case=window_start"]
