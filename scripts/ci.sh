@@ -58,6 +58,9 @@ signoff_early() {
 ) &
 (
     check own_mutants     make own-mutants
+    check delay_line      make delay-line
+    check delay_line_bad  make delay-line-fails
+    check power_table_bad make power-table-fails
 ) &
 (
     check fiber_flow           make fiber
