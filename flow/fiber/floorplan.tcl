@@ -40,22 +40,12 @@ set cell_area [expr {$cell_area + $scan_area}]
 # Partition outline
 #------------------------------------------------------------------------------
 
-# Die width = aspect x die height, so w = aspect x count x h + width_offset
-# with the channels, margins and columns in width_offset.
-set partition_area [expr {$cell_area / $target_utilization + $macro_area}]
-set quadratic      [expr {$die_aspect * $partition_count}]
-set width_offset   [expr {$die_aspect * (($partition_count - 1) * $channel_width + 2 * $edge_margin) \
-                          - $west_column - $east_column}]
-set height [expr {(-$width_offset + sqrt($width_offset ** 2 + 4 * $quadratic * $partition_area)) \
-                  / (2 * $quadratic)}]
-
-# The height snaps to the nearest whole row, and the width follows the die's
-# aspect from it, so the outline stays 3.5:1 and the utilization moves a
-# little off the target instead.
-set rows   [expr {int(round($height / $row_height))}]
+# The outline was derived at the RTL freeze from the synthesized area at the
+# target utilization, and is kept since, so that the abstract, the pins and
+# the top's floorplan stay as signed off. Utilization moves instead.
+set rows   $outline_rows
+set sites  $outline_sites
 set height [expr {$rows * $row_height}]
-set width  [expr {$quadratic * $height + $width_offset}]
-set sites  [expr {int(round($width / $site_width))}]
 set width  [expr {$sites * $site_width}]
 set core_area [expr {($width - 2 * $core_margin) * $height}]
 

@@ -48,16 +48,12 @@ set dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_decap_* sg13g2_fill_* sg13g2_l
 # Floorplan
 #------------------------------------------------------------------------------
 
-# Partition height h follows from the die: four partitions, three channels
-# and two margins in the die height, columns beside the partitions in its
-# width, and a width of 3.5 heights.
+# Outline of the RTL freeze, 5,016.96 x 332.64 um: four partitions, three
+# channels and two margins in the die height, columns beside the partitions
+# in its width, a width of 3.5 heights, and cells at 63% of the core.
+set outline_rows       88
+set outline_sites      10452
 set target_utilization 0.63
-set die_aspect         3.5
-set partition_count    4
-set channel_width      40.0
-set edge_margin        20.0
-set west_column        90.0
-set east_column        110.0
 
 # Rows stop short of the west and east edges, so the rails end inside the
 # die and the grid puts no Metal1 supply pins on the edges.
