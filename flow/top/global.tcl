@@ -89,6 +89,7 @@ dict for {side patterns} $column_registers {
 
 # Each raw bit runs from station A to station B along the lane of its pins,
 # in its own slot of the lane's rows.
+set repeater_width [expr {[cell_width $repeater_cell] + 2 * $site_width}]
 set repeaters {}
 set slots {}
 for {set bit 0} {$bit < [llength [get_ports raw_out*]]} {incr bit} {
@@ -103,8 +104,10 @@ for {set bit 0} {$bit < [llength [get_ports raw_out*]]} {incr bit} {
 
     set station_b [[get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"] instance]
     set loads [dict get $data_pins [get_full_name $station_b]]
-    set xs [lmap x [lreverse $stations] {expr {floor(($x + $shift) / $site_width) * $site_width}}]
-    lappend repeaters {*}[lane_repeaters $loads $xs $y raw_lane_$bit]
+    set xs [lmap x [lane_stations west $repeater_cell $repeater_pitch] {
+        expr {floor(($x + $shift) / $site_width) * $site_width}
+    }]
+    lappend repeaters {*}[lane_repeaters $repeater_cell $loads $xs $y raw_lane_$bit 1]
 }
 puts "global: [llength $repeaters] repeaters on the raw bus"
 

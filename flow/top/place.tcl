@@ -74,9 +74,9 @@ foreach net [$block getNets] {
     }
     set rows [lane_rows [lindex $lanes $nearest]]
     set y [lindex $rows [expr {$trunks % [llength $rows]}]]
-    set xs [expr {$near eq "west" ? [lreverse $stations] : $stations}]
+    set xs [lane_stations $near $trunk_cell $trunk_pitch]
     set far_loads [lmap iterm [dict get $loads $far] {sta::db_to_sta_pin $iterm}]
-    lappend repeaters {*}[lane_repeaters $far_loads $xs $y trunk_$trunks]
+    lappend repeaters {*}[lane_repeaters $trunk_cell $far_loads $xs $y trunk_$trunks]
     puts "place: trunk $trunks for [$net getName] in lane $nearest, [llength $far_loads] far loads"
     incr trunks
 }
@@ -89,6 +89,12 @@ foreach inst $repeaters {
     $inst setPlacementStatus PLACED
 }
 detailed_placement
+
+# Repair would move the legalized repeaters off their steps and lengthen
+# the held wires beyond what the pitch allows.
+foreach inst $repeaters {
+    $inst setPlacementStatus FIRM
+}
 
 # Every port that switches gets its own buffer, which sign-off asks for and
 # repair would otherwise leave out where a register drives a port alone.

@@ -112,8 +112,17 @@ set column_registers {
     east {u_result* raw_station_b* u_ring_node.* u_top_regs.*}
 }
 
-set repeater_cell   sg13g2_buf_4
-set repeater_pitch  500.0
+# The raw bus has a whole cycle between its stations, so its repeaters are
+# sized and spaced for the load and slew limits of the slow corner rather
+# than for delay.
+set repeater_cell   sg13g2_buf_2
+set repeater_pitch  1700.0
+
+# Trunks carry resets, scan enable and the reference windows, which seldom
+# switch. Strong repeaters at short steps keep the reset nets safe from
+# crosstalk of the raw bus beside them.
+set trunk_cell      sg13g2_buf_4
+set trunk_pitch     500.0
 set trunk_lanes     {1 2 3}
 
 set signal_layers   Metal2-TopMetal1
