@@ -187,9 +187,21 @@ bench-flat:
 # changes one of them in a copy of rtl/UNIT.sv, and the bench, run with the
 # plusargs in that folder's file plusargs, must fail on every one, four at a
 # time. The unchanged RTL must pass each folder's run.
+#
+# A mutant that only another case catches takes its plusargs from
+# NAME.plusargs beside NAME.sed instead. The unchanged RTL then also runs
+# with those plusargs, as the run NAME.clean, and must pass there too.
+#
+# The simulator exits with an error when an assertion in the RTL fires, which
+# a mutant can cause, so only the bench's verdict in run.log counts.
 MUTANT_UNITS := $(notdir $(patsubst %/,%,$(sort $(dir $(wildcard tests/cases/mutants/*/*.sed)))))
 MUTANT_RUN   := $(SIM_BUILD)/mutants
 MUTANT_JOBS  := 4
+
+# Runs of one unit, the plusargs of one run, and whether it is unchanged
+mutant_runs  = clean $$(ls tests/cases/mutants/$$unit | sed -n 's/\.plusargs$$/.clean/p;s/\.sed$$//p')
+mutant_args  = tests/cases/mutants/$$unit/$$(test -s tests/cases/mutants/$$unit/$${mutant%.clean}.plusargs && echo $${mutant%.clean}.)plusargs
+mutant_clean = { [ $$mutant = clean ] || [ $${mutant%.clean} != $$mutant ]; }
 
 own-mutants:
 	@rm -rf $(MUTANT_RUN) && mkdir -p $(MUTANT_RUN)
@@ -197,26 +209,26 @@ own-mutants:
 	    | sed 's|^|$(abspath .)/|' > $(MUTANT_RUN)/design.f
 	@for unit in $(MUTANT_UNITS); do \
 	    test -s tests/cases/mutants/$$unit/plusargs || { echo "own-mutants: no plusargs for $$unit" >&2; exit 1; }; \
-	    for mutant in clean $$(ls tests/cases/mutants/$$unit | sed -n 's/\.sed$$//p'); do \
+	    for mutant in $(mutant_runs); do \
 	        run=$(MUTANT_RUN)/$$unit/$$mutant; mkdir -p $$run; \
 	        { printf '%s\n' $(abspath $(SIM_CELLS)); cat $(MUTANT_RUN)/design.f; } > $$run/files.f; \
-	        if [ $$mutant != clean ]; then \
+	        if ! $(mutant_clean); then \
 	            sed -f tests/cases/mutants/$$unit/$$mutant.sed rtl/$$unit.sv > $$run/$$unit.sv; \
 	            sed -i 's|^$(abspath .)/rtl/'$$unit'.sv$$|$(abspath $(MUTANT_RUN))/'$$unit/$$mutant/$$unit'.sv|' $$run/files.f; \
 	        fi; \
-	        cp tests/cases/mutants/$$unit/plusargs $$run/plusargs; \
+	        cp $(mutant_args) $$run/plusargs; \
 	        echo $$unit/$$mutant; \
 	    done; \
 	done | xargs -P $(MUTANT_JOBS) -I NAME sh -c 'cd $(MUTANT_RUN)/NAME && ln -s $(abspath tests) tests && \
-	    poppy sim -f files.f --top das_top_tb --threads 1 --seed 1 $$(cat plusargs) > run.log 2>&1'
+	    poppy sim -f files.f --top das_top_tb --threads 1 --seed 1 $$(cat plusargs) > run.log 2>&1; true'
 	@result=0; for unit in $(MUTANT_UNITS); do \
-	    for mutant in clean $$(ls tests/cases/mutants/$$unit | sed -n 's/\.sed$$//p'); do \
+	    for mutant in $(mutant_runs); do \
 	        run=$(MUTANT_RUN)/$$unit/$$mutant; verdict=$$(grep -h "^BENCH" $$run/run.log | tail -1); \
-	        if [ $$mutant != clean ] && cmp -s rtl/$$unit.sv $$run/$$unit.sv; then \
+	        if ! $(mutant_clean) && cmp -s rtl/$$unit.sv $$run/$$unit.sv; then \
 	            echo "FAIL  $$unit/$$mutant: the script changed nothing"; result=1; \
-	        elif [ $$mutant = clean ] && echo "$$verdict" | grep -q "^BENCH PASS"; then \
-	            echo "PASS  $$unit, unchanged: $$verdict"; \
-	        elif [ $$mutant != clean ] && echo "$$verdict" | grep -q "^BENCH FAIL"; then \
+	        elif $(mutant_clean) && echo "$$verdict" | grep -q "^BENCH PASS"; then \
+	            echo "PASS  $$unit/$$mutant, unchanged, $$(cat $$run/plusargs): $$verdict"; \
+	        elif ! $(mutant_clean) && echo "$$verdict" | grep -q "^BENCH FAIL"; then \
 	            echo "PASS  $$unit/$$mutant caught: $$verdict" | cut -c1-160; \
 	        else \
 	            echo "FAIL  $$unit/$$mutant: $${verdict:-no verdict, see $$run/run.log}"; result=1; \
