@@ -72,28 +72,47 @@ North margin (lane 4)   y 1,466.64 to 1,489.32           22.68 um high
 ======================= ================================ ======================
 
 Each partition holds one fiber's datapath, four 512x64 single-port SRAMs
-(``RM_IHPSG13_1P_512x64_c2_bm_bist``) and 6,099 scan flops. The west column
+(``RM_IHPSG13_1P_512x64_c2_bm_bist``) and its scan flops. The west column
 holds the sample input registers of every fiber, raw station A and the reset
 synchronizers. The east column holds the result path with the reference
 subtraction, raw station B, the last node of the register ring and the top
 registers. The lanes hold the repeaters of the raw bus, the ring return,
-the resets, ``scan_en`` and the top's two scan chains. Besides fill, the top
-holds 10,186 placed cells, 1,419 of them scan flops, 449 antenna diodes
-and 140 spare and tie cells, with 188,780 um2 of cell area (run record
-release_1_1).
+the resets, ``scan_en`` and the top's two scan chains.
 
-1.1 Release 1.2
----------------
+1.1 Changes from Release 1.2
+----------------------------
 
-Release 1.2 adds one function to release 1.1: a sticky ``FRAME_ERROR`` flag
-in bit 2 of ``STATUS`` at every ring node, the four partition nodes and the
-top node (Interface, section 3, and Specification, section 6.4). Software
-that tests ``STATUS`` for zero must mask bit 2. The change was made in
-metal on the spare cells of release 1.1, so only Metal1 to Metal4 and Via1
-to Via3 differ, at both levels. Every base layer, Via4 to TopMetal2, the
-pins, the outline and the partition's abstract are those of release 1.1,
-and so are the power hookup and every port budget. The flag's flop is on
-no scan chain (section 7).
+Release 2.0 is a full-layer revision of release 1.2 that lowers the
+block's power. The ``FRAME_ERROR`` flag of every ring node (Bixbyite-DAS
+Specification, section 6.4) is now part of the RTL and is no longer built
+on spare cells. The table lists what changes for the ASIC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Item
+     - Release 2.0 against release 1.2
+   * - Function
+     - No change. Every port behaves as in release 1.2, cycle for cycle,
+       with the same registers and latencies.
+   * - Abstract
+     - No change. The outline, the pins and their order, the obstructions
+       and the supply straps of the block are those of release 1.2, and so
+       are the partition's abstract, the power hookup and the port budgets.
+   * - Power
+     - At most 80.0 mW a partition, 25.0 mW for the top's own part and
+       345.0 mW for the block, against 89.19 mW, 26.51 mW and 383.28 mW in
+       release 1.2 (section 4.4).
+   * - Scan
+     - The ``FRAME_ERROR`` flop of each node is a scan flop on its level's
+       ``ring_clk`` chain, and production test needs no functional ring
+       pattern for it. Chain lengths: see section 7.
+   * - Spare cells
+     - Fresh clusters at both levels, none of them in use (section 10).
+   * - Hand-off set
+     - Every layer is drawn again at both levels, so the GDS, the netlists,
+       the parasitics and the timing views are new (section 9).
 
 2. Pins
 =======
@@ -201,10 +220,9 @@ full length of the lanes. TopMetal1 holds the partitions' own straps over
 each partition and the top's signal wires and supply stripes over the
 columns and lanes. TopMetal2 holds the supply straps over the whole die.
 The routing limits of the sign-off command hold the top's signals to
-TopMetal1 and below and its supply to TopMetal2, and they passed in run
-record release_1_1. A routing obstruction on TopMetal1 over each
-partition keeps the top's wires off the partitions' straps (Bixbyite-DAS
-Top-Level Floorplan, section 4).
+TopMetal1 and below and its supply to TopMetal2. A routing obstruction on
+TopMetal1 over each partition keeps the top's wires off the partitions'
+straps (Bixbyite-DAS Top-Level Floorplan, section 4).
 
 The ASIC therefore may not route over the block on any layer, and the
 abstract closes Metal1 to TopMetal2 over the whole outline. Nets between
@@ -227,37 +245,31 @@ hand-off set are those of the unfilled database. Its shapes stay 1 um
 inside each outline, so the ASIC's fill outside the block must keep the
 kit's filler spacing from the block's outline and may come no nearer.
 
-The table gives the densities of the whole block over its outline before
-and after fill, from the fill step of the release build. The sign-off
-command runs the kit's density deck on the filled GDS at both levels
-(``decks.density``), and both pass it.
+The fill step reports the density of each layer of the whole block over
+its outline before and after fill, and the sign-off command runs the kit's
+density deck on the filled GDS at both levels (``decks.density``). The
+kit's ranges for the whole block are given below.
 
-==========  ========  ========  ==========
-Layer       Before    After     Kit range
-==========  ========  ========  ==========
-Activ       35.81%    36.80%    35 to 55%
-GatPoly     20.96%    20.96%    at least 15%
-Metal1      34.32%    42.15%    35 to 60%
-Metal2      17.01%    41.47%    35 to 60%
-Metal3      22.61%    39.22%    35 to 60%
-Metal4      17.86%    43.69%    35 to 60%
-Metal5      14.53%    40.28%    35 to 60%
-TopMetal1   13.18%    29.05%    25 to 70%
-TopMetal2   39.45%    52.11%    25 to 70%
-==========  ========  ========  ==========
-
-The lowest 800 x 800 um window after fill is 30.3% on Metal5 against the
-kit's 25%, and the highest 47.5% on Metal4 against its 75%.
+==========  ============
+Layer       Kit range
+==========  ============
+Activ       35 to 55%
+GatPoly     at least 15%
+Metal1      35 to 60%
+Metal2      35 to 60%
+Metal3      35 to 60%
+Metal4      35 to 60%
+Metal5      35 to 60%
+TopMetal1   25 to 70%
+TopMetal2   25 to 70%
+==========  ============
 
 The extraction of the flow and of the sign-off command reads the database
-and so does not see the fill. Its cost was bounded by one extraction that
+and so does not see the fill. Its cost is bounded by an extraction that
 takes every fill shape as wire of the ground net, which gives more
 capacitance than floating fill (``make fill-timing-fiber`` and
-``make fill-timing-top``). With it the partition's worst setup slack falls
-from 0.462 to 0.328 ns at the slow corner and the top's from 0.698 to
-0.515 ns, on the reset recovery into ``u_result3``. Hold slack rises by 2
-to 4 ps at both levels. The block's timing figures in this document are
-those without fill, and the slack left with it covers the difference.
+``make fill-timing-top``). The block's timing figures are those without
+fill.
 
 4. Power
 ========
@@ -306,21 +318,9 @@ the top's share and 1.5% the partition's. The top's sign-off configuration
 feeds each net at the hookup of section 4.1: at both ends of each of its 98
 TopMetal2 straps, 1.08 um inside the strap's end (x 3.00 and x 5,209.32 um,
 196 points a net). The partition is fed over its TopMetal1 straps, which
-the top's TopMetal2 straps cross every 7.56 um. The measured drops are
-given below, at the typical corner and at the power of the workload of
-section 4.4.
-
-================ ======== ========== ======================
-Level            Net      Drop       Run record
-================ ======== ========== ======================
-das_top          VDD      0.351%     release_1_1
-das_top          VSS      0.326%     release_1_1
-das_fiber        VDD      0.056%     release_1_1
-das_fiber        VSS      0.051%     release_1_1
-================ ======== ========== ======================
-
-Both nets passed at each level. Taken together the two levels come to
-0.407% of the 3% on VDD and 0.377% on VSS.
+the top's TopMetal2 straps cross every 7.56 um. The drop of each net is
+measured at both levels at the typical corner and at the power of the
+workload of section 4.4.
 
 The top's figure is optimistic. The sign-off command times the partitions
 at the top as blocks, and its drop analysis joins the supply pins of a block
@@ -328,30 +328,30 @@ inside it, as if each partition carried its supply from end to end without
 loss. A run fed at the west ends alone showed it: the drop was largest in
 the middle of the die (0.635% on VDD, 0.609% on VSS, at x 3,540 um and
 3,620 um) and smaller towards the unfed east end, and of the 320 mA that
-the block draws, the VDD straps carried only 23 mA along TopMetal2 past
+the block drew, the VDD straps carried only 23 mA along TopMetal2 past
 x 750 um. The rest passed through the partitions (run record release_1_0,
-section 6). Inside a
-partition that path is its own Metal5 straps, which the top's analysis does
-not see.
+section 6). Inside a partition that path is its own Metal5 straps, which
+the top's analysis does not see.
 
 A hand estimate from the final DEF bounds the top's share from above by
 the TopMetal2 straps alone. With the resistance of TopMetal2 that the
 sign-off command uses (0.0145 ohm a square), a strap of 3.00 x 5,208.48 um
-has 25.2 ohm from end to end. The block's 383.28 mW at 1.2 V is 319 mA, or
-3.26 mA a strap. Spread evenly along a strap fed at both ends, that gives
-about 10 mV (0.86%) in the middle of the strap, which with the partition's
-0.06% is within the 3% of the rail and the 1.5% of each level. The
-partitions' Metal5 straps lie in parallel and only lower it. A strap fed at
-one end only would see four times as much, about 3.4%, above the 3% of the
-rail. The ASIC must therefore join every strap at both ends.
+has 25.2 ohm from end to end. The block's bar of 345.0 mW at 1.2 V is
+288 mA, or 2.93 mA a strap. Spread evenly along a strap fed at both ends,
+that gives about 9.2 mV (0.77%) in the middle of the strap, which is within
+the top's 1.5%. The partitions' Metal5 straps lie in parallel and only
+lower it. A strap fed at one end only would see four times as much, about
+3.1%, above the 3% of the rail. The ASIC must therefore join every strap at
+both ends.
 
 4.4 Power
 ---------
 
-The block draws 383.28 mW, and the partition's own run gives 89.19 mW
-(run record release_1_1). The
-sign-off command computes both at the typical corner (1.20 V, 25 C) from
-the switching activity of the testbench's workload case at 125 MHz, in which every fiber
+A partition may draw at most 80.0 mW and the block at most 345.0 mW, of
+which the top's own part takes at most 25.0 mW. These bars belong to the
+release and are goals of both levels' sign-off. The sign-off command
+computes the power at the typical corner (1.20 V, 25 C) from the switching
+activity of the testbench's workload case at 125 MHz, in which every fiber
 streams channels at M = 1 in back-to-back pulses of 1,024 beats after a
 priming pulse. Glitch power is not included, because the activity comes
 from a simulation without cell delays.
@@ -363,16 +363,16 @@ from a simulation without cell delays.
 ----------
 
 Both clocks enter at the west edge in lane 2 and are distributed inside the
-block by its own trees. The table gives the clocks and their mean arrival
-at the block's registers in the flat run of both levels (Bixbyite-DAS Bus
-Plan, section 1, ``make flat-timing bus-plan``).
+block by its own trees. Their mean arrival at the block's registers, at
+the slow and fast corners, is taken from the flat run of both levels
+(``make flat-timing``). The clocks are listed below.
 
-========= ========= ========== ============ =========== ===========
-Clock     Function  Scan shift Pin          Mean, slow  Mean, fast
-========= ========= ========== ============ =========== ===========
-clk       125 MHz   25 MHz     Metal3, west 2.355 ns    0.975 ns
-ring_clk  25 MHz    25 MHz     Metal5, west 1.525 ns    0.653 ns
-========= ========= ========== ============ =========== ===========
+========= ========= ========== ============
+Clock     Function  Scan shift Pin
+========= ========= ========== ============
+clk       125 MHz   25 MHz     Metal3, west
+ring_clk  25 MHz    25 MHz     Metal5, west
+========= ========= ========== ============
 
 ``clk`` and ``ring_clk`` are asynchronous to each other. Every crossing
 between them inside the block uses a two-stage synchronizer on a level,
@@ -456,9 +456,8 @@ Every port delay counts from the mean clock arrival at the block's
 registers, not from the clock pin. The hand-off SDCs name the register
 nearest that mean over the three corners as the reference of each port
 delay. The ASIC's tree should therefore clock the neighbouring registers at
-the mean arrivals of section 5.1. A neighbour clocked earlier eats
-into the block's hold margin, which is 33 ps on ``raw_in`` in the flat run
-(``make flat-timing``).
+the mean arrivals of section 5.1. A neighbour clocked earlier eats into the
+block's hold margin at its inputs.
 
 6.2 Budgets
 -----------
@@ -496,34 +495,25 @@ budget.
 6.3 Measured at the ports
 -------------------------
 
-The port registers of the top's columns lie within 141 ps of the mean
-clock arrival (run record release_1_1), against the sign-off command's
-bound of 500 ps for a block with macros.
-Each partition's port registers count at its clock pin's arrival plus the
-latency of its timing view (Bixbyite-DAS Top-Level Floorplan, section 7).
+The port registers of the top's columns must lie within the sign-off
+command's bound of 500 ps of the mean clock arrival, the bound for a block
+with macros. Each partition's port registers count at its clock pin's
+arrival plus the latency of its timing view (Bixbyite-DAS Top-Level
+Floorplan, section 7). The sign-off runs of both levels give the worst
+setup slack in each mode at the slow corner and the worst hold slack at the
+fast corner, and ``make flat-timing`` gives the worst slack of every bus
+across both levels.
 
-The worst slacks of the block are given below.
-
-================================== ============ =============================
-Check                              Slack        Source
-================================== ============ =============================
-Setup, func, slow corner           +0.704 ns    run record release_1_1
-Hold, fast corner                  +0.139 ns    run record release_1_1
-Setup, shift, slow corner          +6.561 ns    run record release_1_1
-Setup, flat, worst bus             +0.698 ns    ``make flat-timing``
-Hold, flat, worst bus (samples_3)  +0.022 ns    ``make flat-timing``
-================================== ============ =============================
-
-The latencies between the ports and the block's registers are fixed. They
-were measured on the flat final netlist (``make latency-sim``, Bixbyite-DAS
-Netlist Checks, section 4).
+The latencies between the ports and the block's registers are fixed by the
+design and are measured on the flat final netlist (``make latency-sim``,
+Bixbyite-DAS Netlist Checks, section 4). They are given below.
 
 ========================================== =========== ==================
-Path                                       Measured    Required
+Path                                       Cycles      Required
 ========================================== =========== ==================
-West port to partition sample register     2 cycles    at most 4, equal
-Partition result register to east port     2 cycles    at most 4, equal
-``raw_in`` to ``raw_out``                  2 cycles    exactly 2
+West port to partition sample register     2           at most 4, equal
+Partition result register to east port     2           at most 4, equal
+``raw_in`` to ``raw_out``                  2           exactly 2
 ========================================== =========== ==================
 
 The budgets of the partition's own ports are tabled in the Bixbyite-DAS
@@ -534,34 +524,27 @@ the times measured flat at the partition pins, into the hand-off set as
 7. Test
 =======
 
-Every flop of the block is a scan flop on exactly one of ten chains, 25,815
-in all. Each partition has one chain on ``clk`` and one on ``ring_clk``,
-and the top has one of each for its own flops. A chain holds the flops of
-one clock only, so no lockup latch is needed. The table gives the chains of
-the final netlists, whose lengths the shift simulation measured equal to
-the traced ones (``make scan-sim``, Bixbyite-DAS Netlist Checks, section
-2.3).
+Every flop of the block is a scan flop on exactly one of ten chains. Each
+partition has one chain on ``clk`` and one on ``ring_clk``, and the top has
+one of each for its own flops. A chain holds the flops of one clock only,
+so no lockup latch is needed. The ``FRAME_ERROR`` flop of each ring node is
+on the ``ring_clk`` chain of its level. The shift simulation measures the
+length of every chain in the final netlists and compares it with the traced
+one (``make scan-sim``, Bixbyite-DAS Netlist Checks, section 2.3). The
+table gives the chains, with their lengths in release 1.2.
 
-========== ============== =============== ========== ======== ===================
-Chain      Input          Output          Clock      Flops    Runs through
-========== ============== =============== ========== ======== ===================
-2N         scan_in[2N]    scan_out[2N]    clk        6,006    u_fiberN, chain 0
-2N + 1     scan_in[2N+1]  scan_out[2N+1]  ring_clk   93       u_fiberN, chain 1
-8          scan_in[8]     scan_out[8]     clk        1,258    the top's own flops
-9          scan_in[9]     scan_out[9]     ring_clk   161      the top's own flops
-========== ============== =============== ========== ======== ===================
+========== ============== =============== ========== ============ ===================
+Chain      Input          Output          Clock      Flops (1.2)  Runs through
+========== ============== =============== ========== ============ ===================
+2N         scan_in[2N]    scan_out[2N]    clk        6,006        u_fiberN, chain 0
+2N + 1     scan_in[2N+1]  scan_out[2N+1]  ring_clk   93           u_fiberN, chain 1
+8          scan_in[8]     scan_out[8]     clk        1,258        the top's own flops
+9          scan_in[9]     scan_out[9]     ring_clk   161          the top's own flops
+========== ============== =============== ========== ============ ===================
 
 N is the fiber, 0 to 3. Chains 8 and 9 cross the die on lanes 1 and 2. Both
-clocks shift at 25 MHz, so a full load of the longest chain takes 6,006
-cycles of 40 ns, 240.24 us. The shift simulation ran both clocks in phase.
-
-From release 1.2 the ``FRAME_ERROR`` flop of each of the five ring nodes
-(``spare_08_dfrbp_0`` in the top, ``spare_00_dfrbp_0`` in each partition)
-is on no chain. Its input is tested functionally over the ring: a frame of
-2 bytes, a read of ``STATUS`` with bit 2 high, a write of 0x04 to
-``STATUS`` and a read with bit 2 low, at each node (Specification, section
-7.3). Patterns that capture a read of ``STATUS`` must mask bit 2 of the
-reply, which the flag sets while scan leaves it undefined.
+clocks shift at 25 MHz, so a full load takes one 40 ns cycle for each flop
+of the longest chain. The shift simulation runs both clocks in phase.
 
 In shift mode ``scan_en`` and ``test_mode`` are both high and both resets
 are released. ``scan_en`` selects the scan path and holds every clock gate
@@ -588,22 +571,12 @@ B           east          5,109.60 to 5,193.60     3.78 to 1,481.76
 =========== ============= ======================== ========================
 
 Between the stations each bit runs along its lane on Metal3 and Metal5,
-about 5,040 um, through 10 repeaters (``sg13g2_buf_4``) at even steps
-(Bixbyite-DAS Top-Level Floorplan, section 8). The table gives the three
-stretches of the bus in the flat run of both levels, worst over the slow
-and fast corners (Bixbyite-DAS Bus Plan, section 1, ``make flat-timing
-bus-plan``).
-
-=================== ============ ============= ============= ===========
-Stretch             Wire         Buffers       Setup slack   Hold slack
-=================== ============ ============= ============= ===========
-raw_in to A         15.9 mm      293           +2.363 ns     +0.025 ns
-A to B              1,215.9 mm   2,473         +2.679 ns     +0.864 ns
-B to raw_out        20.7 mm      237           +2.250 ns     +0.109 ns
-=================== ============ ============= ============= ===========
-
-The buffers are the repeaters and every other buffer on the stretch's nets
-at the top.
+about 5,040 um, through repeaters at even steps (Bixbyite-DAS Top-Level
+Floorplan, section 8). The Bixbyite-DAS Bus Plan, section 1, gives the
+three stretches of the bus (``raw_in``, ``raw_a_to_b`` and ``raw_out``)
+with the layers and length of their wires, their buffers and their worst
+slack over the slow and fast corners in the flat run of both levels
+(``make flat-timing bus-plan``).
 
 9. Hand-off Files
 =================
@@ -654,8 +627,8 @@ below.
 The GDS holds the kit's standard cells and the SRAM under their kit names.
 A merge into the ASIC's GDS meets them a second time and must take them as
 equal to its own copies, without adding their shapes twice. The top's
-``drc`` and ``lvs`` checks passed on this GDS with the partitions as black
-boxes, and each partition passed its own (run record release_1_1).
+``drc`` and ``lvs`` checks run on this GDS with the partitions as black
+boxes, and each partition has its own.
 
 Each SDC is read back in a session of its own and must give the same worst
 slacks as the project's constraints, and the abstract is checked against
@@ -688,21 +661,19 @@ written from the function-mode constraints without the driving cell, so
 the ASIC's own drivers apply. ``scan_en`` and ``test_mode`` are left free,
 so the views keep the scan ports' checks and the arcs of both modes.
 
-``scan_en`` has a setup time of
-10.44 ns to ``clk`` at the slow corner (first table point), longer than the
-core period, so it must be held at 0 by case analysis whenever the block is
-timed in function mode. ``rst_n`` has a setup time of 4.29 ns to ``clk`` at
-the slow corner, which is the test-mode path past the synchronizers. In function mode only
-the synchronizers see the pin. The bounds of the crossings between ``clk``
-and ``ring_clk`` (one core period each way) are not in the views. They concern
-paths inside the block alone and were met in sign-off (run record
-release_1_1).
+``scan_en`` reaches every scan flop of the block, and its setup time to
+``clk`` in the views can exceed the core period, so it must be held at 0 by
+case analysis whenever the block is timed in function mode. The setup time
+of ``rst_n`` to ``clk`` in the views is that of the test-mode path past the
+synchronizers. In function mode only the synchronizers see the pin. The
+bounds of the crossings between ``clk`` and ``ring_clk`` (one core period
+each way) are not in the views. They concern paths inside the block alone
+and are checked in sign-off.
 
 The clock-to-output arcs of the views are written without the block's
 cell-delay derates, while the setup and hold arcs include them. The views
 must therefore be timed with the block's derates of 0.95 early and 1.05
-late. Read without them, every output figure comes out 5% short, which is
-0.10 ns to 0.21 ns optimistic at the slow corner.
+late. Read without them, every output figure comes out 5% short.
 
 The hand-off SDCs name internal register clock pins as the reference of the
 port delays. They therefore serve with ``das_top.v`` and the SPEF files,
@@ -717,25 +688,8 @@ group at each corner (48 group figures) with a flat run of both levels from
 their netlists and parasitics. A port figure may differ by at most 20 ps.
 The ports see ideal edges, so the tables are read at their first index,
 except the output load of 10 fF, which falls between the table points of
-0.65 fF and 23.4 fF. Every group passed. The table gives the largest
-difference of each group over the three corners, of the setup and hold
-figures for inputs and the late and early clock-to-output figures for
-outputs.
-
-=================== ========== ======= ===================
-Ports               Clock      Pins    Largest difference
-=================== ========== ======= ===================
-smp0 to smp3        clk        58 each 0 ps
-raw_in              clk        232     0 ps
-scan_in, even       clk        5       0 ps
-resN_*              clk        34 each 1 ps
-raw_out             clk        232     2 ps
-scan_out, even      clk        5       3 ps
-ring_in_*           ring_clk   9       2 ps
-scan_in, odd        ring_clk   5       3 ps
-ring_out_*          ring_clk   9       1 ps
-scan_out, odd       ring_clk   5       9 ps (slow, late)
-=================== ========== ======= ===================
+0.65 fF and 23.4 fF. The setup and hold figures are compared for inputs,
+and the late and early clock-to-output figures for outputs.
 
 The read-back compares port figures alone. It does not time paths inside
 the block, which the flat run of ``make flat-timing`` covers.
@@ -743,23 +697,25 @@ the block, which the flat run of ``make flat-timing`` covers.
 10. Spare Cells
 ===============
 
-The block holds 43 spare clusters in each partition and 10 in the top's
-west and east columns, placed by the flow ahead of the clock tree. Each
-cluster contains two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two
-``sg13g2_inv_1`` and one each of ``sg13g2_mux2_1``, ``sg13g2_xor2_1``,
-``sg13g2_buf_1`` and ``sg13g2_dfrbp_1``, with three ``sg13g2_tielo`` and
-one ``sg13g2_tiehi`` holding every input. Outputs are open. The cells are
-named ``spare_NN_<cell>_<n>`` (ties ``spare_NN_tie_<n>``) in the netlists,
-so ``spare_*`` finds every one, and they are fixed and marked
-``dont_touch``. The flop's clock is tied low and it is on no scan chain.
+Release 2.0 builds fresh spare clusters, about 1% of each level's cells, in
+each partition and in the top's west and east columns. The flow places them
+ahead of the clock tree, and none of them is in use. Each cluster contains
+two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_1`` and one
+each of ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_buf_1`` and
+``sg13g2_dfrbp_1``, with three ``sg13g2_tielo`` and one ``sg13g2_tiehi``
+holding every input. Outputs are open. The cells are named
+``spare_NN_<cell>_<n>`` (ties ``spare_NN_tie_<n>``) in the netlists, so
+``spare_*`` finds every one, and they are fixed and marked ``dont_touch``.
+The flop's clock is tied low and it is on no scan chain.
 
-Every logic cell of a partition has a cluster within 291 um (Manhattan),
-and every cell of the phase engine, the spatial averager and the
-configuration registers one within 149 um. At the top the figures are
-282 um for the columns and 260 um for the result, sample and register
-logic and the ring's top node. The channels hold repeaters only and no
-spares (Fiber Partition Layout, section 11, and Top-Level Floorplan,
-section 10).
+The clusters stand at the points of a grid laid over the logic, so every
+logic cell lies within about one grid pitch (Manhattan) of a cluster. In a
+partition the pitch is 150 um over the phase engine, the spatial averager
+and the configuration registers, and 300 um over the rest. At the top it
+is 350 um over the result, sample and register logic and the ring's top
+node, and 600 um over the rest of the columns. The channels hold repeaters
+only and no spares (Fiber Partition Layout, section 11, and Top-Level
+Floorplan, section 10).
 
 A metal-only change disconnects a spare's inputs from their tie net, wires
 them and its output to the logic in Metal1 to Metal4, and leaves the base
@@ -767,38 +723,10 @@ layers untouched. The spare flop needs its clock joined to a leaf of the
 tree. The changed block must then pass the sign-off command again, with a
 ``[frozen]`` start of the released database that keeps the base layers.
 
-Release 1.2 (ECO 1) used the cells in the table below in each partition and
-in the top's east column. A cluster keeps its name, so ``spare_00`` is the
-same cluster in all four partitions.
-
-=========== ===================================================== ============================================
-Level       Cells used                                            Tie nets left without a load
-=========== ===================================================== ============================================
-das_fiber   cluster 00: dfrbp 0, xor2 0, nor2 0 and 1, nand2 0    spare_00_tie_0, _2 and _3 nets
-            and 1, inv 1, mux2 0; cluster 01: nand2 0, nor2 1,
-            mux2 0 (11 cells)
-das_top     cluster 08: dfrbp 0, xor2 0, nor2 0 and 1, nand2 0    spare_07_tie_0, spare_08_tie_0, _2 and _3
-            and 1, mux2 0; cluster 07: nor2 0 and 1, nand2 0      nets
-            and 1, mux2 0; cluster 09: nor2 0 and 1 (14 cells)
-=========== ===================================================== ============================================
-
-The table gives the spares left after release 1.2, by cell.
-
-=========== ======= ======= ===== ====== ====== ===== =======
-Level       nand2   nor2    inv   mux2   xor2   buf   dfrbp
-=========== ======= ======= ===== ====== ====== ===== =======
-das_fiber   83      83      85    41     42     43    42
-das_top     16      14      20    8      9      10    9
-=========== ======= ======= ===== ====== ====== ===== =======
-
-Clusters 00 and 01 of each partition and clusters 07, 08 and 09 of the top
-are partly used. A further change near the ring nodes finds its nearest
-complete clusters farther away.
-
 11. Open Items
 ==============
 
-The items below were not checked or not measured.
+The items below are not checked or not measured.
 
 - The top's drop with the partitions' own grids in the path. The sign-off
   command joins a partition's supply pins inside it, so its figure with the
@@ -807,14 +735,13 @@ The items below were not checked or not measured.
 - The drop at any corner or workload other than the typical corner with the
   workload case. Dynamic drop was not analysed.
 - Glitch power (section 4.4).
-- The kit's extra DRC rules at the top. They ran on the partition and
-  passed (run record release_1_1, section 5), but the top's run did not
-  complete in two tries, once with the machine to itself: KLayout was
-  killed for memory, and three of the extra deck's six parts gave no
-  result, among them the part with the extra filler rules. The parts that completed found no marker.
-- The fill's effect on crosstalk. Its capacitance was bounded with the
-  fill grounded (section 3), which does not bound the coupling between
-  signals through floating fill.
+- The kit's extra DRC rules at the top. The sign-off command runs the
+  extra deck flat, and at the top of release 1.1 that run did not complete
+  in two tries, because KLayout was killed for memory (run record
+  release_1_1, section 5).
+- The fill's effect on crosstalk. Its capacitance is bounded with the fill
+  grounded (section 3), which does not bound the coupling between signals
+  through floating fill.
 - The partition's 800 um density windows at the partition's level. The
   kit's deck drops every window that reaches past the die, and the
   partition is 333 um high, so only the top's run judges them, on the
@@ -823,28 +750,21 @@ The items below were not checked or not measured.
   their places (Fiber Partition Layout, section 12.2). Another parent must
   put its straps on the same lines or take the fill out.
 - The partitions inside the top's ``drc`` and ``lvs`` checks, which take them
-  as black boxes with the partition's own passing run.
+  as black boxes with the partition's own run.
 - Antennas on nets that cross a partition's edge, which the sign-off command
-  does not see. The kit's antenna deck, made stricter, found none in the
-  filled top GDS of release 1.1 (run record release_1_1, section 9), but
-  that is the project's own run, not a sign-off check.
+  does not see.
 - Flat timing across both levels by the sign-off command, which times the
   partitions at the top by their Liberty views. The flat timing of section
   6.3 is the project's own (``make flat-timing``).
 - Timing with ``test_mode`` high and ``scan_en`` low, which is neither of the
   two modes of the constraints, and the changes of ``scan_en`` and
   ``test_mode``, which the constraints hold constant.
-- Test patterns. The chains were shifted in simulation, but no pattern set
-  was generated and no fault coverage was measured.
+- Test patterns. The chains are shifted in simulation (section 7), but no
+  pattern set is generated and no fault coverage is measured.
 - Any orientation other than R0.
-- The abstract and the views in the ASIC's own flow. They were read back
+- The abstract and the views in the ASIC's own flow. They are read back
   with the kit's files only (section 9.4), and no hookup of the supply
-  straps was drawn against the abstract (section 4.1).
+  straps has been drawn against the abstract (section 4.1).
 - The hand-off set itself is not committed. ``make handoff`` rebuilds it,
   manifest included, from the final databases of a build of the release
-  commit, and the manifest of the release build is in the run record
-  release_1_1, section 6. At the release commit the partition's GDS
-  carries the time of its build, so its checksum differs from build to
-  build; from the commit after it (run record release_1_1, section 9) every
-  build gives the same file, SHA-256 ``7e6394ac2422896d...``, with the same
-  geometry.
+  commit.

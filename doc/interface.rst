@@ -109,8 +109,8 @@ Address Name        Bits   Reset    Field
 0x07    ID          [7:0]  0xD1     identifies a partition node (read only)
 ======= =========== ====== ======== ===============================================
 
-``FRAME_ERROR`` is new in release 1.2 (Specification, section 6.4). In
-release 1.1 bit 2 of ``STATUS`` reads 0 and ignores writes, at every node.
+The rules that set and clear ``FRAME_ERROR`` are given in the Specification,
+section 6.4.
 
 3.2 Top node
 ------------
@@ -134,8 +134,7 @@ Address        Name           Bits   Reset    Field
 ===============================
 
 The table gives the outcome wherever two requests can meet on one resource,
-address or time. Outcomes marked (1.2) hold from release 1.2, and release 1.1
-has none of them.
+address or time.
 
 =================================================== ==================================================================
 Case                                                Outcome
@@ -152,18 +151,18 @@ Two writes before the first transfer ends           the second starts a new tran
 Write and read of one register in one frame         impossible: a frame carries one command
 Ring frame during a ring reset                      dropped, not forwarded
 Ring reset ends in mid-frame                        the rest of that frame is ignored until the frame bit is low
-Frame of 1 or 2 bytes                               forwarded with the hop count decremented; no register changes; sets FRAME_ERROR at every node (1.2)
-Frame of more than 3 bytes                          forwarded; a write is not done; a read returns byte 2; sets FRAME_ERROR at every node (1.2)
+Frame of 1 or 2 bytes                               forwarded with the hop count decremented; no register changes; sets FRAME_ERROR at every node
+Frame of more than 3 bytes                          forwarded; a write is not done; a read returns byte 2; sets FRAME_ERROR at every node
 Frames without a low cycle between them             form one frame, handled as an over-long frame
-Hop count of 5 or more                              no node acts; the frame leaves with the count reduced by 5; one not of 3 bytes sets FRAME_ERROR at every node (1.2)
-Setting frame and clearing write (1.2)              never in one cycle; the one that ends last decides
-Write of STATUS with bit 2 low (1.2)                FRAME_ERROR unchanged
-Clearing write addressed to another node (1.2)      FRAME_ERROR of this node unchanged
-Ring reset alone (1.2)                              clears FRAME_ERROR
-Core reset alone (1.2)                              FRAME_ERROR unchanged
-Frame cut by a ring reset (1.2)                     sets no FRAME_ERROR; the reset clears it and the rest of the frame is ignored
-First frame after a ring reset (1.2)                handled as any frame; one not of 3 bytes sets FRAME_ERROR
-Scan shift (1.2)                                    FRAME_ERROR undefined until cleared or the ring is reset
+Hop count of 5 or more                              no node acts; the frame leaves with the count reduced by 5; one not of 3 bytes sets FRAME_ERROR at every node
+Setting frame and clearing write                    never in one cycle; the one that ends last decides
+Write of STATUS with bit 2 low                      FRAME_ERROR unchanged
+Clearing write addressed to another node            FRAME_ERROR of this node unchanged
+Ring reset alone                                    clears FRAME_ERROR
+Core reset alone                                    FRAME_ERROR unchanged
+Frame cut by a ring reset                           sets no FRAME_ERROR; the reset clears it and the rest of the frame is ignored
+First frame after a ring reset                      handled as any frame; one not of 3 bytes sets FRAME_ERROR
+Scan shift                                          FRAME_ERROR undefined until cleared or the ring is reset
 Write to a read-only or unmapped address            ignored
 Samples during a core reset                         ignored; ``res_valid`` is low
 Core reset during a transfer                        the core copy returns to reset values and a fresh copy is sent

@@ -104,9 +104,10 @@ at M = 4 one channel every second beat and at M = 8 one every fourth.
 3.1 Gauge delay
 ---------------
 
-The delay line holds the last 32 + LANES samples in reset flops and shifts by
-one beat on every valid beat. For sample n of a pulse the delayed copy is
-sample ``n - G`` (G from 1 to 32) of the same pulse, or zero when ``n < G``.
+The delay line holds the last 32 + LANES samples as rows of one beat, and
+writes each valid beat in place over its oldest row. For sample n the copy
+lies n div 2 - (n - G) div 2 beats back, in lane (n - G) mod 2. For sample n of a pulse the delayed copy is sample
+``n - G`` (G from 1 to 32) of the same pulse, or zero when ``n < G``.
 Zero is used so that no sample of an earlier pulse, and no value from before a
 reset, reaches a channel.
 
@@ -398,10 +399,9 @@ two-stage synchronizer.
 6.4 Frame error flag
 --------------------
 
-From release 1.2 every node, the four partition nodes and the top node, has
-a sticky flag ``FRAME_ERROR`` in bit 2 of its ``STATUS`` register (Interface,
-section 3). Release 1.1 has no such flag, and bit 2 of ``STATUS`` reads 0
-there. The flag is set when the node receives a frame whose length is not
+Every node, the four partition nodes and the top node, has a sticky flag
+``FRAME_ERROR`` in bit 2 of its ``STATUS`` register (Interface, section 3).
+The flag is set when the node receives a frame whose length is not
 3 bytes, that is a frame of 1 or 2 bytes or of more than 3, which includes
 frames that run together without a low cycle. It is set at every node that
 the frame passes, whatever its hop count, in the first idle cycle after the
@@ -471,14 +471,6 @@ are disabled by ``test_mode``. Every flop is a scan flop. Each partition has
 one chain on ``clk`` and one on ``ring_clk``, and the top has one of each for
 its own flops (Interface, section 2).
 
-From release 1.2 the ``FRAME_ERROR`` flop of each node is the one exception.
-It was added on a spare flop after the chains were stitched, so it is on no
-chain. No scan pattern sees a fault at its input, and capture patterns that
-load address 0x05 into a node can see its state in bit 2 of the reply. Test
-of these flops is functional, over the ring: a frame of 2 bytes, a read of
-``STATUS`` (bit 2 high), a write of 0x04 to ``STATUS``, and a read (bit 2
-low), at each node.
-
 With ``test_mode`` high and ``scan_en`` low the design runs as in function
 mode, with two differences. Every reset synchronizer is bypassed, so a domain
 is held in reset exactly while its reset pin is low and leaves reset at the
@@ -529,10 +521,12 @@ partition and die sizes from the synthesized cell area at 63% utilization,
 the pin plan, the power grid and the bus plan are in the Bixbyite-DAS Fiber
 Partition Layout, Top-Level Floorplan and Bus Plan documents.
 
-The RTL is frozen at two lanes. At the freeze the partition synthesizes to
-35,106 cells (671,591 um2 with its scan flops), which gives the sizes below.
+The RTL was frozen at two lanes. At the freeze the partition synthesized to
+35,106 cells (671,591 um2 with its scan flops), which gave the sizes below.
 A later change of the RTL needs a reason from a report, a review or a
-failing test.
+failing test. Release 2.0 changes the RTL, for the frame error flag and to
+save power, and keeps the partition outline, the die, the macro places and
+the supply grids of both levels, so the sizes below stand.
 
 ============================================= =====================
 Item                                          Value
@@ -552,8 +546,8 @@ banks of 0.15 mm2 in about 1.5 mm2, about 16,000 cells of the top's own,
 about 136,000 cells as placed in all and an outline of about 6.7 mm2. The
 Bixbyite-DAS architecture plan (section 2) split the partition's cells over
 its units, 200 to 12,000 cells each and 26,700 in all, and gave no figure for
-the bank wrappers or the units of the top. The RTL is frozen, so the sizes below stand and correct the
-estimates.
+the bank wrappers or the units of the top. The sizes below, taken at the
+freeze, stand and correct the estimates.
 
 Synthesis writes each level as one flat netlist, so every unit was
 synthesized again as a top of its own, with the synthesis script, library,
