@@ -11,8 +11,9 @@ FIBER_FLOW    := flow/fiber
 FIBER_THREADS := 8
 
 # Synthesis builds for a shorter clock than the SDC's 8 ns, because at 8 ns it
-# chooses ripple adders that leave the layout about 0.5 ns.
-FIBER_SYNTH_PERIOD ?= 6.0
+# chooses ripple adders that leave the layout short. At 7 ns placement keeps
+# 0.4 ns of setup with about 830 cells fewer than at 6 ns.
+FIBER_SYNTH_PERIOD ?= 7.0
 
 FIBER_RTL ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FIBER_DESIGN))
 
