@@ -13,6 +13,11 @@ set block [ord::get_db_block]
 
 estimate_parasitics -placement
 
+# Left to itself the tree builder aims at about 0.08 ns, which takes a buf_8
+# or buf_16 for nearly half the leaves. The registers' clock energy stays
+# flat up to about 0.17 ns, so the wider aim saves the leaf buffers' power.
+set_max_transition $cts_max_slew -clock_path [all_clocks]
+
 # The cells' fanout limit of 8 binds the clock nets too, so no leaf cluster
 # may hold more sinks. A clock port has no such limit of its own, and the
 # tree builder can hang a whole level of buffers on it, so the limit is set

@@ -157,9 +157,12 @@ set reset_registers {^u_core_reset_sync\.}
 
 # The cells' fanout limit of 8 holds on clock nets too. The skew bound keeps
 # the port registers near the mean arrival, against which the top balances.
+# The slew aim at the registers holds at the slow corner, and gives about
+# 0.10 ns at the typical one, against a limit of 0.15 ns.
 set clock_ports      {clk ring_clk}
 set cts_cluster_size 8
 set cts_max_skew     0.20
+set cts_max_slew     0.20
 set cts_root_buffer  sg13g2_buf_8
 
 set setup_margin     0.05
