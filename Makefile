@@ -17,6 +17,7 @@ include tools/flow.mk
 -include tools/handoff.mk
 -include tools/sizes.mk
 -include tools/delay_line.mk
+-include tools/port_trace.mk
 
 clean: $(CLEAN_TARGETS)
 

@@ -7,6 +7,12 @@ cd "$(dirname "$0")/.."
 
 out=build/ci
 mkdir -p "$out"
+
+# The port trace compares with release 1.2's RTL from the history, which a
+# shallow clone lacks.
+if [ "$(git rev-parse --is-shallow-repository 2>/dev/null)" = true ]; then
+    git fetch --quiet --unshallow || echo "ci: could not deepen the clone, port_trace will fail"
+fi
 rm -f "$out"/*.result
 
 # One check: its name, then the command. A check passes only on exit 0.
@@ -61,6 +67,8 @@ signoff_early() {
     check delay_line      make delay-line
     check delay_line_bad  make delay-line-fails
     check power_table_bad make power-table-fails
+    check port_trace      make port-trace
+    check port_trace_bad  make port-trace-fails
 ) &
 (
     check fiber_flow           make fiber
