@@ -36,25 +36,34 @@ ci:
 # four copies and the hand-off set with its read-back. Every step runs even
 # after a failure, and the summary lists them all.
 SIGNOFF_OUT   := build/netlist_checks/signoff
-SIGNOFF_STEPS := fiber-gds views-fiber top signoff-fiber signoff-top signoff-fiber-release signoff-top-release \
+SIGNOFF_STEPS := fiber-gds views-fiber top signoff-fiber-runs signoff-top-runs \
                  check-floorplan-fiber check-floorplan-top equivalence-fiber equivalence-top scan-sim reset-sim \
                  latency-sim bench-flat own-mutants flat-timing bus-plan port-budgets handoff handoff-readback
 
-.PHONY: signoff-fiber signoff-top signoff-fiber-release signoff-top-release
+.PHONY: signoff-fiber signoff-top signoff-fiber-release signoff-top-release signoff-fiber-runs signoff-top-runs
 
 # The top's runs read the partition's whole run, where its configuration
 # names it. A release run has its own folder, since a run empties its own.
+# A level's whole and release runs go side by side, four jobs each.
+SIGNOFF_JOBS := 4
+
 signoff-fiber:
-	signoff run signoff/das_fiber.toml --out build/das_fiber/signoff
+	signoff run signoff/das_fiber.toml -j $(SIGNOFF_JOBS) --out build/das_fiber/signoff
 
 signoff-top:
-	signoff run signoff/das_top.toml --out $(SIGNOFF_OUT)/das_top
+	signoff run signoff/das_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/das_top
 
 signoff-fiber-release:
-	signoff run signoff/das_fiber.toml --release --out $(SIGNOFF_OUT)/das_fiber_release
+	signoff run signoff/das_fiber.toml -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/das_fiber_release
 
 signoff-top-release:
-	signoff run signoff/das_top.toml --release --out $(SIGNOFF_OUT)/das_top_release
+	signoff run signoff/das_top.toml -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/das_top_release
+
+signoff-fiber-runs:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-fiber signoff-fiber-release
+
+signoff-top-runs:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-top signoff-top-release
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
