@@ -16,9 +16,9 @@ final DEF of the top, the partition abstract and the flat timing table of
 ``make flat-timing``, and is not edited by hand. It was made from these
 files:
 
-- ``build/flat_eco1/flat_timing.tsv``
-- ``build/das_top_eco1/8_final.def``
-- ``build/das_fiber_eco1/views/das_fiber.lef``
+- ``build/flat/flat_timing.tsv``
+- ``build/das_top/8_final.def``
+- ``build/das_fiber/views/das_fiber.lef``
 
 Each bus that crosses the die is listed with its stations, the layers of
 its wires at the top (as a share of their length), the repeaters and other
@@ -41,156 +41,156 @@ The table gives every bus.
    * - samples_0
      - ports (58 ports, west edge): x 0 to 0, y 156 to 281
 
-       u_sample0 (58 registers): x 8 to 70, y 151 to 280
+       u_sample0 (58 registers): x 6 to 68, y 151 to 284
 
        u_fiber0 pins (58): x 91 to 91, y 156 to 281
-     - Metal2 11%, Metal3 84%, Metal4 4%, Metal5 1% of 6.1 mm
-     - 62
-     - setup 3.192 (slow), hold 0.115 (fast)
+     - Metal2 11%, Metal3 85%, Metal4 4% of 6.1 mm
+     - 58
+     - setup 3.469 (slow), hold -0.039 (slow)
    * - results_0
-     - u_fiber0 pins (34): x 5107 to 5107, y 55 to 125
+     - u_fiber0 pins (34): x 5107 to 5107, y 50 to 113
 
-       u_result0 capture (33 registers): x 5110 to 5133, y 30 to 144
+       u_result0 capture (33 registers): x 5110 to 5129, y 34 to 132
 
-       u_result0 output (34 registers): x 5151 to 5194, y 30 to 144
+       u_result0 output (34 registers): x 5168 to 5194, y 30 to 144
 
-       ports (34 ports, east edge): x 5212 to 5212, y 55 to 125
-     - Metal2 32%, Metal3 53%, Metal4 15% of 2.7 mm
-     - 54
-     - setup 3.504 (slow), hold 0.107 (fast)
+       ports (34 ports, east edge): x 5212 to 5212, y 50 to 113
+     - Metal2 34%, Metal3 52%, Metal4 12%, Metal5 1% of 4.2 mm
+     - 91
+     - setup 3.064 (slow), hold 0.125 (fast)
    * - samples_1
      - ports (58 ports, west edge): x 0 to 0, y 527 to 652
 
-       u_sample1 (58 registers): x 6 to 68, y 522 to 654
+       u_sample1 (58 registers): x 6 to 69, y 522 to 654
 
        u_fiber1 pins (58): x 91 to 91, y 527 to 652
-     - Metal2 10%, Metal3 84%, Metal4 4%, Metal5 2% of 6.1 mm
-     - 61
-     - setup 3.313 (slow), hold 0.117 (fast)
+     - Metal2 11%, Metal3 81%, Metal4 5%, Metal5 3% of 6.2 mm
+     - 58
+     - setup 3.502 (slow), hold -0.042 (slow)
    * - results_1
-     - u_fiber1 pins (34): x 5107 to 5107, y 425 to 496
+     - u_fiber1 pins (34): x 5107 to 5107, y 421 to 483
 
-       u_result1 capture (33 registers): x 5110 to 5135, y 393 to 499
+       u_result1 capture (33 registers): x 5110 to 5140, y 393 to 499
 
-       u_result1 output (34 registers): x 5177 to 5194, y 386 to 507
+       u_result1 output (34 registers): x 5175 to 5194, y 291 to 499
 
-       ports (34 ports, east edge): x 5212 to 5212, y 425 to 496
-     - Metal2 29%, Metal3 44%, Metal4 27% of 3.1 mm
-     - 54
-     - setup 3.402 (slow), hold 0.104 (fast)
+       ports (34 ports, east edge): x 5212 to 5212, y 421 to 483
+     - Metal2 32%, Metal3 47%, Metal4 21% of 4.3 mm
+     - 91
+     - setup 3.077 (slow), hold 0.134 (fast)
    * - samples_2
      - ports (58 ports, west edge): x 0 to 0, y 897 to 1022
 
-       u_sample2 (58 registers): x 4 to 67, y 892 to 1021
+       u_sample2 (58 registers): x 5 to 68, y 892 to 1024
 
        u_fiber2 pins (58): x 91 to 91, y 897 to 1022
-     - Metal2 13%, Metal3 84%, Metal4 2%, Metal5 1% of 6.1 mm
-     - 72
-     - setup 3.703 (slow), hold 0.023 (fast)
+     - Metal2 12%, Metal3 83%, Metal4 3%, Metal5 2% of 6.1 mm
+     - 58
+     - setup 3.480 (slow), hold -0.032 (slow)
    * - results_2
-     - u_fiber2 pins (34): x 5107 to 5107, y 795 to 866
+     - u_fiber2 pins (34): x 5107 to 5107, y 791 to 853
 
-       u_result2 capture (33 registers): x 5110 to 5130, y 779 to 885
+       u_result2 capture (33 registers): x 5110 to 5144, y 782 to 960
 
-       u_result2 output (34 registers): x 5173 to 5194, y 684 to 888
+       u_result2 output (34 registers): x 5176 to 5194, y 794 to 949
 
-       ports (34 ports, east edge): x 5212 to 5212, y 795 to 866
-     - Metal2 33%, Metal3 49%, Metal4 18% of 3.2 mm
-     - 56
-     - setup 3.462 (slow), hold 0.104 (fast)
+       ports (34 ports, east edge): x 5212 to 5212, y 791 to 853
+     - Metal2 25%, Metal3 26%, Metal4 49% of 6.9 mm
+     - 76
+     - setup 3.324 (slow), hold 0.126 (fast)
    * - samples_3
      - ports (58 ports, west edge): x 0 to 0, y 1268 to 1393
 
-       u_sample3 (58 registers): x 3 to 67, y 1263 to 1391
+       u_sample3 (58 registers): x 6 to 67, y 1263 to 1395
 
        u_fiber3 pins (58): x 91 to 91, y 1268 to 1393
-     - Metal2 12%, Metal3 84%, Metal4 3%, Metal5 1% of 6.1 mm
-     - 69
-     - setup 3.704 (slow), hold 0.022 (fast)
+     - Metal2 11%, Metal3 83%, Metal4 5%, Metal5 2% of 6.1 mm
+     - 58
+     - setup 3.491 (slow), hold -0.038 (slow)
    * - results_3
-     - u_fiber3 pins (34): x 5107 to 5107, y 1166 to 1236
+     - u_fiber3 pins (34): x 5107 to 5107, y 1162 to 1224
 
-       u_result3 capture (33 registers): x 5110 to 5165, y 1168 to 1331
+       u_result3 capture (33 registers): x 5110 to 5130, y 1164 to 1297
 
-       u_result3 output (34 registers): x 5170 to 5194, y 1168 to 1315
+       u_result3 output (34 registers): x 5133 to 5193, y 1191 to 1304
 
-       ports (34 ports, east edge): x 5212 to 5212, y 1166 to 1236
-     - Metal2 28%, Metal3 42%, Metal4 29%, Metal5 1% of 3.9 mm
-     - 56
-     - setup 3.520 (slow), hold 0.103 (fast)
+       ports (34 ports, east edge): x 5212 to 5212, y 1162 to 1224
+     - Metal2 23%, Metal3 36%, Metal4 40%, Metal5 2% of 6.5 mm
+     - 81
+     - setup 3.321 (slow), hold 0.130 (fast)
    * - raw_in
      - ports (232 ports, west edge): x 0 to 0, y 5 to 1484
 
        station A (232 registers): x 2 to 71, y 4 to 1482
-     - Metal2 23%, Metal3 42%, Metal4 26%, Metal5 10% of 15.9 mm
-     - 293
-     - setup 2.363 (slow), hold 0.025 (fast)
+     - Metal2 20%, Metal3 41%, Metal4 25%, Metal5 13% of 15.7 mm
+     - 232
+     - setup 2.638 (slow), hold -0.051 (slow)
    * - raw_a_to_b
      - station A (232 registers): x 2 to 71, y 4 to 1482
 
-       station B (232 registers): x 5110 to 5194, y 4 to 1482
-     - Metal2 1%, Metal3 49%, Metal4 1%, Metal5 49% of 1215.9 mm
-     - 2473
-     - setup 2.679 (slow), hold 0.864 (fast)
+       station B (232 registers): x 5101 to 5194, y 4 to 1482
+     - Metal3 43%, Metal4 1%, Metal5 56% of 1202.4 mm
+     - 708
+     - setup 2.191 (slow), hold 0.699 (fast)
    * - raw_out
-     - station B (232 registers): x 5110 to 5194, y 4 to 1482
+     - station B (232 registers): x 5101 to 5194, y 4 to 1482
 
        ports (232 ports, east edge): x 5212 to 5212, y 5 to 1484
-     - Metal2 14%, Metal3 52%, Metal4 18%, Metal5 17% of 20.7 mm
+     - Metal2 12%, Metal3 56%, Metal4 14%, Metal5 18% of 20.0 mm
      - 237
-     - setup 2.249 (slow), hold 0.109 (fast)
+     - setup 2.180 (slow), hold 0.126 (fast)
    * - ring_in
      - ports (9 ports, west edge): x 0 to 0, y 82 to 89
 
        u_fiber0 pins (9): x 91 to 91, y 82 to 89
-     - Metal2 3%, Metal3 97%, Metal4 1% of 0.8 mm
-     - 9
-     - setup 22.692 (slow), hold 0.159 (fast)
+     - Metal2 5%, Metal3 95% of 0.9 mm
+     - 17
+     - setup 22.511 (slow), hold 0.174 (fast)
    * - ring_hop_1
-     - u_fiber0 pins (9): x 91 to 91, y 296 to 302
+     - u_fiber0 pins (9): x 91 to 91, y 308 to 339
 
        u_fiber1 pins (9): x 91 to 91, y 453 to 459
-     - Metal2 25%, Metal3 6%, Metal4 69% of 1.5 mm
+     - Metal2 41%, Metal3 8%, Metal4 51% of 1.2 mm
      - 0
-     - setup 38.145 (slow), hold 0.395 (fast)
+     - setup 38.093 (slow), hold 0.410 (fast)
    * - ring_hop_2
-     - u_fiber1 pins (9): x 91 to 91, y 666 to 673
+     - u_fiber1 pins (9): x 91 to 91, y 679 to 709
 
        u_fiber2 pins (9): x 91 to 91, y 823 to 830
-     - Metal2 32%, Metal3 5%, Metal4 63% of 1.5 mm
+     - Metal2 37%, Metal3 7%, Metal4 56%, Metal5 1% of 1.2 mm
      - 0
-     - setup 38.092 (slow), hold 0.397 (fast)
+     - setup 38.083 (slow), hold 0.394 (fast)
    * - ring_hop_3
-     - u_fiber2 pins (9): x 91 to 91, y 1037 to 1043
+     - u_fiber2 pins (9): x 91 to 91, y 1049 to 1079
 
        u_fiber3 pins (9): x 91 to 91, y 1194 to 1200
-     - Metal2 27%, Metal3 7%, Metal4 66% of 1.5 mm
+     - Metal2 37%, Metal3 6%, Metal4 56% of 1.2 mm
      - 0
-     - setup 38.133 (slow), hold 0.396 (fast)
+     - setup 38.085 (slow), hold 0.411 (fast)
    * - ring_return
-     - u_fiber3 pins (9): x 91 to 91, y 1407 to 1414
+     - u_fiber3 pins (9): x 91 to 91, y 1420 to 1450
 
-       u_ring_node (40 registers): x 5110 to 5192, y 1066 to 1323
-     - Metal2 2%, Metal3 47%, Metal4 8%, Metal5 43% of 50.8 mm
-     - 99
-     - setup 34.587 (slow), hold 1.204 (fast)
+       u_ring_node (41 registers): x 5110 to 5192, y 775 to 1448
+     - Metal2 2%, Metal3 81%, Metal4 10%, Metal5 8% of 51.4 mm
+     - 108
+     - setup 34.392 (slow), hold 1.275 (fast)
    * - ring_out
-     - u_ring_node output (9 registers): x 5169 to 5192, y 1077 to 1164
+     - u_ring_node output (9 registers): x 5133 to 5192, y 1077 to 1149
 
        ports (9 ports, east edge): x 5212 to 5212, y 1113 to 1117
-     - Metal2 38%, Metal3 40%, Metal4 17%, Metal5 5% of 0.6 mm
+     - Metal2 16%, Metal3 27%, Metal4 42%, Metal5 16% of 0.9 mm
      - 9
-     - setup 22.923 (slow), hold 0.178 (fast)
+     - setup 22.892 (slow), hold 0.121 (fast)
    * - clock_clk
      - port (1 ports, west edge): x 0 to 0, y 743 to 743
-     - Metal2 19%, Metal3 14%, Metal4 22%, Metal5 31%, TopMetal1 13% of 30.3 mm
-     - 259
-     - slow mean 2.541, off mean 0.217 ns; fast mean 1.041, off mean 0.081 ns
+     - Metal2 20%, Metal3 14%, Metal4 20%, Metal5 30%, TopMetal1 16% of 30.3 mm
+     - 253
+     - slow mean 2.884, off mean 0.280 ns; fast mean 1.173, off mean 0.101 ns
    * - clock_ring_clk
      - port (1 ports, west edge): x 0 to 0, y 743 to 743
-     - Metal2 7%, Metal3 6%, Metal4 21%, Metal5 58%, TopMetal1 8% of 12.3 mm
-     - 53
-     - slow mean 1.333, off mean 0.132 ns; fast mean 0.594, off mean 0.064 ns
+     - Metal2 6%, Metal3 6%, Metal4 14%, Metal5 61%, TopMetal1 13% of 13.1 mm
+     - 67
+     - slow mean 1.281, off mean 0.045 ns; fast mean 0.591, off mean 0.010 ns
 
 2. Control Nets
 ===============
@@ -249,50 +249,48 @@ The table gives every control net.
    * - rst_n
      - port (1 ports, west edge): x 0 to 0, y 744 to 744
 
-       u_core_reset_sync (2 registers): x 47 to 55, y 786 to 790
-     - 15.9
-     - Metal2 25%, Metal3 17%, Metal4 25%, Metal5 33%
-     - 155
+       u_core_reset_sync (2 registers): x 54 to 71, y 782 to 786
+     - 17.8
+     - Metal2 21%, Metal3 32%, Metal4 30%, Metal5 17%
+     - 145 (4 inverters)
      - 4 partition pins
 
        570 register resets (RESET_B), 10 west and 560 east
 
        3 register data (D, SCD), 3 west and 0 east
-     - setup 0.698 (slow), hold 0.175 (fast)
+     - setup 1.022 (slow), hold 0.175 (fast)
    * - ring_rst_n
      - port (1 ports, west edge): x 0 to 0, y 744 to 744
 
-       u_ring_reset_sync (2 registers): x 48 to 71, y 782 to 786
-     - 14.4
-     - Metal2 7%, Metal3 29%, Metal4 16%, Metal5 48%
-     - 92 (4 inverters)
+       u_ring_reset_sync (2 registers): x 52 to 71, y 782 to 786
+     - 14.2
+     - Metal2 7%, Metal3 36%, Metal4 16%, Metal5 41%
+     - 82 (4 inverters)
      - 4 partition pins
 
-       104 register resets (RESET_B), 2 west and 102 east
+       105 register resets (RESET_B), 2 west and 103 east
 
        3 register data (D, SCD), 2 west and 1 east
-
-       1 sg13g2_dfrbp_1 RESET_B, 0 west and 1 east
-     - setup 6.930 (slow), hold 0.164 (fast)
+     - setup 6.845 (slow), hold 0.167 (fast)
    * - scan_en
      - port (1 ports, west edge): x 0 to 0, y 745 to 745
 
        no registers
-     - 26.0
-     - Metal2 37%, Metal3 41%, Metal4 15%, Metal5 7%
-     - 282 (23 inverters)
+     - 26.3
+     - Metal2 34%, Metal3 43%, Metal4 15%, Metal5 8%
+     - 305 (65 inverters)
      - 4 partition pins
 
-       1419 scan enables (SCE), 468 west and 951 east
-     - setup 24.570 (slow), no hold check
+       1420 scan enables (SCE), 468 west and 952 east
+     - setup 25.520 (slow), no hold check
    * - test_mode
      - port (1 ports, west edge): x 0 to 0, y 745 to 745
 
        no registers
      - 1.3
-     - Metal2 3%, Metal3 3%, Metal4 86%, Metal5 8%
-     - 1
+     - Metal2 14%, Metal3 6%, Metal4 72%, Metal5 8%
+     - 2
      - 4 partition pins
 
        2 test multiplexer selects (S), 2 west and 0 east
-     - setup 30.490 (slow), no hold check
+     - setup 30.491 (slow), no hold check

@@ -1,18 +1,18 @@
 name,figure,value
 das_fiber,bench_fiber_channels_per_cycle,2
-das_fiber,cell_area_um2,731405
+das_fiber,cell_area_um2,746876
 das_fiber,core_area_um2,1.66756e+06
 das_fiber,die_area_um2,1.66884e+06
-das_fiber,excepted_endpoints,3306
+das_fiber,excepted_endpoints,3342
 das_fiber,exceptions,12
-das_fiber,hold_slack_ns,0.12051
+das_fiber,hold_slack_ns,0.117909
 das_fiber,max_delays_ns,8
 das_fiber,period_ns,8
-das_fiber,power_mw,89.1927
-das_fiber,setup_slack_ns,0.467391
-das_fiber,synth_cells,35102
-das_fiber,timed_endpoints,28040
-das_fiber,wire_length_um,1.9414e+06
+das_fiber,power_mw,79.0062
+das_fiber,setup_slack_ns,0.422406
+das_fiber,synth_cells,36059
+das_fiber,timed_endpoints,28260
+das_fiber,wire_length_um,2.15449e+06
 das_fiber-eco1,bench_fiber_channels_per_cycle,2
 das_fiber-eco1,cell_area_um2,731405
 das_fiber-eco1,core_area_um2,1.66756e+06
