@@ -28,19 +28,19 @@ das_fiber-eco1,synth_cells,35312
 das_fiber-eco1,timed_endpoints,28044
 das_fiber-eco1,wire_length_um,1.94243e+06
 das_top,bench_fiber_channels_per_cycle,2
-das_top,cell_area_um2,188785
+das_top,cell_area_um2,161355
 das_top,core_area_um2,7.71772e+06
 das_top,die_area_um2,7.76281e+06
-das_top,excepted_endpoints,1660
+das_top,excepted_endpoints,1662
 das_top,exceptions,12
-das_top,hold_slack_ns,0.138545
+das_top,hold_slack_ns,0.115445
 das_top,max_delays_ns,48
 das_top,period_ns,8
-das_top,power_mw,383.281
-das_top,setup_slack_ns,0.704408
-das_top,synth_cells,4970
-das_top,timed_endpoints,8378
-das_top,wire_length_um,1.60921e+06
+das_top,power_mw,339.047
+das_top,setup_slack_ns,1.06301
+das_top,synth_cells,4987
+das_top,timed_endpoints,8384
+das_top,wire_length_um,1.60658e+06
 das_top-eco1,bench_fiber_channels_per_cycle,2
 das_top-eco1,cell_area_um2,188785
 das_top-eco1,core_area_um2,7.71772e+06
