@@ -20,7 +20,7 @@ and results and scan outputs leave at its east edge, so every copy sees the
 same port context.
 
 The figures in this document come from the routed partition at
-``LANES = 2``, synthesized for a 6 ns period, as it was signed off (run
+``LANES = 2``, synthesized for a 6 ns period, as it was first signed off (run
 records "das_fiber first clock tree, route and GDS" and "das_fiber first
 sign-off").
 
@@ -83,6 +83,14 @@ Die area                                     7.76 mm2
 At ``LANES = 1`` the RTL synthesized for 8 ns gave 20,561 cells (4,592
 registers) and 383,410 um2. ``LANES = 2`` is the nearer to the planned
 30,000 cells.
+
+The outline was fixed at the RTL freeze and is kept since: release 2.0
+builds these 88 rows and 10,452 sites from settings, whatever the netlist's
+area, so that the abstract, the pins and the top's floorplan stay as
+signed off, and utilization moves instead. Release 2.0's netlist,
+synthesized for 7 ns with the power changes, gives 595,101 um2 of synthesized cells, 683,891 um2 with the scan
+flops, and 64.1% utilization at the floorplan, within the floorplan
+check's window of 62 to 73%.
 
 3. Bank Strip
 =============

@@ -279,13 +279,20 @@ pin.
 8. Bus plan
 ===========
 
-Every net that runs between the columns takes a lane. Repeaters
-(sg13g2_buf_4) stand at even steps over the partition width, as near 500 um
-apart as a whole number of steps allows, which is 456 um for the present
-partition width and 10 repeaters a net. The last repeater of a trunk drives
-all the far loads, and repair builds the tree behind it within the column.
+Every net that runs between the columns takes a lane. The raw bus has a
+whole cycle from station A to station B, so its repeaters are sized and
+spaced to the slow corner's load and slew limits rather than for delay:
+sg13g2_buf_2 at even steps as near 1,700 um apart as a whole number of
+steps allows, three a bit, the first beside its driver's column. The wires
+between them are kept from repair. The worst lane load is 0.514 pF against
+the limit of 0.600 pF at the slow corner. The trunks (resets, scan enable,
+windows) keep sg13g2_buf_4 as near 500 um apart as the steps allow, which
+is 456 um for the present partition width, because weaker steps left the
+core reset open to crosstalk from the raw bus. The last repeater of a
+trunk drives all the far loads, and repair builds the tree behind it
+within the column.
 
-The table gives each bus that crosses the die as the first route has it.
+The table gives each bus that crosses the die in release 2.0.
 Stations, layers, repeater counts and flat slack of every bus are listed in
 the Bixbyite-DAS Bus Plan, which is generated from the final flat run.
 
@@ -301,9 +308,9 @@ the Bixbyite-DAS Bus Plan, which is generated from the final flat run.
    * - raw bus
      - 232
      - 0 to 4 by bit (29, 58, 58, 58, 29)
-     - station A to station B, on Metal3 and Metal5 (49% of the wire
-       each)
-     - 2,320, 10 a bit
+     - station A to station B, on Metal3 (43% of the wire) and Metal5
+       (56%)
+     - 696, 3 a bit
    * - ring return
      - 9
      - 3 (channel 2)

@@ -101,9 +101,9 @@ on spare cells. The table lists what changes for the ASIC.
        and the supply straps of the block are those of release 1.2, and so
        are the partition's abstract, the power hookup and the port budgets.
    * - Power
-     - At most 80.0 mW a partition, 25.0 mW for the top's own part and
-       345.0 mW for the block, against 89.19 mW, 26.51 mW and 383.28 mW in
-       release 1.2 (section 4.4).
+     - 79.01 mW a partition, 23.02 mW for the top's own part and 339.05
+       mW for the block, against bars of 80.0, 25.0 and 345.0 mW, and
+       89.19, 26.51 and 383.28 mW in release 1.2 (section 4.4).
    * - Scan
      - The ``FRAME_ERROR`` flop of each node is a scan flop on its level's
        ``ring_clk`` chain, and production test needs no functional ring
@@ -320,7 +320,9 @@ TopMetal2 straps, 1.08 um inside the strap's end (x 3.00 and x 5,209.32 um,
 196 points a net). The partition is fed over its TopMetal1 straps, which
 the top's TopMetal2 straps cross every 7.56 um. The drop of each net is
 measured at both levels at the typical corner and at the power of the
-workload of section 4.4.
+workload of section 4.4: 0.053% on either rail in a partition, and 0.263%
+on VDD and 0.271% on VSS at the top (Run Record Release 2.0, runs H and
+I).
 
 The top's figure is optimistic. The sign-off command times the partitions
 at the top as blocks, and its drop analysis joins the supply pins of a block
@@ -355,6 +357,20 @@ activity of the testbench's workload case at 125 MHz, in which every fiber
 streams channels at M = 1 in back-to-back pulses of 1,024 beats after a
 priming pulse. Glitch power is not included, because the activity comes
 from a simulation without cell delays.
+
+The release's whole runs give the figures below (Run Record Release 2.0,
+runs H and I).
+
+================================ ========== ==========
+Part                             Power      Bar
+================================ ========== ==========
+One partition                    79.01 mW   80.0 mW
+The top's own cells              23.02 mW   25.0 mW
+The block, four partitions       339.05 mW  345.0 mW
+================================ ========== ==========
+
+Of a partition's power the four banks take 21.80 mW, the flops 34.15 mW,
+the clock tree 9.96 mW and the other logic 13.09 mW.
 
 5. Clocks, Resets and Modes
 ===========================
@@ -524,22 +540,24 @@ the times measured flat at the partition pins, into the hand-off set as
 7. Test
 =======
 
-Every flop of the block is a scan flop on exactly one of ten chains. Each
+Every flop of the block but the unused spare flops (section 10) is a scan
+flop on exactly one of ten chains. Each
 partition has one chain on ``clk`` and one on ``ring_clk``, and the top has
 one of each for its own flops. A chain holds the flops of one clock only,
 so no lockup latch is needed. The ``FRAME_ERROR`` flop of each ring node is
 on the ``ring_clk`` chain of its level. The shift simulation measures the
 length of every chain in the final netlists and compares it with the traced
 one (``make scan-sim``, Bixbyite-DAS Netlist Checks, section 2.3). The
-table gives the chains, with their lengths in release 1.2.
+table gives the chains, with their lengths in the final netlists of
+release 2.0 (Run Record Release 2.0, section 7).
 
 ========== ============== =============== ========== ============ ===================
-Chain      Input          Output          Clock      Flops (1.2)  Runs through
+Chain      Input          Output          Clock      Flops        Runs through
 ========== ============== =============== ========== ============ ===================
-2N         scan_in[2N]    scan_out[2N]    clk        6,006        u_fiberN, chain 0
-2N + 1     scan_in[2N+1]  scan_out[2N+1]  ring_clk   93           u_fiberN, chain 1
+2N         scan_in[2N]    scan_out[2N]    clk        6,023        u_fiberN, chain 0
+2N + 1     scan_in[2N+1]  scan_out[2N+1]  ring_clk   94           u_fiberN, chain 1
 8          scan_in[8]     scan_out[8]     clk        1,258        the top's own flops
-9          scan_in[9]     scan_out[9]     ring_clk   161          the top's own flops
+9          scan_in[9]     scan_out[9]     ring_clk   162          the top's own flops
 ========== ============== =============== ========== ============ ===================
 
 N is the fiber, 0 to 3. Chains 8 and 9 cross the die on lanes 1 and 2. Both

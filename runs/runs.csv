@@ -57,3 +57,14 @@ das_fiber,release_1_1_after,sign-off,0.467,,0.121,0,0,731405
 das_top,release_1_1_after,sign-off,0.704,,0.139,0,0,188785
 das_fiber,release_1_2,sign-off,0.467,,0.121,0,0,731405
 das_top,release_1_2,sign-off,0.705,,0.139,0,0,188785
+das_fiber,release_2_0_rollin,sign-off,0.331,,0.115,0,0,739849
+das_top,release_2_0_rollin,sign-off,0.762,,0.097,0,0,188950
+das_fiber,release_2_0_lever1,sign-off,0.163,,0.117,0,0,759380
+das_fiber,release_2_0_levers123,sign-off,0.248,,0.099,0,0,755930
+das_fiber,release_2_0_levers123_outline,sign-off,0.248,,0.117,0,0,754870
+das_fiber,release_2_0,sign-off,0.422,,0.118,0,0,746880
+das_top,release_2_0,sign-off,1.063,,0.115,0,0,161350
+das_fiber,release_2_0,fill extraction slow setup,0.217,,,,,
+das_fiber,release_2_0,fill extraction fast hold,,,0.119,,,
+das_top,release_2_0,fill extraction slow setup,0.759,,,,,
+das_top,release_2_0,fill extraction fast hold,,,0.085,,,
