@@ -1178,7 +1178,8 @@ das_top_scan_en_cut.sed     ``scan_en`` buffer of ``u_fiber1`` cut off in    ``b
 netlist_gate_change.sed     first NAND2 of a netlist made a NOR2             ``equivalence-fiber-fails``,    fiber_equivalence_bad
                                                                              ``equivalence-top-fails``
 mutants/UNIT/               one changed line of ``rtl/UNIT.sv`` a script,    ``own-mutants``                 own_mutants
-                            and the bench's plusargs in ``plusargs``
+                            the bench's plusargs in ``plusargs``, or in
+                            ``NAME.plusargs`` for one script
 power_table_bad/            a sign-off run whose instances do not add up to  ``power-table-fails``           power_table_bad
                             its ``power_mw``
 drc_extra_bad/              a run of the kit's extra rules with a marker     ``drc-extra-fails``             drc_extra_bad
