@@ -52,7 +52,7 @@ $(SIM_BUILD)/netlists/das_top_4_place.v: FORCE
 
 sim_present = @for file in $(1); do test -s $$file || { echo "$@: $$file is missing"; exit 1; }; done
 
-.PHONY: bench-flat own-mutants scan-sim scan-sim-fiber scan-sim-top scan-sim-fails reset-sim reset-sim-placed reset-sim-fails \
+.PHONY: bench-flat cases-flat cases-flat-fails own-mutants scan-sim scan-sim-fiber scan-sim-top scan-sim-fails reset-sim reset-sim-placed reset-sim-fails \
         latency-sim latency-sim-synth latency-sim-fails
 
 #------------------------------------------------------------------------------
@@ -177,6 +177,45 @@ bench-flat:
 	@grep "^test \|^ring frames\|^BENCH" $(BENCH_FLAT)/run.log
 	@test "$$(cat $(BENCH_FLAT)/exit)" = 0 && grep -q "^BENCH PASS" $(BENCH_FLAT)/run.log \
 	    || { tail -20 $(BENCH_FLAT)/run.log; echo "bench-flat: the bench failed on the flat netlists"; exit 1; }
+
+# The cases that the sign-off command runs as extra benches, on the RTL
+# alone, run here on the same flat final netlists, one at a time. The
+# partition's sources can be named by CASES_FLAT_PARTITION.
+CASES_FLAT           ?= gauge_sweep window_start
+CASES_FLAT_RUN       ?= $(SIM_BUILD)/cases_flat
+CASES_FLAT_PARTITION ?= $(abspath $(SIM_PARTITION_final))
+
+cases-flat:
+	$(call sim_present,$(SIM_TOP_final) $(SIM_PARTITION_final))
+	@rm -rf $(CASES_FLAT_RUN) && mkdir -p $(CASES_FLAT_RUN)
+	printf '%s\n' $(abspath $(SIM_CELLS) $(SIM_TOP_final)) $(CASES_FLAT_PARTITION) $(abspath tb/das_top_tb.sv) \
+	    > $(CASES_FLAT_RUN)/files.f
+	ln -s $(abspath tests) $(CASES_FLAT_RUN)/tests
+	@result=0; for name in $(CASES_FLAT); do \
+	    ( cd $(CASES_FLAT_RUN) && poppy sim -f files.f --top das_top_tb -nospecify --threads $(SIM_THREADS) \
+	        --seed 1 +case=$$name > $$name.log 2>&1 ); status=$$?; \
+	    verdict=$$(grep -h "^BENCH" $(CASES_FLAT_RUN)/$$name.log | tail -1); \
+	    if [ $$status = 0 ] && echo "$$verdict" | grep -q "^BENCH PASS"; then echo "PASS  $$name: $$verdict"; \
+	    else echo "FAIL  $$name: exit $$status, $${verdict:-no verdict, see $(CASES_FLAT_RUN)/$$name.log}"; result=1; fi; \
+	done; exit $$result
+
+# gauge_sweep must fail with the top's final netlist and the partition's
+# RTL with the G = 27 offset error planted in its delay line.
+CASES_FLAT_BAD := $(SIM_BUILD)/cases_flat_bad
+
+cases-flat-fails:
+	@rm -rf $(CASES_FLAT_BAD) && mkdir -p $(CASES_FLAT_BAD)
+	sed -f tests/delay_line/gauge_27_offset.sed rtl/gauge_delay.sv > $(CASES_FLAT_BAD)/gauge_delay.sv
+	@! cmp -s rtl/gauge_delay.sv $(CASES_FLAT_BAD)/gauge_delay.sv || { echo "cases-flat-fails: nothing was planted"; exit 1; }
+	@if $(MAKE) --no-print-directory cases-flat CASES_FLAT=gauge_sweep CASES_FLAT_RUN=$(CASES_FLAT_BAD)/run \
+	        CASES_FLAT_PARTITION="$$(python3 -c 'import json; print(" ".join(json.load(open("$(FIBER_DESIGN)"))["files"]))' \
+	            | tr ' ' '\n' | sed 's|^|$(abspath .)/|; s|^$(abspath .)/rtl/gauge_delay.sv$$|$(abspath $(CASES_FLAT_BAD))/gauge_delay.sv|' \
+	            | tr '\n' ' ')" > $(CASES_FLAT_BAD)/check.log 2>&1; then \
+	    cat $(CASES_FLAT_BAD)/check.log; echo "cases-flat-fails: the planted offset passed"; exit 1; fi
+	@grep -q "^FAIL  gauge_sweep: exit [0-9]*, BENCH FAIL" $(CASES_FLAT_BAD)/check.log \
+	    || { cat $(CASES_FLAT_BAD)/check.log; echo "cases-flat-fails: the run failed, but not in the bench"; exit 1; }
+	@grep "^FAIL" $(CASES_FLAT_BAD)/check.log | cut -c1-150
+	@echo "cases-flat-fails: the planted offset was found, as it must be"
 
 #------------------------------------------------------------------------------
 # Mutants of changed lines
