@@ -38,7 +38,7 @@ ci:
 SIGNOFF_OUT   := build/netlist_checks/signoff
 SIGNOFF_STEPS := fiber-gds views-fiber top signoff-fiber-runs signoff-top-runs \
                  check-floorplan-fiber check-floorplan-top equivalence-fiber equivalence-top scan-sim reset-sim \
-                 latency-sim bench-flat own-mutants flat-timing bus-plan port-budgets handoff handoff-readback
+                 latency-sim bench-flat cases-flat own-mutants flat-timing bus-plan port-budgets handoff handoff-readback
 
 .PHONY: signoff-fiber signoff-top signoff-fiber-release signoff-top-release signoff-fiber-runs signoff-top-runs
 

@@ -96,6 +96,8 @@ signoff_early() {
     check port_budgets         make port-budgets
     check port_budgets_bad     make port-budgets-fails
     check bench_flat           make bench-flat
+    check cases_flat           make cases-flat
+    check cases_flat_bad       make cases-flat-fails
     check handoff              make handoff
     check handoff_readback     make handoff-readback
     check handoff_readback_bad make handoff-readback-fails
