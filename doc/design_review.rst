@@ -196,3 +196,86 @@ findings in the same form. Run records are named by title.
        the route.
      - ``frozen`` layer items and the metal-only comparison of the filled
        GDS at both levels.
+
+Release 2.0 builds ``FRAME_ERROR`` from the RTL, and its flop is on a scan
+chain like every other flop. The scan exception of E4 and the ECO
+configurations of E1, E2 and E5 are therefore gone. The rows stand as the
+record of release 1.2, which is rebuilt from its own commit.
+
+3. Release 2.0
+==============
+
+The findings below concern the plan of release 2.0, power recovery at the
+same function, cycle for cycle at every port, worked through with release
+1.2's power per instance from a whole sign-off run. The table lists them
+in the same form as above. Runs are those of the Bixbyite-DAS Verification document
+and of the Run Record Release 2.0, named by section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The top's own power is 383.28 - 4 x 89.19 = 26.51 mW. With every
+       partition at exactly 80.0 mW the block draws 346.51 mW, over its bar
+       of 345.0 mW, and the plan gave the top no lever.
+     - serious
+     - The top's own part gets a bar of 25.0 mW, so that 4 x 80.0 + 25.0 =
+       345.0 mW (Integration Notes, section 4.4). Its levers are the raw
+       bus repeaters, sized and spaced to the slew and load limits, and
+       gates on the result and sample registers.
+     - The top's whole sign-off run with its power goal of 345.0 mW, and the
+       top's power table (``make power-table-top``), whose row for the top's
+       own part is read against 25.0 mW (Run Record Release 2.0, sections 2
+       and 5).
+   * - P2
+     - A row of the delay line whose clock is stopped still pays about
+       2.45 uW a flop when its D inputs follow the sample register, 2.3 mW
+       over 952 flops. Lever 1 then nets about 5.4 mW, and the levers
+       together fall short of the 9.2 mW needed.
+     - serious
+     - The D inputs of the rows are held still except in the row being
+       written. Each lever is budgeted from the power table, and registers
+       clocked in idle cycles get a gate on the condition that loads them.
+     - The partition's power tables by group and by unit after each lever,
+       from its whole sign-off run (Run Record Release 2.0, sections 2 to 4).
+   * - P3
+     - At M = 4 the first beat of a pulse can close no window, so the
+       averager passes a start with no valid lane. Under a gate that only a
+       valid lane opens, the start is lost, the priming mark is not cleared
+       after a ``FILTER`` write, and the pulse keeps the old filter shift. A
+       valid bit under a gate that only it opens is never cleared.
+     - serious
+     - Valid, start and configuration bits advance on every clock, or under
+       a gate that valid or start opens.
+     - Locked cases ``average`` and ``config_midpulse`` on the RTL and the
+       netlists, and the new case ``window_start`` (M = 4 and M = 8) on the
+       RTL and on the flat final netlists (``make cases-flat``) (Verification,
+       sections 4 and 9.4).
+   * - P4
+     - The plan placed the delayed copy (n - G) div 2 beats back. For n = 2
+       and G = 1 that is lane 1 of the current beat (sample 3), not sample 1
+       one beat back.
+     - minor
+     - The copy of sample n lies n div 2 - (n - G) div 2 beats back, in lane
+       (n - G) mod 2 (Specification, section 3.1).
+     - Case ``gauge_sweep`` and ``make delay-line`` (Verification, sections
+       4 and 10.1).
+   * - P5
+     - The locked cases read G = 1 to 7, 9, 10, 13, 16, 17, 22 and 32, so the
+       offsets of G = 23 to 31 are never read, and the sign-off proofs
+       compare the netlists only with the new RTL. A wrong offset for those
+       gauges passes every locked case.
+     - minor
+     - A case from the model reads every G from 1 to 32, and release 1.2's
+       delay line runs beside the new one over every G with random gaps,
+       starts, resets and gauge changes.
+     - Case ``gauge_sweep`` on the RTL and on the flat final netlists
+       (``make cases-flat``, with its failing twin), and ``make delay-line`` in CI with
+       its failing twin ``delay-line-fails`` (Verification, sections 4 and
+       10.1).

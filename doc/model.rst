@@ -150,9 +150,9 @@ stimulus.hex    one line per cycle, 59 hex digits: bits 58N+57 to 58N hold
                 {``smpN_valid``, ``smpN_pulse``, ``smpN_iq``}, bit 232 holds
                 ``rst_n`` low, bit 233 ``ring_rst_n`` low
 ring.txt        ``LINE HOP ADDRESS DATA KIND`` (LINE decimal, the rest hex,
-                KIND ``w`` or ``r``, and from release 1.2 ``f`` for a frame
-                that is not of 3 bytes, which only the patched model takes
-                and which no case holds): the frame starts at the first
+                KIND ``w`` or ``r``, or ``f`` for a frame that is not of 3
+                bytes, which the model takes and no case holds): the frame
+                starts at the first
                 ``ring_clk`` edge after line LINE, and for a read DATA is the
                 byte expected in byte 2 at ``ring_out``
 expect_fN.txt   ``PULSE PHASE LINE`` for each result beat of fiber N: PHASE
@@ -181,6 +181,13 @@ ring entry lies near a reset. A write that must be dropped is placed at least
 
 4.3 Case list
 -------------
+
+The generator writes 15 folders. Thirteen are the cases of release 1.2,
+which are locked: the twelve below, run by the testbench, and ``test_mode``,
+which its test-mode test replays. Two more, ``gauge_sweep`` and
+``window_start``, were added for release 2.0. The 15 folders hold 47,423
+lines. The generator writes the 13 locked folders byte for byte as they
+stand at a latency of 34 cycles, so they are never edited by hand.
 
 The twelve cases hold 37,066 lines in all. Each fiber has its own data, with
 phases that drift by up to a third of a turn per pulse, vibrate and wrap
@@ -248,6 +255,29 @@ window. Pulses of the case in test mode write M = 2 and carry a second flag,
 so that the mark moves and ``SHORT_PULSE`` is set without a bank being
 written.
 
+The two cases of release 2.0 are listed below. They cover the delay line
+written in place and the clock gates of release 2.0 (Bixbyite-DAS Design
+Review, findings P3 to P5), and run as extra benches of both sign-off
+configurations (Bixbyite-DAS Verification, section 4).
+
+=============== ====== ========================================================
+Case            Lines  Content
+=============== ====== ========================================================
+gauge_sweep     4,397  every G from 1 to 32, eight on each fiber, with a
+                       priming pulse and a pulse of results at each G; the
+                       second pulse carries the write of the next G and is
+                       cut on the line after its transfer; valid gaps on
+                       fibers 1 and 3, samples past the last channel on
+                       fiber 0
+window_start    3,073  configurations applied at pulse starts whose first beat
+                       closes no window: ``FILTER`` written at M = 4 and then
+                       written again unchanged, cut pulses that leave a
+                       partial window, at M = 8 a start beat alone before a
+                       valid gap, M = 1 to 4 and 4 to 8 with ``FILTER``, and at
+                       M = 8 with four pairs starts 32 beats apart with
+                       ``FILTER`` and then G changed
+=============== ====== ========================================================
+
 4.4 Stimulus aimed at faults
 ----------------------------
 
@@ -295,13 +325,17 @@ back_to_back    Five products at M = 1 and G = 1 (``EDGE_PRODUCTS``) whose
 5. Commands
 ===========
 
-The commands below are run from the root of the repository. The cases must
-be written again with the measured latency once the RTL fixes it.
+The commands below are run from the root of the repository. The design's
+latency is 34 cycles, at which the generator writes the locked folders
+unchanged.
 
-=============================================== ===============================
-Command                                         Purpose
-=============================================== ===============================
-``python3 model/generate_cases.py --latency N`` writes ``tests/cases``
-``python3 model/search_write_buffer.py``        write buffer search, about 2 s
-``python3 -m pytest model/tests -q``            model tests, about 1.5 minutes
-=============================================== ===============================
+============================================================== ===============================
+Command                                                        Purpose
+============================================================== ===============================
+``python3 model/generate_cases.py --latency 34``               writes all 15 folders and the
+                                                               list of ``tests/cases``, about
+                                                               17 s
+``python3 model/generate_cases.py --latency 34 --only NAME``   writes only the cases named
+``python3 model/search_write_buffer.py``                       write buffer search, about 2 s
+``python3 -m pytest model/tests -q``                           model tests, about 1.5 minutes
+============================================================== ===============================

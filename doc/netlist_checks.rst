@@ -26,6 +26,12 @@ checker stand in ``tools/sim.mk``, ``tools/equivalence.mk`` and
 argument, so they name no tool. Every result is written below
 ``build/netlist_checks``.
 
+The figures of sections 2 to 5 were measured when the checks were brought
+in, on the netlists of release 1.0's design. Release 2.0 changes the flop
+count of the partition and puts the ``FRAME_ERROR`` flops on the chains, so
+its own figures are given in the Run Record Release 2.0, sections 7 and
+10.
+
 The netlists of each stage are listed below. A placed netlist is written from
 the stage's database, since the flows write netlists only at synthesis and at
 their final stage.
@@ -53,9 +59,12 @@ instance at its ``scan_out`` pin and leaves it at the matching ``scan_in``,
 with the partition's own chain counted in between. The trace fails a chain
 that ends on a constant, an undriven net, a loop or another port, that
 starts at another chain's ``scan_in``, or that holds flops of the wrong
-clock. It also fails a flop that lies on no chain or on two, and any flop
-that is not a scan flop. The clock of a flop is found by following its CLK
-pin back through the tree and the clock gates to a port.
+clock. It also fails a flop that lies on no chain or on two, any flop that
+is not a scan flop, and a spare flop on a chain. The clock of a flop is
+found by following its CLK pin back through the tree and the clock gates to
+a port. Every flop of the design, the ``FRAME_ERROR`` flop of each ring node
+included, is a scan flop on the ring_clk or clk chain of its level, and
+only the unused spares stay off the chains.
 
 2.2 Shift
 ---------
@@ -72,9 +81,9 @@ at the output, and that number must be exactly L.
 2.3 Results
 -----------
 
-The chains of the final netlists are listed below (``make scan-sim``). Both
-simulations passed with no wrong or unknown bit, and the measured delay of
-every chain equalled its traced length.
+The chains of release 1.0's final netlists are listed below (``make
+scan-sim``). Both simulations passed with no wrong or unknown bit, and the
+measured delay of every chain equalled its traced length.
 
 =========== ========= ======== ========= =========================================
 Chain       Clock     Length   Measured  Flops
@@ -235,13 +244,7 @@ The targets build nothing: each checks that its netlists exist and fails if
 one is missing. CI runs them after the flows, because its top flow takes
 both levels to their final netlists. The reset simulation runs there on the
 placed netlists, and every other check on the final ones, each followed by
-its failing copy. ``make signoff`` builds release 1.1 at both levels to
-GDS and runs the sign-off command on each, makes ECO 1 and runs the command
-on both ECO configurations, then runs the floorplan checks and, on the
-ECO's design (``eco-check-NAME``), the proofs, ``scan-sim``, ``reset-sim``,
-``latency-sim``, ``bench-flat``, ``eco-mutants``, ``flat-timing``,
-``bus-plan``, ``port-budgets``, ``eco-metal-only``, ``handoff`` and
-``handoff-readback``, 24 steps in all, and prints one line a step.
+its failing copy.
 
 The targets are listed below.
 
@@ -255,13 +258,55 @@ Target                          Checks
 ``latency-sim-synth``           flat synthesized top
 ``equivalence-fiber``           partition netlist against the RTL (``EQ_FIBER_STAGE``)
 ``equivalence-top``             top netlist against the RTL (``EQ_TOP_STAGE``)
-``bench-flat``                  the bench's ring and test-mode tests on the flat final
-                                netlists; on the ECO's design also ``frame_error``
-``eco-mutants``                 the bench's ``frame_error`` test on eight mutants of the
-                                ECO's new logic, each of which must fail
-``eco-check-NAME``              NAME on release 1.2's builds and patched sources
+``bench-flat``                  the testbench's ring, test-mode and frame error tests on
+                                the flat final netlists, every partition as its routed
+                                netlist
+``cases-flat``                  the cases ``gauge_sweep`` and ``window_start`` on the same
+                                flat final netlists
 ``*-fails``                     the same checks on the broken copies of sections 2 to 5
 =============================== ==========================================================
+
+``make signoff`` builds release 2.0 at both levels and runs the sign-off
+command and the project's own checks on it, 20 steps in all. Every step
+runs even after one has failed, and ``make signoff`` prints one line a step
+with its result, its time and its log. The steps are listed below in order.
+
+=========================== ===================================================================
+Step                        What it does or checks
+=========================== ===================================================================
+``fiber-gds``               partition layout to the filled GDS, with its extracted timing
+``views-fiber``             partition views for the top: abstract, GDS, netlist, timing views
+                            and parasitics at three corners
+``top``                     top layout with the partition's views, to the filled GDS
+``signoff-fiber-runs``      the partition's whole sign-off run and its release run, side by
+                            side with four jobs each, both with the power goal of 80.0 mW
+``signoff-top-runs``        the top's whole and release runs in the same way, with the block's
+                            power goal of 345.0 mW, reading the partition's whole run
+``check-floorplan-fiber``   partition floorplan against its targets
+``check-floorplan-top``     top floorplan against its targets
+``equivalence-fiber``       partition final netlist proved equal to the RTL (section 5)
+``equivalence-top``         top final netlist proved equal to the RTL, partitions as boxes
+``scan-sim``                chain trace and shift of both levels' final netlists (section 2)
+``reset-sim``               four-state reset of the synthesized and final netlists (section 3)
+``latency-sim``             fixed latencies of the flat final top (section 4)
+``bench-flat``              the testbench's own tests on the flat final netlists
+``cases-flat``              the cases ``gauge_sweep`` and ``window_start`` on the flat final
+                            netlists
+``own-mutants``             the testbench on one-line mutants of the lines that release 2.0
+                            changed and of the ``FRAME_ERROR`` logic, each of which must fail
+                            (Bixbyite-DAS Verification, section 9.4)
+``flat-timing``             timing across both levels, bus by bus, at both corners
+``bus-plan``                the bus plan table from the flat run
+``port-budgets``            the partition's port budgets against each of its four placed
+                            copies, at both corners
+``handoff``                 the hand-off set of both levels with its file list and sums
+``handoff-readback``        the top's abstract and timing views read back against a flat run
+=========================== ===================================================================
+
+The sign-off runs at the top need the partition's whole run, so the steps
+run one after the other. Release 1.2's eight mutants of its ECO logic, its
+metal-only comparison and its checks on the ECO's design left with ECO 1's
+scripts. Release 1.2 is rebuilt from its own commit.
 
 7. Limits
 =========
@@ -278,8 +323,6 @@ Target                          Checks
 - The latency run covers one configuration (M = 1, reference disabled). The
   reference subtraction is never enabled, so its arithmetic on the result
   path is not exercised here.
-- In release 1.2 the ``FRAME_ERROR`` flops are spares in use, off every
-  chain; the shift simulation lists them by name and does not test them.
 - The equivalence proofs hold under ``scan_en`` at 0, with glitches on clocks
   and resets unchecked. Scan mode is covered by the shift simulation alone.
 - The scan trace counts each chain's length from the netlist. A chain broken

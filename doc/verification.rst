@@ -17,20 +17,27 @@ documents alone and never looks inside the design. It builds with Verilator
 (``--binary --timing``) and runs from the root of the repository, once for
 each entry of ``bench.plusargs`` in ``design.json``.
 
+The testbench and the 13 case folders of release 1.2 are locked. Release 2.0
+changes only the power of the design, so it must pass them unchanged, and
+the cases added for release 2.0 (section 4) come beside them. A change that
+moves a port only in a cycle that the testbench does not judge is found by
+the port trace against release 1.2 (section 10.2).
+
 A run is chosen by one plusarg. ``+case=NAME`` replays the case in
 ``tests/cases/NAME/``, which the reference model writes (Bixbyite-DAS
 Reference Model, for the format of its files). ``+test=LIST`` runs the
 testbench's own tests, which need no case, one after the other in the order
-given: ``ring`` for the register ring and ``test_mode`` for test mode
-(section 5). ``+period_ns`` sets the clk period (8 ns by default).
+given: ``ring`` for the register ring, ``test_mode`` for test mode and
+``frame_error`` for the ``FRAME_ERROR`` flag (section 5). ``+period_ns``
+sets the clk period (8 ns by default).
 
 Every run ends with ``BENCH PASS``, or with ``BENCH FAIL:`` and the first
 error as its last line. Each error is printed with its line, time, fiber or
 ring frame, and the values expected and seen. After the first error the run
 goes on for 100 clk cycles, or until 20 errors, and then stops. A watchdog
 ends a case run that has no verdict after its lines plus 4,000 clk cycles,
-and an own run after 400 us for the ring test and 200 us for the test-mode
-test.
+and an own run after 400 us for the ring test and 200 us for each of the
+test-mode and frame error tests.
 
 2. Stimulus and timing
 ======================
@@ -138,19 +145,20 @@ or the end of a ring reset.
 4. Runs
 =======
 
-Sign-off takes at most twelve runs of the bench, so the two own tests share
-the twelfth run. The runs are listed below with what each drives, what it
-checks in particular and what it covers. Every case run also makes the checks
-of section 3. The cases are described in the Bixbyite-DAS Reference Model
-document. The last column gives the findings of the design review of the
-architecture plan that each run answers.
+Sign-off takes at most twelve runs of the bench, so the ring and test-mode
+tests share the twelfth run, and the frame error test runs outside the
+twelve (section 5.3). The runs are listed below with what each drives, what
+it checks in particular and what it covers. Every case run also makes the
+checks of section 3. The cases are described in the Bixbyite-DAS Reference
+Model document. The last column gives the findings of the Bixbyite-DAS
+Design Review that each run answers.
 
 ========================== ========================================== ======================================== ============== ======
 Plusargs                   Drives                                     Checks in particular                     Specification  Review
 ========================== ========================================== ======================================== ============== ======
 ``+case=workload``         M = 1, 1,024 pairs, a priming pulse, then  two channels a cycle on every fiber, the 2.4, 3, 4.2, 8
                            back-to-back pulses of 1,024 beats         figure
-``+case=average``          M = 2, 4 and 8 with odd channel counts,    lone last channels give no beat,         2.4, 3.3, 3.6, 2
+``+case=average``          M = 2, 4 and 8 with odd channel counts,    lone last channels give no beat,         2.4, 3.3, 3.6, 2, P3
                            changes of M, reference windows, one       ``res_pulse`` and window alignment,      5.3
                            pulse per fiber at full scale              sums of 2^30 at M = 8
 ``+case=gauge``            G = 1 and G = 32 back to back              zero copies for the first G samples of   3.1, 3.2       10
@@ -176,11 +184,33 @@ Plusargs                   Drives                                     Checks in 
 ``+case=ring_reset``       a ring reset alone in mid-traffic, a write registers back to reset values, the core 6.3, 7.2
                            during the reset                           keeps its configuration, the write
                                                                       dropped
-``+case=config_midpulse``  configuration written in mid-pulse         applied at the next accepted start,      2.3, 6.3
+``+case=config_midpulse``  configuration written in mid-pulse         applied at the next accepted start,      2.3, 6.3       P3
                                                                       which primes again
 ``+test=ring,test_mode``   the register ring alone (section 5.1),     registers, frames and resets of the      3.5, 4.5, 6,
                            then test mode on every fiber (section     ring; banks parked, the mark moved and   7.2, 7.3
                            5.2)                                       resets bypassed in test mode
+========================== ========================================== ======================================== ============== ======
+
+Three more cases run as extra benches of both sign-off configurations,
+since the bench may have no more than twelve runs. The sign-off command runs
+them on the RTL in its coverage and mutant checks, where a failing run fails
+the check. It runs them neither in its bench and gate-level checks nor at a
+release run. ``make cases-flat`` runs ``gauge_sweep`` and ``window_start``
+on the flat final netlists of both levels, and fails on a partition with
+the G = 27 offset error planted (``make cases-flat-fails``). The port trace
+(section 10.2) also runs all three on the RTL. They are listed below.
+
+========================== ========================================== ======================================== ============== ======
+Plusargs                   Drives                                     Checks in particular                     Specification  Review
+========================== ========================================== ======================================== ============== ======
+``+case=spacing``          one pair with starts 2,048 samples apart,  no channel lost to a cancelled beat      4.4            11
+                           odd pulses spaced and back to back         unless a start follows at once
+``+case=gauge_sweep``      every G from 1 to 32, eight on each        the delayed copy at every offset of the  3.1            P4, P5
+                           fiber, a priming pulse and a pulse of      delay line, zero copies at each G
+                           results at each, valid gaps
+``+case=window_start``     configurations applied at pulse starts     start and configuration bits kept under  2.3, 3.3, 4.5  P3
+                           whose first beat closes no window, at      the clock gates, priming after a
+                           M = 4 and M = 8, gaps after the start      ``FILTER`` write at such a start
 ========================== ========================================== ======================================== ============== ======
 
 The review also asks for assertions on the write buffer and on a read that
@@ -337,41 +367,51 @@ twelfth run with both own tests 243 us. In the sign-off bench check
 (``signoff run signoff/das_top.toml --only bench``) Verilator runs the twelfth
 run in 0.7 s, and all twelve runs in 2.6 s.
 
-5.3 Frame error test (release 1.2)
-----------------------------------
+5.3 Frame error test
+--------------------
 
-``+test=frame_error`` exists in the patched bench of release 1.2
-(``eco/eco1_tb.patch``) and runs in the ECO configurations' plusargs
-after ``ring`` and ``test_mode``. Its register model holds ``FRAME_ERROR``
-per node (Specification, section 6.4), and every read of ``STATUS`` is
-judged with bit 2. At every node, partitions and top node alike, it sends
-frames of 1, 2, 4, 5 and 16 bytes and three pairs of frames without a gap,
-each followed by a read of ``STATUS``, a clear (0x04 to ``STATUS``) and a
-read. Frames of the wrong length with hop counts 5, 9 and 0xFF must set the
-flag everywhere, and three-byte frames with hop count 5 must not. A write
-of ``STATUS`` with bit 2 low, a clear to an unmapped address, to ``ID`` or
-to 0x45, a clear with hop count 5 or more, and a clear to each other node
-in turn must leave the flag set. Ring resets cut a frame in progress, and
-the first frame after each reset reaches a node on the first edge that
-takes bytes. A core reset, with reads of ``STATUS`` running back to back
-across its release, must leave the flag set. ``BUSY`` is not judged in the
-reads just after a reset, and is judged again 60 ring cycles later. Its
-watchdog is 200 us. Scan shift is not exercised, so the flag's undefined
+``+test=frame_error`` checks the ``FRAME_ERROR`` flag of Specification,
+section 6.4. Its register model holds the flag per node, and every read of
+``STATUS`` is judged with bit 2. At every node, partitions and top node
+alike, it sends frames of 1, 2, 4, 5 and 16 bytes and three pairs of frames
+without a gap, each followed by a read of ``STATUS``, a clear (0x04 to
+``STATUS``) and a read. Frames of the wrong length with hop counts 5, 9 and
+0xFF must set the flag everywhere, and three-byte frames with hop count 5
+must not. A write of ``STATUS`` with bit 2 low, a clear to an unmapped
+address, to ``ID`` or to 0x45, a clear with hop count 5 or more, and a
+clear to each other node in turn must leave the flag set. Ring resets cut a
+frame in progress, and the first frame after each reset reaches a node on
+the first edge that takes bytes. A core reset, with reads of ``STATUS``
+running back to back across its release, must leave the flag set.
+``BUSY`` is not judged in the reads just after a reset, and is judged again
+60 ring cycles later. Scan shift is not exercised, so the flag's undefined
 state after shift is not tested.
 
-The test failed on release 1.1's RTL at its first read of a flag, and it
-caught each of these mutants of the patched RTL: no set on frames of four
-bytes or more, a clear that ignores data bit 2, a clear that ignores the
-node's address, a core reset that clears the flag, the flag read in bit 1,
-a ring reset that sets the flag, a set at the target node alone, frames of
-one byte not counted, and a clear that decodes only the low address bits.
+The test was written for release 1.2 and is part of the locked testbench.
+The bench may have only twelve runs, so the test runs in the checks below
+instead of the sign-off bench.
+
+=============================== =============================================================
+Check                           Run of the frame error test
+=============================== =============================================================
+``make bench-flat``             after the ring and test-mode tests, on the flat final
+                                netlists of both levels
+``make port-trace``             on the RTL beside release 1.2's, every port compared
+``make own-mutants``            on the RTL unchanged and with each of the 8 mutants of
+                                ``ring_node`` (section 9.4)
+=============================== =============================================================
+
+In release 1.2 the test failed on release 1.1's RTL at its first read of a
+flag, and it caught nine hand mutants of the new logic, among them a clear
+that ignores data bit 2, a core reset that clears the flag and a set at the
+target node alone.
 
 6. Assertions in the RTL
 ========================
 
 Two rules of the phase engine cannot be seen at the ports. They are
 concurrent assertions in ``phase_engine`` itself, one pair for each slot,
-listed below. Verilator evaluates them in every run of the testbench, and a
+listed below. They are evaluated in every run of the testbench, and a
 failing one prints ``$error`` and stops the run, which then fails.
 
 ============================== ==========================================================================
@@ -443,8 +483,11 @@ is taken over every module of the top and all four partitions. The
 partition's draw (``signoff/das_fiber.toml``) is taken over ``das_fiber``
 alone and runs the same bench, with each mutant placed in ``dut.u_fiber0``.
 The results of the default draws are given below, from runs of sign-off 1.6d
-on the RTL with the one-entry write buffer and the cases of this revision,
-before and after the test-mode test was added to the twelfth run. In the
+on the RTL of release 1.0 with the one-entry write buffer, before and after
+the test-mode test was added to the twelfth run. The whole runs of release
+1.2 gave the counts of the column "after" again. Release 2.0's draws, with
+the extra benches of section 4, are given in the Run Record Release 2.0,
+section 6. In the
 partition's draw over all modules, two mutants were set aside by sign-off's
 rule for a RAM's idle pins and drawn again in both runs.
 
@@ -486,12 +529,13 @@ average         samples at full scale, sums of 2^30 at M = 8 no earlier survivor
 9.2 Survivors
 -------------
 
-Every survivor of the default draws is listed below with the reason that no
-run catches it. The first three change no output for any input. The last two
-change only the cycle in which a configuration reaches the core domain, which
-the specification does not fix. The proof of sign-off leaves all of them
-undecided. It cuts instances such as the reset synchronizer out of the
-design, and it does not bound x through the CORDIC stages within its time.
+Every survivor of the default draws of release 1.0 is listed below with the
+reason that no run catches it, at the lines of that release's RTL. The first
+three change no output for any input. The last two change only the cycle in
+which a configuration reaches the core domain, which the specification does
+not fix. The proof of sign-off leaves all of them undecided. It cuts
+instances such as the reset synchronizer out of the design, and it does not
+bound x through the CORDIC stages within its time.
 
 ================================================ ==========================================================
 Mutant                                           Reason
@@ -531,9 +575,9 @@ control.                                         cycle in which a configuration 
 ================================================ ==========================================================
 
 Two more survivors of earlier draws are of the same kind, although the
-present draws do not hold them. The delay line of ``gauge_delay`` without its
-reset changes nothing. The line shifts only on valid beats, and the copy of
-a sample less than G samples into its pulse is replaced by zero
+present draws do not hold them. Release 1.2's delay line in ``gauge_delay``
+without its reset changes nothing. The line shifts only on valid beats, and
+the copy of a sample less than G samples into its pulse is replaced by zero
 (Specification, section 3.1), so no value from before a reset or from an
 earlier pulse is ever selected. ``stage_config`` of ``cordic_atan`` without
 its reset changes nothing either. A stale configuration flag left in the
@@ -589,8 +633,11 @@ mode (step 11)                 at ``u_ring_reset_sync`` of ``das_fiber``   expec
 9.3 Coverage
 ------------
 
-Line and branch coverage of all twelve runs is given below (``signoff run
-CONFIG --only coverage``). No exclusion is used at either level.
+Line and branch coverage of all twelve runs on the RTL of release 1.0 is
+given below (``signoff run CONFIG --only coverage``), and the whole runs of
+release 1.2 gave the same percentages. No exclusion is used at either
+level. Release 2.0's coverage, with the extra benches, is given in the Run
+Record Release 2.0, section Verification.
 
 =========== ================ ================ ==========================================
 Level       Lines            Branches         Not reached
@@ -607,7 +654,153 @@ write and never reaches the ``case``. Before the test-mode test the
 ``test_mode`` arm of ``reset_sync.sv:27`` was not reached at either level
 (210 of 212 and 163 of 164 branches).
 
-10. Not covered
+9.4 Own mutants
+---------------
+
+The draws of sign-off are taken over the whole design and can miss the lines
+that a release changes. ``make own-mutants`` therefore runs the testbench on
+one-line mutants of every unit that release 2.0 changed, and of the
+``FRAME_ERROR`` logic of the ring node. Each mutant is a ``sed`` script that
+changes one line in a copy of ``rtl/UNIT.sv``, and it runs with the
+plusargs of its unit, or with its own where only another case catches it.
+The unchanged RTL must pass with each of these plusargs, and every mutant
+must fail. Only the testbench's verdict counts, because the phase engine's
+assertions fire under some mutants before the verdict is printed. The units
+are listed below.
+
+============== ======= ================================ ==================================================
+Unit           Mutants Run                              Lines mutated
+============== ======= ================================ ==================================================
+ring_node      8       ``+test=frame_error``            set on frames of the wrong length, clear by node,
+                                                        address and data bit, read in bit 2, ring reset
+gauge_delay    8       ``+case=short_pulse``            write pointer, row enables and row data, the rows
+                                                        and lanes read for the delayed copy
+cordic_atan    6       ``+case=window_start``           clock gates of the tag stages and their enables
+fiber_output   5       ``+case=window_start``           result phase gate and the held phase
+phase_engine   9       ``+case=window_start``, one on   stage gates, read words, write buffer, bank pins,
+                       ``back_to_back`` and one on      bookkeeping at a start, priming mark and its
+                       ``core_reset``                   reset
+conj_product   4       ``+case=config_midpulse``        tags of the term and product stages
+fiber_input    5       ``+case=config_midpulse``        beat counter and configuration copy gates
+spatial_avg    4       ``+case=average``                tag gate
+fiber_regs     4       ``+case=priming``                core copy capture gate
+============== ======= ================================ ==================================================
+
+All 53 mutants were caught, and the unchanged RTL passed all 11 of its runs,
+64 of 64 in under 20 s with four runs at a time.
+
+Three kinds of mutant are left out because no port can show them: enables
+widened so that a register reloads the value it holds, resets of registers
+that are always loaded before they are read, and start terms of a gate
+where the filter loaded is the same either way.
+
+Some mutants survived the testbench. They are kept out of the set, whose
+every mutant must be caught, and the gaps in the tests that they show are
+listed below. The gaps of ``fiber_input`` and ``fiber_regs`` are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 40
+
+   * - Unit
+     - Mutants
+     - Reason
+   * - ``fiber_output``
+     - the result phase loaded without a beat, with its reset held high,
+       and without its reset
+     - ``resN_phase`` changes while ``resN_valid`` is low, which the
+       testbench does not judge. The port trace finds a change of this kind
+       (section 10.2).
+   * - ``fiber_input``
+     - ``last_index_reset_low``, ``last_index_without_reset``,
+       ``filter_reset_low``
+     - Seen only when ``rst_n`` is released while ``ring_rst_n`` stays low
+       and two or three pulses follow. No case does this yet.
+   * - ``fiber_regs``
+     - ``capture_one_cycle_late``, ``copy_on_free_clock``,
+       ``copy_on_ring_clock``, ``capture_while_pending``
+     - Seen only when the capture of the last configuration write is
+       stepped across a pulse start one cycle at a time. No case does this
+       yet.
+
+10. Comparison with release 1.2
+===============================
+
+10.1 Delay line
+---------------
+
+The delay line of release 2.0 is written in place, and its delayed copy is
+read by address (Specification, section 3.1). The locked cases read G = 1 to
+7, 9, 10, 13, 16, 17, 22 and 32 only, so ``make delay-line`` runs release
+1.2's shift-register line beside the new one, both fed by the partition's own
+input stage, and compares every output of the two after both edges of clk.
+The outputs of release 1.2's line are unknown until its first beat, because
+that register has no reset, so only its known bits are compared.
+
+The stimulus is drawn in regimes of 500 to 4,500 cycles. A regime sets the
+share of valid gaps (0 to 85%), the spacing of pulse flags (from starts that
+are mostly ignored to pulses of 2,500 beats) and how often a pulse start
+takes a new configuration. Each configuration draws G, M, ``FILTER`` and
+``PAIRS`` at random, and a core reset of 1 to 6 cycles comes about once in
+6,000 cycles. The run also fails if a gauge gets fewer than 500 beats with
+both copies from the line or fewer than 20 with a zero copy. The run of
+seed 1, as CI makes it, is given below.
+
+=============================================== ====================
+Figure                                          Value
+=============================================== ====================
+Cycles                                          1,000,000
+Beats                                           723,313
+Pulse starts                                    5,783
+Configurations applied                          3,064
+Gauge changes                                   3,017
+Resets                                          167
+Comparisons (two a cycle)                       2,000,013
+Fewest beats of one G, both copies from line    11,566
+Fewest beats of one G, zero copy                141
+Outputs that differ                             0
+=============================================== ====================
+
+The run takes about 23 s. ``make delay-line-fails`` runs a copy that reads
+G = 27 at the offset of G = 26, and must fail on a difference. It failed
+with 12 differences, 4 of them on a valid beat, before the testbench
+stopped.
+
+10.2 Port trace
+---------------
+
+The testbench judges results only where they are valid, so a change that
+moves a port in a cycle it does not judge would pass it. ``make port-trace``
+runs the locked testbench on release 1.2's function in RTL, taken from the
+history at commit ``e82032c``, and on ``rtl/``, with a dump of all 38 ports
+of ``das_top`` at both edges of clk. The dumps of the two are compared bit
+for bit, unknown bits included. The runs are every case folder except
+``test_mode``, which the test-mode test replays, and the three own tests,
+17 in all. All 17 were equal.
+
+====================== ========== ====================== ==========
+Run                    Edges      Run                    Edges
+====================== ========== ====================== ==========
+``workload``           7,631      ``ring_reset``         3,947
+``average``            8,453      ``config_midpulse``    5,411
+``gauge``              3,661      ``spacing``            5,539
+``gaps``               6,529      ``gauge_sweep``        8,925
+``back_to_back``       6,445      ``window_start``       6,277
+``short_pulse``        3,411      ``test=ring``          30,287
+``priming``            11,289     ``test=test_mode``     30,559
+``reference``          9,071      ``test=frame_error``   32,377
+``core_reset``         4,317
+====================== ========== ====================== ==========
+
+``make port-trace-fails`` loads the result phase of ``fiber_output`` on
+every clock instead of on a beat only, which the testbench passes. The
+comparison must fail on the ``resN_phase`` ports alone, with ``resN_valid``
+low at every difference, and it did so in all 17 runs.
+
+The port trace runs on the RTL only. The netlists are tied to the RTL by
+the equivalence proofs (Bixbyite-DAS Netlist Checks, section 5).
+
+11. Not covered
 ===============
 
 The following are not checked by the testbench.
@@ -628,10 +821,19 @@ The following are not checked by the testbench.
 - The core copy of a configuration, which is seen only through the results of
   the cases. BUSY is not timed between a write and the end of its transfer,
   and a core reset during a transfer is seen only through BUSY.
-- The ``spacing`` case of ``tests/cases`` in the bench check, because the
-  bench has at most twelve runs. It runs as an extra bench of both sign-off
-  configurations, so the coverage and mutant checks run it and fail if it
-  fails (it passed at the coverage run of the RTL freeze).
+- The cases ``spacing``, ``gauge_sweep`` and ``window_start`` in the bench
+  and gate-level checks of sign-off, because the bench has at most twelve
+  runs. They run on the RTL as extra benches in the coverage and mutant
+  checks and in the port trace (section 4). ``gauge_sweep`` and
+  ``window_start`` run on the flat final netlists in ``make cases-flat``;
+  ``spacing`` runs on no netlist.
+- The frame error test in the sign-off bench and gate-level checks. It runs
+  on the flat final netlists in ``make bench-flat`` instead (section 5.3).
+- ``resN_phase`` while ``resN_valid`` is low. The port trace compares it
+  with release 1.2 on the RTL (section 10.2).
+- A core reset released while the ring stays in reset, followed by two or
+  three pulses, and the capture of a configuration write stepped across a
+  pulse start one cycle at a time. These are the open gaps of section 9.4.
 - The partition ``das_fiber`` alone. It has no testbench of its own, and its
   four copies are tested in place through the top. Its sign-off runs the
   same bench with the partition in place of ``dut.u_fiber0`` (section 9).
