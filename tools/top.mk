@@ -30,7 +30,7 @@ TOP_ENV      = FLOW_SDC=$(TOP_SDC) FIBER_VIEWS=$(FIBER_VIEWS)
 
 .PHONY: synth-top floorplan-top place-top report-top image-top top check-floorplan-top \
         check-floorplan-top-fails clean-top route-top top-gds picture-route-top flat-timing \
-        flat-timing-fails bus-plan bus-plan-fails fill-timing-top FORCE
+        flat-timing-fails flat-reference bus-plan bus-plan-fails fill-timing-top FORCE
 FORCE:
 
 #------------------------------------------------------------------------------
@@ -235,6 +235,28 @@ $(FLAT_TABLE): $(FLAT_BUILD)/slow.rpt $(FLAT_BUILD)/fast.rpt scripts/flat_timing
 	python3 scripts/flat_timing.py --tsv $@ $(FLAT_BUILD)/slow.rpt $(FLAT_BUILD)/fast.rpt
 
 flat-timing: $(FLAT_TABLE)
+
+# The port budgets' reference in the flat session against the top's own
+# mean arrival, one session a corner (a report, not a check).
+# $(call flat_reference,CORNER)
+define flat_reference
+$(eval $(call top_stamp,flat_reference_$(1),scripts/flat_reference.tcl scripts/flat_design.tcl flow/common/annotation.tcl $(TOP_FLOW)/settings.tcl $(TOP_SDC) \
+    $(TOP_FINAL).v $(TOP_FINAL).$(1).spef $(FIBER_VIEWS)/das_fiber.v $(FIBER_VIEWS)/das_fiber_$(1).spef,$(1)))
+
+$(FLAT_BUILD)/reference_$(1).rpt: $(TOP_STAMPS)/flat_reference_$(1).sha
+	@mkdir -p $(FLAT_BUILD) $(TOP_BUILD)/logs
+	FLAT_CORNER=$(1) FLAT_OUTPUT=$(FLAT_BUILD)/reference_$(1) FLAT_SDC=$(TOP_SDC) \
+	FLAT_TOP_NETLIST=$(TOP_FINAL).v FLAT_TOP_SPEF=$(TOP_FINAL).$(1).spef \
+	FLAT_FIBER_NETLIST=$(FIBER_VIEWS)/das_fiber.v FLAT_FIBER_SPEF=$(FIBER_VIEWS)/das_fiber_$(1).spef \
+	    $(TOP_LAYPNR) scripts/flat_reference.tcl > $(FLAT_BUILD)/reference_$(1).log 2>&1 \
+	    || { tail -30 $(FLAT_BUILD)/reference_$(1).log; exit 1; }
+	@grep -q '^complete' $$@
+endef
+
+$(foreach corner,slow fast,$(eval $(call flat_reference,$(corner))))
+
+flat-reference: $(FLAT_BUILD)/reference_slow.rpt $(FLAT_BUILD)/reference_fast.rpt
+	@cat $^
 
 # The table must refuse a report that lacks a bus or has a figure it
 # cannot read.
