@@ -10,53 +10,55 @@ neighbouring block through two stations. The partition `das_fiber` (one fiber,
 four 512x64 SRAMs) is hardened once and placed four times under the top
 `das_top`.
 
-![Routed top: four partitions as rows, top logic in the west and east columns](runs/das_top_release_1_1.png)
+![Routed top of release 2.0: four partitions as rows, top logic in the west and east columns](runs/das_top_release_2_0.png)
 
-![Release 1.2: the wires that ECO 1 added in a partition, around its ring node (180 x 80 um)](runs/das_fiber_release_1_2_eco.png)
+**Status: release 2.0, commit `9690354`, signed off at both levels.**
+Release 2.0 is a full-layer revision of release 1.2 (commit `39905b2`).
+The `FRAME_ERROR` flag of every ring node (Bixbyite-DAS Specification,
+section 6.4), which release 1.2 made in metal on spare cells, is in the
+RTL, and its flop is on a scan chain. Power is recovered at the same
+function: every port of `das_top` is release 1.2's, cycle for cycle, and
+the outline, pins, pin order, supply grids and abstract are release 1.2's.
+A partition takes 79.01 mW (89.19 at release 1.2) and the block 339.05 mW
+(383.28), against this release's bars of 80.0 and 345.0 mW. The levers: the
+delay line written in place under a clock gate a row, clock gates on the
+arctangent's tags and on registers that hold, synthesis at 7 ns and a
+partition clock tree with a wider slew aim, and raw-bus repeaters sized to
+the load and slew limits. In a checkout of `9690354` with an empty build folder, on a machine that held no earlier build, `make signoff` passed all 20 of its steps in 58 minutes: both levels to GDS (the partition's routed DEF byte for byte that of runs H and I), SIGNOFF PASS in the whole and release runs of both levels with the figures of runs H and I, and 15 checks of the project's own (run record, section 10). The commits after it add the flat reference report and the documents. The run record is
+`runs/release_2_0.rst`. What is open is listed under Open items.
 
-**Status: release 1.2, commit `39905b2`, signed off at both levels.**
-Release 1.2 is release 1.1 (commit `184dcb8`, tag `v1.1`) with one
-functional change made in metal on its spare cells: a sticky
-`FRAME_ERROR` flag in bit 2 of `STATUS` at every ring node (Bixbyite-DAS
-Specification, section 6.4). Only Metal1 to Metal4 and Via1 to Via3
-differ from release 1.1 at either level; the base layers, pins, outline,
-abstract and port budgets are release 1.1's. The RTL and bench change is a
-pair of patches in `eco/`, applied by `make` to a copy, and the change
-itself is a script on release 1.1's routed databases (`flow/fiber/eco1.tcl`,
-`flow/top/eco1.tcl`). Release 1.1 still builds from the same checkout, and
-its configurations still pass. The ECO configurations
-`signoff/das_fiber_eco1.toml` and `signoff/das_top_eco1.toml` gave SIGNOFF
-PASS in whole runs and with `--release`, with their `[frozen]` tables and
-no cell added, removed, moved or resized. In a fresh clone of that commit with an empty build folder and an empty `HOME`, `make signoff` passed all 24 of its steps in 88 minutes (release 1.1 rebuilt to its recorded checksums and both its configurations, ECO 1 and both its configurations, and 15 checks of the project's own), and CI passed 49 of 49 at `2662c59`. The commits after `39905b2` move repeated lines of the ECO scripts into procs (final DEF, GDS and netlists byte for byte the same), add a picture and write the documents. The run record
-is `runs/release_1_2.rst`. What is open is listed under Open items.
+Earlier releases are rebuilt from their own commits: release 1.0 from
+`c4aad59`, release 1.1 from `184dcb8` (tag `v1.1`) and release 1.2 from
+`39905b2` (tag `v1.2`), each with `make signoff` in a clone of that commit.
+Their run records stay in `runs/`.
 
 ## Targets and results
 
-Every figure below comes from the runs of release 1.2 (run record
-`release_1_2`): the whole sign-off runs of both ECO configurations, and
-the project's own steps of `make signoff`, named in the last column. The
-bar's source is the requirements unless the table says otherwise. Records
-are in `runs/`, the run table in `runs/runs.csv`.
+Every figure below comes from the runs of release 2.0 (run record
+`release_2_0`): the whole sign-off runs of both levels (runs H and I) and
+the project's own checks on the same layout, named in the last column.
+The bar's source is the requirements unless the table says otherwise.
+Records are in `runs/`, the run table in `runs/runs.csv`.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 8.0 ns | partition +0.467 ns setup, top +0.705 ns (core reset recovery); flat across both levels, worst bus +0.698 ns (core reset trunk) | sign-off runs; `make flat-timing` |
-| Hold at the fast corner, 50 ps uncertainty | no negative slack | partition +0.121 ns, top +0.139 ns; flat, worst bus +0.022 ns (samples_3) | sign-off runs; `make flat-timing` |
+| Partition power, typical corner, bench `workload` (release 2.0's bar) | at most 80.0 mW | 79.01 mW (release 1.2: 89.19) | sign-off run H (`goals`) |
+| Block power, the same (release 2.0's bar) | at most 345.0 mW; the top's own cells 25.0 | 339.05 mW, of which the top's own cells 23.02 mW (release 1.2: 383.28 and 26.51) | sign-off run I (`goals`), `make power-table-top` |
+| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 8.0 ns | partition +0.422 ns setup, top +1.063 ns | sign-off runs H and I |
+| Hold at the fast corner, 50 ps uncertainty | no negative slack | partition +0.118 ns, top +0.115 ns; flat, every stage across the partitions' edges positive; four port stages negative against the flat session's own mean arrival (down to -0.011 ns at the fast corner, `raw_in`) and at least +0.073 ns against the top's own (Open items) | sign-off runs; `make flat-timing` |
 | Ring clock and scan shift | 40 ns | met in both modes at all three corners | sign-off runs |
-| No loss of setup or hold over 50 ps against release 1.1 (ECO bar) | 50 ps | partition 0 ps; top setup +1 ps, hold -0.4 ps; flat, at most 27 ps on the buses (ring_return, slow setup), and 221 ps on the static `test_mode` settle path, whose slack is 30.49 ns (run record, section 6) | sign-off runs; `make flat-timing` on both releases |
-| Metal-only change (ECO bar) | no cell added, removed, moved or resized; no change below Metal1 or from Via4 up | 0, 0, 0, 0 at both levels; `frozen` 12 of 12; filled GDS differ on Metal1 to Metal4 and Via1 to Via3 alone | sign-off runs; `make eco-metal-only` |
-| Port registers against the mean clock arrival (bar of the sign-off command) | 500 ps | top 142 ps, partition 106 ps | sign-off runs |
-| One set of partition port budgets in all four placed copies | every copy within budget | 48 of 48 figures within budget at both corners, smallest margin 37 ps (release 1.1: 38 ps) | `make port-budgets` on release 1.2 |
+| Function | release 1.2's at every port, cycle for cycle | the locked bench and all fifteen cases pass on the RTL and netlists; every port equal to release 1.2's RTL at every clock edge in 17 of 17 runs | sign-off runs (`bench`, `gatesim`); `make port-trace` |
+| Port registers against the mean clock arrival (bar of the sign-off command) | 500 ps | top 97 ps, partition 91 ps | sign-off runs |
+| One set of partition port budgets in all four placed copies | every copy within budget | 48 of 48 within budget at both corners | `make port-budgets` |
 | Result channels per cycle per fiber (M = 1) | at least 2.0 | 2.0, lowest of the four fibers | testbench `case=workload` |
-| West port to sample input register, result register to east port | at most 4 cycles, equal | 2 cycles each, all fibers, flat final netlist | `make latency-sim` on release 1.2 |
-| Raw bus | exactly 2 cycles | 2 cycles, flat final netlist | `make latency-sim` on release 1.2 |
-| FRAME_ERROR at every node | Specification, section 6.4 | bench test `frame_error` passes on the RTL, on the partition's netlist, and on the flat final netlists of both levels; all 8 mutants of the new logic caught | sign-off runs (`bench`, `gatesim`); `make bench-flat`, `make eco-mutants` |
-| Outline | 3.5:1; die-area goals of the locked limits | 5,212.32 x 1,489.32 um (3.50), 7,762,812 um2; partition 1,668,842 um2 (release 1.1's) | sign-off runs (`goals`) |
-| Static IR drop | 3% per rail, 1.5% a level | partition 0.056% VDD, 0.051% VSS; top 0.351% VDD, 0.326% VSS with every TopMetal2 strap fed at both ends (optimistic, Bixbyite-DAS Integration Notes, section 4.3) | sign-off runs |
-| Density, the kit's rules | Activ 35 to 55%, Metal1 to Metal5 35 to 60%, TopMetal1 and TopMetal2 25 to 70% | passed at both levels, fill redrawn only in the tiles around the changed wires | sign-off runs (`drc`, `decks.density`) |
-| Spare cells left | about 1% of each level's cells, before the change | partition 41 of 43 clusters whole (11 cells used), top 7 of 10 (14 cells used) | ECO stage reports |
-| Mutants caught, all / control (bars of the sign-off command) | 85% / 70% | partition 30 of 30 / 17 of 20 (85%); top 28 of 30 (93%) / 20 of 20 | sign-off runs |
-| Coverage, lines / branches (bars of the sign-off command) | 90% / 90% | partition 100% / 100%; top 99.8% / 99.5%, by the project's bench alone | sign-off runs |
+| West port to sample input register, result register to east port | at most 4 cycles, equal | 2 cycles each, all fibers, flat final netlist | `make latency-sim` |
+| Raw bus | exactly 2 cycles | 2 cycles, flat final netlist | `make latency-sim` |
+| Outline | 3.5:1; die-area goals of the locked limits | 5,212.32 x 1,489.32 um (3.50); partition 5,016.96 x 332.64 um, release 1.2's | sign-off runs (`goals`); `make check-floorplan-fiber check-floorplan-top` |
+| Static IR drop | 3% per rail, 1.5% a level | partition 0.053% on either rail; top 0.27% on either rail with every TopMetal2 strap fed at both ends (optimistic, Bixbyite-DAS Integration Notes, section 4.3) | sign-off runs |
+| Density, the kit's rules | Activ 35 to 55%, Metal1 to Metal5 35 to 60%, TopMetal1 and TopMetal2 25 to 70% | passed at both levels | sign-off runs (`drc`, `decks.density`) |
+| Spare cells | about 1% of each level's cells | 42 clusters in each partition (1.05% of its logic cells), 11 at the top (1.49%), none in use | layout (spare stages) |
+| Mutants caught, all / control (bars of the sign-off command) | 85% / 70% | partition 29 of 30 (97%) / 17 of 20 (85%); top 27 of 30 (90%) / 20 of 20; own mutants of the changed lines 53 of 53 | sign-off runs; `make own-mutants` |
+| Coverage, lines / branches (bars of the sign-off command) | 90% / 90% | partition 100% / 100%; top 99.8% / 99.6%, by the project's bench alone | sign-off runs |
 
 ## Building
 
@@ -68,16 +70,18 @@ whose SIGNOFF PASS alone counts as signed off. `build/` is the build folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, model tests, testbench, mutants and coverage at both levels and of both ECO configurations, both levels of release 1.1 to GDS, the ECO routed at both levels and proved equal to the patched RTL, early sign-off, floorplan checks, equivalence, netlist simulations, mutants of the new logic, the metal-only comparison, port budgets, the hand-off set and its read-back, router and slack gate, and the failing twin of each own check |
-| `make fiber`, `make top` | release 1.1: the partition through placement; the top (with the partition's views) to GDS |
-| `make eco-fiber`, `make eco-top` | release 1.2: the patches of `eco/` applied to a copy in `build/eco1/src`, its RTL synthesized, and ECO 1 made on release 1.1's routed databases at each level, with fill, views and GDS in `build/das_fiber_eco1` and `build/das_top_eco1` |
-| `make signoff` | release 1.1 at both levels to GDS with its whole sign-off, ECO 1 with the whole sign-off of both ECO configurations, and every check of the project's own on the ECO's design (24 steps) |
-| `make eco-metal-only`, `make eco-mutants`, `make eco-rerouted` | the filled GDS of both releases compared layer by layer; the bench's `frame_error` test on eight mutants of the new logic; the nets that the change rerouted |
-| `make drc-extra-top` | the kit's DRC runner with its extra rules, hierarchical and split over four processes, on release 1.2's filled top GDS (hours; outside `make signoff`) |
+| `make ci` | the test command: lock, model tests, the bench, mutants and coverage at both levels, own mutants of the changed lines, the delay line beside release 1.2's, the port trace against release 1.2's RTL, both levels to GDS, early sign-off, floorplan checks, equivalence, netlist simulations, the flat bench, port budgets, the hand-off set and its read-back, router and slack gate, and the failing twin of each own check |
+| `make fiber`, `make top` | the partition through placement; the top (with the partition's views) to GDS |
+| `make fiber-gds views-fiber` | the partition to its filled GDS and its views |
+| `make signoff` | both levels to GDS, each level's whole and release sign-off runs side by side, and every check of the project's own (20 steps) |
+| `make power-table-fiber`, `make power-table-top` | power by group and by unit from the levels' whole runs |
+| `make port-trace`, `make delay-line`, `make own-mutants` | every port against release 1.2's RTL at every clock edge; the delay line beside release 1.2's; the bench on mutants of the changed lines |
+| `make drc-extra-top` | the kit's DRC runner with its extra rules, hierarchical and split over four processes, on the filled top GDS (hours; outside `make signoff`) |
 | `make fill-timing-fiber fill-timing-top` | one more extraction with every fill shape as ground wire, and the worst paths with and without it |
 | `make flat-timing bus-plan` | flat timing across both levels per bus, and the bus plan table |
+| `make flat-reference` | the port budgets' reference in the flat session against the top's own mean arrival, with the input stages' hold against each |
 | `make port-budgets` | the partition's port budgets against each of its four placed copies, at both corners |
-| `make handoff` | release 1.2's hand-off set in `build/handoff/`: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, budgets, bus plan and manifest |
+| `make handoff` | release 2.0's hand-off set in `build/handoff/`: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, budgets, bus plan and manifest |
 | `make handoff-readback` | the top's abstract and Liberty views read back against a flat run |
 | `make sizes` | synthesized sizes per unit and level against the estimates |
 | `python3 model/generate_cases.py --latency 34` | regenerates the test cases from the reference model |
@@ -94,63 +98,72 @@ whose SIGNOFF PASS alone counts as signed off. `build/` is the build folder.
 ## Open items
 
 `signoff/pending` lists one item, `das_top-extra:drc`, the top's run with
-the kit's extra DRC rules (first item below). No check of the release or
-ECO configurations has failed.
+the kit's extra DRC rules (first item below). No check of the release
+configurations has failed.
 
 - The kit's extra DRC rules, which the release configurations leave out
-  over 10,000 cells, passed at the partition (862 rules, run record
-  `release_1_1`, section 5). The sign-off command's variant at the top,
+  over 10,000 cells, are judged at the partition by the sign-off command's
+  variant `signoff/das_fiber_extra.toml`. Its variant at the top,
   `signoff/das_top_extra.toml` (`das_top-extra`), gave no verdict in two
   runs of release 1.1: it runs the extra deck flat, one thread to a part,
-  and three parts were killed for memory or would need 5 to 13 hours. Its
+  and three parts were killed for memory or would need 5 to 13 hours
+  (run record `release_1_1`, section 5). It was started again on release
+  2.0's filled top GDS and had given no verdict at this commit, so its
   `drc` stands in `signoff/pending` with a 'tool:' reason. The kit's own
-  runner, hierarchical and split over four processes, stands in on
-  release 1.2's filled top GDS (`make drc-extra-top`): it ran 869 rules in 69 minutes (peak 6.8 GB) and found no marker outside the kit's SRAMs, and 1,024 `metal1_pin_Offgrid` markers in the SRAM cell itself, the kit's own layout (run record `release_1_2`, section 7). That is the project's own run, not a sign-off check.
-- Release 1.2's own change: the `FRAME_ERROR` flop of each node is on no
-  scan chain, and production test must use the ring pattern of Bixbyite-DAS
-  Specification, section 7.3. Its undefined state after scan shift is not
-  tested. The ECO used 11 spare cells in each partition and 14 at the top
-  (clusters 00 and 01 of each partition, 07 to 09 of the top); the rest are
-  listed in Bixbyite-DAS Integration Notes, section 10.
-- The router moved the wires of a few nets that the change did not touch
-  (one at the partition, four at the top), all on Metal1 to Metal4; they
-  are named in the run record, section 3, and passed every check.
+  runner, hierarchical and split over four processes, stands in
+  (`make drc-extra-top`); its run on release 2.0's filled top GDS had not
+  finished at this commit either (run record `release_1_2`, section 7, has
+  release 1.2's). That is the project's own run, not a sign-off check.
+- Flat timing across both levels (`make flat-timing`) reads negative hold
+  on four port stages of the top: `smp*` to the sample registers (-0.032
+  to -0.042 ns at the slow corner, 0.000 to -0.006 ns at the fast one)
+  and `raw_in` to station A (-0.051 and -0.011 ns). The cause is the
+  budgets' reference: the SDC counts from the mean clock arrival of the
+  registers in the session, which in the flat session includes the
+  partitions' own registers and lies 0.236 ns (slow) and 0.082 ns (fast)
+  before the mean of the top's own registers, the mean of the sign-off
+  command's top run and of the top's hand-off views. Against the top's
+  own mean every one of these stages is positive, the least +0.173 ns
+  (slow) and +0.073 ns (fast) on `raw_in` (`make flat-reference`, run
+  record `release_2_0`, section 7). Every stage across a partition's edge
+  is positive against either reference.
+- Gates on the top's result and sample registers were built and measured
+  (1.65 mW less) but not taken, because the project's bus plan and latency
+  checks do not follow a clock gate yet (run record, section 5).
+- Own mutants that survived the bench and are not in the set: three on
+  the input stage's reset values after a core reset alone, and four on
+  the timing of the register file's core copy against a pulse start. Each
+  needs a case that no folder holds yet (Bixbyite-DAS Verification). Three
+  on the output phase outside valid beats are seen by `make port-trace`
+  only.
 - Fill is drawn into the GDS only, so the sign-off extraction does not see
   it. An extraction with every fill shape as ground wire bounds its cost:
-  partition setup 0.462 to 0.328 ns, top 0.698 to 0.515 ns in the flow's
-  timing, hold no worse (`make fill-timing-fiber fill-timing-top`, run
-  record `release_1_1`, section 4); that extraction was not run again on
-  release 1.2. Crosstalk through floating fill was not analysed.
+  partition setup 0.381 to 0.217 ns, top 1.017 to 0.759 ns in the flow's
+  timing, hold no worse than 4 ps (`make fill-timing-fiber
+  fill-timing-top`, run record `release_2_0`, section 8). Crosstalk
+  through floating fill was not analysed.
 - The kit's density deck judges no window of the partition at its own
   level, since every 800 um window reaches past its 333 um height; the
   top's run judges the windows of the merged die.
 - The partition's TopMetal2 fill lies under the top's supply straps and
   relies on their places (Bixbyite-DAS Fiber Partition Layout, section 12.2).
 - The unused spare flops have their clock tied low and are on no scan
-  chain; a change that uses one must join its clock to the tree, as ECO 1
-  did.
+  chain; a change that uses one must join its clock to the tree.
 - The top's `drc` and `lvs` checks take the partitions as black boxes with
   the partition's own passing run.
-- The sign-off command times the partitions at the top by their Liberty
-  views. Flat timing across both levels is the project's own
-  (`make flat-timing`); its worst hold is 22 ps on `samples_3`.
 - Antennas on nets across a partition's edge are not seen by the sign-off
-  command. The kit's antenna deck, made stricter, found none in the filled
-  top GDS of release 1.1 (31 rule tables, run record `release_1_1`,
-  section 9); that is the project's own run, not a sign-off check, and it
-  was not run again on release 1.2, whose new wires stay inside one level.
+  command. The kit's antenna deck, made stricter, found no marker in the
+  filled top GDS of release 2.0 (31 rule tables, 21 minutes, run record
+  `release_2_0`, section 8); that is the project's own run, not a sign-off
+  check.
 - The top's static drop is measured with every TopMetal2 strap fed at both
   ends, the hookup the ASIC can make, but the analysis joins each
-  partition's supply pins inside it, so the figure is optimistic. A hand
-  estimate over the straps alone bounds it at about 0.86%, and puts a
-  hookup at one end only at about 3.4%, over the rail's 3%: every strap
-  must be joined at both ends (Bixbyite-DAS Integration Notes, section 4.3).
+  partition's supply pins inside it, so the figure is optimistic; every
+  strap must be joined at both ends (Bixbyite-DAS Integration Notes,
+  section 4.3).
 - The Liberty views' clock-to-output arcs carry no derate, so the ASIC must
   time them with the block's 0.95 and 1.05 (Bixbyite-DAS Integration Notes,
   section 9.3).
-- Two top mutants and three partition mutants survive, each with its reason
-  in Bixbyite-DAS Verification, section 9.
 - No test patterns were generated and no fault coverage was measured; the
   chains were shifted in simulation (`make scan-sim`).
-- `runs/signoff.csv` holds release 1.1's figures (runs K and L at
-  `5c18cf4`) and release 1.2's (runs P2 and Q at `5a93689`).
+- `runs/signoff.csv` holds release 2.0's figures (runs H and I).
