@@ -442,3 +442,12 @@ plusargs = ["+case=spacing"]
 top = "das_top_tb"
 files = ["tb/das_top_tb.sv"]
 plusargs = ["+case=gauge_sweep", "+case=window_start"]
+
+# The FRAME_ERROR flag of every ring node (Bixbyite-DAS Specification,
+# section 6.4): frames of the wrong length set it at each node, and a write
+# of bit 2 of STATUS clears it. The twelve runs of the bench leave this test
+# out, so without it no run of the draws reaches the flag.
+[[extra_bench]]
+top = "das_top_tb"
+files = ["tb/das_top_tb.sv"]
+plusargs = ["+test=frame_error"]
