@@ -753,10 +753,6 @@ The items below are not checked or not measured.
 - The drop at any corner or workload other than the typical corner with the
   workload case. Dynamic drop was not analysed.
 - Glitch power (section 4.4).
-- The kit's extra DRC rules at the top. The sign-off command runs the
-  extra deck flat, and at the top of release 1.1 that run did not complete
-  in two tries, because KLayout was killed for memory (run record
-  release_1_1, section 5).
 - The fill's effect on crosstalk. Its capacitance is bounded with the fill
   grounded (section 3), which does not bound the coupling between signals
   through floating fill.

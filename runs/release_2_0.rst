@@ -327,7 +327,17 @@ unchanged; the top's setup 1.017 to 0.759 ns, hold 0.089 to 0.085 ns.
 (the deck as ``signoff help closing`` gives it, on the filled GDS of the
 layout of run I).
 
-**The kit's extra rules at the top**: ``make drc-extra-top`` and the sign-off command's variant ``das_top-extra`` (``--only drc``) were started on the filled top GDS of this layout; neither had finished at this commit.
+**The kit's extra rules** (``signoff run signoff/das_fiber_extra.toml
+--only drc`` and ``signoff run signoff/das_top_extra.toml --only drc``,
+sign-off 1.6d, four jobs each, on the filled GDS of the build of section
+10): the partition's ``drc`` passed 3 of 3 items in 2,299 s, with the
+kit's SRAMs as black boxes; the top's passed 3 of 3 in 1,504 s, with the
+partitions as black boxes with their own passing run, and the note that
+nothing failed under the pending row ``das_top-extra:drc``. The row was
+removed. In release 1.1 the top's variant had given no verdict (run record
+``release_1_1``, section 5). ``make drc-extra-top``, the kit's own runner
+that stood in at releases 1.1 and 1.2, was started beside it and stopped
+unfinished once the sign-off variant had passed.
 
 **The flow's timing session against sign-off.** Release 1.2's ECO stage
 reported -0.67 ns hold at a partition bank, which no sign-off run saw. The
@@ -345,13 +355,6 @@ other stage reports timing from an extraction without ``-for_timing``.
 9. Not run or open
 ==================
 
-- The sign-off command's variant ``das_top-extra`` (the kit's extra rules
-  at the top, flat) gave no verdict at this commit (section 8). Its
-  ``drc`` stays in ``signoff/pending`` with a 'tool:' reason, and the
-  kit's own runner stands in (section 8).
-- The partition's extra rules: run ``signoff run
-  signoff/das_fiber_extra.toml --only drc`` on the final partition, had
-  not finished at this commit.
 - The flat port stages read negative hold against the flat session's
   own mean arrival and positive hold against the top's (section 7); the
   flat-timing report was not changed to the top's reference.

@@ -76,7 +76,7 @@ whose SIGNOFF PASS alone counts as signed off. `build/` is the build folder.
 | `make signoff` | both levels to GDS, each level's whole and release sign-off runs side by side, and every check of the project's own (20 steps) |
 | `make power-table-fiber`, `make power-table-top` | power by group and by unit from the levels' whole runs |
 | `make port-trace`, `make delay-line`, `make own-mutants` | every port against release 1.2's RTL at every clock edge; the delay line beside release 1.2's; the bench on mutants of the changed lines |
-| `make drc-extra-top` | the kit's DRC runner with its extra rules, hierarchical and split over four processes, on the filled top GDS (hours; outside `make signoff`) |
+| `make drc-extra-top` | the kit's DRC runner with its extra rules, hierarchical and split over four processes, on the filled top GDS (over an hour; outside `make signoff`); it stood in for the sign-off variant at releases 1.1 and 1.2 |
 | `make fill-timing-fiber fill-timing-top` | one more extraction with every fill shape as ground wire, and the worst paths with and without it |
 | `make flat-timing bus-plan` | flat timing across both levels per bus, and the bus plan table |
 | `make flat-reference` | the port budgets' reference in the flat session against the top's own mean arrival, with the input stages' hold against each |
@@ -97,23 +97,20 @@ whose SIGNOFF PASS alone counts as signed off. `build/` is the build folder.
 
 ## Open items
 
-`signoff/pending` lists one item, `das_top-extra:drc`, the top's run with
-the kit's extra DRC rules (first item below). No check of the release
+`signoff/pending` lists no item. No check of the whole or release
 configurations has failed.
 
 - The kit's extra DRC rules, which the release configurations leave out
-  over 10,000 cells, are judged at the partition by the sign-off command's
-  variant `signoff/das_fiber_extra.toml`. Its variant at the top,
-  `signoff/das_top_extra.toml` (`das_top-extra`), gave no verdict in two
-  runs of release 1.1: it runs the extra deck flat, one thread to a part,
-  and three parts were killed for memory or would need 5 to 13 hours
-  (run record `release_1_1`, section 5). It was started again on release
-  2.0's filled top GDS and had given no verdict at this commit, so its
-  `drc` stands in `signoff/pending` with a 'tool:' reason. The kit's own
-  runner, hierarchical and split over four processes, stands in
-  (`make drc-extra-top`); its run on release 2.0's filled top GDS had not
-  finished at this commit either (run record `release_1_2`, section 7, has
-  release 1.2's). That is the project's own run, not a sign-off check.
+  over 10,000 cells, are judged by the sign-off command's variants
+  `signoff/das_fiber_extra.toml` and `signoff/das_top_extra.toml`. On
+  release 2.0's filled GDS, `signoff run ... --only drc` passed at both
+  levels: the partition's 3 of 3 items in 2,299 s, the top's 3 of 3 in
+  1,504 s with the partitions as black boxes with their own passing run
+  (run record `release_2_0`, section 8). The top's variant had given no
+  verdict in two runs of release 1.1 (killed for memory, run record
+  `release_1_1`, section 5), and its 'tool:' row is gone. The kit's own
+  runner (`make drc-extra-top`), which stood in for it at releases 1.1 and
+  1.2, was not run to its end on release 2.0.
 - Flat timing across both levels (`make flat-timing`) reads negative hold
   on four port stages of the top: `smp*` to the sample registers (-0.032
   to -0.042 ns at the slow corner, 0.000 to -0.006 ns at the fast one)
