@@ -191,14 +191,19 @@ Plusargs                   Drives                                     Checks in 
                            5.2)                                       resets bypassed in test mode
 ========================== ========================================== ======================================== ============== ======
 
-Three more cases run as extra benches of both sign-off configurations,
+Three more cases and one test of the bench run as extra benches of both
+sign-off configurations,
 since the bench may have no more than twelve runs. The sign-off command runs
 them on the RTL in its coverage and mutant checks, where a failing run fails
 the check. It runs them neither in its bench and gate-level checks nor at a
 release run. ``make cases-flat`` runs ``gauge_sweep`` and ``window_start``
 on the flat final netlists of both levels, and fails on a partition with
 the G = 27 offset error planted (``make cases-flat-fails``). The port trace
-(section 10.2) also runs all three on the RTL. They are listed below.
+(section 10.2) also runs all three on the RTL. The bench's own
+``frame_error`` test (section 5), which the twelve runs leave out, is the
+fourth extra bench, so that the draws reach the ``FRAME_ERROR`` flag of
+every node; ``make bench-flat`` runs it on the flat final netlists. They
+are listed below.
 
 ========================== ========================================== ======================================== ============== ======
 Plusargs                   Drives                                     Checks in particular                     Specification  Review
@@ -211,6 +216,8 @@ Plusargs                   Drives                                     Checks in 
 ``+case=window_start``     configurations applied at pulse starts     start and configuration bits kept under  2.3, 3.3, 4.5  P3
                            whose first beat closes no window, at      the clock gates, priming after a
                            M = 4 and M = 8, gaps after the start      ``FILTER`` write at such a start
+``+test=frame_error``      frames of the wrong length to each node,   ``FRAME_ERROR`` set at each node, held,  6.4
+                           clears by a write of bit 2 of ``STATUS``   cleared only by its own node's write
 ========================== ========================================== ======================================== ============== ======
 
 The review also asks for assertions on the write buffer and on a read that
@@ -389,7 +396,9 @@ state after shift is not tested.
 
 The test was written for release 1.2 and is part of the locked testbench.
 The bench may have only twelve runs, so the test runs in the checks below
-instead of the sign-off bench.
+and, from release 2.0, as an extra bench of both sign-off configurations
+(section 4), where the coverage and mutant checks run it. The sign-off
+command's bench and gate-level checks do not run an extra bench.
 
 =============================== =============================================================
 Check                           Run of the frame error test

@@ -42,10 +42,15 @@ H     4cb84ca  ``signoff run signoff/das_fiber.toml --record -j 4``,        SIGN
                final partition
 I     4cb84ca  ``signoff run signoff/das_top.toml --record -j 4``, final     SIGNOFF PASS, 29 checks, 339.05 mW
                top
+J     2a0d98f  ``signoff run signoff/das_fiber.toml -j 4``, final           SIGNOFF PASS, 29 checks, 79.006 mW,
+               partition, the frame-error test as an extra bench            mutants 29 of 30 and 17 of 20
+K     2a0d98f  ``signoff run signoff/das_top.toml -j 4``, final top, the    SIGNOFF PASS, 30 checks, 339.05 mW,
+               frame-error test as an extra bench                           mutants 28 of 30 and 20 of 20
 ===== ======== ============================================================ =======================================
 
-Runs H and I used a separate worktree of the named commit, with the
-checkout's build folder, so that no source changed under them. The lock is
+Runs H to K used a separate worktree of the named commit, with the
+checkout's build folder, so that no source changed under them; runs J and
+K read the layout built by ``make signoff`` at ``9690354`` (section 10). The lock is
 not applicable there, since that worktree is outside the workspace.
 
 
@@ -251,8 +256,56 @@ simulations. The new checks of this release:
 - Cases ``gauge_sweep`` (every G from 1 to 32) and ``window_start``
   (configurations at pulse starts whose first beat closes no window, M = 4
   and M = 8), from the model, as extra benches at both levels.
-- ``make own-mutants``: 53 mutants in nine units, all caught (section 7
+- ``make own-mutants``: 53 mutants in nine units, all caught (section 9.4
   of Bixbyite-DAS Verification lists them, with the survivors left out).
+
+**Sign-off's draws.** Runs J (``das_fiber``) and K (``das_top``), whole
+runs at ``2a0d98f``, four jobs each, both SIGNOFF PASS with the figures of
+runs H and I, ran the frame-error test as a fourth extra bench:
+
+=========== ======== ============ =========== ================================
+Level       Draw     Caught       Proved      Survivors
+                                  equivalent
+=========== ======== ============ =========== ================================
+das_fiber   all      29 of 30     1           24
+das_fiber   control  17 of 20     2           91, 92, 94
+das_top     all      28 of 30     1           5, 22
+das_top     control  20 of 20     2           none
+=========== ======== ============ =========== ================================
+
+In the whole runs of section 10 (``9690354``), without that bench, the
+top's draw caught 27 of 30: mutant 11, the length term of ``length_error``
+stuck at 0 in fiber 3's ring node (``ring_node.sv:108``), survived,
+because the bench's twelve runs leave ``+test=frame_error`` out and no
+sign-off run set the flag. Run K catches it with that test. The survivors:
+
+- Partition 24 (``cordic_atan.sv:111``, ``stage_start[7]`` inverted in the
+  enable of tag stage 8) and top 5 (``stage_start[5]`` stuck at 0 in the
+  enable of tag stage 6), in the tag gates of this release. The tags hold
+  the pair and ``FILTER`` of a beat; the engine reads the pair only with a
+  valid lane, and ``FILTER`` only at a start, into the filter shift of
+  that pulse. Without the start term, a stage does not load at a start
+  with no valid lane and passes on the tag of the last valid beat. That
+  tag differs only if a configuration was applied since that beat and no
+  lane has been valid since, and then every channel of the pulse is
+  primed: the mark is 0 at a configuration and moves only past channels
+  that are written, which only a valid lane does. A primed channel enters
+  the filter stage with zero offset and state (``phase_engine.sv``,
+  update stage 1), so its filter step is zero at any shift. Three such
+  mutants, the start term dropped from every later stage, inverted at
+  stage 8, and stuck at 0 at stage 6, were built in a scratch copy of
+  ``rtl/cordic_atan.sv`` outside the repository and passed all twelve runs
+  of the bench and the cases ``window_start`` and ``gauge_sweep``.
+  Section 9.4 of Bixbyite-DAS Verification leaves this kind out of the own
+  mutants for that reason.
+- Top 22 (``cordic_atan.sv:211``, bit 24 of ``x >>> 10`` at stage 10 stuck
+  at 0): that bit is the sign of x, which is never negative, as for the
+  survivor on bit 33 of x in Bixbyite-DAS Verification, section 9.2.
+- Partition 91, 92 and 94: the first stage of ``u_request_sync`` without
+  its reset, lane 0's slot compare of ``spatial_avg``, and the load
+  condition of ``hold`` in ``fiber_regs`` stuck at 1, the survivors of
+  release 1.0 with their reasons in section 9.2 of Bixbyite-DAS
+  Verification.
 
 The roll-in's own runs (A and B) and run C read ``rtl/`` while the next
 changes were being committed: run B's ``levels``, ``mutants`` and

@@ -24,7 +24,7 @@ A partition takes 79.01 mW (89.19 at release 1.2) and the block 339.05 mW
 delay line written in place under a clock gate a row, clock gates on the
 arctangent's tags and on registers that hold, synthesis at 7 ns and a
 partition clock tree with a wider slew aim, and raw-bus repeaters sized to
-the load and slew limits. In a checkout of `9690354` with an empty build folder, on a machine that held no earlier build, `make signoff` passed all 20 of its steps in 58 minutes: both levels to GDS (the partition's routed DEF byte for byte that of runs H and I), SIGNOFF PASS in the whole and release runs of both levels with the figures of runs H and I, and 15 checks of the project's own (run record, section 10). The commits after it add the flat reference report and the documents. The run record is
+the load and slew limits. In a checkout of `9690354` with an empty build folder, on a machine that held no earlier build, `make signoff` passed all 20 of its steps in 58 minutes: both levels to GDS (the partition's routed DEF byte for byte that of runs H and I), SIGNOFF PASS in the whole and release runs of both levels with the figures of runs H and I, and 15 checks of the project's own (run record, section 10). The commits after it add the flat reference report, run the bench's frame-error test as an extra bench of both sign-off configurations (whole runs J and K at `2a0d98f`: SIGNOFF PASS with the same figures), remove the top's extra-rules row from the open items, since that check passed, and write the documents. The run record is
 `runs/release_2_0.rst`. What is open is listed under Open items.
 
 Earlier releases are rebuilt from their own commits: release 1.0 from
@@ -35,7 +35,7 @@ Their run records stay in `runs/`.
 ## Targets and results
 
 Every figure below comes from the runs of release 2.0 (run record
-`release_2_0`): the whole sign-off runs of both levels (runs H and I) and
+`release_2_0`): the whole sign-off runs of both levels (runs H and I, and J and K for the mutants) and
 the project's own checks on the same layout, named in the last column.
 The bar's source is the requirements unless the table says otherwise.
 Records are in `runs/`, the run table in `runs/runs.csv`.
@@ -57,7 +57,7 @@ Records are in `runs/`, the run table in `runs/runs.csv`.
 | Static IR drop | 3% per rail, 1.5% a level | partition 0.053% on either rail; top 0.27% on either rail with every TopMetal2 strap fed at both ends (optimistic, Bixbyite-DAS Integration Notes, section 4.3) | sign-off runs |
 | Density, the kit's rules | Activ 35 to 55%, Metal1 to Metal5 35 to 60%, TopMetal1 and TopMetal2 25 to 70% | passed at both levels | sign-off runs (`drc`, `decks.density`) |
 | Spare cells | about 1% of each level's cells | 42 clusters in each partition (1.05% of its logic cells), 11 at the top (1.49%), none in use | layout (spare stages) |
-| Mutants caught, all / control (bars of the sign-off command) | 85% / 70% | partition 29 of 30 (97%) / 17 of 20 (85%); top 27 of 30 (90%) / 20 of 20; own mutants of the changed lines 53 of 53 | sign-off runs; `make own-mutants` |
+| Mutants caught, all / control (bars of the sign-off command) | 85% / 70% | partition 29 of 30 (97%) / 17 of 20 (85%); top 28 of 30 (93%) / 20 of 20, with the bench's frame-error test as an extra bench (27 of 30 without it, runs H and I); own mutants of the changed lines 53 of 53 | sign-off runs J and K; `make own-mutants` |
 | Coverage, lines / branches (bars of the sign-off command) | 90% / 90% | partition 100% / 100%; top 99.8% / 99.6%, by the project's bench alone | sign-off runs |
 
 ## Building
