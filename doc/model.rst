@@ -74,7 +74,10 @@ Transfer timing             A configuration reaches the core domain between
                             first ``res_pulse`` beat leaving at or after it.
 Fresh copy                  After a core reset it holds the ring registers as
                             they stand at the release, and is applied like any
-                            transfer.
+                            transfer. A core reset released while the ring is
+                            in reset gets no copy of its own. The core then
+                            runs on the reset values, and the copy that the
+                            ring sends after its release serves it.
 Ring reset                  No transfer arrives before 10 lines after the
                             release, so a pulse start on the release line runs
                             under the old configuration.

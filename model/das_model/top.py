@@ -249,7 +249,9 @@ def simulate(lines, ring, latency=40, timing="late", depth=engine.BUFFER_DEPTH,
             reads.append(RingEntry(line, entry.hop, entry.address, value, "r"))
         ring_reset_before = ring_reset
 
-        # core domain
+        # core domain. A core reset released while the ring domain is still in
+        # reset gets no fresh copy, because the ring side sends nothing until
+        # it leaves reset, and the copy of its release serves the core too.
         if core_reset and not core_reset_before:
             for fiber in range(FIBERS):
                 waiting[fiber] = [beat for beat in waiting[fiber] if beat.line + latency < line]
@@ -258,7 +260,7 @@ def simulate(lines, ring, latency=40, timing="late", depth=engine.BUFFER_DEPTH,
                 transfers[hop] = [(event, arrival) for event, arrival in transfers[hop]
                                   if arrival <= line]
                 last_arrival[hop] = line
-        elif not core_reset and core_reset_before:
+        elif not core_reset and core_reset_before and not ring_reset:
             for hop in hops:
                 send(hop, line, "core_reset")
         core_reset_before = core_reset

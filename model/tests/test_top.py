@@ -102,3 +102,10 @@ def test_frame_error_kept_by_core_reset_cleared_by_ring_reset():
 def test_frame_during_ring_reset_sets_nothing():
     ring = [top.RingEntry(220, 0, 0x00, None, "f")] + reads_at(300)
     assert status_reads(ring, ring_reset=range(200, 240)) == [0] * 5
+
+
+def test_core_release_during_ring_reset_waits_for_the_ring():
+    lines = [top.encode_line(IDLE, line in range(50, 60), line in range(40, 200)) for line in range(600)]
+    outcome = top.simulate(lines, [], timing="early")
+    for hop in HOPS:
+        assert [event for event, _ in outcome.busy[hop]] == [0, 0, 200]
