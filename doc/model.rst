@@ -185,12 +185,13 @@ ring entry lies near a reset. A write that must be dropped is placed at least
 4.3 Case list
 -------------
 
-The generator writes 15 folders. Thirteen are the cases of release 1.2,
+The generator writes 16 folders. Thirteen are the cases of release 1.2,
 which are locked: the twelve below, run by the testbench, and ``test_mode``,
-which its test-mode test replays. Two more, ``gauge_sweep`` and
-``window_start``, were added for release 2.0. The 15 folders hold 47,423
-lines. The generator writes the 13 locked folders byte for byte as they
-stand at a latency of 34 cycles, so they are never edited by hand.
+which its test-mode test replays. Three more, ``gauge_sweep``,
+``window_start`` and ``core_alone``, were added for release 2.0. The 16
+folders hold 51,579 lines. The generator writes the 13 locked folders byte
+for byte as they stand at a latency of 34 cycles, so they are never edited
+by hand.
 
 The twelve cases hold 37,066 lines in all. Each fiber has its own data, with
 phases that drift by up to a third of a turn per pulse, vibrate and wrap
@@ -258,10 +259,12 @@ window. Pulses of the case in test mode write M = 2 and carry a second flag,
 so that the mark moves and ``SHORT_PULSE`` is set without a bank being
 written.
 
-The two cases of release 2.0 are listed below. They cover the delay line
-written in place and the clock gates of release 2.0 (Bixbyite-DAS Design
-Review, findings P3 to P5), and run as extra benches of both sign-off
-configurations (Bixbyite-DAS Verification, section 4).
+The three cases of release 2.0 are listed below. The first two cover the
+delay line written in place and the clock gates of release 2.0
+(Bixbyite-DAS Design Review, findings P3 to P5), and ``core_alone`` covers
+the reset values of the configuration in use. All three run as extra
+benches of both sign-off configurations (Bixbyite-DAS Verification,
+section 4).
 
 =============== ====== ========================================================
 Case            Lines  Content
@@ -279,6 +282,12 @@ window_start    3,073  configurations applied at pulse starts whose first beat
                        valid gap, M = 1 to 4 and 4 to 8 with ``FILTER``, and at
                        M = 8 with four pairs starts 32 beats apart with
                        ``FILTER`` and then G changed
+core_alone      4,156  core resets released while the ring stays in reset, at
+                       power-up and after every fiber was configured away
+                       from the reset values, each followed by three or four
+                       pulses on every fiber under G = 1, M = 1, 1,024 pairs
+                       and K = 4; on fiber 0 pulses of 1,040 beats, the last
+                       16 past the last channel
 =============== ====== ========================================================
 
 4.4 Stimulus aimed at faults
@@ -323,6 +332,14 @@ back_to_back    Five products at M = 1 and G = 1 (``EDGE_PRODUCTS``) whose
                 phase turns on the low bits of x in the last CORDIC
                 iterations, one pulse per fiber, on odd channels 11 to 19
                 and even channels 22 to 30.
+core_alone      The ring is held in reset while the core leaves reset and
+                runs its pulses, so no configuration is applied and every
+                pulse runs under the reset values of the core. A pulse
+                length, a filter shift or a gauge that the core takes from
+                anywhere but those reset values changes the results. The
+                second core reset comes after a configuration of 64 pairs
+                on fiber 0, K = 9 on fiber 1, G = 5 on fiber 2 and M = 2 on
+                fiber 3, which the reset must set aside.
 =============== ==============================================================
 
 5. Commands
@@ -335,9 +352,9 @@ unchanged.
 ============================================================== ===============================
 Command                                                        Purpose
 ============================================================== ===============================
-``python3 model/generate_cases.py --latency 34``               writes all 15 folders and the
+``python3 model/generate_cases.py --latency 34``               writes all 16 folders and the
                                                                list of ``tests/cases``, about
-                                                               17 s
+                                                               21 s
 ``python3 model/generate_cases.py --latency 34 --only NAME``   writes only the cases named
 ``python3 model/search_write_buffer.py``                       write buffer search, about 2 s
 ``python3 -m pytest model/tests -q``                           model tests, about 1.5 minutes

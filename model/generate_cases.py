@@ -1086,6 +1086,49 @@ def case_window_start():
     return case
 
 
+def case_core_alone():
+    case = Case("core_alone", "core resets released while the ring is held in reset, at power-up and after a "
+                "configuration: pulses under the reset values, G = 1, M = 1, 1,024 pairs and K = 4", seed=16)
+    scenes = [Scene(161, drift=0.3), Scene(162, vibration=0.3), Scene(163, amplitude=3000, noise=0.05),
+              Scene(164, drift=0.25, vibration=0.1)]
+
+    # The ring stays in reset long after the power-up core reset, so no
+    # configuration reaches the core and every pulse runs under its reset values.
+    begin = START_RESET_LINES + 20
+    plans = [[1040, 1040, 1040], [300, 300, 300], [200, 500, 500], [100, 100, 100, 100]]
+    gaps = [0.0, 0.05, 0.0, 0.1]
+    last_start = 0
+    for fiber, track in enumerate(case.tracks):
+        track.until(begin + 10 * fiber)
+        for beats in plans[fiber]:
+            last_start = max(last_start, len(track))
+            track.pulse(scenes[fiber], beats, gaps=gaps[fiber])
+    release = last_start + 100
+    case.ring_reset(0, release)
+
+    # a configuration away from the reset values on every fiber
+    line = release + 30
+    for fiber, config in enumerate(({"pairs": 64}, {"shift": 9}, {"gauge": 5}, {"average": 2})):
+        line = max(case.configure(line, fiber, **config)) + RING_SPACING
+    for fiber, track in enumerate(case.tracks):
+        track.until(max(len(track), case.free_line(fiber)))
+        pulses(track, scenes[fiber], 2, 120, 5 if fiber == 2 else 1)
+
+    # core reset inside a ring reset, then pulses before the ring is released
+    reset = max(len(track) for track in case.tracks) + 100
+    case.core_reset(reset + 20, 10)
+    plans = [[200, 200, 200], [150, 150, 150], [120, 120, 120], [64, 100, 100]]
+    for fiber, track in enumerate(case.tracks):
+        track.until(reset + 40 + 5 * fiber)
+        for beats in plans[fiber]:
+            track.pulse(scenes[fiber], beats, gaps=gaps[fiber])
+    end = max(len(track) for track in case.tracks) + 10
+    case.ring_reset(reset, end - reset)
+    for track in case.tracks:
+        track.until(end + 20)
+    return case
+
+
 CASES = [case_workload, case_average, case_gauge, case_gaps, case_back_to_back, case_spacing,
          case_short_pulse, case_priming, case_reference, case_core_reset, case_ring_reset,
          case_config_midpulse]
@@ -1095,7 +1138,7 @@ REPLAYED = [case_test_mode]
 
 # Cases that the sign-off configurations run as extra benches, beyond the
 # twelve runs that the bench may have
-EXTRA = [case_gauge_sweep, case_window_start]
+EXTRA = [case_gauge_sweep, case_window_start, case_core_alone]
 
 
 # -----------------------------------------------------------------------------
@@ -1146,6 +1189,7 @@ config_midpulse bench runs
 spacing         extra bench of both sign-off configurations
 gauge_sweep     extra bench of both sign-off configurations
 window_start    extra bench of both sign-off configurations
+core_alone      extra bench of both sign-off configurations
 test_mode       replayed by the testbench's test-mode test (``+test=test_mode``)
 =============== ===============================================================
 

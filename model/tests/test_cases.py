@@ -171,6 +171,21 @@ def test_ring_reset_returns_registers_to_reset_values():
                                         (0, 0x01, 0x00)]
 
 
+def test_core_alone_runs_under_reset_values():
+    lines = stimulus("core_alone")
+    core = {index for index, value in enumerate(lines) if value >> top.CORE_RESET_BIT & 1}
+    ring = {index for index, value in enumerate(lines) if value >> top.RING_RESET_BIT & 1}
+    releases = sorted(line + 1 for line in core if line + 1 not in core)
+    assert len(releases) == 2 and releases[0] in ring and releases[1] in ring
+    assert reads("core_alone") == []
+    for release in releases:
+        end = min(line for line in range(release, len(lines)) if line not in ring)
+        for fiber in range(top.FIBERS):
+            starts = [line for line in range(release, end) if top.decode_line(lines[line])[0][fiber][:2] == (1, 1)]
+            assert len(starts) >= 3
+    assert per_pulse("core_alone", 0)[:2] == [1024, 1024]
+
+
 def test_back_to_back_holds_a_buffered_write_across_a_read_of_its_bank():
     case = next(build() for build in generator.CASES if build.__name__ == "case_back_to_back")
     held = set()
