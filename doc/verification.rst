@@ -191,7 +191,7 @@ Plusargs                   Drives                                     Checks in 
                            5.2)                                       resets bypassed in test mode
 ========================== ========================================== ======================================== ============== ======
 
-Three more cases and one test of the bench run as extra benches of both
+Four more cases and one test of the bench run as extra benches of both
 sign-off configurations,
 since the bench may have no more than twelve runs. The sign-off command runs
 them on the RTL in its coverage and mutant checks, where a failing run fails
@@ -199,9 +199,9 @@ the check. It runs them neither in its bench and gate-level checks nor at a
 release run. ``make cases-flat`` runs ``gauge_sweep`` and ``window_start``
 on the flat final netlists of both levels, and fails on a partition with
 the G = 27 offset error planted (``make cases-flat-fails``). The port trace
-(section 10.2) also runs all three on the RTL. The bench's own
+(section 10.2) also runs the first three on the RTL. The bench's own
 ``frame_error`` test (section 5), which the twelve runs leave out, is the
-fourth extra bench, so that the draws reach the ``FRAME_ERROR`` flag of
+fifth extra bench, so that the draws reach the ``FRAME_ERROR`` flag of
 every node; ``make bench-flat`` runs it on the flat final netlists. They
 are listed below.
 
@@ -216,6 +216,10 @@ Plusargs                   Drives                                     Checks in 
 ``+case=window_start``     configurations applied at pulse starts     start and configuration bits kept under  2.3, 3.3, 4.5  P3
                            whose first beat closes no window, at      the clock gates, priming after a
                            M = 4 and M = 8, gaps after the start      ``FILTER`` write at such a start
+``+case=core_alone``       core resets released while the ring stays  pulses under the reset values (G = 1,    2.3, 7.2
+                           in reset, at power-up and after a          M = 1, 1,024 pairs, K = 4), nothing
+                           configuration, three pulses or more on     applied before the ring leaves reset
+                           every fiber
 ``+test=frame_error``      frames of the wrong length to each node,   ``FRAME_ERROR`` set at each node, held,  6.4
                            clears by a write of bit 2 of ``STATUS``   cleared only by its own node's write
 ========================== ========================================== ======================================== ============== ======
@@ -690,13 +694,14 @@ phase_engine   9       ``+case=window_start``, one on   stage gates, read words,
                        ``back_to_back`` and one on      bookkeeping at a start, priming mark and its
                        ``core_reset``                   reset
 conj_product   4       ``+case=config_midpulse``        tags of the term and product stages
-fiber_input    5       ``+case=config_midpulse``        beat counter and configuration copy gates
+fiber_input    8       ``+case=config_midpulse``, three beat counter and configuration copy gates,
+                       on ``core_alone``                reset values of the last beat and the filter
 spatial_avg    4       ``+case=average``                tag gate
 fiber_regs     4       ``+case=priming``                core copy capture gate
 ============== ======= ================================ ==================================================
 
-All 53 mutants were caught, and the unchanged RTL passed all 11 of its runs,
-64 of 64 in under 20 s with four runs at a time.
+All 56 mutants were caught, and the unchanged RTL passed all 14 of its runs,
+70 of 70 in under 20 s with four runs at a time.
 
 Three kinds of mutant are left out because no port can show them: enables
 widened so that a register reloads the value it holds, resets of registers
@@ -705,7 +710,10 @@ where the filter loaded is the same either way.
 
 Some mutants survived the testbench. They are kept out of the set, whose
 every mutant must be caught, and the gaps in the tests that they show are
-listed below. The gaps of ``fiber_input`` and ``fiber_regs`` are open.
+listed below. The gap of ``fiber_regs`` is open. The three survivors of
+``fiber_input`` (the last beat reset to 0 or kept through a reset, and the
+filter shift reset to 0) needed a core reset released while the ring stays
+in reset. The case ``core_alone`` does this, and they are now in the set.
 
 .. list-table::
    :header-rows: 1
@@ -720,11 +728,6 @@ listed below. The gaps of ``fiber_input`` and ``fiber_regs`` are open.
      - ``resN_phase`` changes while ``resN_valid`` is low, which the
        testbench does not judge. The port trace finds a change of this kind
        (section 10.2).
-   * - ``fiber_input``
-     - ``last_index_reset_low``, ``last_index_without_reset``,
-       ``filter_reset_low``
-     - Seen only when ``rst_n`` is released while ``ring_rst_n`` stays low
-       and two or three pulses follow. No case does this yet.
    * - ``fiber_regs``
      - ``capture_one_cycle_late``, ``copy_on_free_clock``,
        ``copy_on_ring_clock``, ``capture_while_pending``
@@ -830,19 +833,19 @@ The following are not checked by the testbench.
 - The core copy of a configuration, which is seen only through the results of
   the cases. BUSY is not timed between a write and the end of its transfer,
   and a core reset during a transfer is seen only through BUSY.
-- The cases ``spacing``, ``gauge_sweep`` and ``window_start`` in the bench
-  and gate-level checks of sign-off, because the bench has at most twelve
-  runs. They run on the RTL as extra benches in the coverage and mutant
-  checks and in the port trace (section 4). ``gauge_sweep`` and
-  ``window_start`` run on the flat final netlists in ``make cases-flat``;
-  ``spacing`` runs on no netlist.
+- The cases ``spacing``, ``gauge_sweep``, ``window_start`` and
+  ``core_alone`` in the bench and gate-level checks of sign-off, because the
+  bench has at most twelve runs. They run on the RTL as extra benches in the
+  coverage and mutant checks (section 4), and all but ``core_alone`` in the
+  port trace. ``gauge_sweep`` and ``window_start`` run on the flat final
+  netlists in ``make cases-flat``; ``spacing`` and ``core_alone`` run on no
+  netlist.
 - The frame error test in the sign-off bench and gate-level checks. It runs
   on the flat final netlists in ``make bench-flat`` instead (section 5.3).
 - ``resN_phase`` while ``resN_valid`` is low. The port trace compares it
   with release 1.2 on the RTL (section 10.2).
-- A core reset released while the ring stays in reset, followed by two or
-  three pulses, and the capture of a configuration write stepped across a
-  pulse start one cycle at a time. These are the open gaps of section 9.4.
+- The capture of a configuration write stepped across a pulse start one
+  cycle at a time. This is the open gap of section 9.4.
 - The partition ``das_fiber`` alone. It has no testbench of its own, and its
   four copies are tested in place through the top. Its sign-off runs the
   same bench with the partition in place of ``dut.u_fiber0`` (section 9).
