@@ -181,7 +181,7 @@ bench-flat:
 # The cases that the sign-off command runs as extra benches, on the RTL
 # alone, run here on the same flat final netlists, one at a time. The
 # partition's sources can be named by CASES_FLAT_PARTITION.
-CASES_FLAT           ?= gauge_sweep window_start
+CASES_FLAT           ?= gauge_sweep window_start core_alone
 CASES_FLAT_RUN       ?= $(SIM_BUILD)/cases_flat
 CASES_FLAT_PARTITION ?= $(abspath $(SIM_PARTITION_final))
 
