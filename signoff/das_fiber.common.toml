@@ -129,3 +129,10 @@ plusargs = ["+case=gauge_sweep", "+case=window_start"]
 top = "das_top_tb"
 files = ["tb/das_top_tb.sv"]
 plusargs = ["+test=frame_error"]
+
+# Core resets released while the ring reset is held, with pulses under the
+# reset configuration (Bixbyite-DAS Specification, section 7.2)
+[[extra_bench]]
+top = "das_top_tb"
+files = ["tb/das_top_tb.sv"]
+plusargs = ["+case=core_alone"]
