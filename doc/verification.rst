@@ -196,10 +196,10 @@ sign-off configurations,
 since the bench may have no more than twelve runs. The sign-off command runs
 them on the RTL in its coverage and mutant checks, where a failing run fails
 the check. It runs them neither in its bench and gate-level checks nor at a
-release run. ``make cases-flat`` runs ``gauge_sweep`` and ``window_start``
-on the flat final netlists of both levels, and fails on a partition with
+release run. ``make cases-flat`` runs ``gauge_sweep``, ``window_start`` and
+``core_alone`` on the flat final netlists of both levels, and fails on a partition with
 the G = 27 offset error planted (``make cases-flat-fails``). The port trace
-(section 10.2) also runs the first three on the RTL. The bench's own
+(section 10.2) also runs all four on the RTL. The bench's own
 ``frame_error`` test (section 5), which the twelve runs leave out, is the
 fifth extra bench, so that the draws reach the ``FRAME_ERROR`` flag of
 every node; ``make bench-flat`` runs it on the flat final netlists. They
@@ -710,7 +710,7 @@ where the filter loaded is the same either way.
 
 Some mutants survived the testbench. They are kept out of the set, whose
 every mutant must be caught, and the gaps in the tests that they show are
-listed below. The gap of ``fiber_regs`` is open. The three survivors of
+listed below. The three survivors of
 ``fiber_input`` (the last beat reset to 0 or kept through a reset, and the
 filter shift reset to 0) needed a core reset released while the ring stays
 in reset. The case ``core_alone`` does this, and they are now in the set.
@@ -732,8 +732,13 @@ in reset. The case ``core_alone`` does this, and they are now in the set.
      - ``capture_one_cycle_late``, ``copy_on_free_clock``,
        ``copy_on_ring_clock``, ``capture_while_pending``
      - Seen only when the capture of the last configuration write is
-       stepped across a pulse start one cycle at a time. No case does this
-       yet.
+       stepped across a pulse start one cycle at a time. Each changes only
+       the clk cycle in which the core holds the new configuration, and so
+       the pulse start that applies it. The specification gives that
+       cycle no figure (Bixbyite-DAS Specification, sections 6.3 and 7.1),
+       and the model builds every case so that no result depends on it
+       (Bixbyite-DAS Reference Model, section 4.2), so no case from the
+       model can catch them.
 
 10. Comparison with release 1.2
 ===============================
@@ -788,7 +793,7 @@ history at commit ``e82032c``, and on ``rtl/``, with a dump of all 38 ports
 of ``das_top`` at both edges of clk. The dumps of the two are compared bit
 for bit, unknown bits included. The runs are every case folder except
 ``test_mode``, which the test-mode test replays, and the three own tests,
-17 in all. All 17 were equal.
+18 in all. All 18 were equal.
 
 ====================== ========== ====================== ==========
 Run                    Edges      Run                    Edges
@@ -801,13 +806,13 @@ Run                    Edges      Run                    Edges
 ``short_pulse``        3,411      ``test=ring``          30,287
 ``priming``            11,289     ``test=test_mode``     30,559
 ``reference``          9,071      ``test=frame_error``   32,377
-``core_reset``         4,317
+``core_reset``         4,317      ``core_alone``         8,443
 ====================== ========== ====================== ==========
 
 ``make port-trace-fails`` loads the result phase of ``fiber_output`` on
 every clock instead of on a beat only, which the testbench passes. The
 comparison must fail on the ``resN_phase`` ports alone, with ``resN_valid``
-low at every difference, and it did so in all 17 runs.
+low at every difference.
 
 The port trace runs on the RTL only. The netlists are tied to the RTL by
 the equivalence proofs (Bixbyite-DAS Netlist Checks, section 5).
@@ -836,16 +841,16 @@ The following are not checked by the testbench.
 - The cases ``spacing``, ``gauge_sweep``, ``window_start`` and
   ``core_alone`` in the bench and gate-level checks of sign-off, because the
   bench has at most twelve runs. They run on the RTL as extra benches in the
-  coverage and mutant checks (section 4), and all but ``core_alone`` in the
-  port trace. ``gauge_sweep`` and ``window_start`` run on the flat final
-  netlists in ``make cases-flat``; ``spacing`` and ``core_alone`` run on no
-  netlist.
+  coverage and mutant checks (section 4) and in the port trace.
+  ``gauge_sweep``, ``window_start`` and ``core_alone`` run on the flat final
+  netlists in ``make cases-flat``; ``spacing`` runs on no netlist.
 - The frame error test in the sign-off bench and gate-level checks. It runs
   on the flat final netlists in ``make bench-flat`` instead (section 5.3).
 - ``resN_phase`` while ``resN_valid`` is low. The port trace compares it
   with release 1.2 on the RTL (section 10.2).
 - The capture of a configuration write stepped across a pulse start one
-  cycle at a time. This is the open gap of section 9.4.
+  cycle at a time, whose outcome the specification leaves open (section
+  9.4).
 - The partition ``das_fiber`` alone. It has no testbench of its own, and its
   four copies are tested in place through the top. Its sign-off runs the
   same bench with the partition in place of ``dut.u_fiber0`` (section 9).

@@ -245,7 +245,8 @@ simulations. The new checks of this release:
 
 - ``make port-trace``: every port of ``das_top`` at both clock edges
   against release 1.2's RTL (``e82032c``) over the fifteen cases and the
-  ring, test-mode and frame-error tests. 17 of 17 runs equal. Its planted
+  ring, test-mode and frame-error tests. 17 of 17 runs equal; with the
+  case ``core_alone`` (below), 18 of 18. Its planted
   twin (the result phase loaded off a beat, which the bench does not
   see) is found on the result phases alone.
 - ``make delay-line``: the new delay line beside release 1.2's over
@@ -258,6 +259,16 @@ simulations. The new checks of this release:
   and M = 8), from the model, as extra benches at both levels.
 - ``make own-mutants``: 53 mutants in nine units, all caught (section 9.4
   of Bixbyite-DAS Verification lists them, with the survivors left out).
+- Case ``core_alone`` (``fd0ba18`` to ``ca6e71e``): core resets released
+  while the ring reset is held, at power-up and after a configuration,
+  with three pulses or more on every fiber under the reset configuration
+  (Bixbyite-DAS Specification, section 7.2). The model first sent a fresh
+  copy at such a release; it now waits for the ring to leave reset, and a
+  model test holds that. The three own mutants of the input stage's reset
+  values that had survived every case fail it, so ``make own-mutants``
+  catches 56 of 56; it passes on the RTL, on both flat final netlists
+  (``make cases-flat``) and in the port trace, and runs as an extra bench
+  of both sign-off configurations.
 
 **Sign-off's draws.** Runs J (``das_fiber``) and K (``das_top``), whole
 runs at ``2a0d98f``, four jobs each, both SIGNOFF PASS with the figures of
@@ -412,10 +423,10 @@ other stage reports timing from an extraction without ``-for_timing``.
   own mean arrival and positive hold against the top's (section 7); the
   flat-timing report was not changed to the top's reference.
 - The top's gates on the result and sample registers (section 5).
-- Own mutants that survive the bench and have no case yet: three on the
-  input stage's reset values after a core reset alone, four on the timing
-  of the register file's core copy against a pulse start (Bixbyite-DAS
-  Verification, section 9.4).
+- Four own mutants of the register file's core copy survive the bench:
+  each changes only the cycle in which a configuration reaches the core,
+  which the specification does not fix (Bixbyite-DAS Verification,
+  section 9.4).
 - Levers 2 and 3 were laid out and run together, so their shares are not
   separated; the plan's estimates for them are from the per-flop figures
   of a toggle count, not from power runs.

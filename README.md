@@ -47,7 +47,7 @@ Records are in `runs/`, the run table in `runs/runs.csv`.
 | Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 8.0 ns | partition +0.422 ns setup, top +1.063 ns | sign-off runs H and I |
 | Hold at the fast corner, 50 ps uncertainty | no negative slack | partition +0.118 ns, top +0.115 ns; flat, every stage across the partitions' edges positive; four port stages negative against the flat session's own mean arrival (down to -0.011 ns at the fast corner, `raw_in`) and at least +0.073 ns against the top's own (Open items) | sign-off runs; `make flat-timing` |
 | Ring clock and scan shift | 40 ns | met in both modes at all three corners | sign-off runs |
-| Function | release 1.2's at every port, cycle for cycle | the locked bench and all fifteen cases pass on the RTL and netlists; every port equal to release 1.2's RTL at every clock edge in 17 of 17 runs | sign-off runs (`bench`, `gatesim`); `make port-trace` |
+| Function | release 1.2's at every port, cycle for cycle | the locked bench and all sixteen cases pass on the RTL, and every case but `spacing` on the netlists; every port equal to release 1.2's RTL at every clock edge in 18 of 18 runs | sign-off runs (`bench`, `gatesim`); `make port-trace` |
 | Port registers against the mean clock arrival (bar of the sign-off command) | 500 ps | top 97 ps, partition 91 ps | sign-off runs |
 | One set of partition port budgets in all four placed copies | every copy within budget | 48 of 48 within budget at both corners | `make port-budgets` |
 | Result channels per cycle per fiber (M = 1) | at least 2.0 | 2.0, lowest of the four fibers | testbench `case=workload` |
@@ -57,7 +57,7 @@ Records are in `runs/`, the run table in `runs/runs.csv`.
 | Static IR drop | 3% per rail, 1.5% a level | partition 0.053% on either rail; top 0.27% on either rail with every TopMetal2 strap fed at both ends (optimistic, Bixbyite-DAS Integration Notes, section 4.3) | sign-off runs |
 | Density, the kit's rules | Activ 35 to 55%, Metal1 to Metal5 35 to 60%, TopMetal1 and TopMetal2 25 to 70% | passed at both levels | sign-off runs (`drc`, `decks.density`) |
 | Spare cells | about 1% of each level's cells | 42 clusters in each partition (1.05% of its logic cells), 11 at the top (1.49%), none in use | layout (spare stages) |
-| Mutants caught, all / control (bars of the sign-off command) | 85% / 70% | partition 29 of 30 (97%) / 17 of 20 (85%); top 28 of 30 (93%) / 20 of 20, with the bench's frame-error test as an extra bench (27 of 30 without it, runs H and I); own mutants of the changed lines 53 of 53 | sign-off runs J and K; `make own-mutants` |
+| Mutants caught, all / control (bars of the sign-off command) | 85% / 70% | partition 29 of 30 (97%) / 17 of 20 (85%); top 28 of 30 (93%) / 20 of 20, with the bench's frame-error test as an extra bench (27 of 30 without it, runs H and I); own mutants of the changed lines 56 of 56 | sign-off runs J and K; `make own-mutants` |
 | Coverage, lines / branches (bars of the sign-off command) | 90% / 90% | partition 100% / 100%; top 99.8% / 99.6%, by the project's bench alone | sign-off runs |
 
 ## Building
@@ -127,12 +127,15 @@ configurations has failed.
 - Gates on the top's result and sample registers were built and measured
   (1.65 mW less) but not taken, because the project's bus plan and latency
   checks do not follow a clock gate yet (run record, section 5).
-- Own mutants that survived the bench and are not in the set: three on
-  the input stage's reset values after a core reset alone, and four on
-  the timing of the register file's core copy against a pulse start. Each
-  needs a case that no folder holds yet (Bixbyite-DAS Verification). Three
-  on the output phase outside valid beats are seen by `make port-trace`
-  only.
+- Own mutants that survive the bench and are not in the set: four on the
+  cycle in which the register file's core copy is captured against a pulse
+  start, an outcome that the specification does not fix to the cycle, and
+  three on the output phase outside valid beats, which only `make
+  port-trace` sees (Bixbyite-DAS Verification, section 9.4). The three on
+  the input stage's reset values are caught by the case `core_alone`.
+  Sign-off's own draws leave survivors that change no output or change
+  only a configuration's arrival cycle, each with its reason in the run
+  record, section 6.
 - Fill is drawn into the GDS only, so the sign-off extraction does not see
   it. An extraction with every fill shape as ground wire bounds its cost:
   partition setup 0.381 to 0.217 ns, top 1.017 to 0.759 ns in the flow's
