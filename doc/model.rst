@@ -282,8 +282,8 @@ window_start    3,073  configurations applied at pulse starts whose first beat
                        valid gap, M = 1 to 4 and 4 to 8 with ``FILTER``, and at
                        M = 8 with four pairs starts 32 beats apart with
                        ``FILTER`` and then G changed
-core_alone      4,156  core resets released while the ring stays in reset, at
-                       power-up and after every fiber was configured away
+core_alone      4,156  core resets released while the ring stays in reset, just
+                       after power-up and after every fiber was configured away
                        from the reset values, each followed by three or four
                        pulses on every fiber under G = 1, M = 1, 1,024 pairs
                        and K = 4; on fiber 0 pulses of 1,040 beats, the last
@@ -337,9 +337,14 @@ core_alone      The ring is held in reset while the core leaves reset and
                 pulse runs under the reset values of the core. A pulse
                 length, a filter shift or a gauge that the core takes from
                 anywhere but those reset values changes the results. The
-                second core reset comes after a configuration of 64 pairs
-                on fiber 0, K = 9 on fiber 1, G = 5 on fiber 2 and M = 2 on
-                fiber 3, which the reset must set aside.
+                first pulses follow a core reset of six lines that starts
+                four lines after the power-up reset ends, because a
+                simulator that starts two-state sees no edge in the
+                power-up reset and leaves the gated configuration
+                registers at their starting values. The last core reset
+                comes after a configuration of 64 pairs on fiber 0, K = 9
+                on fiber 1, G = 5 on fiber 2 and M = 2 on fiber 3, which
+                the reset must set aside.
 =============== ==============================================================
 
 5. Commands

@@ -1094,6 +1094,10 @@ def case_core_alone():
 
     # The ring stays in reset long after the power-up core reset, so no
     # configuration reaches the core and every pulse runs under its reset values.
+    # A second core reset pulse, with the ring still held, because a
+    # simulator that starts two-state sees no edge in the power-up reset and
+    # leaves the gated configuration registers at their starting values.
+    case.core_reset(START_RESET_LINES + 4, 6)
     begin = START_RESET_LINES + 20
     plans = [[1040, 1040, 1040], [300, 300, 300], [200, 500, 500], [100, 100, 100, 100]]
     gaps = [0.0, 0.05, 0.0, 0.1]

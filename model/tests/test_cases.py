@@ -176,9 +176,9 @@ def test_core_alone_runs_under_reset_values():
     core = {index for index, value in enumerate(lines) if value >> top.CORE_RESET_BIT & 1}
     ring = {index for index, value in enumerate(lines) if value >> top.RING_RESET_BIT & 1}
     releases = sorted(line + 1 for line in core if line + 1 not in core)
-    assert len(releases) == 2 and releases[0] in ring and releases[1] in ring
+    assert len(releases) == 3 and all(release in ring for release in releases)
     assert reads("core_alone") == []
-    for release in releases:
+    for release in releases[1:]:
         end = min(line for line in range(release, len(lines)) if line not in ring)
         for fiber in range(top.FIBERS):
             starts = [line for line in range(release, end) if top.decode_line(lines[line])[0][fiber][:2] == (1, 1)]
