@@ -46,11 +46,19 @@ J     2a0d98f  ``signoff run signoff/das_fiber.toml -j 4``, final           SIGN
                partition, the frame-error test as an extra bench            mutants 29 of 30 and 17 of 20
 K     2a0d98f  ``signoff run signoff/das_top.toml -j 4``, final top, the    SIGNOFF PASS, 30 checks, 339.05 mW,
                frame-error test as an extra bench                           mutants 28 of 30 and 20 of 20
+L     c245fc9  ``signoff run signoff/das_fiber_extra.toml --record -j 4``,  SIGNOFF PASS, 28 checks; drc with the
+               final partition with the kit's extra rules and the case      extra rules 3 of 3; 79.006 mW; mutants
+               ``core_alone`` as a further extra bench                      29 of 30 and 17 of 20
+M     c245fc9  ``signoff run signoff/das_top_extra.toml --record -j 4``,    SIGNOFF PASS, 29 checks; drc with the
+               final top, the same                                          extra rules 3 of 3; mutants 28 of 30
+                                                                            and 20 of 20
 ===== ======== ============================================================ =======================================
 
-Runs H to K used a separate worktree of the named commit, with the
-checkout's build folder, so that no source changed under them; runs J and
-K read the layout built by ``make signoff`` at ``9690354`` (section 10). The lock is
+Runs H to M used a separate worktree of the named commit, with the
+checkout's build folder, so that no source changed under them; runs J to
+M read the layout built by ``make signoff`` at ``9690354`` (section 10),
+which no later commit changes. Runs L and M wrote the variants' first rows
+of ``runs/signoff.csv``; run M's figures equal run I's. The lock is
 not applicable there, since that worktree is outside the workspace.
 
 
@@ -268,7 +276,14 @@ simulations. The new checks of this release:
   values that had survived every case fail it, so ``make own-mutants``
   catches 56 of 56; it passes on the RTL, on both flat final netlists
   (``make cases-flat``) and in the port trace, and runs as an extra bench
-  of both sign-off configurations.
+  of both sign-off configurations. Its first form (``ca6e71e``) failed the
+  coverage and mutant checks of both levels in CI at ``f8b2feb``: the
+  sign-off command's simulator starts two-state, saw no edge in the
+  power-up core reset and left fiber 3's gated configuration registers at
+  their starting values, so its first pulse ended early (beat 1, edge
+  214). A second core reset with the ring still held, ahead of the first
+  pulses (``c245fc9``), gives the reset an edge; that simulator's compiled
+  bench then passed the case from zeros, ones and six random starts.
 
 **Sign-off's draws.** Runs J (``das_fiber``) and K (``das_top``), whole
 runs at ``2a0d98f``, four jobs each, both SIGNOFF PASS with the figures of
@@ -401,7 +416,10 @@ nothing failed under the pending row ``das_top-extra:drc``. The row was
 removed. In release 1.1 the top's variant had given no verdict (run record
 ``release_1_1``, section 5). ``make drc-extra-top``, the kit's own runner
 that stood in at releases 1.1 and 1.2, was started beside it and stopped
-unfinished once the sign-off variant had passed.
+unfinished once the sign-off variant had passed. The whole runs of both
+variants (runs L and M, section 1) passed every check, ``drc`` with the
+extra rules included: 3 of 3 items at each level, in 3,231 s at the
+partition and 2,032 s at the top.
 
 **The flow's timing session against sign-off.** Release 1.2's ECO stage
 reported -0.67 ns hold at a partition bank, which no sign-off run saw. The

@@ -27,6 +27,20 @@ das_fiber-eco1,setup_slack_ns,0.467391
 das_fiber-eco1,synth_cells,35312
 das_fiber-eco1,timed_endpoints,28044
 das_fiber-eco1,wire_length_um,1.94243e+06
+das_fiber-extra,bench_fiber_channels_per_cycle,2
+das_fiber-extra,cell_area_um2,746876
+das_fiber-extra,core_area_um2,1.66756e+06
+das_fiber-extra,die_area_um2,1.66884e+06
+das_fiber-extra,excepted_endpoints,3342
+das_fiber-extra,exceptions,12
+das_fiber-extra,hold_slack_ns,0.117909
+das_fiber-extra,max_delays_ns,8
+das_fiber-extra,period_ns,8
+das_fiber-extra,power_mw,79.0062
+das_fiber-extra,setup_slack_ns,0.422406
+das_fiber-extra,synth_cells,36059
+das_fiber-extra,timed_endpoints,28260
+das_fiber-extra,wire_length_um,2.15449e+06
 das_top,bench_fiber_channels_per_cycle,2
 das_top,cell_area_um2,161355
 das_top,core_area_um2,7.71772e+06
@@ -55,3 +69,17 @@ das_top-eco1,setup_slack_ns,0.704985
 das_top-eco1,synth_cells,4990
 das_top-eco1,timed_endpoints,8382
 das_top-eco1,wire_length_um,1.61615e+06
+das_top-extra,bench_fiber_channels_per_cycle,2
+das_top-extra,cell_area_um2,161355
+das_top-extra,core_area_um2,7.71772e+06
+das_top-extra,die_area_um2,7.76281e+06
+das_top-extra,excepted_endpoints,1662
+das_top-extra,exceptions,12
+das_top-extra,hold_slack_ns,0.115445
+das_top-extra,max_delays_ns,48
+das_top-extra,period_ns,8
+das_top-extra,power_mw,339.047
+das_top-extra,setup_slack_ns,1.06301
+das_top-extra,synth_cells,4987
+das_top-extra,timed_endpoints,8384
+das_top-extra,wire_length_um,1.60658e+06

@@ -12,7 +12,7 @@ four 512x64 SRAMs) is hardened once and placed four times under the top
 
 ![Routed top of release 2.0: four partitions as rows, top logic in the west and east columns](runs/das_top_release_2_0.png)
 
-**Status: release 2.0, commit `9690354`, signed off at both levels.**
+**Status: release 2.0, layout of commit `9690354`, signed off at both levels; figures below from the commits named with them.**
 Release 2.0 is a full-layer revision of release 1.2 (commit `39905b2`).
 The `FRAME_ERROR` flag of every ring node (Bixbyite-DAS Specification,
 section 6.4), which release 1.2 made in metal on spare cells, is in the
@@ -24,7 +24,21 @@ A partition takes 79.01 mW (89.19 at release 1.2) and the block 339.05 mW
 delay line written in place under a clock gate a row, clock gates on the
 arctangent's tags and on registers that hold, synthesis at 7 ns and a
 partition clock tree with a wider slew aim, and raw-bus repeaters sized to
-the load and slew limits. In a checkout of `9690354` with an empty build folder, on a machine that held no earlier build, `make signoff` passed all 20 of its steps in 58 minutes: both levels to GDS (the partition's routed DEF byte for byte that of runs H and I), SIGNOFF PASS in the whole and release runs of both levels with the figures of runs H and I, and 15 checks of the project's own (run record, section 10). The commits after it add the flat reference report, run the bench's frame-error test as an extra bench of both sign-off configurations (whole runs J and K at `2a0d98f`: SIGNOFF PASS with the same figures), remove the top's extra-rules row from the open items, since that check passed, and write the documents. The run record is
+the load and slew limits.
+
+In a checkout of `9690354` with an empty build folder, on a machine that
+held no earlier build, `make signoff` passed all 20 of its steps in 58
+minutes: both levels to GDS (the partition's routed DEF byte for byte that
+of runs H and I), SIGNOFF PASS in the whole and release runs of both levels
+with the figures of runs H and I, and 15 checks of the project's own (run
+record, section 10). No later commit changes the RTL, the constraints or
+the flow. They add the flat reference report, run the bench's frame-error
+test and the new case `core_alone` as extra benches of both sign-off
+configurations, and remove the top's extra-rules row from the open items,
+since that check now passes. At `c245fc9` the variants with the kit's
+extra rules, which run the checks of the plain configurations but their power goals,
+gave SIGNOFF PASS at both levels (runs L and M, the same figures), and CI passed 45 of
+45 checks in a fresh clone with an empty `HOME` in 20 minutes. The run record is
 `runs/release_2_0.rst`. What is open is listed under Open items.
 
 Earlier releases are rebuilt from their own commits: release 1.0 from
@@ -166,4 +180,4 @@ configurations has failed.
   section 9.3).
 - No test patterns were generated and no fault coverage was measured; the
   chains were shifted in simulation (`make scan-sim`).
-- `runs/signoff.csv` holds release 2.0's figures (runs H and I).
+- `runs/signoff.csv` holds release 2.0's figures (runs H and I, and runs L and M for the variants with the kit's extra rules).
