@@ -27,3 +27,23 @@ proc read_flat_design {corner top_netlist top_spef fiber_netlist fiber_spef call
     }
     return $fibers
 }
+
+# Worst slack of the constrained paths that the arguments pick, or NaN if
+# there is none.
+proc worst {side arguments} {
+    set paths [find_timing_paths {*}$arguments -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    set slack ""
+    foreach path $paths {
+        # The timer gives a path without a check a slack of about 1e30 s.
+        set value [$path slack]
+        if {abs($value) > 1e-3} continue
+        set value [sta::time_sta_ui $value]
+        if {$slack eq "" || $value < $slack} {
+            set slack $value
+        }
+    }
+    if {$slack eq ""} {
+        return NaN
+    }
+    format %.3f $slack
+}

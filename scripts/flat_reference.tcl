@@ -71,19 +71,11 @@ puts $report [format "reference top %s clk %.4f ns" [get_full_name $nearest] [di
 #------------------------------------------------------------------------------
 
 proc worst_hold {ports} {
-    set slack ""
-    foreach path [find_timing_paths -from $ports -path_delay min -group_path_count 1 -endpoint_path_count 1] {
-        set value [$path slack]
-        if {abs($value) > 1e-3} continue
-        set value [sta::time_sta_ui $value]
-        if {$slack eq "" || $value < $slack} {
-            set slack $value
-        }
-    }
-    if {$slack eq ""} {
+    set slack [worst min [list -from $ports]]
+    if {$slack eq "NaN"} {
         error "flat_reference: no hold path from [llength $ports] ports"
     }
-    format %.3f $slack
+    return $slack
 }
 
 set stages {}

@@ -41,26 +41,6 @@ foreach line [split [string trim $text] \n] {
 }
 puts $summary "end annotation"
 
-# Worst slack of the constrained paths that the arguments pick, or NaN if
-# there is none.
-proc worst {side arguments} {
-    set paths [find_timing_paths {*}$arguments -path_delay $side -group_path_count 1 -endpoint_path_count 1]
-    set slack ""
-    foreach path $paths {
-        # The timer gives a path without a check a slack of about 1e30 s.
-        set value [$path slack]
-        if {abs($value) > 1e-3} continue
-        set value [sta::time_sta_ui $value]
-        if {$slack eq "" || $value < $slack} {
-            set slack $value
-        }
-    }
-    if {$slack eq ""} {
-        return NaN
-    }
-    format %.3f $slack
-}
-
 # One bus: a section with a line a stage and the bus's worst line. A stage
 # is {NAME ARGUMENTS ?CHECKS?}, the arguments those of report_checks and the
 # checks setup, hold or both. A check that the stage leaves out reads none.
