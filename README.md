@@ -18,7 +18,10 @@ The `FRAME_ERROR` flag of every ring node (Bixbyite-DAS Specification,
 section 6.4), which release 1.2 made in metal on spare cells, is in the
 RTL, and its flop is on a scan chain. Power is recovered at the same
 function: every port of `das_top` is release 1.2's, cycle for cycle, and
-the outline, pins, pin order, supply grids and abstract are release 1.2's.
+the outline and supply grids are release 1.2's. The partition's pins are
+not: they keep release 1.2's edges and regions, but the pin placer put
+111 of its 122 pins elsewhere in their regions and in another order (Open
+items).
 A partition takes 79.01 mW (89.19 at release 1.2) and the block 339.05 mW
 (383.28), against this release's bars of 80.0 and 345.0 mW. The levers: the
 delay line written in place under a clock gate a row, clock gates on the
@@ -125,6 +128,12 @@ configurations has failed.
   `release_1_1`, section 5), and its 'tool:' row is gone. The kit's own
   runner (`make drc-extra-top`), which stood in for it at releases 1.1 and
   1.2, was not run to its end on release 2.0.
+- The partition's pins are not at release 1.2's places. The pin placer
+  places each pin within its group's region of the west or east edge, by
+  the logic it drives, so the new netlist moved 111 of the 122 pins and
+  changed their order on both edges; the outline (5,016.96 x 332.64 um),
+  the pin names, layers and edges are equal. Compared with the LEF of
+  `make fiber-gds` at `39905b2`, whose ECO kept release 1.1's pins.
 - Flat timing across both levels (`make flat-timing`) reads negative hold
   on four port stages of the top: `smp*` to the sample registers (-0.032
   to -0.042 ns at the slow corner, 0.000 to -0.006 ns at the fast one)
