@@ -9,39 +9,50 @@ set dbu    [$block getDbUnitsPerMicron]
 set height [expr {double([[$block getDieArea] dy]) / $dbu}]
 
 #------------------------------------------------------------------------------
-# Edge regions
+# Pins of release 1.2
 #------------------------------------------------------------------------------
 
-set placed {}
-foreach {edge groups} [list left $west_pin_groups right $east_pin_groups] {
-    foreach {group span patterns} $groups {
-        set names {}
-        foreach port [get_ports $patterns] {
-            lappend names [get_full_name $port]
+# Every signal pin stands where release 1.2 put it, so that the top's
+# floorplan, the port budgets and the bus plan's stations stand too. The
+# table comes from release 1.2's pins stage, and each pin must also lie in
+# its group's edge region.
+set table [open [file join [file dirname [info script]] pin_places.txt] r]
+set places {}
+foreach line [split [read $table] \n] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    lassign $line name layer x y width pin_height
+    dict set places $name [list $layer $x $y $width $pin_height]
+}
+close $table
+
+proc in_region {name x y} {
+    global west_pin_groups east_pin_groups height
+    foreach {edge groups} [list 0 $west_pin_groups 1 $east_pin_groups] {
+        foreach {group span patterns} $groups {
+            foreach port [get_ports $patterns] {
+                if {[get_full_name $port] ne $name} continue
+                lassign $span low high
+                set west [expr {$x < 1.0}]
+                return [expr {$west != $edge && $y >= $low * $height && $y <= $high * $height}]
+            }
         }
-        lassign $span low high
-        set region [format "%s:%.2f-%.2f" $edge [expr {$low * $height}] [expr {$high * $height}]]
-        set_io_pin_constraint -pin_names $names -region $region
-        puts "pins: [llength $names] $group pins on $region"
-        lappend placed {*}$names
     }
+    return 0
 }
 
-set loose {}
 foreach port [get_ports *] {
-    if {[get_full_name $port] ni $placed} {
-        lappend loose [get_full_name $port]
+    set name [get_full_name $port]
+    if {![dict exists $places $name]} {
+        error "pins: $name has no place in the table"
     }
+    lassign [dict get $places $name] layer x y width pin_height
+    if {![in_region $name $x $y]} {
+        error "pins: $name at ($x, $y) lies outside its edge region"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $pin_height]
 }
-if {[llength $loose]} {
-    error "pins: no edge region for [join $loose]"
+if {[dict size $places] != [llength [get_ports *]]} {
+    error "pins: [dict size $places] places for [llength [get_ports *]] ports"
 }
-
-#------------------------------------------------------------------------------
-# Placement
-#------------------------------------------------------------------------------
-
-# Both edges take horizontal pins, so the vertical layer is never used.
-place_pins -hor_layers $pin_layer -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
 
 save_stage
