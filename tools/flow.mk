@@ -84,7 +84,7 @@ endef
 
 $(eval $(call fiber_stage,1_floorplan,floorplan,$(FIBER_NETLIST)))
 $(eval $(call fiber_stage,2_macros,macros,$(FIBER_BUILD)/1_floorplan.odb))
-$(eval $(call fiber_stage,3_pins,pins,$(FIBER_BUILD)/2_macros.odb))
+$(eval $(call fiber_stage,3_pins,pins,$(FIBER_BUILD)/2_macros.odb,$(FIBER_FLOW)/pin_places.txt))
 $(eval $(call fiber_stage,4_scan_swap,scan_swap,$(FIBER_BUILD)/3_pins.odb,$(FIBER_SHARED)/scan.tcl))
 $(eval $(call fiber_stage,5_grid,grid,$(FIBER_BUILD)/4_scan_swap.odb))
 $(eval $(call fiber_stage,6_global,global,$(FIBER_BUILD)/5_grid.odb))
