@@ -101,7 +101,7 @@ on spare cells. The table lists what changes for the ASIC.
        and the supply straps of the block are those of release 1.2, and so
        are the partition's abstract, the power hookup and the port budgets.
    * - Power
-     - 79.01 mW a partition, 23.02 mW for the top's own part and 339.05
+     - 79.83 mW a partition, 22.96 mW for the top's own part and 342.29
        mW for the block, against bars of 80.0, 25.0 and 345.0 mW, and
        89.19, 26.51 and 383.28 mW in release 1.2 (section 4.4).
    * - Scan
@@ -320,9 +320,9 @@ TopMetal2 straps, 1.08 um inside the strap's end (x 3.00 and x 5,209.32 um,
 196 points a net). The partition is fed over its TopMetal1 straps, which
 the top's TopMetal2 straps cross every 7.56 um. The drop of each net is
 measured at both levels at the typical corner and at the power of the
-workload of section 4.4: 0.053% on either rail in a partition, and 0.263%
-on VDD and 0.271% on VSS at the top (Run Record Release 2.0, runs H and
-I).
+workload of section 4.4: 0.065% on VDD and 0.055% on VSS in a partition,
+and 0.275% on VDD and 0.244% on VSS at the top (Run Record Release 2.0,
+runs N and O).
 
 The top's figure is optimistic. The sign-off command times the partitions
 at the top as blocks, and its drop analysis joins the supply pins of a block
@@ -359,18 +359,18 @@ priming pulse. Glitch power is not included, because the activity comes
 from a simulation without cell delays.
 
 The release's whole runs give the figures below (Run Record Release 2.0,
-runs H and I).
+runs N and O).
 
 ================================ ========== ==========
 Part                             Power      Bar
 ================================ ========== ==========
-One partition                    79.01 mW   80.0 mW
-The top's own cells              23.02 mW   25.0 mW
-The block, four partitions       339.05 mW  345.0 mW
+One partition                    79.83 mW   80.0 mW
+The top's own cells              22.96 mW   25.0 mW
+The block, four partitions       342.29 mW  345.0 mW
 ================================ ========== ==========
 
-Of a partition's power the four banks take 21.80 mW, the flops 34.15 mW,
-the clock tree 9.96 mW and the other logic 13.09 mW.
+Of a partition's power the four banks take 21.80 mW, the flops 34.11 mW,
+the clock tree 11.00 mW and the other logic 12.92 mW.
 
 5. Clocks, Resets and Modes
 ===========================

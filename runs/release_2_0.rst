@@ -47,17 +47,25 @@ J     2a0d98f  ``signoff run signoff/das_fiber.toml -j 4``, final           SIGN
 K     2a0d98f  ``signoff run signoff/das_top.toml -j 4``, final top, the    SIGNOFF PASS, 30 checks, 339.05 mW,
                frame-error test as an extra bench                           mutants 28 of 30 and 20 of 20
 L     c245fc9  ``signoff run signoff/das_fiber_extra.toml --record -j 4``,  SIGNOFF PASS, 28 checks; drc with the
-               final partition with the kit's extra rules and the case      extra rules 3 of 3; 79.006 mW; mutants
+               partition with the kit's extra rules and the case      extra rules 3 of 3; 79.006 mW; mutants
                ``core_alone`` as a further extra bench                      29 of 30 and 17 of 20
 M     c245fc9  ``signoff run signoff/das_top_extra.toml --record -j 4``,    SIGNOFF PASS, 29 checks; drc with the
-               final top, the same                                          extra rules 3 of 3; mutants 28 of 30
+               top, the same                                                extra rules 3 of 3; mutants 28 of 30
                                                                             and 20 of 20
+N     3e707a2  ``signoff run signoff/das_fiber.toml --record -j 4``, pins   SIGNOFF PASS, 28 checks, 79.832 mW,
+               at release 1.2's places (section 11)                         setup +0.534, hold +0.120 ns
+O     3e707a2  ``signoff run signoff/das_top.toml --record -j 4``, the      levels failed (section 11), every other
+               same                                                         check passed; 342.29 mW, setup +1.173,
+                                                                            hold +0.111 ns
+P     6ccff80  ``signoff run signoff/das_fiber.toml -j 8``, final           not finished at this commit
+               partition
+Q     6ccff80  ``signoff run signoff/das_top.toml -j 8``, final top         not finished at this commit
 ===== ======== ============================================================ =======================================
 
 Runs H to M used a separate worktree of the named commit, with the
 checkout's build folder, so that no source changed under them; runs J to
-M read the layout built by ``make signoff`` at ``9690354`` (section 10),
-which no later commit changes. Runs L and M wrote the variants' first rows
+M read the layout built by ``make signoff`` at ``9690354`` (section 10);
+runs N to Q read the final layout of section 11. Runs L and M wrote the variants' first rows
 of ``runs/signoff.csv``; run M's figures equal run I's. The lock is
 not applicable there, since that worktree is outside the workspace.
 
@@ -494,3 +502,78 @@ handoff-readback      PASS          15 48 groups
 20 passed, 0 failed, 3,497 s in all. The verdict lines are in
 ``runs/release_2_0_signoff.txt``. ``make flat-reference`` (section 7) ran
 afterwards on the same build.
+
+
+11. Pins restored: the final layout
+===================================
+
+Release 2.0 must keep release 1.2's pins. The partition's pin stage
+placed each pin with the pin placer inside its group's region of the west
+or east edge, where the logic that it drives pulled it, so the new netlist
+had moved 111 of the partition's 122 LEF pins and changed their order on
+both edges. The top places its own pins level with the partition's, and
+379 of its 878 DEF pins had moved with them. This was found by comparing
+the LEF and DEF of ``make fiber-gds`` and ``make top`` at ``39905b2``
+(release 1.1's base, whose ECO kept its pins) with those of the layout of
+runs H to M, pin by pin, for layer, place and size.
+
+The pins stage now places every signal pin from
+``flow/fiber/pin_places.txt``, which ``scripts/pin_table.py`` writes from
+release 1.2's pins stage DEF, and refuses a pin outside its group's region
+(``a74aae6``). After that change the partition's LEF pins (122 of 122,
+with the outline) and the top's DEF pins (878 of 878) equal release 1.2's,
+in the same comparison. Nothing else of the flow changed.
+
+============================== ================= =================
+Figure                         earlier layout    final layout
+                               (runs H and I)    (runs N and O)
+============================== ================= =================
+partition power                79.006 mW         79.832 mW
+partition clock tree power     9.96 mW           11.00 mW
+block power                    339.05 mW         342.29 mW
+top's own part                 23.02 mW          22.96 mW
+partition setup, slow          +0.422 ns         +0.534 ns
+partition hold, fast           +0.118 ns         +0.120 ns
+top setup, slow                +1.063 ns         +1.173 ns
+top hold, fast                 +0.115 ns         +0.111 ns
+port registers, partition, top 91, 97 ps         113, 81 ps
+static drop, partition         0.053%            0.065% VDD
+static drop, top               0.263%, 0.271%    0.275%, 0.244%
+spare clusters                 42 and 11         44 and 12
+============================== ================= =================
+
+The partition's power rose by 0.83 mW, most of it in the clock tree
+(+1.04 mW), which the tool builds anew for the moved port registers; it
+stays under the 80.0 mW bar by 0.17 mW. The power tables are those of
+``make power-table-fiber power-table-top`` on runs N and O.
+
+``make signoff`` at ``ab01b6e`` passed 18 of its 20 steps. Its two
+sign-off steps failed on ``record`` alone at the partition, since
+``runs/signoff.csv`` held the earlier layout's figures, and on ``record``
+and ``levels`` at the top, whose ``levels`` check reads that partition run.
+Runs N and O wrote the final figures (``6ccff80``); run O's ``levels``
+failed for the same reason. Runs P and Q at ``6ccff80``, the partition's
+into the folder that the top's configuration reads, are the final whole
+runs. The own checks of that ``make signoff``: floorplans, equivalence,
+scan shift (partition 6,117 flops on chains and 44 spare flops off them,
+top 25,888 and 188), the four-state reset, latencies 2, 2 and exactly 2,
+the flat bench, the extra cases on the flat netlists, 56 of 56 own
+mutants, flat timing, the bus plan, port budgets 48 of 48, the hand-off
+set and its read-back, all passed.
+
+Flat timing on the final layout (``make flat-reference``): the flat mean
+clock arrival lies 0.215 ns (slow) and 0.058 ns (fast) before the top's
+own; ``samples_1`` reads -0.010 ns at the slow corner against it, and every
+input stage is positive against the top's own mean, the least +0.194 ns
+(slow) and +0.072 ns (fast). Fill as ground wire: partition setup 0.437
+to 0.297 ns, hold 0.121 ns unchanged; top setup 1.215 to 1.019 ns, hold
+0.091 to 0.092 ns. The kit's extra rules on the final filled GDS
+(``--only drc``, four jobs): the partition 3 of 3 items in 2,344 s, the
+top 3 of 3 in 1,415 s. The stricter antenna deck of section 8 was not run
+again on this layout.
+
+CI in a fresh clone with an empty ``HOME`` at ``ab01b6e`` passed 44 of 45
+checks: the floorplan check's planted twin moved ``scan_out[0]`` only if
+the pin was ``PLACED``, and the pins stage now fixes every pin.
+``3e707a2`` makes the twin match either, and CI then passed 45 of 45 checks in 841 s.
+

@@ -68,3 +68,9 @@ das_fiber,release_2_0,fill extraction slow setup,0.217,,,,,
 das_fiber,release_2_0,fill extraction fast hold,,,0.119,,,
 das_top,release_2_0,fill extraction slow setup,0.759,,,,,
 das_top,release_2_0,fill extraction fast hold,,,0.085,,,
+das_fiber,release_2_0_pins,sign-off,0.534,,0.120,0,0,745757
+das_top,release_2_0_pins,sign-off,1.173,,0.111,0,0,162229
+das_fiber,release_2_0_pins,fill extraction slow setup,0.297,,,,,
+das_fiber,release_2_0_pins,fill extraction fast hold,,,0.121,,,
+das_top,release_2_0_pins,fill extraction slow setup,1.019,,,,,
+das_top,release_2_0_pins,fill extraction fast hold,,,0.092,,,

@@ -12,37 +12,36 @@ four 512x64 SRAMs) is hardened once and placed four times under the top
 
 ![Routed top of release 2.0: four partitions as rows, top logic in the west and east columns](runs/das_top_release_2_0.png)
 
-**Status: release 2.0, layout of commit `9690354`, signed off at both levels; figures below from the commits named with them.**
+**Status: release 2.0, layout of commit `ab01b6e`; the final whole runs P and Q at `6ccff80` had not finished at this commit.**
 Release 2.0 is a full-layer revision of release 1.2 (commit `39905b2`).
 The `FRAME_ERROR` flag of every ring node (Bixbyite-DAS Specification,
 section 6.4), which release 1.2 made in metal on spare cells, is in the
 RTL, and its flop is on a scan chain. Power is recovered at the same
 function: every port of `das_top` is release 1.2's, cycle for cycle, and
-the outline and supply grids are release 1.2's. The partition's pins are
-not: they keep release 1.2's edges and regions, but the pin placer put
-111 of its 122 pins elsewhere in their regions and in another order (Open
-items).
-A partition takes 79.01 mW (89.19 at release 1.2) and the block 339.05 mW
-(383.28), against this release's bars of 80.0 and 345.0 mW. The levers: the
-delay line written in place under a clock gate a row, clock gates on the
-arctangent's tags and on registers that hold, synthesis at 7 ns and a
-partition clock tree with a wider slew aim, and raw-bus repeaters sized to
-the load and slew limits.
+the outline, every pin's place and layer at both levels, the pin order and
+the supply grids are release 1.2's. A partition takes 79.83 mW (89.19 at
+release 1.2) and the block 342.29 mW (383.28), of which the top's own
+cells 22.96 mW, against this release's bars of 80.0, 345.0 and 25.0 mW.
+The levers: the delay line written in place under a clock gate a row,
+clock gates on the arctangent's tags and on registers that hold, synthesis
+at 7 ns and a partition clock tree with a wider slew aim, and raw-bus
+repeaters sized to the load and slew limits.
 
-In a checkout of `9690354` with an empty build folder, on a machine that
-held no earlier build, `make signoff` passed all 20 of its steps in 58
-minutes: both levels to GDS (the partition's routed DEF byte for byte that
-of runs H and I), SIGNOFF PASS in the whole and release runs of both levels
-with the figures of runs H and I, and 15 checks of the project's own (run
-record, section 10). No later commit changes the RTL, the constraints or
-the flow. They add the flat reference report, run the bench's frame-error
-test and the new case `core_alone` as extra benches of both sign-off
-configurations, and remove the top's extra-rules row from the open items,
-since that check now passes. At `c245fc9` the variants with the kit's
-extra rules, which run the checks of the plain configurations but their power goals,
-gave SIGNOFF PASS at both levels (runs L and M, the same figures), and CI passed 45 of
-45 checks in a fresh clone with an empty `HOME` in 20 minutes. The run record is
-`runs/release_2_0.rst`. What is open is listed under Open items.
+The partition's pins are placed from a table of release 1.2's pins stage
+(`flow/fiber/pin_places.txt`) since `a74aae6`. Before it the pin placer
+had moved 111 of the partition's 122 pins within their edge regions, and
+379 of the top's 878 pins with them; runs H to M, `make signoff` at
+`9690354` and CI up to `0bd6581` were on that layout, and their figures
+stay in the run record (partition 79.01 mW, block 339.05 mW). On the final
+layout, `make signoff` at `ab01b6e` passed 18 of its 20 steps: its four
+sign-off runs met every check but `record`, since `runs/signoff.csv` still
+held the earlier layout's figures, and the top's `levels`, which reads
+that partition run. Runs N and O (`--record`) wrote the final figures, and
+the whole runs P and Q at `6ccff80` gave SIGNOFF PASS at both levels. The
+variants with the kit's extra rules passed `drc` on the final GDS at both
+levels (`--only drc`). CI passed 45 of 45 checks at `3e707a2` in a fresh clone with an empty `HOME` (14 minutes). The run record is
+`runs/release_2_0.rst`, section 11 for the final layout. What is open is
+listed under Open items.
 
 Earlier releases are rebuilt from their own commits: release 1.0 from
 `c4aad59`, release 1.1 from `184dcb8` (tag `v1.1`) and release 1.2 from
@@ -51,30 +50,31 @@ Their run records stay in `runs/`.
 
 ## Targets and results
 
-Every figure below comes from the runs of release 2.0 (run record
-`release_2_0`): the whole sign-off runs of both levels (runs H and I, and J and K for the mutants) and
-the project's own checks on the same layout, named in the last column.
+Every figure below comes from the final layout of release 2.0 (run record
+`release_2_0`, section 11): the whole sign-off runs of both levels (runs N
+and O, and P and Q with the same figures) and the project's own checks of
+`make signoff` at `ab01b6e`, named in the last column.
 The bar's source is the requirements unless the table says otherwise.
 Records are in `runs/`, the run table in `runs/runs.csv`.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Partition power, typical corner, bench `workload` (release 2.0's bar) | at most 80.0 mW | 79.01 mW (release 1.2: 89.19) | sign-off run H (`goals`) |
-| Block power, the same (release 2.0's bar) | at most 345.0 mW; the top's own cells 25.0 | 339.05 mW, of which the top's own cells 23.02 mW (release 1.2: 383.28 and 26.51) | sign-off run I (`goals`), `make power-table-top` |
-| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 8.0 ns | partition +0.422 ns setup, top +1.063 ns | sign-off runs H and I |
-| Hold at the fast corner, 50 ps uncertainty | no negative slack | partition +0.118 ns, top +0.115 ns; flat, every stage across the partitions' edges positive; four port stages negative against the flat session's own mean arrival (down to -0.011 ns at the fast corner, `raw_in`) and at least +0.073 ns against the top's own (Open items) | sign-off runs; `make flat-timing` |
+| Partition power, typical corner, bench `workload` (release 2.0's bar) | at most 80.0 mW | 79.83 mW (release 1.2: 89.19) | sign-off runs N and P (`goals`) |
+| Block power, the same (release 2.0's bar) | at most 345.0 mW; the top's own cells 25.0 | 342.29 mW, of which the top's own cells 22.96 mW (release 1.2: 383.28 and 26.51) | sign-off runs O and Q (`goals`), `make power-table-top` |
+| Core clock, slow corner, 5% OCV, 250 ps setup uncertainty | 8.0 ns | partition +0.534 ns setup, top +1.173 ns | sign-off runs N and O |
+| Hold at the fast corner, 50 ps uncertainty | no negative slack | partition +0.120 ns, top +0.111 ns; flat, every stage across the partitions' edges positive; the input port stages at least +0.072 ns against the top's own mean arrival, and `samples_1` -0.010 ns at the slow corner against the flat session's own mean (Open items) | sign-off runs; `make flat-timing flat-reference` |
 | Ring clock and scan shift | 40 ns | met in both modes at all three corners | sign-off runs |
 | Function | release 1.2's at every port, cycle for cycle | the locked bench and all sixteen cases pass on the RTL, and every case but `spacing` on the netlists; every port equal to release 1.2's RTL at every clock edge in 18 of 18 runs | sign-off runs (`bench`, `gatesim`); `make port-trace` |
-| Port registers against the mean clock arrival (bar of the sign-off command) | 500 ps | top 97 ps, partition 91 ps | sign-off runs |
+| Port registers against the mean clock arrival (bar of the sign-off command) | 500 ps | top 81 ps, partition 113 ps | sign-off runs |
 | One set of partition port budgets in all four placed copies | every copy within budget | 48 of 48 within budget at both corners | `make port-budgets` |
 | Result channels per cycle per fiber (M = 1) | at least 2.0 | 2.0, lowest of the four fibers | testbench `case=workload` |
 | West port to sample input register, result register to east port | at most 4 cycles, equal | 2 cycles each, all fibers, flat final netlist | `make latency-sim` |
 | Raw bus | exactly 2 cycles | 2 cycles, flat final netlist | `make latency-sim` |
-| Outline | 3.5:1; die-area goals of the locked limits | 5,212.32 x 1,489.32 um (3.50); partition 5,016.96 x 332.64 um, release 1.2's | sign-off runs (`goals`); `make check-floorplan-fiber check-floorplan-top` |
-| Static IR drop | 3% per rail, 1.5% a level | partition 0.053% on either rail; top 0.27% on either rail with every TopMetal2 strap fed at both ends (optimistic, Bixbyite-DAS Integration Notes, section 4.3) | sign-off runs |
+| Outline | 3.5:1; die-area goals of the locked limits | 5,212.32 x 1,489.32 um (3.50); partition 5,016.96 x 332.64 um; both levels' pins at release 1.2's places, every one | sign-off runs (`goals`); `make check-floorplan-fiber check-floorplan-top` |
+| Static IR drop | 3% per rail, 1.5% a level | partition 0.065% VDD, 0.055% VSS; top 0.275% VDD, 0.244% VSS with every TopMetal2 strap fed at both ends (optimistic, Bixbyite-DAS Integration Notes, section 4.3) | sign-off runs |
 | Density, the kit's rules | Activ 35 to 55%, Metal1 to Metal5 35 to 60%, TopMetal1 and TopMetal2 25 to 70% | passed at both levels | sign-off runs (`drc`, `decks.density`) |
-| Spare cells | about 1% of each level's cells | 42 clusters in each partition (1.05% of its logic cells), 11 at the top (1.49%), none in use | layout (spare stages) |
-| Mutants caught, all / control (bars of the sign-off command) | 85% / 70% | partition 29 of 30 (97%) / 17 of 20 (85%); top 28 of 30 (93%) / 20 of 20, with the bench's frame-error test as an extra bench (27 of 30 without it, runs H and I); own mutants of the changed lines 56 of 56 | sign-off runs J and K; `make own-mutants` |
+| Spare cells | about 1% of each level's cells | 44 clusters in each partition (1.11% of its logic cells), 12 at the top (1.60%), none in use | layout (spare stages) |
+| Mutants caught, all / control (bars of the sign-off command) | 85% / 70% | partition 29 of 30 (97%) / 17 of 20 (85%); top 28 of 30 (93%) / 20 of 20, with the bench's frame-error test as an extra bench (27 of 30 without it, runs H and I); own mutants of the changed lines 56 of 56 | sign-off runs N and O; `make own-mutants` |
 | Coverage, lines / branches (bars of the sign-off command) | 90% / 90% | partition 100% / 100%; top 99.8% / 99.6%, by the project's bench alone | sign-off runs |
 
 ## Building
@@ -114,39 +114,35 @@ whose SIGNOFF PASS alone counts as signed off. `build/` is the build folder.
 
 ## Open items
 
-`signoff/pending` lists no item. No check of the whole or release
-configurations has failed.
+`signoff/pending` lists no item. The final whole runs P and Q passed
+every check; the runs of `make signoff` at `ab01b6e` failed only `record`
+and, at the top, `levels`, because they ran before the final figures were
+recorded (run record, section 11).
 
 - The kit's extra DRC rules, which the release configurations leave out
   over 10,000 cells, are judged by the sign-off command's variants
-  `signoff/das_fiber_extra.toml` and `signoff/das_top_extra.toml`. On
-  release 2.0's filled GDS, `signoff run ... --only drc` passed at both
-  levels: the partition's 3 of 3 items in 2,299 s, the top's 3 of 3 in
-  1,504 s with the partitions as black boxes with their own passing run
-  (run record `release_2_0`, section 8). The top's variant had given no
-  verdict in two runs of release 1.1 (killed for memory, run record
-  `release_1_1`, section 5), and its 'tool:' row is gone. The kit's own
-  runner (`make drc-extra-top`), which stood in for it at releases 1.1 and
-  1.2, was not run to its end on release 2.0.
-- The partition's pins are not at release 1.2's places. The pin placer
-  places each pin within its group's region of the west or east edge, by
-  the logic it drives, so the new netlist moved 111 of the 122 pins and
-  changed their order on both edges; the outline (5,016.96 x 332.64 um),
-  the pin names, layers and edges are equal. Compared with the LEF of
-  `make fiber-gds` at `39905b2`, whose ECO kept release 1.1's pins.
-- Flat timing across both levels (`make flat-timing`) reads negative hold
-  on four port stages of the top: `smp*` to the sample registers (-0.032
-  to -0.042 ns at the slow corner, 0.000 to -0.006 ns at the fast one)
-  and `raw_in` to station A (-0.051 and -0.011 ns). The cause is the
-  budgets' reference: the SDC counts from the mean clock arrival of the
-  registers in the session, which in the flat session includes the
-  partitions' own registers and lies 0.236 ns (slow) and 0.082 ns (fast)
-  before the mean of the top's own registers, the mean of the sign-off
-  command's top run and of the top's hand-off views. Against the top's
-  own mean every one of these stages is positive, the least +0.173 ns
-  (slow) and +0.073 ns (fast) on `raw_in` (`make flat-reference`, run
-  record `release_2_0`, section 7). Every stage across a partition's edge
-  is positive against either reference.
+  `signoff/das_fiber_extra.toml` and `signoff/das_top_extra.toml`. On the
+  final filled GDS, `signoff run ... --only drc` passed at both levels:
+  the partition's 3 of 3 items in 2,344 s, the top's 3 of 3 in 1,415 s
+  with the partitions as black boxes with their own run (run record,
+  section 11). The variants' rows in `runs/signoff.csv` are from their
+  whole runs L and M on the earlier layout, so a whole run of a variant
+  fails `record` until it is run once with `--record`. The top's variant
+  had given no verdict in two runs of release 1.1 (killed for memory, run
+  record `release_1_1`, section 5), and its 'tool:' row is gone. The kit's
+  own runner (`make drc-extra-top`), which stood in for it at releases
+  1.1 and 1.2, was not run to its end on release 2.0.
+- Flat timing across both levels (`make flat-timing`) reads hold on the
+  top's input port stages against the SDC's reference, the mean clock
+  arrival of the registers in the session. In the flat session that mean
+  includes the partitions' own registers and lies 0.215 ns (slow) and
+  0.058 ns (fast) before the mean of the top's own registers, which the
+  sign-off command's top run and the top's hand-off views use. Against the
+  flat mean, `samples_1` reads -0.010 ns at the slow corner; against the
+  top's own mean every input stage is positive, the least +0.194 ns (slow)
+  and +0.072 ns (fast) (`make flat-reference`, run record, sections 7 and
+  11). Every stage across a partition's edge is positive against either
+  reference.
 - Gates on the top's result and sample registers were built and measured
   (1.65 mW less) but not taken, because the project's bus plan and latency
   checks do not follow a clock gate yet (run record, section 5).
@@ -161,9 +157,9 @@ configurations has failed.
   record, section 6.
 - Fill is drawn into the GDS only, so the sign-off extraction does not see
   it. An extraction with every fill shape as ground wire bounds its cost:
-  partition setup 0.381 to 0.217 ns, top 1.017 to 0.759 ns in the flow's
-  timing, hold no worse than 4 ps (`make fill-timing-fiber
-  fill-timing-top`, run record `release_2_0`, section 8). Crosstalk
+  partition setup 0.437 to 0.297 ns, top 1.215 to 1.019 ns in the flow's
+  timing, hold unchanged within 1 ps (`make fill-timing-fiber
+  fill-timing-top`, run record `release_2_0`, section 11). Crosstalk
   through floating fill was not analysed.
 - The kit's density deck judges no window of the partition at its own
   level, since every 800 um window reaches past its 333 um height; the
@@ -176,9 +172,10 @@ configurations has failed.
   the partition's own passing run.
 - Antennas on nets across a partition's edge are not seen by the sign-off
   command. The kit's antenna deck, made stricter, found no marker in the
-  filled top GDS of release 2.0 (31 rule tables, 21 minutes, run record
-  `release_2_0`, section 8); that is the project's own run, not a sign-off
-  check.
+  filled top GDS of release 2.0's earlier layout (31 rule tables, 21
+  minutes, run record `release_2_0`, section 8); it was not run again on
+  the final layout, whose pins and port wires moved. That is the project's
+  own run, not a sign-off check.
 - The top's static drop is measured with every TopMetal2 strap fed at both
   ends, the hookup the ASIC can make, but the analysis joins each
   partition's supply pins inside it, so the figure is optimistic; every
@@ -189,4 +186,4 @@ configurations has failed.
   section 9.3).
 - No test patterns were generated and no fault coverage was measured; the
   chains were shifted in simulation (`make scan-sim`).
-- `runs/signoff.csv` holds release 2.0's figures (runs H and I, and runs L and M for the variants with the kit's extra rules).
+- `runs/signoff.csv` holds release 2.0's final figures (runs N and O), and the variants' figures of runs L and M on the earlier layout.
