@@ -141,6 +141,11 @@ results    east    16.6 to 149.7            ``res_valid``, ``res_pulse``, ``res_
 scan       east    159.7 to 173.0           ``scan_out[1:0]``
 =========  ======  =======================  ===============================================
 
+Within its region each pin stands where release 1.2 placed it. The flow
+takes every pin's place from a table of release 1.2's pins stage, and
+refuses a pin that lies outside its group's region, so the pin order and
+the top's floorplan do not follow the netlist.
+
 The supply pins are the TopMetal1 straps of section 5.
 
 5. Power Grid
