@@ -57,8 +57,8 @@ N     3e707a2  ``signoff run signoff/das_fiber.toml --record -j 4``, pins   SIGN
 O     3e707a2  ``signoff run signoff/das_top.toml --record -j 4``, the      levels failed (section 11), every other
                same                                                         check passed; 342.29 mW, setup +1.173,
                                                                             hold +0.111 ns
-P     6ccff80  ``signoff run signoff/das_fiber.toml -j 8``, final           not finished at this commit
-               partition
+P     6ccff80  ``signoff run signoff/das_fiber.toml -j 8``, final           SIGNOFF PASS, 29 checks, figures of
+               partition                                                    run N, ``record`` 16 of 16
 Q     6ccff80  ``signoff run signoff/das_top.toml -j 8``, final top         not finished at this commit
 ===== ======== ============================================================ =======================================
 
