@@ -518,8 +518,9 @@ alone.
 11.2 Number and spacing
 -----------------------
 
-The spares total about 1% of the partition's logic cells: 43 clusters, or
-430 spare cells and 172 tie cells against 38,784 logic cells. A change is
+The spares total about 1% of the partition's logic cells. Release 2.0's
+final layout has 44 clusters, or 440 spare cells and 176 tie cells against
+39,711 logic cells (1.11%); release 1.1 had 43 against 38,784. A change is
 most likely in the phase engine (``u_engine``), the spatial averager
 (``u_average``) and the configuration registers (``u_regs``), so clusters
 are laid over those units on a 150 um grid, one in each grid square that
