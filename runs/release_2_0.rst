@@ -59,7 +59,8 @@ O     3e707a2  ``signoff run signoff/das_top.toml --record -j 4``, the      leve
                                                                             hold +0.111 ns
 P     6ccff80  ``signoff run signoff/das_fiber.toml -j 8``, final           SIGNOFF PASS, 29 checks, figures of
                partition                                                    run N, ``record`` 16 of 16
-Q     6ccff80  ``signoff run signoff/das_top.toml -j 8``, final top         not finished at this commit
+Q     6ccff80  ``signoff run signoff/das_top.toml -j 8``, final top         SIGNOFF PASS, 30 checks, figures of
+                                                                            run O, ``levels`` and ``record`` passed
 ===== ======== ============================================================ =======================================
 
 Runs H to M used a separate worktree of the named commit, with the

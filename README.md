@@ -12,7 +12,7 @@ four 512x64 SRAMs) is hardened once and placed four times under the top
 
 ![Routed top of release 2.0: four partitions as rows, top logic in the west and east columns](runs/das_top_release_2_0.png)
 
-**Status: release 2.0, layout of commit `ab01b6e`; the final whole runs P and Q at `6ccff80` had not finished at this commit.**
+**Status: release 2.0, layout of commit `ab01b6e`, signed off at both levels by the whole runs P and Q at `6ccff80` (SIGNOFF PASS, 29 and 30 checks).**
 Release 2.0 is a full-layer revision of release 1.2 (commit `39905b2`).
 The `FRAME_ERROR` flag of every ring node (Bixbyite-DAS Specification,
 section 6.4), which release 1.2 made in metal on spare cells, is in the
