@@ -305,6 +305,7 @@ module das_fiber #(
         .clk             (clk),
         .rst_n           (core_rst_n),
         .scan_en         (scan_en),
+        .test_mode       (test_mode),
         .chan_valid      (chan_valid),
         .chan_pair       (chan_pair),
         .chan_phase      (chan_phase),

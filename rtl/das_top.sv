@@ -116,8 +116,9 @@ module das_top #(
         .out_iq    (sample0_iq)
     );
 
-    // The partition is hardened with its own LANES, so none is passed here
-    das_fiber u_fiber0 (
+    das_fiber #(
+        .LANES (LANES)
+    ) u_fiber0 (
         .clk            (clk),
         .rst_n          (rst_n),
         .ring_clk       (ring_clk),
@@ -178,7 +179,9 @@ module das_top #(
         .out_iq    (sample1_iq)
     );
 
-    das_fiber u_fiber1 (
+    das_fiber #(
+        .LANES (LANES)
+    ) u_fiber1 (
         .clk            (clk),
         .rst_n          (rst_n),
         .ring_clk       (ring_clk),
@@ -239,7 +242,9 @@ module das_top #(
         .out_iq    (sample2_iq)
     );
 
-    das_fiber u_fiber2 (
+    das_fiber #(
+        .LANES (LANES)
+    ) u_fiber2 (
         .clk            (clk),
         .rst_n          (rst_n),
         .ring_clk       (ring_clk),
@@ -300,7 +305,9 @@ module das_top #(
         .out_iq    (sample3_iq)
     );
 
-    das_fiber u_fiber3 (
+    das_fiber #(
+        .LANES (LANES)
+    ) u_fiber3 (
         .clk            (clk),
         .rst_n          (rst_n),
         .ring_clk       (ring_clk),

@@ -6,6 +6,7 @@ module phase_engine (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         scan_en,
+    input  logic         test_mode,
 
     input  logic [1:0]   chan_valid,
     input  logic [9:0]   chan_pair,
@@ -42,7 +43,6 @@ module phase_engine (
     logic [9:0] access_pair;
     logic       access_start;
     logic       access_config;
-    logic       access_cancel;
 
     logic [1:0] fetch_write;
     logic [1:0] fetch_result;
@@ -62,24 +62,28 @@ module phase_engine (
     logic [3:0] filter_next;
     logic [3:0] filter_shift;
 
-    // cancel rule
-    logic       repeat_bank;
+    // Pair 0 lives in a register of each slot, not in a bank
+    logic chan_home;
+    logic access_home;
+    logic fetch_home;
+    logic due_home;
 
-    assign repeat_bank = |(issue_valid & chan_valid) & (issue_pair[0] == chan_pair[0]);
+    assign chan_home   = chan_pair == 10'd0;
+    assign access_home = access_pair == 10'd0;
+    assign fetch_home  = fetch_pair == 10'd0;
+    assign due_home    = highpass_pair == 10'd0;
 
     // Priming compares against the running mark, not a copy taken at the
     // pulse start. The two agree for every channel, because a pulse writes
-    // its channels in order and only its last row can be cancelled.
+    // its channels in order.
     logic [11:0] mark;
     logic [11:0] mark_base;
     logic [1:0]  access_primed;
-    logic [1:0]  access_written;
     logic [11:0] mark_after;
 
     assign mark_base         = (access_start & access_config) ? 12'd0 : mark;
     assign access_primed[0]  = {1'b0, access_pair, 1'b0} >= mark_base;
     assign access_primed[1]  = {1'b0, access_pair, 1'b1} >= mark_base;
-    assign access_written    = access_valid & ~{2{access_cancel}};
     assign mark_after        = {1'b0, access_pair, 1'b1} + {11'd0, access_valid[1]};
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -90,7 +94,6 @@ module phase_engine (
             access_valid    <= 2'b00;
             access_start    <= 1'b0;
             access_config   <= 1'b0;
-            access_cancel   <= 1'b0;
             fetch_write     <= 2'b00;
             fetch_result    <= 2'b00;
             fetch_start     <= 1'b0;
@@ -107,9 +110,8 @@ module phase_engine (
             access_valid    <= issue_valid;
             access_start    <= issue_start;
             access_config   <= issue_config;
-            access_cancel   <= repeat_bank;
-            fetch_write     <= access_written;
-            fetch_result    <= access_written & ~access_primed;
+            fetch_write     <= access_valid;
+            fetch_result    <= access_valid & ~access_primed;
             fetch_start     <= access_start;
             unwrap_write    <= fetch_write;
             unwrap_result   <= fetch_result;
@@ -126,7 +128,7 @@ module phase_engine (
 
     // The pair and phase of a row are read only behind its valid, write or
     // result bits, so each stage register is clocked only when a row that
-    // needs it enters. A cancelled row goes no further than the fetch stage.
+    // needs it enters.
     logic issue_clk;
     logic access_clk;
     logic fetch_clk;
@@ -203,7 +205,7 @@ module phase_engine (
     logic mark_load;
     logic bookkeeping_clk;
 
-    assign mark_load = (access_start & access_config) | (|(access_written & access_primed));
+    assign mark_load = (access_start & access_config) | (|(access_valid & access_primed));
 
     clock_gate u_bookkeeping_gate (
         .clk       (clk),
@@ -215,7 +217,7 @@ module phase_engine (
     always_ff @(posedge bookkeeping_clk or negedge rst_n) begin
         if (!rst_n) begin
             mark <= 12'd0;
-        end else if (|(access_written & access_primed)) begin
+        end else if (|(access_valid & access_primed)) begin
             mark <= mark_after;
         end else begin
             mark <= mark_base;
@@ -272,7 +274,11 @@ module phase_engine (
     // Slots
     //--------------------------------------------------------------------------
 
-    // Slot s holds channels 2j + s in banks 2s (even j) and 2s + 1 (odd j).
+    // Slot s holds channels 2j + s in banks 2s (even j) and 2s + 1 (odd j),
+    // except pair 0, whose state word stays in the slot's home register. Every
+    // pulse has a pair 0, so each bank serves at most one access fewer than a
+    // pulse has beats, and an odd pulse followed at once by the next one
+    // still leaves the write buffer a free cycle to retire into.
     for (genvar s = 0; s < 2; s++) begin : slot
 
         //----------------------------------------------------------------------
@@ -302,6 +308,7 @@ module phase_engine (
         // A bank output changes only on a read, so each word is taken only in
         // the cycle after its bank was read.
         logic [63:0] read_word [2];
+        logic [63:0] home_word;
 
         for (genvar k = 0; k < 2; k++) begin : read_register
             logic        read_clk;
@@ -309,7 +316,7 @@ module phase_engine (
 
             clock_gate u_gate (
                 .clk       (clk),
-                .enable    (access_valid[s] & (access_pair[0] == 1'(k))),
+                .enable    (access_valid[s] & ~access_home & (access_pair[0] == 1'(k))),
                 .scan_en   (scan_en),
                 .gated_clk (read_clk)
             );
@@ -332,7 +339,15 @@ module phase_engine (
         logic [15:0] phase_step;
         logic [23:0] offset_sum;
 
-        assign fetched_word  = fetch_pair[0] ? read_word[1] : read_word[0];
+        always_comb begin
+            if (fetch_home) begin
+                fetched_word = home_word;
+            end else if (fetch_pair[0]) begin
+                fetched_word = read_word[1];
+            end else begin
+                fetched_word = read_word[0];
+            end
+        end
         assign stored_phase  = fetched_word[15:0];
         assign stored_offset = fetched_word[39:16];
         assign stored_state  = fetched_word[63:40];
@@ -403,6 +418,24 @@ module phase_engine (
         assign upd_phase[16*s +: 16] = result;
 
         //----------------------------------------------------------------------
+        // Home register of pair 0
+        //----------------------------------------------------------------------
+
+        // Test mode parks the home register with the banks
+        logic home_clk;
+
+        clock_gate u_home_gate (
+            .clk       (clk),
+            .enable    (highpass_write[s] & due_home & ~test_mode),
+            .scan_en   (scan_en),
+            .gated_clk (home_clk)
+        );
+
+        always_ff @(posedge home_clk) begin
+            home_word <= {next_state, highpass_offset, highpass_phase};
+        end
+
+        //----------------------------------------------------------------------
         // Write buffer
         //----------------------------------------------------------------------
 
@@ -414,10 +447,10 @@ module phase_engine (
         logic [63:0] due_data;
         logic [1:0]  read_now;
 
-        assign due_valid = highpass_write[s];
+        assign due_valid = highpass_write[s] & ~due_home;
         assign due_pair  = highpass_pair;
         assign due_data  = {next_state, highpass_offset, highpass_phase};
-        assign read_now  = {2{chan_valid[s]}} & {chan_pair[0], ~chan_pair[0]};
+        assign read_now  = {2{chan_valid[s] & ~chan_home}} & {chan_pair[0], ~chan_pair[0]};
 
         logic        buffer_valid;
         logic [9:0]  buffer_pair;
@@ -466,7 +499,7 @@ module phase_engine (
         assert property (@(posedge clk) disable iff (!rst_n)
                          !(chan_valid[s] && !priming_row
                            && ((buffer_valid && buffer_pair == chan_pair)
-                            || (access_written[s] && access_pair == chan_pair)
+                            || (access_valid[s] && access_pair == chan_pair)
                             || (fetch_write[s] && fetch_pair == chan_pair)
                             || (unwrap_write[s] && unwrap_pair == chan_pair)
                             || (highpass_write[s] && highpass_pair == chan_pair))))
