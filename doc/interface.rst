@@ -33,8 +33,10 @@ scan_en             in     1               west   scan shift enable
 test_mode           in     1               west   test mode, disables the banks
 scan_in             in     10              west   scan chain inputs
 resN_valid          out    1     clk       east   result beat N is valid
-resN_pulse          out    1     clk       east   result beat of pair 0 of a pulse
-resN_phase          out    32    clk       east   channel 2j at [15:0], 2j + 1 at [31:16], signed
+resN_pulse          out    1     clk       east   result beat of pair 0 of a pulse, undefined while
+                                                  resN_valid is low
+resN_phase          out    32    clk       east   channel 2j at [15:0], 2j + 1 at [31:16], signed,
+                                                  undefined while resN_valid is low
 raw_out             out    232   clk       east   raw-sample bus out of station B
 ring_out_data       out    8     ring_clk  east   ring byte out of the top node
 ring_out_frame      out    1     ring_clk  east   ring frame bit
@@ -87,11 +89,13 @@ Chain       Flops
 3. Registers
 ============
 
+Bits not listed read 0 and ignore writes. An address not listed reads 0x00
+and ignores writes.
+
 3.1 Partition node
 ------------------
 
-Each partition node has the registers below. Bits not listed read 0 and
-ignore writes. An address not listed reads 0x00 and ignores writes. A write
+Each partition node has the registers below. A write
 to GAUGE, AVERAGE, PAIRS_LO, PAIRS_HI or FILTER starts a transfer to the core
 domain (Specification, section 6.3).
 
@@ -104,7 +108,12 @@ Address Name        Bits   Reset    Field
 0x03    PAIRS_HI    [1:0]  0x03     channel pairs per pulse minus 1, bits 9:8
 0x04    FILTER      [3:0]  0x04     high-pass shift K (0 to 15)
 0x05    STATUS      [0]    0        SHORT_PULSE: a pulse start was ignored (read only)
-0x05    STATUS      [1]    0        BUSY: a transfer is pending or in flight (read only)
+0x05    STATUS      [1]    0        BUSY: a transfer is pending or in flight, a fresh copy
+                                    and the reset values included. BUSY also reads 1 from
+                                    at most 3 ring cycles after a core reset is asserted, and
+                                    reads 0 again at most 10 ring cycles after the core domain
+                                    leaves reset, unless a write or a ring reset has come
+                                    since (read only)
 0x05    STATUS      [2]    0        FRAME_ERROR: a frame not of 3 bytes passed (write 1 to clear)
 0x07    ID          [7:0]  0xD1     identifies a partition node (read only)
 ======= =========== ====== ======== ===============================================

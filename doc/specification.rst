@@ -391,7 +391,12 @@ not change between request and acknowledge. A write that comes during a
 transfer starts another one when the first has finished. ``STATUS.BUSY``
 reads 1 from the write until the core domain holds the new configuration,
 which it then applies at the next accepted pulse start (the top node's
-configuration at the next ``res_pulse`` of each fiber).
+configuration at the next ``res_pulse`` of each fiber). The core domain holds a
+written configuration at most 4 ring cycles after the first idle cycle after
+the write's frame, and BUSY reads 0 at most 10 ring cycles after it. A write
+made during a transfer takes at most 20 ring cycles for both. A fresh copy is
+held at most 8 ring cycles after the core domain leaves reset, and the reset
+values at most 6 ring cycles after the ring domain leaves reset.
 
 ``SHORT_PULSE`` is set in the core domain and reaches ``STATUS`` through a
 two-stage synchronizer.
@@ -453,13 +458,16 @@ and the raw-bus stations carry on. A core reset must last at least 2 clk
 cycles.
 
 A ring reset alone returns every register to its reset value and drops the
-frame in progress. While it lasts no frame is accepted or forwarded, and
-frames arriving at a node that has just left reset are ignored until the
-frame bit has been seen low. After it, every node sends its reset values to
+frame in progress. While it lasts no frame is accepted or forwarded. A frame
+whose first byte is at edge k + 2 or later is taken. A frame whose frame bit
+was high at edge k + 1 is ignored until the bit is low. After it, every node sends its reset values to
 the core domain, which applies them at the next accepted pulse start. The
 reset values are sent only after the ring domain has left reset, so a pulse
 start on the line of the release still runs under the previous
 configuration, and the core domain carries on with it until they arrive.
+SHORT_PULSE is held in the core domain and is kept. STATUS may read it as 0
+for up to 3 ring cycles after the release, and it is cleared when the reset
+values are applied.
 
 7.3 Modes
 ---------
@@ -469,7 +477,8 @@ shift mode (``shift``) both clocks run at 25 MHz, ``scan_en`` is high and
 the chains shift, the clock gates are held open by ``scan_en``, and the banks
 are disabled by ``test_mode``. Every flop is a scan flop. Each partition has
 one chain on ``clk`` and one on ``ring_clk``, and the top has one of each for
-its own flops (Interface, section 2).
+its own flops (Interface, section 2). After scan shift every register holds shifted
+data until its domain is reset, and a ring register also until it is written.
 
 With ``test_mode`` high and ``scan_en`` low the design runs as in function
 mode, with two differences. Every reset synchronizer is bypassed, so a domain
