@@ -55,6 +55,7 @@
       "tests/cases"
     ],
     "seconds": 20,
+    "defines": ["FIBER_NETLIST"],
     "instance": "dut.u_fiber0",
     "plusargs": [
       "+case=workload",

@@ -2,6 +2,15 @@
 // das_top.sv: Bixbyite-DAS top with four fiber partitions
 //------------------------------------------------------------------------------
 
+// The partition's own sign-off builds this module around the partition's
+// netlist, which has no parameters, and defines FIBER_NETLIST to leave the
+// lane count out. That build is two-lane only.
+`ifdef FIBER_NETLIST
+`define FIBER_LANES
+`else
+`define FIBER_LANES #(.LANES (LANES))
+`endif
+
 module das_top #(
     parameter int LANES = 2
 ) (
@@ -116,9 +125,7 @@ module das_top #(
         .out_iq    (sample0_iq)
     );
 
-    das_fiber #(
-        .LANES (LANES)
-    ) u_fiber0 (
+    das_fiber `FIBER_LANES u_fiber0 (
         .clk            (clk),
         .rst_n          (rst_n),
         .ring_clk       (ring_clk),
@@ -179,9 +186,7 @@ module das_top #(
         .out_iq    (sample1_iq)
     );
 
-    das_fiber #(
-        .LANES (LANES)
-    ) u_fiber1 (
+    das_fiber `FIBER_LANES u_fiber1 (
         .clk            (clk),
         .rst_n          (rst_n),
         .ring_clk       (ring_clk),
@@ -242,9 +247,7 @@ module das_top #(
         .out_iq    (sample2_iq)
     );
 
-    das_fiber #(
-        .LANES (LANES)
-    ) u_fiber2 (
+    das_fiber `FIBER_LANES u_fiber2 (
         .clk            (clk),
         .rst_n          (rst_n),
         .ring_clk       (ring_clk),
@@ -305,9 +308,7 @@ module das_top #(
         .out_iq    (sample3_iq)
     );
 
-    das_fiber #(
-        .LANES (LANES)
-    ) u_fiber3 (
+    das_fiber `FIBER_LANES u_fiber3 (
         .clk            (clk),
         .rst_n          (rst_n),
         .ring_clk       (ring_clk),
@@ -386,3 +387,5 @@ module das_top #(
     assign scan_out[9:8] = 2'b00;
 
 endmodule
+
+`undef FIBER_LANES
