@@ -18,6 +18,7 @@ include tools/flow.mk
 -include tools/sizes.mk
 -include tools/delay_line.mk
 -include tools/port_trace.mk
+-include tools/one_lane.mk
 
 clean: $(CLEAN_TARGETS)
 

@@ -94,7 +94,7 @@ equivalence-fiber-fails:
 # The partition is a black box on both sides and is compared at its pins.
 EQ_TOP_RTL = $(TOP_RTL)
 EQ_TOP_SYNTH = -sdc $(abspath $(TOP_SDC)) -blackbox das_fiber -box_lef $(abspath $(FIBER_LEF)) \
-               -box_lib $(abspath $(FIBER_LIB))
+               -box_lib $(abspath $(FIBER_LIB)) -parameter LANES=$(LANES)
 
 equivalence-top:
 	$(call eq_job,eqcheck_top,$(TOP_DESIGN),$(TOP_BUILD)/$(EQ_TOP_STAGE).odb,$(EQ_TOP_RTL),$(EQ_TOP_SYNTH),,--blackbox das_fiber,,$(TOP_NETLIST))

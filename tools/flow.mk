@@ -5,7 +5,10 @@
 FIBER_TOP     := das_fiber
 FIBER_BUILD   ?= build/das_fiber
 FIBER_DESIGN  ?= designs/das_fiber.json
-FIBER_LANES   ?= 2
+# One LANES for the partition and the top, so that the top's partitions
+# are hardened at the top's own lane count
+LANES         ?= 2
+FIBER_LANES   := $(LANES)
 FIBER_SDC     := constraints/das_fiber.sdc
 FIBER_FLOW    := flow/fiber
 FIBER_THREADS := 8

@@ -55,7 +55,7 @@ endef
 # slow-corner timing view.
 TOP_NETLIST := $(TOP_BUILD)/synth/$(TOP_DESIGN).v
 
-$(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(FIBER_LEF) $(FIBER_LIB),$(TOP_RTL)))
+$(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(FIBER_LEF) $(FIBER_LIB),LANES=$(LANES) $(TOP_RTL)))
 
 $(TOP_NETLIST): $(TOP_STAMPS)/synth.sha
 	@test -n "$(TOP_RTL)" || { echo "synth-top: $(TOP_JSON) names no RTL files"; exit 1; }
@@ -63,7 +63,7 @@ $(TOP_NETLIST): $(TOP_STAMPS)/synth.sha
 	printf '%s\n' $(TOP_RTL) > $(TOP_BUILD)/synth/rtl.f
 	$(GATESYN) tools/synth.tcl -top $(TOP_DESIGN) -files $(TOP_BUILD)/synth/rtl.f -sdc $(TOP_SDC) \
 	    -out $(TOP_BUILD)/synth -blackbox das_fiber -box_lef $(FIBER_LEF) -box_lib $(FIBER_LIB) \
-	    -threads $(TOP_THREADS) > $(TOP_BUILD)/logs/0_synth.log 2>&1 \
+	    -parameter LANES=$(LANES) -threads $(TOP_THREADS) > $(TOP_BUILD)/logs/0_synth.log 2>&1 \
 	    || { tail -20 $(TOP_BUILD)/logs/0_synth.log; exit 1; }
 	@grep -h "^cells\|^area\|worst slack" $(TOP_BUILD)/synth/results.rpt
 
