@@ -163,11 +163,12 @@ class Case:
 
 
 class Parking:
-    """Keeps every bank as it stood when test_mode rose.
+    """Keeps every bank and home register as it stood when test_mode rose.
 
-    The model itself knows no test mode. Called after each line's bank
-    writes, this puts back the banks of a fiber on every test-mode line, so
-    the priming mark and SHORT_PULSE move as usual while the state does not.
+    The model itself knows no test mode. Called after each line's writes,
+    this puts back the banks and home registers of a fiber on every
+    test-mode line, so the priming mark and SHORT_PULSE move as usual while
+    the state does not.
     """
 
     def __init__(self, lines):
@@ -176,10 +177,12 @@ class Parking:
 
     def __call__(self, fiber, line, step):
         if line in self.lines:
-            for bank, kept in zip(fiber.banks, self.kept[fiber.index]):
+            banks, homes = self.kept[fiber.index]
+            for bank, kept in zip(fiber.banks, banks):
                 bank[:] = kept
+            fiber.homes[:] = homes
         elif line + 1 in self.lines:
-            self.kept[fiber.index] = [list(bank) for bank in fiber.banks]
+            self.kept[fiber.index] = ([list(bank) for bank in fiber.banks], list(fiber.homes))
 
 
 def pulses(track, scene, count, beats, gauge=1, **options):
@@ -322,12 +325,11 @@ def write_files(case, lines, outcome, folder):
 
 def summary(case, lines, outcome):
     beats = [len(outcome.beats[fiber]) for fiber in range(top.FIBERS)]
-    cancelled = [len(fiber.cancelled_channels) for fiber in outcome.fibers]
     occupancy = [max(fiber.max_occupancy) for fiber in outcome.fibers]
     starts = [len(fiber.pulse_starts) for fiber in outcome.fibers]
     primed = [len(fiber.stale_primed) for fiber in outcome.fibers]
-    return ("%-16s %5d lines  beats %-24s starts %-16s cancelled %-16s buffer %s  primed stale %s"
-            % (case.name, len(lines), beats, starts, cancelled, occupancy, primed))
+    return ("%-16s %5d lines  beats %-24s starts %-16s buffer %s  primed stale %s"
+            % (case.name, len(lines), beats, starts, occupancy, primed))
 
 
 # -----------------------------------------------------------------------------
@@ -511,8 +513,8 @@ def case_gaps():
 
 def case_back_to_back():
     case = Case("back_to_back", "1,024 pairs at M = 1, pulses of 625 and 33 beats back to back and with one idle "
-                "line, a buffered write waiting while its bank is read, products at the CORDIC's rounding edge",
-                seed=5)
+                "line, every beat kept, buffered writes at the end of odd pulses, products at the CORDIC's "
+                "rounding edge", seed=5)
     scenes = [Scene(51), Scene(52), Scene(53, drift=0.3), Scene(54, vibration=0.3)]
     for fiber in range(top.FIBERS):
         case.start_when_free(fiber)
@@ -539,10 +541,9 @@ def case_back_to_back():
         track.pulse(scenes[3], beats, adjust=edge_products(11) if index == 5 else None)
         track.idle(idle, flags=0)
 
-    # A one-line gap two beats before the end of an odd pulse puts the last
-    # beat's due write into the buffer. The next pulse follows at once and
-    # reads that bank again, so the buffer must wait a cycle while the other
-    # bank takes its due write.
+    # A one-line gap two beats before the end of an odd pulse, followed at
+    # once by the next pulse. Two due writes in turn find their bank read and
+    # wait one cycle each in the buffer.
     begin = max(len(track) for track in case.tracks)
     for fiber, track in enumerate(case.tracks):
         track.until(begin + 3 * fiber)
@@ -553,7 +554,8 @@ def case_back_to_back():
 
 
 def case_spacing():
-    case = Case("spacing", "pulses far apart with an odd number of channel beats keep every channel", seed=6)
+    case = Case("spacing", "pulses far apart and back to back with an odd number of channel beats keep every "
+                "channel", seed=6)
     scenes = [Scene(61), Scene(62), Scene(63), Scene(64)]
     case.configure(FIRST_RING_LINE, 0, pairs=1)
     case.configure(FIRST_RING_LINE, 1, pairs=1023)
@@ -566,7 +568,7 @@ def case_spacing():
     pulses(case.tracks[0], scenes[0], 2, 1024)
     case.tracks[0].pulse(scenes[0], 40)
 
-    # 1,023 pairs in pulses of 1,024 beats, then of 1,023 beats where the last beat is cancelled
+    # 1,023 pairs in pulses of 1,024 beats, and of 1,023 beats back to back
     pulses(case.tracks[1], scenes[1], 2, 1024)
     case.tracks[1].pulse(scenes[1], 40)
     pulses(case.tracks[2], scenes[2], 2, 1023)
@@ -1133,6 +1135,68 @@ def case_core_alone():
     return case
 
 
+ODD_GAUGES = [1, 6, 17, 32]
+ODD_SHIFTS = [4, 0, 9, 15]
+ODD_PAIRS = [1024, 100, 1023, 1023]
+
+
+def case_odd_pulses():
+    case = Case("odd_pulses", "M = 1, pulses of 33 beats back to back under 33 pairs, then cut from 1,024 and "
+                "100 pairs, and 1,023 pairs in pulses of 1,023 beats: every beat kept", seed=17)
+    scenes = [Scene(171 + fiber, drift=0.3, vibration=0.2) for fiber in range(top.FIBERS)]
+
+    # 33 pairs, with AVERAGE and PAIRS_HI written at their reset values too
+    line = FIRST_RING_LINE
+    last = {}
+    for fiber in range(top.FIBERS):
+        for address, data in ((0x01, 0x00), (0x02, 0x20), (0x03, 0x00)):
+            line = case.write(line, fiber, address, data) + RING_SPACING
+        written = case.configure(line, fiber, gauge=ODD_GAUGES[fiber], shift=ODD_SHIFTS[fiber])
+        last[fiber] = max(written + [line - RING_SPACING])
+        line = last[fiber] + RING_SPACING
+
+    # STATUS of every node shows BUSY low before the first pulse
+    read = 0
+    for fiber in range(top.FIBERS):
+        read = case.read(max(last[fiber] + TRANSFER_LINES + 10, read + RING_SPACING), fiber, top.STATUS)
+    begin = max([read + 200] + [case.free_line(fiber) for fiber in range(top.FIBERS)])
+
+    # valid on every line, a start every 33 lines
+    for fiber, track in enumerate(case.tracks):
+        track.until(begin)
+        pulses(track, scenes[fiber], 10, 33, ODD_GAUGES[fiber])
+
+    # more pairs: pulses of 33 beats cut short on fibers 0 and 1, of 1,023 beats on fibers 2 and 3
+    for fiber in range(top.FIBERS):
+        case.reconfigure_in_pulse(fiber, scenes[fiber], ODD_GAUGES[fiber], pairs=ODD_PAIRS[fiber])
+    for fiber, track in enumerate(case.tracks):
+        if ODD_PAIRS[fiber] == 1023:
+            pulses(track, scenes[fiber], 3, 1023, ODD_GAUGES[fiber])
+        else:
+            pulses(track, scenes[fiber], 12, 33, ODD_GAUGES[fiber])
+    return case
+
+
+LONE_PLANS = [[80, 65] * 8, [65, 80] * 8, [80, 65] * 8, [80, 65, 65, 80, 65, 80, 80, 65, 80, 65, 65, 80, 65, 80]]
+
+
+def case_lone_channel():
+    case = Case("lone_channel", "M = 2, 40 pairs and K = 0, pulses of 80 and 65 beats back to back: channel 64 "
+                "ends the short pulse alone and gives no result, and its update stands", seed=18)
+    scenes = [Scene(181, drift=0.3), Scene(182, drift=0.2, vibration=0.3), Scene(183, drift=0.4, noise=0.05),
+              Scene(184, drift=0.25, vibration=0.2)]
+    for fiber in range(top.FIBERS):
+        case.configure(FIRST_RING_LINE, fiber, gauge=1, average=2, pairs=40, shift=0)
+    begin = max(case.free_line(fiber) for fiber in range(top.FIBERS))
+
+    # K = 0 makes each result of channel 64 its phase change since the pulse before
+    for fiber, track in enumerate(case.tracks):
+        track.until(begin)
+        for beats in LONE_PLANS[fiber]:
+            track.pulse(scenes[fiber], beats)
+    return case
+
+
 CASES = [case_workload, case_average, case_gauge, case_gaps, case_back_to_back, case_spacing,
          case_short_pulse, case_priming, case_reference, case_core_reset, case_ring_reset,
          case_config_midpulse]
@@ -1142,7 +1206,7 @@ REPLAYED = [case_test_mode]
 
 # Cases that the sign-off configurations run as extra benches, beyond the
 # twelve runs that the bench may have
-EXTRA = [case_gauge_sweep, case_window_start, case_core_alone]
+EXTRA = [case_gauge_sweep, case_window_start, case_core_alone, case_odd_pulses, case_lone_channel]
 
 
 # -----------------------------------------------------------------------------
@@ -1194,6 +1258,8 @@ spacing         extra bench of both sign-off configurations
 gauge_sweep     extra bench of both sign-off configurations
 window_start    extra bench of both sign-off configurations
 core_alone      extra bench of both sign-off configurations
+odd_pulses      extra bench of both sign-off configurations
+lone_channel    extra bench of both sign-off configurations
 test_mode       replayed by the testbench's test-mode test (``+test=test_mode``)
 =============== ===============================================================
 
@@ -1220,6 +1286,8 @@ das_top_bad_floorplan.def   top floorplan with a flipped partition, a wide   ``c
                             channel, a result pin on the west edge and a
                             stripe over the partitions
 das_top_bad_floorplan.lef   partition outline read with that DEF             ``check-floorplan-top-fails``   top_floorplan_bad
+das_top_flat_hold.sed       hold of the ``samples_2`` port stage set to      ``flat-timing-fails``           flat_timing_bad
+                            -0.500 ns in the fast flat timing report
 das_top_raw_bypass.sed      raw bit 0 past station A in the synthesized top  ``latency-sim-fails``           latency_bad
 das_top_scan_en_cut.sed     ``scan_en`` buffer of ``u_fiber1`` cut off in    ``bus-plan-fails``              bus_plan_bad
                             the final top DEF

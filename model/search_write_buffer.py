@@ -13,7 +13,7 @@ AVERAGES = (1, 2, 4, 8)
 BEFORE_FIRST_PULSE = None
 
 
-def reads_of(average, beat, truncated, primed):
+def reads_of(average, beat, truncated, primed, bank_of):
     """Reads of both slots for one valid beat of a pulse.
 
     The third element of a read tells whether its channel is primed, so that
@@ -26,7 +26,7 @@ def reads_of(average, beat, truncated, primed):
         number = 2 * beat + lane
         if (number + 1) % average == 0:
             channel = number // average
-            reads[channel & 1] = (engine.bank_of(channel), channel, primed)
+            reads[channel & 1] = (bank_of(channel), channel, primed)
     return reads
 
 
@@ -36,7 +36,7 @@ def may_truncate(average, beat):
     return done >= 2 and done % 2 == 0
 
 
-def moves(state, shortest, longest):
+def moves(state, shortest, longest, bank_of):
     """Yields (label, reads, next input state) for every input of one cycle.
 
     A pulse that starts with a new M has a configuration applied, so all its
@@ -47,7 +47,7 @@ def moves(state, shortest, longest):
     yield "_", [None] * engine.SLOTS, state
 
     if average is not BEFORE_FIRST_PULSE and beat < longest:
-        reads = reads_of(average, beat, truncated, primed)
+        reads = reads_of(average, beat, truncated, primed, bank_of)
         yield ".", reads, (average, beat + 1, truncated, primed)
         if not truncated and may_truncate(average, beat):
             yield ",", reads, (average, beat + 1, True, primed)
@@ -55,7 +55,7 @@ def moves(state, shortest, longest):
     if average is BEFORE_FIRST_PULSE or beat >= shortest:
         for new in AVERAGES:
             applied = new != average
-            reads = reads_of(new, 0, False, applied)
+            reads = reads_of(new, 0, False, applied, bank_of)
             yield "S%d" % new, reads, (new, 1, False, applied)
             if may_truncate(new, 0):
                 yield "S%d," % new, reads, (new, 1, True, applied)
@@ -88,13 +88,14 @@ def describe(labels):
     return " ".join(folded)
 
 
-def search(shortest, longest, cancel, horizon, cap, latency=engine.LATENCY):
+def search(shortest, longest, horizon, cap, latency=engine.LATENCY, bank_of=engine.bank_of):
     start = ((BEFORE_FIRST_PULSE, 0, False, True), engine.empty_pipes(latency), engine.empty_buffers())
     parent = {start: None}
     layer = [start]
     deepest = {}
     stale = None
     primed_stale = None
+    held = None
     pruned = False
     transitions = 0
     depth = 0
@@ -104,8 +105,8 @@ def search(shortest, longest, cancel, horizon, cap, latency=engine.LATENCY):
         following = []
         for state in layer:
             inputs, pipes, buffers = state
-            for label, reads, new_inputs in moves(inputs, shortest, longest):
-                step = engine.schedule_step(pipes, buffers, reads, cancel)
+            for label, reads, new_inputs in moves(inputs, shortest, longest, bank_of):
+                step = engine.schedule_step(pipes, buffers, reads)
                 transitions += 1
                 occupancy = max(len(buffer) for buffer in step.buffers)
                 new = (new_inputs, step.pipes, step.buffers)
@@ -115,6 +116,8 @@ def search(shortest, longest, cancel, horizon, cap, latency=engine.LATENCY):
                     stale = (depth, state, label)
                 if primed_stale is None and any(read[2] for read in step.stale):
                     primed_stale = (depth, state, label)
+                if held is None and any(before and before[0] in after for before, after in zip(buffers, step.buffers)):
+                    held = (depth, state, label)
                 if new in parent:
                     continue
                 parent[new] = (state, label)
@@ -141,6 +144,7 @@ def search(shortest, longest, cancel, horizon, cap, latency=engine.LATENCY):
         "deepest": {occupancy: (cycle, pattern(state)) for occupancy, (cycle, state) in sorted(deepest.items())},
         "stale": None if stale is None else (stale[0], pattern(stale[1], stale[2])),
         "primed stale": None if primed_stale is None else (primed_stale[0], pattern(primed_stale[1], primed_stale[2])),
+        "held": None if held is None else (held[0], pattern(held[1], held[2])),
     }
 
 
@@ -152,16 +156,18 @@ def main():
     parser.add_argument("--horizon", type=int, default=400, help="most cycles searched")
     parser.add_argument("--cap", type=int, default=8, help="occupancy past which a pattern is not followed")
     parser.add_argument("--latency", type=int, default=engine.LATENCY, help="cycles from a read to its write")
-    parser.add_argument("--no-cancel", action="store_true", help="take out the cancelled-beat rule")
+    parser.add_argument("--pair-zero-in-bank", action="store_true",
+                        help="keep pair 0 in banks 0 and 2, as release 2.0 did, with no beat cancelled")
     arguments = parser.parse_args()
 
-    cancel = not arguments.no_cancel
+    bank_of = engine.mapped_bank if arguments.pair_zero_in_bank else engine.bank_of
     began = time.time()
-    result = search(arguments.shortest, arguments.longest, cancel, arguments.horizon, arguments.cap,
-                    arguments.latency)
+    result = search(arguments.shortest, arguments.longest, arguments.horizon, arguments.cap,
+                    arguments.latency, bank_of)
     seconds = time.time() - began
 
-    print("Write buffer search, L = %d, cancel rule %s" % (arguments.latency, "in" if cancel else "taken out"))
+    print("Write buffer search, L = %d, pair 0 %s, no beat cancelled"
+          % (arguments.latency, "in banks 0 and 2" if arguments.pair_zero_in_bank else "in home registers"))
     print("  inputs     valid gaps anywhere, pulse starts %d to %d beats apart, M of 1, 2, 4 or 8 chosen"
           % (arguments.shortest, arguments.longest))
     print("             at every start, the channels of a pulse ending after any even count")
@@ -179,6 +185,11 @@ def main():
             print("  occupancy  %d first after %d cycles: %s" % (occupancy, cycle, pattern))
     largest = max(result["deepest"])
     print("  largest    %d %s in one slot's buffer" % (largest, "entry" if largest == 1 else "entries"))
+    if result["held"] is None:
+        print("  waits      every buffered write retired in the cycle after it entered the buffer")
+    else:
+        cycle, pattern = result["held"]
+        print("  waits      a buffered write stayed a second cycle after %d cycles: %s" % (cycle, pattern))
     if result["stale"] is None:
         print("  stale      no read of an unprimed channel met a pending write of its own channel")
     else:

@@ -55,8 +55,16 @@ def update(word, phase, shift):
 # Bank map
 # -----------------------------------------------------------------------------
 
-def bank_of(channel):
+# Pair 0 is kept in a home register of each slot, so its entries carry no bank
+HOME = None
+
+
+def mapped_bank(channel):
     return 2 * (channel & 1) + ((channel >> 1) & 1)
+
+
+def bank_of(channel):
+    return HOME if channel < 2 else mapped_bank(channel)
 
 
 def address_of(channel):
@@ -68,12 +76,11 @@ def address_of(channel):
 # -----------------------------------------------------------------------------
 
 class Step:
-    __slots__ = ("pipes", "buffers", "cancelled", "written", "stale")
+    __slots__ = ("pipes", "buffers", "written", "stale")
 
-    def __init__(self, pipes, buffers, cancelled, written, stale):
+    def __init__(self, pipes, buffers, written, stale):
         self.pipes = pipes
         self.buffers = buffers
-        self.cancelled = cancelled
         self.written = written
         self.stale = stale
 
@@ -86,27 +93,14 @@ def empty_buffers():
     return tuple(() for _ in range(SLOTS))
 
 
-def schedule_step(pipes, buffers, reads, cancel=True):
+def schedule_step(pipes, buffers, reads):
     """Advances both slots by one cycle.
 
-    An entry is (bank, channel, word). pipes[s][i] is the read of slot s made
-    i + 1 cycles ago, so the last element is the write due now. buffers[s]
-    lists the buffered writes of slot s, oldest first.
+    An entry is (bank, channel, word), with bank HOME for pair 0. pipes[s][i]
+    is the read of slot s made i + 1 cycles ago, so the last element is the
+    write due now. buffers[s] lists the buffered writes of slot s, oldest
+    first.
     """
-    pipes = list(pipes)
-
-    # cancel the beat read in the previous cycle
-    cancelled = []
-    if cancel:
-        clash = False
-        for read, pipe in zip(reads, pipes):
-            if read is not None and pipe[0] is not None and pipe[0][0] == read[0]:
-                clash = True
-        if clash:
-            for slot, pipe in enumerate(pipes):
-                if pipe[0] is not None:
-                    cancelled.append(pipe[0])
-                    pipes[slot] = (None,) + pipe[1:]
 
     # reads that meet a pending write of their own channel
     stale = []
@@ -127,6 +121,9 @@ def schedule_step(pipes, buffers, reads, cancel=True):
         pipe = pipes[slot]
         buffer = list(buffers[slot])
         due = pipe[-1]
+        if due is not None and due[0] is HOME:
+            written.append(due)
+            due = None
         for bank in (2 * slot, 2 * slot + 1):
             if read is not None and read[0] == bank:
                 continue
@@ -144,4 +141,4 @@ def schedule_step(pipes, buffers, reads, cancel=True):
         new_pipes.append((read,) + pipe[:-1])
         new_buffers.append(tuple(buffer))
 
-    return Step(tuple(new_pipes), tuple(new_buffers), cancelled, written, stale)
+    return Step(tuple(new_pipes), tuple(new_buffers), written, stale)

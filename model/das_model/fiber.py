@@ -29,23 +29,12 @@ def product(sample, delayed):
     return i1 * i0 + q1 * q0, q1 * i0 - i1 * q0
 
 
-class Read:
-    __slots__ = ("channel", "line", "pulse", "result")
-
-    def __init__(self, channel, line, pulse, result):
-        self.channel = channel
-        self.line = line
-        self.pulse = pulse
-        self.result = result
-
-
 class Fiber:
     """Datapath and phase engine of one partition, advanced one clk line at a time."""
 
-    def __init__(self, index, depth=engine.BUFFER_DEPTH, cancel=True, trace=None):
+    def __init__(self, index, depth=engine.BUFFER_DEPTH, trace=None):
         self.index = index
         self.depth = depth
-        self.cancel = cancel
         self.trace = trace
 
         self.beats_out = []
@@ -53,7 +42,6 @@ class Fiber:
         self.short_pulse_changes = []
         self.pulse_starts = []
         self.violations = []
-        self.cancelled_channels = []
         self.stale_primed = []
         self.primed_now = set()
         self.max_occupancy = [0] * engine.SLOTS
@@ -61,6 +49,7 @@ class Fiber:
 
         self.short_pulse = 0
         self.banks = [[None] * BANK_WORDS for _ in range(4)]
+        self.homes = [None] * engine.SLOTS
         self._clear(0)
 
     # -------------------------------------------------------------------------
@@ -88,9 +77,9 @@ class Fiber:
 
         self.pipes = engine.empty_pipes()
         self.buffers = engine.empty_buffers()
-        self.provisional = []
         for bank in self.banks:
             bank[:] = [None] * BANK_WORDS
+        self.homes[:] = [None] * engine.SLOTS
 
     def _set_short_pulse(self, value, line):
         if value != self.short_pulse:
@@ -119,7 +108,7 @@ class Fiber:
                 self.reset_starts.append(line)
                 self._clear(line)
             self.primed_now = set()
-            self._schedule(line, [None] * engine.SLOTS, [])
+            self._schedule(line, [None] * engine.SLOTS)
             return
         if self.in_reset:
             self.in_reset = False
@@ -156,16 +145,6 @@ class Fiber:
             completions = self._samples(iq)
 
         self.primed_now = set()
-        reads = [None] * engine.SLOTS
-        for channel, _ in completions:
-            reads[channel & 1] = (engine.bank_of(channel), channel, None)
-
-        # cancel decision and commit of the previous cycle
-        clash = self.cancel and any(
-            read is not None and pipe[0] is not None and pipe[0][0] == read[0]
-            for read, pipe in zip(reads, self.pipes))
-        self._commit(clash)
-
         if start:
             if applied:
                 self.mark = 0
@@ -173,12 +152,11 @@ class Fiber:
             self.pulse_id += 1
             self.pair_results = {}
 
-        # reads and updates
+        # reads, updates and pairing
         entries = [None] * engine.SLOTS
         for channel, phase in completions:
             bank = engine.bank_of(channel)
-            address = engine.address_of(channel)
-            word = self.banks[bank][address]
+            word = self._word(bank, channel)
             if channel >= self.mark_start:
                 new_word, result = engine.prime(phase), None
                 self.primed_now.add(channel)
@@ -188,10 +166,12 @@ class Fiber:
                     word = 0
                 new_word, result = engine.update(word, phase, self.config.shift)
             entries[channel & 1] = (bank, channel, new_word)
-            self.provisional.append(Read(channel, line, self.pulse_id, result))
             self.channel_phases.append((line, channel, phase))
+            self.mark = max(self.mark, channel + 1)
+            if result is not None:
+                self._pair(channel, result, line)
 
-        self._schedule(line, entries, completions)
+        self._schedule(line, entries)
 
     def _samples(self, iq):
         gauge = self.config.gauge
@@ -215,27 +195,26 @@ class Fiber:
                 self.window_count = 0
         return completions
 
-    def _commit(self, clash):
-        for read in self.provisional:
-            if clash:
-                self.cancelled_channels.append((read.line, read.channel))
-                continue
-            self.mark = max(self.mark, read.channel + 1)
-            if read.result is None or read.pulse != self.pulse_id:
-                continue
-            self.pair_results[read.channel] = read.result
-            if read.channel & 1 and read.channel - 1 in self.pair_results:
-                pair = read.channel >> 1
-                low = self.pair_results[read.channel - 1] & 0xFFFF
-                high = read.result & 0xFFFF
-                self.beats_out.append(Beat(int(pair == 0), (high << 16) | low, read.line))
-        self.provisional = []
+    def _word(self, bank, channel):
+        if bank is engine.HOME:
+            return self.homes[channel & 1]
+        return self.banks[bank][engine.address_of(channel)]
 
-    def _schedule(self, line, entries, completions):
-        step = engine.schedule_step(self.pipes, self.buffers, entries, self.cancel)
-        for entry in step.written:
-            bank, channel, word = entry
-            self.banks[bank][engine.address_of(channel)] = word
+    def _pair(self, channel, result, line):
+        self.pair_results[channel] = result
+        if channel & 1 and channel - 1 in self.pair_results:
+            pair = channel >> 1
+            low = self.pair_results[channel - 1] & 0xFFFF
+            high = result & 0xFFFF
+            self.beats_out.append(Beat(int(pair == 0), (high << 16) | low, line))
+
+    def _schedule(self, line, entries):
+        step = engine.schedule_step(self.pipes, self.buffers, entries)
+        for bank, channel, word in step.written:
+            if bank is engine.HOME:
+                self.homes[channel & 1] = word
+            else:
+                self.banks[bank][engine.address_of(channel)] = word
         # a primed channel does not use its read data, so its stale read is harmless
         for entry in step.stale:
             if entry[1] in self.primed_now:
@@ -257,6 +236,9 @@ class Fiber:
 
     def bank_word(self, bank, address):
         return self.banks[bank][address]
+
+    def home_word(self, slot):
+        return self.homes[slot]
 
     def buffered(self):
         return [[(bank, channel) for bank, channel, _ in buffer] for buffer in self.buffers]

@@ -163,15 +163,14 @@ class Outcome:
         return [(fiber.index, line, text) for fiber in self.fibers for line, text in fiber.violations]
 
 
-def simulate(lines, ring, latency=40, timing="late", depth=engine.BUFFER_DEPTH,
-             cancel=True, trace=None):
+def simulate(lines, ring, latency=40, timing="late", depth=engine.BUFFER_DEPTH, trace=None):
     """Runs a case and returns its outcome.
 
     lines are the stimulus lines as integers, ring the RingEntry list. The
     model runs on past the stimulus with idle lines until every beat is out.
     """
     delays = TIMINGS[timing] if isinstance(timing, str) else timing
-    fibers = [Fiber(index, depth=depth, cancel=cancel, trace=trace) for index in range(FIBERS)]
+    fibers = [Fiber(index, depth=depth, trace=trace) for index in range(FIBERS)]
     subtractions = [Subtraction() for _ in range(FIBERS)]
     hops = list(range(FIBERS)) + [TOP_HOP]
     registers = {hop: reset_registers(hop) for hop in hops}

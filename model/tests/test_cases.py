@@ -58,17 +58,43 @@ def test_workload_streams_two_channels_a_cycle():
         assert longest >= 2048
 
 
-def test_back_to_back_odd_pulses_lose_only_their_last_beat():
-    assert per_pulse("back_to_back", 0) == [624, 624, 624, 44, 44, 46, 46, 47]
-    assert set(per_pulse("back_to_back", 1)[:69]) == {32}
+def test_back_to_back_odd_pulses_keep_every_beat():
+    assert per_pulse("back_to_back", 0) == [625, 625, 625, 45, 45, 47, 47, 47]
+    assert per_pulse("back_to_back", 1) == [33] * 70 + [45, 45, 47, 47]
     assert per_pulse("back_to_back", 2)[:31] == [33] * 30 + [625]
 
 
 def test_spaced_pulses_keep_every_channel():
     assert per_pulse("spacing", 0) == [1, 1]
     assert per_pulse("spacing", 1) == [1023, 40]
-    assert per_pulse("spacing", 2) == [1022, 40]
+    assert per_pulse("spacing", 2) == [1023, 40]
     assert set(per_pulse("spacing", 3)) == {1}
+
+
+def test_odd_pulses_stream_and_keep_every_beat():
+    lines = stimulus("odd_pulses")
+    for fiber in range(top.FIBERS):
+        starts = pulse_starts("odd_pulses", fiber)
+        assert [after - before for before, after in zip(starts, starts[1:])][:9] == [33] * 9
+        assert all(top.decode_line(value)[0][fiber][0] for value in lines[starts[0]:starts[9]])
+    assert per_pulse("odd_pulses", 0) == [33] * 21
+    assert per_pulse("odd_pulses", 1) == [33] * 21
+    assert per_pulse("odd_pulses", 2) == [33] * 10 + [1023, 1023]
+    assert per_pulse("odd_pulses", 3) == [33] * 10 + [1023, 1023]
+    assert [data for _, address, data in reads("odd_pulses") if address == top.STATUS] == [0] * 4
+
+
+def test_lone_channel_result_after_the_short_pulse():
+    for fiber in range(top.FIBERS):
+        counts = per_pulse("lone_channel", fiber)
+        assert set(counts) == {32, 40}
+        results = []
+        index = 0
+        for count in counts:
+            if count == 40:
+                results.append(beats("lone_channel", fiber)[index + 32][1] & 0xFFFF)
+            index += count
+        assert len(set(results)) == len(results) >= 5
 
 
 def test_lone_channel_gives_no_beat():
@@ -186,18 +212,23 @@ def test_core_alone_runs_under_reset_values():
     assert per_pulse("core_alone", 0)[:2] == [1024, 1024]
 
 
-def test_back_to_back_holds_a_buffered_write_across_a_read_of_its_bank():
+def test_back_to_back_buffered_writes_retire_at_once():
+    # A slot never reads one bank in two consecutive cycles, so a buffered write
+    # retires in the cycle after it enters.
     case = next(build() for build in generator.CASES if build.__name__ == "case_back_to_back")
-    held = set()
+    buffered = set()
+    held = []
     before = {}
 
     def trace(fiber, line, step):
         for slot in range(2):
             buffer = before.get(fiber.index, ((), ()))[slot]
-            read = step.pipes[slot][0]
-            if buffer and read is not None and read[0] == buffer[0][0]:
-                held.add((fiber.index, slot))
+            if step.buffers[slot]:
+                buffered.add((fiber.index, slot))
+            if buffer and buffer[0] in step.buffers[slot]:
+                held.append((fiber.index, slot, line))
         before[fiber.index] = step.buffers
 
     top.simulate(case.lines(), case.ring, 34, "early", trace=trace)
-    assert held == {(fiber, slot) for fiber in range(top.FIBERS) for slot in range(2)}
+    assert buffered == {(fiber, slot) for fiber in range(top.FIBERS) for slot in range(2)}
+    assert held == []

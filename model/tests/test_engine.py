@@ -80,11 +80,13 @@ def test_filter_state_overflow_causes_no_step():
 # Bank map
 # -----------------------------------------------------------------------------
 
-def test_bank_map_holds_every_channel_once():
-    places = {(engine.bank_of(channel), engine.address_of(channel)) for channel in range(2048)}
-    assert len(places) == 2048
+def test_bank_map_holds_every_channel_but_pair_zero_once():
+    places = {(engine.bank_of(channel), engine.address_of(channel)) for channel in range(2, 2048)}
+    assert len(places) == 2046
     assert all(0 <= address < 512 for _, address in places)
-    assert [engine.bank_of(channel) for channel in range(8)] == [0, 2, 1, 3, 0, 2, 1, 3]
+    assert (0, 0) not in places and (2, 0) not in places
+    assert [engine.bank_of(channel) for channel in range(8)] == [engine.HOME, engine.HOME, 1, 3, 0, 2, 1, 3]
+    assert [engine.mapped_bank(channel) for channel in range(4)] == [0, 2, 1, 3]
 
 
 # -----------------------------------------------------------------------------
@@ -95,61 +97,82 @@ def read(channel):
     return (engine.bank_of(channel), channel, "data %d" % channel)
 
 
-def cycle(pipes, buffers, slot0=None, slot1=None, cancel=True):
-    return engine.schedule_step(pipes, buffers, [slot0, slot1], cancel)
+def cycle(pipes, buffers, slot0=None, slot1=None):
+    return engine.schedule_step(pipes, buffers, [slot0, slot1])
 
 
 def test_write_lands_latency_after_its_read():
-    step = cycle(engine.empty_pipes(), engine.empty_buffers(), read(0))
-    for _ in range(engine.LATENCY - 1):
+    for channel in (0, 4):
+        step = cycle(engine.empty_pipes(), engine.empty_buffers(), read(channel))
+        for _ in range(engine.LATENCY - 1):
+            step = cycle(step.pipes, step.buffers)
+            assert step.written == []
         step = cycle(step.pipes, step.buffers)
-        assert step.written == []
-    step = cycle(step.pipes, step.buffers)
-    assert step.written == [read(0)]
+        assert step.written == [read(channel)]
 
 
 def test_read_wins_and_write_waits_one_cycle():
-    # channel 0 read at cycle 0, three gaps, channels 2 and 4 at cycles 4 and 5
-    step = cycle(engine.empty_pipes(), engine.empty_buffers(), read(0))
+    # channel 4 read at cycle 0, three gaps, channels 2 and 8 at cycles 4 and 5
+    step = cycle(engine.empty_pipes(), engine.empty_buffers(), read(4))
     for _ in range(3):
         step = cycle(step.pipes, step.buffers)
     step = cycle(step.pipes, step.buffers, read(2))
-    step = cycle(step.pipes, step.buffers, read(4))
+    step = cycle(step.pipes, step.buffers, read(8))
     assert step.written == []
-    assert step.buffers[0] == (read(0),)
+    assert step.buffers[0] == (read(4),)
     step = cycle(step.pipes, step.buffers, read(6))
-    assert step.written == [read(0)]
+    assert step.written == [read(4)]
     assert step.buffers[0] == ()
 
 
 def test_buffered_write_goes_before_due_write():
-    pipes = ((None, None, None, None, read(4)), (None,) * 5)
-    buffers = ((read(0),), ())
+    pipes = ((None, None, None, None, read(8)), (None,) * 5)
+    buffers = ((read(4),), ())
     step = engine.schedule_step(pipes, buffers, [None, None])
-    assert step.written == [read(0)]
-    assert step.buffers[0] == (read(4),)
+    assert step.written == [read(4)]
+    assert step.buffers[0] == (read(8),)
 
 
-def test_second_read_of_a_bank_cancels_the_earlier_beat():
-    # the last beat of a pulse reads banks 0 and 2, the next pulse reads them again at once
-    step = cycle(engine.empty_pipes(), engine.empty_buffers(), read(64), read(65))
-    step = cycle(step.pipes, step.buffers, read(0), read(1))
-    assert step.cancelled == [read(64), read(65)]
-    written = []
-    for _ in range(engine.LATENCY + 2):
-        step = cycle(step.pipes, step.buffers)
-        written += step.written
-    assert written == [read(0), read(1)]
+def test_home_write_never_waits():
+    # pair 0 is due while both banks of each slot are busy
+    pipes = ((None, None, None, None, read(0)), (None, None, None, None, read(1)))
+    buffers = ((read(6),), (read(7),))
+    step = engine.schedule_step(pipes, buffers, [read(4), read(5)])
+    assert step.written == [read(0), read(6), read(1), read(7)]
+    assert step.buffers == ((), ())
 
 
-def test_read_of_other_bank_cancels_nothing():
-    step = cycle(engine.empty_pipes(), engine.empty_buffers(), read(66), read(67))
-    step = cycle(step.pipes, step.buffers, read(0), read(1))
-    assert step.cancelled == []
+def stream(entry, first, count):
+    """The last beat of an odd pulse at M = 1, then count beats of the next pulse at once."""
+    steps = [cycle(engine.empty_pipes(), engine.empty_buffers(), entry(first), entry(first + 1))]
+    for channel in range(0, 2 * count, 2):
+        steps.append(cycle(steps[-1].pipes, steps[-1].buffers, entry(channel), entry(channel + 1)))
+    return steps
+
+
+def test_buffered_write_retires_while_pair_zero_is_written_home():
+    # channel 8 reads bank 0 as the write of channel 64 falls due, which retires in the next cycle
+    steps = stream(read, 64, 12)
+    assert steps[5].buffers == ((read(64),), (read(65),))
+    assert steps[6].written == [read(0), read(64), read(1), read(65)]
+    assert all(step.buffers == ((), ()) for step in steps[6:])
+
+
+def test_pair_zero_in_a_bank_keeps_the_buffer_full():
+    # The due write of channel 0 meets the buffered one in bank 0, so an entry waits in every
+    # later cycle of the stream.
+    def banked(channel):
+        return (engine.mapped_bank(channel), channel, "data %d" % channel)
+
+    steps = stream(banked, 64, 12)
+    assert steps[6].written == [banked(64), banked(65)]
+    assert steps[6].buffers == ((banked(0),), (banked(1),))
+    assert all(len(buffer) == 1 for step in steps[5:] for buffer in step.buffers)
 
 
 def test_stale_read_is_reported():
-    step = cycle(engine.empty_pipes(), engine.empty_buffers(), read(8))
-    step = cycle(step.pipes, step.buffers)
-    step = cycle(step.pipes, step.buffers, read(8))
-    assert step.stale == [read(8)]
+    for channel in (0, 8):
+        step = cycle(engine.empty_pipes(), engine.empty_buffers(), read(channel))
+        step = cycle(step.pipes, step.buffers)
+        step = cycle(step.pipes, step.buffers, read(channel))
+        assert step.stale == [read(channel)]

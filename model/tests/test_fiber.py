@@ -1,8 +1,9 @@
 # =============================================================================
-# test_fiber.py -- pulse rules, gauge delay and cancelled beats
+# test_fiber.py -- pulse rules, gauge delay and channel writes
 # =============================================================================
 
 from das_model import engine
+from das_model.engine import signed
 from das_model.fiber import Config, Fiber
 from das_model.stimulus import Scene, pack_beat
 
@@ -95,12 +96,11 @@ def test_partial_window_is_discarded():
     assert beats_per_pulse(fiber) == [4, 4]
 
 
-def test_odd_pulse_back_to_back_cancels_last_beat():
+def test_odd_pulses_back_to_back_keep_every_beat():
     fiber = Fiber(0)
-    drive(fiber, pulse_lines(Scene(6), [33, 33, 33]))
-    assert [channel for _, channel in fiber.cancelled_channels] == [64, 65, 64, 65]
-    assert beats_per_pulse(fiber) == [32, 32]
-    assert max(fiber.max_occupancy) <= engine.BUFFER_DEPTH
+    drive(fiber, pulse_lines(Scene(6), [33] * 8))
+    assert beats_per_pulse(fiber) == [33] * 7
+    assert max(fiber.max_occupancy) == engine.BUFFER_DEPTH
     assert fiber.violations == []
 
 
@@ -112,43 +112,68 @@ def test_odd_pulse_after_one_idle_line_keeps_last_beat():
     lines.append(IDLE)
     lines += pulse_lines(Scene(7), [33], pulse_index=2)
     drive(fiber, lines)
-    assert fiber.cancelled_channels == []
     assert beats_per_pulse(fiber) == [33, 33]
 
 
-def test_one_pair_far_apart_is_never_cancelled():
+def test_one_pair_far_apart_and_back_to_back():
     fiber = configured(Config(gauge=1, average=1, pairs=1, shift=4))
     drive(fiber, pulse_lines(Scene(8), [1024, 1024, 33, 33, 40]))
-    assert fiber.cancelled_channels == []
     assert beats_per_pulse(fiber) == [1, 1, 1, 1]
+    assert fiber.banks == [[None] * 512] * 4
 
 
-def test_pairs_of_1023_in_pulses_of_1024_keep_every_pair():
-    fiber = configured(Config(gauge=1, average=1, pairs=1023, shift=4))
-    drive(fiber, pulse_lines(Scene(9), [1024, 1024, 40]))
-    assert fiber.cancelled_channels == []
-    assert beats_per_pulse(fiber) == [1023, 40]
+def test_pairs_of_1023_keep_every_pair():
+    for beats in (1024, 1023):
+        fiber = configured(Config(gauge=1, average=1, pairs=1023, shift=4))
+        drive(fiber, pulse_lines(Scene(9), [beats, beats, 40]))
+        assert beats_per_pulse(fiber) == [1023, 40]
+        assert fiber.violations == []
 
 
-def test_without_cancel_rule_the_buffer_overflows_and_reads_go_stale():
-    fiber = Fiber(0, cancel=False)
-    drive(fiber, pulse_lines(Scene(10), [33] * 20))
-    texts = [text for _, text in fiber.violations]
-    assert any("buffer holds 3" in text for text in texts)
-    assert any("pending" in text for text in texts)
+def test_lone_last_channel_is_updated():
+    # K = 0 makes a result the phase change since the channel's last update
+    fiber = configured(Config(gauge=1, average=2, pairs=40, shift=0))
+    drive(fiber, pulse_lines(Scene(12, drift=0.4), [80, 65] * 3))
+    assert beats_per_pulse(fiber) == [32, 40, 32, 40, 32]
+
+    # channel 64 leaves on lane 0 of the beat of pair 32, on the line of channel 65
+    phases = [phase for _, channel, phase in fiber.channel_phases if channel == 64]
+    lines = {line for line, channel, _ in fiber.channel_phases if channel == 65}
+    results = [signed(item.phase, 16) for item in fiber.beats_out if item.line in lines]
+    assert len(phases) == 6 and len(results) == 2
+    assert results == [signed(phases[2] - phases[1], 16), signed(phases[4] - phases[3], 16)]
+    assert len(set(results)) == 2
+
+
+def test_full_buffer_is_flagged():
+    fiber = Fiber(0, depth=0)
+    lines = pulse_lines(Scene(10), [40])
+    lines[3:3] = [IDLE] * 3
+    drive(fiber, lines)
+    assert any("buffer holds 1" in text for _, text in fiber.violations)
+
+
+def test_read_with_its_write_pending_is_flagged(monkeypatch):
+    # a pipeline longer than the pulse spacing brings every channel back before its write
+    monkeypatch.setattr(engine, "empty_pipes", lambda: ((None,) * 40,) * engine.SLOTS)
+    fiber = Fiber(0)
+    drive(fiber, pulse_lines(Scene(10), [32] * 4))
+    assert any("channel 4 read with its write pending" in text for _, text in fiber.violations)
 
 
 def test_trace_shows_banks_and_buffers_every_cycle():
     seen = []
 
     def trace(fiber, line, step):
-        seen.append((line, [len(buffer) for buffer in step.buffers], fiber.bank_word(0, 0)))
+        seen.append((line, [len(buffer) for buffer in step.buffers], fiber.home_word(0), fiber.bank_word(0, 1)))
 
     fiber = Fiber(0, trace=trace)
     lines = pulse_lines(Scene(11), [40])
     lines[3:3] = [IDLE] * 3
     drive(fiber, lines)
-    assert [line for line, _, _ in seen] == list(range(3 + 2 + len(lines) + 16))
-    assert max(max(occupancy) for _, occupancy, _ in seen) == 1
-    written = [word for _, _, word in seen if word is not None]
-    assert written and engine.unpack(written[0])[1:] == (0, 0)
+    assert [line for line, _, _, _ in seen] == list(range(3 + 2 + len(lines) + 16))
+    assert max(max(occupancy) for _, occupancy, _, _ in seen) == 1
+    for index in (2, 3):
+        written = [item[index] for item in seen if item[index] is not None]
+        assert written and engine.unpack(written[0])[1:] == (0, 0)
+    assert fiber.bank_word(0, 0) is None
