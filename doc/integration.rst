@@ -517,8 +517,16 @@ with macros. Each partition's port registers count at its clock pin's
 arrival plus the latency of its timing view (Bixbyite-DAS Top-Level
 Floorplan, section 7). The sign-off runs of both levels give the worst
 setup slack in each mode at the slow corner and the worst hold slack at the
-fast corner, and ``make flat-timing`` gives the worst slack of every bus
-across both levels.
+fast corner.
+
+``make flat-timing`` times both levels flat from their final netlists and
+parasitics at the slow and fast corners, and gives the worst setup and hold
+slack of every bus and of each stage along it. The port delays are read
+from the hand-off SDCs, so they count from the reference register of
+section 6.1 and not from the mean over every register of the flat session,
+which includes the partitions'. Stages from register to register (at the
+partition pins, raw bus A to B, ring hops) need no reference. Any negative
+figure at either corner fails the step.
 
 The latencies between the ports and the block's registers are fixed by the
 design and are measured on the flat final netlist (``make latency-sim``,

@@ -47,3 +47,27 @@ proc worst {side arguments} {
     }
     format %.3f $slack
 }
+
+# Reference pin of each clock's port delays in a hand-off SDC, as
+# {clock pin}. The hand-off session picked it, so it is read here and never
+# searched for again. A clock whose delays name no pin, or more than one,
+# maps to none.
+proc handoff_references {sdc} {
+    set channel [open $sdc r]
+    set lines [split [read $channel] \n]
+    close $channel
+    set pins {}
+    foreach line $lines {
+        if {![regexp {^set_(input|output)_delay } $line]} continue
+        if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $line -> clock]} continue
+        set pin none
+        regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> pin
+        dict set pins $clock $pin 1
+    }
+    set found {}
+    dict for {clock names} $pins {
+        set names [dict keys $names]
+        dict set found $clock [expr {[llength $names] == 1 ? [lindex $names 0] : "none"}]
+    }
+    return $found
+}

@@ -3,12 +3,12 @@
 #------------------------------------------------------------------------------
 
 # The SDC places the top's port delays at the mean clock arrival of the
-# registers in the session. The sign-off command's top run times each
-# partition by its view, so its mean is over the top's own registers; the
-# flat session also counts every register inside the four partitions. This
-# script prints both means, the reference pin that the SDC takes, and the
-# worst hold of the input port stages against that pin and against the top's
-# own mean.
+# registers in the session. The sign-off command's top run and the hand-off
+# session time each partition by its view, so their mean is over the top's
+# own registers, and the flat session also counts every register inside the
+# four partitions. This script prints the means, the reference pin that the
+# SDC takes here and the one that the hand-off SDC names, and the worst hold
+# of the input port stages against each.
 
 source [file join [file dirname [info script]] .. flow top settings.tcl]
 source [file join [file dirname [info script]] flat_design.tcl]
@@ -45,7 +45,6 @@ dict for {pin time} $pins {
         lappend times(partitions) $time
     } else {
         lappend times(top) $time
-        dict set top_pins $pin $time
     }
 }
 foreach group {all top partitions} {
@@ -53,18 +52,15 @@ foreach group {all top partitions} {
     puts $report [format "mean %-10s registers %6d clk %.4f ns" $group [llength $times($group)] $mean($group)]
 }
 
-# The SDC's reference, and the top register nearest the top's own mean.
+# The SDC's reference here, and the hand-off SDC's.
 set sdc_pin [lindex [at_mean_arrival clk] end]
-set nearest ""
-dict for {pin time} $top_pins {
-    set gap [expr {abs($time - $mean(top))}]
-    if {$nearest eq "" || $gap < $nearest_gap} {
-        set nearest $pin
-        set nearest_gap $gap
-    }
+set handoff_name [dict get [handoff_references $::env(FLAT_HANDOFF_SDC)] clk]
+if {$handoff_name eq "none" || [llength [get_pins -quiet $handoff_name]] != 1} {
+    error "flat_reference: the hand-off SDC names no single reference pin of clk"
 }
-puts $report [format "reference sdc %s clk %.4f ns" [get_full_name $sdc_pin] [dict get $pins $sdc_pin]]
-puts $report [format "reference top %s clk %.4f ns" [get_full_name $nearest] [dict get $pins $nearest]]
+set handoff_pin [get_pins $handoff_name]
+puts $report [format "reference sdc     %s clk %.4f ns" [get_full_name $sdc_pin] [dict get $pins $sdc_pin]]
+puts $report [format "reference handoff %s clk %.4f ns" $handoff_name [dict get $pins $handoff_pin]]
 
 #------------------------------------------------------------------------------
 # Input port stages
@@ -90,12 +86,12 @@ foreach {name ports} $stages {
 }
 
 # The SDC's minimum input delay of these ports (0.0 ns at the mean arrival,
-# Core interface), now against the top register nearest the top's own mean.
+# Core interface), now against the hand-off reference.
 foreach {name ports} $stages {
-    set_input_delay -clock clk -reference_pin $nearest -min 0.0 $ports
+    set_input_delay -clock clk -reference_pin $handoff_pin -min 0.0 $ports
 }
 foreach {name ports} $stages {
-    puts $report [format "stage %-10s hold sdc_reference %7s top_reference %7s" $name $against($name) [worst_hold $ports]]
+    puts $report [format "stage %-10s hold sdc_reference %7s handoff_reference %7s" $name $against($name) [worst_hold $ports]]
 }
 
 puts $report "complete"

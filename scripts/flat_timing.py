@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 # =============================================================================
-# flat_timing.py -- table of the flat timing run, bus by bus
+# flat_timing.py -- table and verdict of the flat timing run
 # =============================================================================
-"""Reads the flat timing reports of the slow and fast corners and writes the
-table of worst setup and hold slack per bus and corner. Exits 1 when a bus or
-clock section is missing from a report, a figure in it cannot be read, or a
-driver lacks parasitics."""
+"""Reads the flat timing reports of the slow and fast corners, writes the
+table of worst setup and hold slack per bus and corner, and judges every
+figure. Exits 1 when a figure is negative, a bus, clock or reference section
+is missing from a report, a figure in it cannot be read, a clock has no
+hand-off reference, or a driver lacks parasitics."""
 
 import argparse
 import csv
@@ -28,6 +29,7 @@ STAGE_LINE = re.compile(r"^stage\s+(\S+)\s+(\S+)\s+setup\s+(\S+)\s+hold\s+(\S+)\
 CLOCK_LINE = re.compile(
     r"^clock\s+(\S+)\s+(\S+)\s+registers\s+(\d+)\s+mean\s+(\S+)\s+worst_off_mean\s+(\S+)\s*$"
 )
+REFERENCE_LINE = re.compile(r"^reference\s+(\S+)\s+(\S+)\s+arrival\s+(\S+)\s*$")
 
 
 def number(text, allow_static, allow_none=False):
@@ -40,13 +42,13 @@ def number(text, allow_static, allow_none=False):
 
 
 def read_report(path):
-    """Returns corner, {bus: (setup, hold, stages)}, {clock: (count, mean, off)}
-    and a list of faults."""
+    """Returns corner, {bus: (setup, hold, stages)}, {clock: (count, mean, off)},
+    {clock: (pin, arrival)} and a list of faults."""
     faults = []
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
-        return None, {}, {}, [f"{path}: {error}"]
+        return None, {}, {}, {}, [f"{path}: {error}"]
     corner = None
     if lines and lines[0].startswith("corner "):
         corner = lines[0].split()[1]
@@ -115,7 +117,29 @@ def read_report(path):
             clocks[name] = (int(matched[0].group(3)), float(matched[0].group(4)), float(matched[0].group(5)))
         except ValueError:
             faults.append(f"{path}: {name}: unreadable clock line")
-    return corner, buses, clocks, faults
+
+    references = {}
+    if "reference" not in sections:
+        faults.append(f"{path}: no section reference")
+    else:
+        for line in sections["reference"]:
+            match = REFERENCE_LINE.match(line)
+            if not match:
+                continue
+            try:
+                references[match.group(1)] = (match.group(2), float(match.group(3)))
+            except ValueError:
+                faults.append(f"{path}: unreadable reference line '{line.strip()}'")
+        for clock in [name.removeprefix("clock_") for name in CLOCKS]:
+            if clock not in references:
+                faults.append(f"{path}: no hand-off reference of {clock}")
+    return corner, buses, clocks, references, faults
+
+
+def worst_negative(values):
+    """The lowest of the figures below zero, or None if there is none."""
+    below = [value for value in values if value is not None and value < 0]
+    return min(below) if below else None
 
 
 def figure(value):
@@ -131,41 +155,61 @@ def main():
     faults = []
     results = {}
     for path in arguments.reports:
-        corner, buses, clocks, found = read_report(path)
+        corner, buses, clocks, references, found = read_report(path)
         faults.extend(found)
         if corner is not None:
-            results[corner] = (buses, clocks)
+            results[corner] = (buses, clocks, references)
     for corner in ("slow", "fast"):
         if corner not in results:
             faults.append(f"no report of the {corner} corner")
 
     rows = []
-    print(f"{'bus':<14} {'corner':<6} {'setup_ns':>9} {'hold_ns':>9}")
+    failing = []
+    print(f"{'bus':<14} {'corner':<6} {'setup_ns':>9} {'hold_ns':>9}  verdict")
     for name in BUSES:
-        for corner, (buses, _) in sorted(results.items(), reverse=True):
+        for corner, (buses, _, _) in sorted(results.items(), reverse=True):
             if name in buses:
                 setup, hold, stages = buses[name]
-                print(f"{name:<14} {corner:<6} {figure(setup):>9} {figure(hold):>9}")
+                worst = {"setup": worst_negative([setup] + [stage[1] for stage in stages]),
+                         "hold": worst_negative([hold] + [stage[2] for stage in stages])}
+                found = [(name, corner, check, value) for check, value in worst.items() if value is not None]
+                failing.extend(found)
+                verdict = "FAIL" if found else "PASS"
+                print(f"{name:<14} {corner:<6} {figure(setup):>9} {figure(hold):>9}  {verdict}")
                 rows.append([name, corner, figure(setup), figure(hold),
-                             ";".join(f"{label}:{figure(s)}:{figure(h)}" for label, s, h in stages)])
+                             ";".join(f"{label}:{figure(s)}:{figure(h)}" for label, s, h in stages), verdict])
     print()
     print(f"{'clock':<16} {'corner':<6} {'registers':>9} {'mean_ns':>8} {'off_mean_ns':>11}")
     for name in CLOCKS:
-        for corner, (_, clocks) in sorted(results.items(), reverse=True):
+        for corner, (_, clocks, _) in sorted(results.items(), reverse=True):
             if name in clocks:
                 count, mean, off = clocks[name]
                 print(f"{name:<16} {corner:<6} {count:>9} {mean:>8.3f} {off:>11.3f}")
-                rows.append([name, corner, f"{mean:.3f}", f"{off:.3f}", f"registers:{count}"])
+                rows.append([name, corner, f"{mean:.3f}", f"{off:.3f}", f"registers:{count}", "report"])
+    print()
+    print(f"{'reference':<10} {'corner':<6} {'arrival_ns':>10}  pin")
+    for corner, (_, _, references) in sorted(results.items(), reverse=True):
+        for clock, (pin, time) in sorted(references.items()):
+            print(f"{clock:<10} {corner:<6} {time:>10.3f}  {pin}")
+    print()
 
     if arguments.tsv and not faults:
         with open(arguments.tsv, "w", newline="") as channel:
             writer = csv.writer(channel, delimiter="\t")
-            writer.writerow(["name", "corner", "setup_ns", "hold_ns", "stages"])
+            writer.writerow(["name", "corner", "setup_ns", "hold_ns", "stages", "verdict"])
             writer.writerows(rows)
 
+    for name, corner, check, value in failing:
+        print(f"FAIL {name} {corner} {check} {value:.3f}")
     for fault in faults:
-        print(f"FAIL {fault}", file=sys.stderr)
-    return 1 if faults else 0
+        print(f"FAIL {fault}")
+    if faults:
+        print(f"flat-timing: FAIL ({len(failing)} figures negative, {len(faults)} faults)")
+    elif failing:
+        print(f"flat-timing: FAIL ({len(failing)} figures negative)")
+    else:
+        print("flat-timing: PASS")
+    return 1 if faults or failing else 0
 
 
 if __name__ == "__main__":

@@ -11,7 +11,8 @@ set top_netlist   $::env(FLAT_TOP_NETLIST)
 set top_spef      $::env(FLAT_TOP_SPEF)
 set fiber_netlist $::env(FLAT_FIBER_NETLIST)
 set fiber_spef    $::env(FLAT_FIBER_SPEF)
-set flat_sdc      $::env(FLAT_SDC)
+set func_sdc      $::env(FLAT_FUNC_SDC)
+set shift_sdc     $::env(FLAT_SHIFT_SDC)
 file mkdir [file dirname $output]
 
 #------------------------------------------------------------------------------
@@ -20,9 +21,12 @@ file mkdir [file dirname $output]
 
 set fibers [read_flat_design $corner $top_netlist $top_spef $fiber_netlist $fiber_spef flat_timing]
 
+# The hand-off SDCs carry the port delays against the register that the
+# hand-off session found nearest the top's own mean arrival. Read here, the
+# project's SDC would pick the register nearest the mean over every
+# register of the session, the partitions' included.
 set ::clock_tree_built 1
-set mode func
-read_sdc $flat_sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
 #------------------------------------------------------------------------------
@@ -230,6 +234,24 @@ dict for {clock patterns} $port_registers {
 }
 
 #------------------------------------------------------------------------------
+# Port delay reference
+#------------------------------------------------------------------------------
+
+puts $summary "section reference"
+dict for {clock pin} [handoff_references $func_sdc] {
+    set time ""
+    if {$pin ne "none" && [llength [get_pins -quiet $pin]] == 1} {
+        set time [arrival [get_pins $pin] $clock]
+    }
+    if {$time eq ""} {
+        puts $summary [format "reference %-10s none" $clock]
+    } else {
+        puts $summary [format "reference %-10s %s arrival %.3f" $clock $pin $time]
+    }
+}
+puts $summary "end reference"
+
+#------------------------------------------------------------------------------
 # Test controls
 #------------------------------------------------------------------------------
 
@@ -238,8 +260,7 @@ dict for {clock patterns} $port_registers {
 # and timed from its pin against one shift cycle of its own virtual clock,
 # which is what the tester allows scan_en between shift and capture. They
 # have no hold check.
-set mode shift
-read_sdc $flat_sdc
+read_sdc $shift_sdc
 set_propagated_clock [get_clocks {clk ring_clk}]
 create_clock -name test_control -period 40.0
 foreach port {scan_en test_mode} {
