@@ -215,14 +215,29 @@ picture-route-top: $(TOP_BUILD)/reports/8_final.png
 FLAT_BUILD := build/flat
 FLAT_TABLE := $(FLAT_BUILD)/flat_timing.tsv
 
+# The port delays are read from the hand-off SDCs, which the hand-off rules
+# write from the same final database. Their reference register is the one
+# nearest the top's own mean arrival over the three corners.
+FLAT_HANDOFF   := build/handoff/das_top
+FLAT_FUNC_SDC  := $(FLAT_BUILD)/das_top_func.sdc
+FLAT_SHIFT_SDC := $(FLAT_BUILD)/das_top_shift.sdc
+
+# The hand-off SDCs name the slow corner's library in set_driving_cell,
+# which a session of the fast corner lacks. The copies drop that option, so
+# that each corner drives the ports with its own sg13g2_buf_4.
+$(FLAT_FUNC_SDC) $(FLAT_SHIFT_SDC): $(FLAT_BUILD)/%.sdc: $(FLAT_HANDOFF)/%.sdc
+	@mkdir -p $(@D)
+	sed 's/^set_driving_cell -library [^ ]* /set_driving_cell /' $< > $@
+	@! grep -n "^set_driving_cell -library" $@
+
 # $(call flat_corner,CORNER)
 define flat_corner
-$(eval $(call top_stamp,flat_$(1),scripts/flat_timing.tcl scripts/flat_design.tcl flow/common/annotation.tcl $(TOP_FLOW)/settings.tcl $(TOP_SDC) \
-    $(TOP_FINAL).v $(TOP_FINAL).$(1).spef $(FIBER_VIEWS)/das_fiber.v $(FIBER_VIEWS)/das_fiber_$(1).spef,$(1)))
+$(eval $(call top_stamp,flat_$(1),scripts/flat_timing.tcl scripts/flat_design.tcl flow/common/annotation.tcl $(TOP_FLOW)/settings.tcl \
+    $(TOP_FINAL).v $(TOP_FINAL).$(1).spef $(FIBER_VIEWS)/das_fiber.v $(FIBER_VIEWS)/das_fiber_$(1).spef $(FLAT_FUNC_SDC) $(FLAT_SHIFT_SDC),$(1)))
 
 $(FLAT_BUILD)/$(1).rpt: $(TOP_STAMPS)/flat_$(1).sha
 	@mkdir -p $(FLAT_BUILD) $(TOP_BUILD)/logs
-	FLAT_CORNER=$(1) FLAT_OUTPUT=$(FLAT_BUILD)/$(1) FLAT_SDC=$(TOP_SDC) \
+	FLAT_CORNER=$(1) FLAT_OUTPUT=$(FLAT_BUILD)/$(1) FLAT_FUNC_SDC=$(FLAT_FUNC_SDC) FLAT_SHIFT_SDC=$(FLAT_SHIFT_SDC) \
 	FLAT_TOP_NETLIST=$(TOP_FINAL).v FLAT_TOP_SPEF=$(TOP_FINAL).$(1).spef \
 	FLAT_FIBER_NETLIST=$(FIBER_VIEWS)/das_fiber.v FLAT_FIBER_SPEF=$(FIBER_VIEWS)/das_fiber_$(1).spef \
 	    $(TOP_LAYPNR) scripts/flat_timing.tcl > $(FLAT_BUILD)/$(1).log 2>&1 \
@@ -231,21 +246,27 @@ endef
 
 $(foreach corner,slow fast,$(eval $(call flat_corner,$(corner))))
 
+# Every bus and stage is judged, and any negative figure fails the step. A
+# failing table is left as flat_timing.tsv.part, so that the next make
+# judges the reports again.
 $(FLAT_TABLE): $(FLAT_BUILD)/slow.rpt $(FLAT_BUILD)/fast.rpt scripts/flat_timing.py
-	python3 scripts/flat_timing.py --tsv $@ $(FLAT_BUILD)/slow.rpt $(FLAT_BUILD)/fast.rpt
+	@rm -f $@ $@.part
+	python3 scripts/flat_timing.py --tsv $@.part $(FLAT_BUILD)/slow.rpt $(FLAT_BUILD)/fast.rpt
+	@mv $@.part $@
 
 flat-timing: $(FLAT_TABLE)
 
-# The port budgets' reference in the flat session against the top's own
-# mean arrival, one session a corner (a report, not a check).
+# The project's SDC read in the flat session, whose reference is the mean
+# over every register there, against the hand-off reference, one session a
+# corner (a report, not a check).
 # $(call flat_reference,CORNER)
 define flat_reference
 $(eval $(call top_stamp,flat_reference_$(1),scripts/flat_reference.tcl scripts/flat_design.tcl flow/common/annotation.tcl $(TOP_FLOW)/settings.tcl $(TOP_SDC) \
-    $(TOP_FINAL).v $(TOP_FINAL).$(1).spef $(FIBER_VIEWS)/das_fiber.v $(FIBER_VIEWS)/das_fiber_$(1).spef,$(1)))
+    $(TOP_FINAL).v $(TOP_FINAL).$(1).spef $(FIBER_VIEWS)/das_fiber.v $(FIBER_VIEWS)/das_fiber_$(1).spef $(FLAT_FUNC_SDC),$(1)))
 
 $(FLAT_BUILD)/reference_$(1).rpt: $(TOP_STAMPS)/flat_reference_$(1).sha
 	@mkdir -p $(FLAT_BUILD) $(TOP_BUILD)/logs
-	FLAT_CORNER=$(1) FLAT_OUTPUT=$(FLAT_BUILD)/reference_$(1) FLAT_SDC=$(TOP_SDC) \
+	FLAT_CORNER=$(1) FLAT_OUTPUT=$(FLAT_BUILD)/reference_$(1) FLAT_SDC=$(TOP_SDC) FLAT_HANDOFF_SDC=$(FLAT_FUNC_SDC) \
 	FLAT_TOP_NETLIST=$(TOP_FINAL).v FLAT_TOP_SPEF=$(TOP_FINAL).$(1).spef \
 	FLAT_FIBER_NETLIST=$(FIBER_VIEWS)/das_fiber.v FLAT_FIBER_SPEF=$(FIBER_VIEWS)/das_fiber_$(1).spef \
 	    $(TOP_LAYPNR) scripts/flat_reference.tcl > $(FLAT_BUILD)/reference_$(1).log 2>&1 \
@@ -258,18 +279,32 @@ $(foreach corner,slow fast,$(eval $(call flat_reference,$(corner))))
 flat-reference: $(FLAT_BUILD)/reference_slow.rpt $(FLAT_BUILD)/reference_fast.rpt
 	@cat $^
 
-# The table must refuse a report that lacks a bus or has a figure it
-# cannot read.
+# The table must refuse a report that lacks a bus, has a figure it cannot
+# read, has a negative hold figure or names no hand-off reference.
+FLAT_BAD := $(FLAT_BUILD)/bad
+
 flat-timing-fails: $(FLAT_BUILD)/slow.rpt $(FLAT_BUILD)/fast.rpt
-	sed '/^section raw_a_to_b/,/^end raw_a_to_b/d' $(FLAT_BUILD)/slow.rpt > $(FLAT_BUILD)/bad_missing.rpt
-	sed 's/^\(bus ring_hop_2 .* setup \) *[-0-9.]*/\1 NaN/' $(FLAT_BUILD)/fast.rpt > $(FLAT_BUILD)/bad_figure.rpt
-	@if python3 scripts/flat_timing.py $(FLAT_BUILD)/bad_missing.rpt $(FLAT_BUILD)/fast.rpt > $(FLAT_BUILD)/bad.log 2>&1; then \
+	@mkdir -p $(FLAT_BAD)
+	sed '/^section raw_a_to_b/,/^end raw_a_to_b/d' $(FLAT_BUILD)/slow.rpt > $(FLAT_BAD)/missing.rpt
+	sed 's/^\(bus ring_hop_2 .* setup \) *[-0-9.]*/\1 NaN/' $(FLAT_BUILD)/fast.rpt > $(FLAT_BAD)/figure.rpt
+	sed -f tests/cases/das_top_flat_hold.sed $(FLAT_BUILD)/fast.rpt > $(FLAT_BAD)/hold.rpt
+	sed '/^section reference/,/^end reference/{/^reference clk /d}' $(FLAT_BUILD)/slow.rpt > $(FLAT_BAD)/reference.rpt
+	@! cmp -s $(FLAT_BUILD)/fast.rpt $(FLAT_BAD)/hold.rpt || { echo "flat-timing-fails: no hold figure was planted"; exit 1; }
+	@! cmp -s $(FLAT_BUILD)/slow.rpt $(FLAT_BAD)/reference.rpt || { echo "flat-timing-fails: no reference was removed"; exit 1; }
+	@if python3 scripts/flat_timing.py $(FLAT_BAD)/missing.rpt $(FLAT_BUILD)/fast.rpt > $(FLAT_BAD)/missing.log 2>&1; then \
 	    echo "flat-timing-fails: a report without raw_a_to_b passed"; exit 1; fi
-	@grep "^FAIL .*no section raw_a_to_b" $(FLAT_BUILD)/bad.log
-	@if python3 scripts/flat_timing.py $(FLAT_BUILD)/slow.rpt $(FLAT_BUILD)/bad_figure.rpt > $(FLAT_BUILD)/bad.log 2>&1; then \
+	@grep "^FAIL .*no section raw_a_to_b" $(FLAT_BAD)/missing.log
+	@if python3 scripts/flat_timing.py $(FLAT_BUILD)/slow.rpt $(FLAT_BAD)/figure.rpt > $(FLAT_BAD)/figure.log 2>&1; then \
 	    echo "flat-timing-fails: a report with an unreadable figure passed"; exit 1; fi
-	@grep "^FAIL .*ring_hop_2: unreadable figure" $(FLAT_BUILD)/bad.log
-	@echo "flat-timing-fails: the missing section and the unreadable figure were refused"
+	@grep "^FAIL .*ring_hop_2: unreadable figure" $(FLAT_BAD)/figure.log
+	@if python3 scripts/flat_timing.py $(FLAT_BUILD)/slow.rpt $(FLAT_BAD)/hold.rpt > $(FLAT_BAD)/hold.log 2>&1; then \
+	    echo "flat-timing-fails: a report with a negative hold figure passed"; exit 1; fi
+	@grep -x "FAIL samples_2 fast hold -0.500" $(FLAT_BAD)/hold.log
+	@grep -x "flat-timing: FAIL ([1-9][0-9]* figures negative)" $(FLAT_BAD)/hold.log
+	@if python3 scripts/flat_timing.py $(FLAT_BAD)/reference.rpt $(FLAT_BUILD)/fast.rpt > $(FLAT_BAD)/reference.log 2>&1; then \
+	    echo "flat-timing-fails: a report without the reference of clk passed"; exit 1; fi
+	@grep "^FAIL .*no hand-off reference of clk$$" $(FLAT_BAD)/reference.log
+	@echo "flat-timing-fails: the missing section, the unreadable figure, the negative hold and the missing reference were refused"
 
 # The bus plan is generated from the flat table, the final DEF and the
 # partition abstract.
