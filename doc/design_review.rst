@@ -31,11 +31,13 @@ and the run records in ``runs/``.
        pulse never finds a free cycle and its channel is read stale a pulse
        later.
      - serious
-     - A slot that reads one bank in two consecutive cycles cancels the beat
-       of the earlier read (Specification, 4.4).
-     - Model search of the write buffer; run ``back_to_back`` (625 and 33
-       beat pulses); engine assertions on buffer overflow and on a read
-       meeting its own pending write.
+     - Pair 0 lives in a home register of each slot, so no bank has more
+       accesses in a pulse than the pulse has cycles, and a write that finds
+       its bank read waits in the one-entry buffer (Specification, 4.3 and
+       4.4).
+     - Model search of the write buffer; runs ``back_to_back`` (625 and 33
+       beat pulses) and ``odd_pulses``; engine assertions on buffer overflow
+       and on a read meeting its own pending write.
    * - 2
      - M = 2 and a pulse every 1,001 cycles: channel 1,000 has no partner,
        and pairing across the pulse start shifts every beat of the next
@@ -112,11 +114,9 @@ and the run records in ``runs/``.
        at all, and with 1,023 pairs the last two channels would always be
        lost. The beat is long written by the time the next start arrives.
      - serious
-     - A beat is cancelled only when a slot reads the same bank in the very
-       next cycle, which only a pulse start in that cycle can cause
-       (Specification, 4.4). Spaced pulses lose nothing.
-     - Run ``back_to_back`` (odd pulses followed by one idle cycle keep
-       their last beat); model search.
+     - No beat is cancelled (Specification, 4.3 and 4.4), so spaced pulses
+       and pulses back to back lose nothing.
+     - Runs ``spacing``, ``back_to_back`` and ``odd_pulses``; model search.
    * - 12
      - The high-pass equation was not stated. Filtering the unwrapped phase
        with priming to zero state gives a false quarter turn for a channel
@@ -279,3 +279,54 @@ and of the Run Record Release 2.0, named by section.
        (``make cases-flat``, with its failing twin), and ``make delay-line`` in CI with
        its failing twin ``delay-line-fails`` (Verification, sections 4 and
        10.1).
+
+4. Release 2.1
+==============
+
+Release 2.1 mends the faults below, which were found in release 2.0. They
+are listed in the same form as above. Runs are those of the Bixbyite-DAS
+Verification document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Two lanes, M = 1, 33 pairs and pulses of 33 beats back to back. With
+       a fixed bank map bank 0 holds 17 channels of each slot and needs 34
+       accesses in 33 cycles. The cancel rule of release 2.0 drops the last
+       beat of every pulse, so channels 64 and 65 are never written and pair
+       32 gives no beat.
+     - serious
+     - Pair 0 lives in a home register of each slot and no beat is
+       cancelled (Specification, 4.1, 4.3 and 4.4).
+     - Case ``odd_pulses``; model search of the write buffer with pair 0 in
+       its home register and, as the failing twin, in bank 0.
+   * - F2
+     - Two lanes, M = 2, 40 pairs and pulses of 80 and 65 beats back to
+       back. The lone channel 64 at the end of the 65-beat pulse is
+       cancelled, so its next result is its change over two pulses.
+     - serious
+     - As F1.
+     - Case ``lone_channel``.
+   * - F3
+     - ``das_top`` with LANES = 1 built its partitions at two lanes, so a
+       one-lane sample was taken as lane 0 of a two-lane beat and a pulse
+       flag 33 beats after a start was taken as a start.
+     - serious
+     - The top passes LANES to its partitions, and the flow builds both
+       levels at one LANES.
+     - One-lane testbench (``make one-lane``, with its failing twin on
+       release 2.0's RTL).
+   * - F4
+     - The flat timing step failed only on a missing or unreadable figure
+       and never compared a slack with zero.
+     - serious
+     - Every bus and stage figure is judged at both corners against the
+       hand-off constraints' reference (Integration Notes, section 6.1).
+     - ``make flat-timing`` and its failing twin ``flat-timing-fails``.

@@ -149,7 +149,7 @@ address or time.
 Case                                                Outcome
 =================================================== ==================================================================
 Read and due write on one bank in one cycle         the read is served; the write waits in the buffer (Specification, 4.3)
-A slot reads one bank in two consecutive cycles     the beat of the earlier read is cancelled (Specification, 4.4)
+A slot reads one bank in two consecutive cycles     impossible: pair 0 of each pulse is read from its home register (Specification, 4.3)
 Read of a channel whose own write is pending        only for a channel being primed, whose read is unused; asserted
 Pulse start under 64 samples after the last one     ignored, continues the pulse, sets SHORT_PULSE
 Pulse start during priming                          the channels not yet reached stay unprimed for the next pulse

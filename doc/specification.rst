@@ -201,7 +201,7 @@ A result beat carries channels 2j (lane 0, ``res_phase[15:0]``) and 2j + 1
 (lane 1, ``res_phase[31:16]``) of one pulse, pair j. A pair gives a beat only
 when both of its channels give a result. Pairing restarts at every pulse
 start, so a lone last channel of a cut pulse gives no result (its update
-still stands unless section 4.4 cancels it). ``res_pulse`` is high on the
+still stands). ``res_pulse`` is high on the
 beat of pair 0. Because a channel gives a result exactly when it lies below
 the mark that held at its pulse start, the beats of a pulse are always pairs
 0, 1, 2 and so on without a gap, and a pulse whose pair 0 gives no result
@@ -217,8 +217,9 @@ result port is fixed, and the order of results is never changed by valid gaps.
 ------------
 
 Channel c lives in bank ``2 x (c mod 2) + ((c div 2) mod 2)`` at address
-``c div 4``. Slot 0 owns banks 0 and 1, slot 1 owns banks 2 and 3, and the
-four banks hold exactly 2,048 channels.
+``c div 4``, except channels 0 and 1 (pair 0), which live in the home
+registers of slots 0 and 1 (section 4.4). Slot 0 owns banks 0 and 1, slot 1
+owns banks 2 and 3, and address 0 of banks 0 and 2 is unused.
 
 4.2 Read and write timing
 -------------------------
@@ -238,35 +239,35 @@ With a continuous stream at M = 1 each slot reads its two banks in turn and
 every write, L (odd) cycles later, finds the slot's other bank free. A valid
 gap or a pulse start can put a due write on a bank that is being read. In
 every cycle and bank the order of service is: the read, then the buffered
-write, then the write that is due. A write that does not get its
-bank enters the slot's write buffer, which holds one entry and retires it
-into the first cycle in which its bank is free.
+write, then the write that is due. A write that does not get its bank enters
+the slot's write buffer, which holds one entry and retires it into the first
+cycle in which its bank is free. Every read is served and every write is
+done, so every channel that reaches the engine is updated or primed. A slot
+never reads one bank in two consecutive cycles, because within a pulse its
+reads alternate between its banks and the first read of every pulse is
+pair 0's, from the home register (section 4.4).
 
 The reference model searches every pattern of reads of both slots (valid
 gaps, pulse starts and changes of M, over the lengths given in section 10)
-and finds that the buffer never holds more than one entry. With the cancel
-rule of section 4.4 removed, the same search finds back-to-back 33-beat
-pulses at M = 1 that add an entry every pulse. Assertions in the engine
-check that the buffer never overflows and that no read of a channel that is
-not being primed meets a pending write of its own channel (section 4.6).
+and finds that the buffer never holds more than one entry, which always
+retires in the cycle after it enters. With pair 0 in
+bank 0 instead of its home register, the same search finds back-to-back
+33-beat pulses at M = 1 that add an entry every pulse. Assertions in the
+engine check that the buffer never overflows and that no read of a channel
+that is not being primed meets a pending write of its own channel
+(section 4.6).
 
-4.4 Cancelled beat
-------------------
+4.4 Home register
+-----------------
 
-Within a pulse a slot never reads one bank in two consecutive cycles. Across
-a pulse start it can: at M = 1, a pulse of an odd number of beats that is
-followed at once by the next pulse reads bank 0 in its last beat and again in
-the first beat of the next pulse. The write of the earlier read would then
-find its bank busy in every later cycle of a continuous stream. So whenever a
-slot reads the same bank in two consecutive cycles, the beat of the earlier
-read is cancelled: none of its channels is written or gives a result, and
-they keep their earlier state. A cancelled channel is not primed, so the mark
-does not move past it. Every channel that reaches the engine is read,
-primed or not, and these reads count for the rule. The cancelled beat is
-every channel read in the earlier cycle, in both slots. A pulse start after a
-valid gap, or after the dropped samples that follow a complete pulse, never
-cancels a beat. At M = 2 a lone last channel whose number is a multiple of 4
-can be cancelled in the same way.
+Each slot holds the state word of its channel of pair 0 in a 64-bit home
+register. The update takes its word in place of a captured bank word, and
+the register is loaded at edge 5 with the word that a bank write would take,
+so it never enters the write buffer. Every pulse has a pair 0, so in a pulse
+of B beats at M = 1 no bank serves more accesses than the pulse has cycles.
+With pair 0 in bank 0, a pulse of an odd number of beats that the next start
+follows at once would put one access more on bank 0 than the pulse has
+cycles, a debt that no buffer depth repays in a continuous stream.
 
 4.5 Priming
 -----------
@@ -475,7 +476,7 @@ values are applied.
 In function mode (``func``) ``scan_en`` and ``test_mode`` are low. In scan
 shift mode (``shift``) both clocks run at 25 MHz, ``scan_en`` is high and
 the chains shift, the clock gates are held open by ``scan_en``, and the banks
-are disabled by ``test_mode``. Every flop is a scan flop. Each partition has
+and home registers are disabled by ``test_mode``. Every flop is a scan flop. Each partition has
 one chain on ``clk`` and one on ``ring_clk``, and the top has one of each for
 its own flops (Interface, section 2). After scan shift every register holds shifted
 data until its domain is reset, and a ring register also until it is written.
@@ -490,11 +491,11 @@ release of the top's result path has no outcome at the result ports, because
 no partition gives a result beat within LAT cycles after the release; there
 only ``resN_valid``, which is low while ``rst_n`` is low, is defined. Every bank is
 parked: it is neither read nor written, and its read data keeps its last
-value. The state in the banks is therefore unchanged while ``test_mode`` is
-high. The rest of the core domain carries on, so a pulse in test mode still
+value. The home registers are not written either. The state in the banks and
+home registers is therefore unchanged while ``test_mode`` is high. The rest of the core domain carries on, so a pulse in test mode still
 moves the priming mark and can set ``SHORT_PULSE``. A channel that the mark
-passes in test mode is later updated from the word that its bank already
-holds, as no word is written for it. Results given while
+passes in test mode is later updated from the word that its bank or home
+register already holds, as no word is written for it. Results given while
 ``test_mode`` is high, and until the datapath has drained after it falls, are
 not defined. The datapath has drained 64 clk cycles after its last sample.
 ``test_mode`` must change only on a drained datapath, because a write still in
@@ -505,9 +506,8 @@ would store an undefined state.
 =========================
 
 A partition accepts two samples every cycle without stall and updates up to
-two channels a cycle. With channels streaming at M = 1 and pulses long
-enough that no beat is cancelled, every fiber gives two result channels a
-cycle.
+two channels a cycle. With channels streaming at M = 1, every fiber gives
+two result channels a cycle.
 
 =============================================== =========== ==================
 Path                                            Cycles      Limit
