@@ -136,3 +136,11 @@ plusargs = ["+test=frame_error"]
 top = "das_top_tb"
 files = ["tb/das_top_tb.sv"]
 plusargs = ["+case=core_alone"]
+
+# Pulses of an odd number of beats back to back at M = 1, and a lone last
+# channel at M = 2 whose update must stand (Bixbyite-DAS Specification,
+# sections 3.6, 4.3 and 4.4)
+[[extra_bench]]
+top = "das_top_tb"
+files = ["tb/das_top_tb.sv"]
+plusargs = ["+case=odd_pulses", "+case=lone_channel"]
