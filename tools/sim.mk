@@ -181,7 +181,7 @@ bench-flat:
 # The cases that the sign-off command runs as extra benches, on the RTL
 # alone, run here on the same flat final netlists, one at a time. The
 # partition's sources can be named by CASES_FLAT_PARTITION.
-CASES_FLAT           ?= gauge_sweep window_start core_alone
+CASES_FLAT           ?= gauge_sweep window_start core_alone odd_pulses lone_channel
 CASES_FLAT_RUN       ?= $(SIM_BUILD)/cases_flat
 CASES_FLAT_PARTITION ?= $(abspath $(SIM_PARTITION_final))
 
@@ -233,9 +233,17 @@ cases-flat-fails:
 #
 # The simulator exits with an error when an assertion in the RTL fires, which
 # a mutant can cause, so only the bench's verdict in run.log counts.
+#
+# A mutant with NAME.equivalent beside it changes no output in any state
+# that the design can reach, for the reason that file gives. It is run all
+# the same, reported as a survivor with that reason, and fails the target if
+# the bench catches it after all.
 MUTANT_UNITS := $(notdir $(patsubst %/,%,$(sort $(dir $(wildcard tests/cases/mutants/*/*.sed)))))
 MUTANT_RUN   := $(SIM_BUILD)/mutants
 MUTANT_JOBS  := 4
+
+# Every run also watches the banks for an access to pair 0's unused words
+MUTANT_MONITOR := tests/engine/bank_monitor.sv
 
 # Runs of one unit, the plusargs of one run, and whether it is unchanged
 mutant_runs  = clean $$(ls tests/cases/mutants/$$unit | sed -n 's/\.plusargs$$/.clean/p;s/\.sed$$//p')
@@ -244,8 +252,8 @@ mutant_clean = { [ $$mutant = clean ] || [ $${mutant%.clean} != $$mutant ]; }
 
 own-mutants:
 	@rm -rf $(MUTANT_RUN) && mkdir -p $(MUTANT_RUN)
-	@python3 -c 'import json; d = json.load(open("$(TOP_JSON)")); print("\n".join(d["files"] + d["bench"]["files"]))' \
-	    | sed 's|^|$(abspath .)/|' > $(MUTANT_RUN)/design.f
+	@{ python3 -c 'import json; d = json.load(open("$(TOP_JSON)")); print("\n".join(d["files"] + d["bench"]["files"]))'; \
+	   echo $(MUTANT_MONITOR); } | sed 's|^|$(abspath .)/|' > $(MUTANT_RUN)/design.f
 	@for unit in $(MUTANT_UNITS); do \
 	    test -s tests/cases/mutants/$$unit/plusargs || { echo "own-mutants: no plusargs for $$unit" >&2; exit 1; }; \
 	    for mutant in $(mutant_runs); do \
@@ -259,7 +267,7 @@ own-mutants:
 	        echo $$unit/$$mutant; \
 	    done; \
 	done | xargs -P $(MUTANT_JOBS) -I NAME sh -c 'cd $(MUTANT_RUN)/NAME && ln -s $(abspath tests) tests && \
-	    poppy sim -f files.f --top das_top_tb --threads 1 --seed 1 $$(cat plusargs) > run.log 2>&1; true'
+	    poppy sim -f files.f --top das_top_tb --top bank_monitor --threads 1 --seed 1 $$(cat plusargs) > run.log 2>&1; true'
 	@result=0; for unit in $(MUTANT_UNITS); do \
 	    for mutant in $(mutant_runs); do \
 	        run=$(MUTANT_RUN)/$$unit/$$mutant; verdict=$$(grep -h "^BENCH" $$run/run.log | tail -1); \
@@ -267,6 +275,10 @@ own-mutants:
 	            echo "FAIL  $$unit/$$mutant: the script changed nothing"; result=1; \
 	        elif $(mutant_clean) && echo "$$verdict" | grep -q "^BENCH PASS"; then \
 	            echo "PASS  $$unit/$$mutant, unchanged, $$(cat $$run/plusargs): $$verdict"; \
+	        elif ! $(mutant_clean) && test -s tests/cases/mutants/$$unit/$$mutant.equivalent; then \
+	            if echo "$$verdict" | grep -q "^BENCH PASS"; then \
+	                echo "SURVIVES  $$unit/$$mutant, equivalent: $$(grep -v '^#' tests/cases/mutants/$$unit/$$mutant.equivalent | tr '\n' ' ')"; \
+	            else echo "FAIL  $$unit/$$mutant: listed as equivalent, but $${verdict:-no verdict, see $$run/run.log}"; result=1; fi; \
 	        elif ! $(mutant_clean) && echo "$$verdict" | grep -q "^BENCH FAIL"; then \
 	            echo "PASS  $$unit/$$mutant caught: $$verdict" | cut -c1-160; \
 	        else \
