@@ -69,6 +69,8 @@ signoff_early() {
     check power_table_bad make power-table-fails
     check port_trace      make port-trace
     check port_trace_bad  make port-trace-fails
+    check one_lane        make one-lane
+    check one_lane_bad    make one-lane-fails
 ) &
 (
     check fiber_flow           make fiber
@@ -104,6 +106,8 @@ signoff_early() {
     check handoff_abstract_bad make handoff-abstract-fails
     check handoff_sdc_bad      make handoff-sdc-fails
     check handoff_manifest_bad make handoff-manifest-fails
+    check flat_timing          make flat-timing
+    check flat_timing_bad      make flat-timing-fails
     check layout_results       python3 scripts/check_layout_results.py
     check layout_results_bad   bash -c '! python3 scripts/check_layout_results.py --build tests/cases/layout_results_bad'
 ) &
