@@ -165,9 +165,9 @@ Plusargs                   Drives                                     Checks in 
                                                                       each pulse
 ``+case=gaps``             random valid gaps at M = 1 and 2, pulse    gaps never reorder or change results     2.1, 4.3       1
                            starts after gaps, flags while not valid
-``+case=back_to_back``     pulses of 625 and 33 beats back to back    cancelled beats, buffer bound, a         3.4, 4.3, 4.4  1
-                           and with one idle line, odd pulses with a  buffered write waiting while its bank is
-                           gap two beats before their end, products   read, last CORDIC steps
+``+case=back_to_back``     pulses of 625 and 33 beats back to back    every beat of odd pulses kept, buffer    3.4, 4.3, 4.4  1
+                           and with one idle line, odd pulses with a  bound, last CORDIC steps
+                           gap two beats before their end, products
                            at the CORDIC's rounding edge
 ``+case=short_pulse``      pulse starts under 64 samples apart        ignored starts, ``SHORT_PULSE`` set and  2.2, 2.3, 6.3
                                                                       cleared (read over the ring)
@@ -191,15 +191,15 @@ Plusargs                   Drives                                     Checks in 
                            5.2)                                       resets bypassed in test mode
 ========================== ========================================== ======================================== ============== ======
 
-Four more cases and one test of the bench run as extra benches of both
+Six more cases and one test of the bench run as extra benches of both
 sign-off configurations,
 since the bench may have no more than twelve runs. The sign-off command runs
 them on the RTL in its coverage and mutant checks, where a failing run fails
 the check. It runs them neither in its bench and gate-level checks nor at a
-release run. ``make cases-flat`` runs ``gauge_sweep``, ``window_start`` and
-``core_alone`` on the flat final netlists of both levels, and fails on a partition with
-the G = 27 offset error planted (``make cases-flat-fails``). The port trace
-(section 10.2) also runs all four on the RTL. The bench's own
+release run. ``make cases-flat`` runs every one of them but ``spacing`` on
+the flat final netlists of both levels, and fails on a partition with the
+G = 27 offset error planted (``make cases-flat-fails``). The port trace
+(section 10.2) also runs all six on the RTL. The bench's own
 ``frame_error`` test (section 5), which the twelve runs leave out, is the
 fifth extra bench, so that the draws reach the ``FRAME_ERROR`` flag of
 every node; ``make bench-flat`` runs it on the flat final netlists. They
@@ -208,8 +208,8 @@ are listed below.
 ========================== ========================================== ======================================== ============== ======
 Plusargs                   Drives                                     Checks in particular                     Specification  Review
 ========================== ========================================== ======================================== ============== ======
-``+case=spacing``          one pair with starts 2,048 samples apart,  no channel lost to a cancelled beat      4.4            11
-                           odd pulses spaced and back to back         unless a start follows at once
+``+case=spacing``          one pair with starts 2,048 samples apart,  no channel lost, spaced or back to back   4.3, 4.4       11
+                           odd pulses spaced and back to back
 ``+case=gauge_sweep``      every G from 1 to 32, eight on each        the delayed copy at every offset of the  3.1            P4, P5
                            fiber, a priming pulse and a pulse of      delay line, zero copies at each G
                            results at each, valid gaps
@@ -220,6 +220,12 @@ Plusargs                   Drives                                     Checks in 
                            in reset, at power-up and after a          M = 1, 1,024 pairs, K = 4), nothing
                            configuration, three pulses or more on     applied before the ring leaves reset
                            every fiber
+``+case=odd_pulses``       33-beat pulses back to back at M = 1, cut  33 beats from every pulse after the      3.6, 4.3, 4.4  F1
+                           pulses of 33 beats under 100 and 1,024     first, pair 32 and channels 64 and 65
+                           pairs, 1,023-pair pulses of 2,046 samples  updated every pulse
+``+case=lone_channel``     pulses of 80 and 65 beats in turn at       channel 64's result is its change since  3.6, 4.4       F2
+                           M = 2, 40 pairs, G = 1, K = 0              the 65-beat pulse, whose lone channel
+                                                                      64 gives no result but is updated
 ``+test=frame_error``      frames of the wrong length to each node,   ``FRAME_ERROR`` set at each node, held,  6.4
                            clears by a write of bit 2 of ``STATUS``   cleared only by its own node's write
 ========================== ========================================== ======================================== ============== ======
@@ -418,6 +424,29 @@ In release 1.2 the test failed on release 1.1's RTL at its first read of a
 flag, and it caught nine hand mutants of the new logic, among them a clear
 that ignores data bit 2, a core reset that clears the flag and a set at the
 target node alone.
+
+5.4 One-lane testbench
+----------------------
+
+The locked testbench drives two lanes only, so ``das_top`` at LANES = 1 has
+a testbench of its own, ``tests/one_lane/one_lane_tb.sv``, written from the
+specification. It sets G = 1, M = 1, two pairs and K = 0 at every partition
+node over the ring, waits for ``BUSY`` to read 0 at all five nodes, and
+drives fourteen pulses of 64 beats on every fiber. Sample 0 is (8,000, 0),
+sample 1 is 8,000 turned by k quarter turns in pulse k, and the rest are
+(100, 0). Its expected results come from the arithmetic of Specification,
+sections 3.4 and 3.5, computed in the testbench: from the second pulse on,
+lane 1 of pair 0 gives +16,384 and lane 0 gives 0. Every beat of every
+fiber is judged, with its pair, ``res_pulse`` and a fixed latency from its
+pulse start. In pulse 10 a second pulse flag comes 33 beats after the start
+on fibers 1 and 3, which must be ignored (fewer than 64 samples) and set
+``SHORT_PULSE`` at nodes 1 and 3 alone.
+
+``make one-lane`` runs it on ``rtl/`` and ``make one-lane-fails`` on release
+2.0's RTL, whose partitions ran at two lanes under a one-lane top. Release
+2.0 failed on every beat (110 errors, the first on pair 0 of the second
+pulse, 0 where +16,384 is expected), and took the early flag as a start.
+The model does not cover one lane, so no model case runs at LANES = 1.
 
 6. Assertions in the RTL
 ========================
@@ -690,9 +719,12 @@ gauge_delay    8       ``+case=short_pulse``            write pointer, row enabl
                                                         and lanes read for the delayed copy
 cordic_atan    6       ``+case=window_start``           clock gates of the tag stages and their enables
 fiber_output   5       ``+case=window_start``           result phase gate and the held phase
-phase_engine   9       ``+case=window_start``, one on   stage gates, read words, write buffer, bank pins,
-                       ``back_to_back`` and one on      bookkeeping at a start, priming mark and its
-                       ``core_reset``                   reset
+phase_engine   14      ``+case=window_start``, one on   stage gates, read words, write buffer, bank pins,
+                       ``back_to_back``, one on         bookkeeping at a start, priming mark and its
+                       ``core_reset``, one on           reset, the home register's read, write, gate
+                       ``average``, two on              and pair compare, pair 0 kept out of the banks
+                       ``odd_pulses`` and one on
+                       ``+test=test_mode``
 conj_product   4       ``+case=config_midpulse``        tags of the term and product stages
 fiber_input    8       ``+case=config_midpulse``, three beat counter and configuration copy gates,
                        on ``core_alone``                reset values of the last beat and the filter
@@ -700,8 +732,28 @@ spatial_avg    4       ``+case=average``                tag gate
 fiber_regs     4       ``+case=priming``                core copy capture gate
 ============== ======= ================================ ==================================================
 
-All 56 mutants were caught, and the unchanged RTL passed all 14 of its runs,
-70 of 70 in under 20 s with four runs at a time.
+Every run also has a monitor beside the testbench
+(``tests/engine/bank_monitor.sv``), which ends the run with a failing
+verdict when address 0 of bank 0 or 2 of any partition is enabled outside
+test mode, since pair 0 never uses a bank (Specification, section 4.1).
+Three mutants of pair 0's bank accesses change no result and are caught by
+it alone.
+
+A mutant with a file ``NAME.equivalent`` beside its script changes no output
+in any state that the design reaches, for the reason given there. It is run
+like the others, reported as a survivor, and fails the target if it is
+caught. One is listed: ``buffer_on_every_write`` loads the write buffer's
+word on every due write. Since pair 0 moved to the home registers, a
+buffered write always retires in the cycle after it enters (Specification,
+section 4.3), so no later load overwrites a word that is still to be
+written. The reference model's write buffer search, closed over every read
+pattern, shows that no buffered write waits a second cycle. The mutant
+``pins_without_buffer`` runs on ``average``, because ``window_start`` no
+longer buffers a write.
+
+60 of the 61 mutants in the set were caught, the listed equivalent one
+survived, and the unchanged RTL passed all 18 of its runs, 79 runs in 17 s
+with four at a time.
 
 Three kinds of mutant are left out because no port can show them: enables
 widened so that a register reloads the value it holds, resets of registers
@@ -831,19 +883,20 @@ The following are not checked by the testbench.
   does not take the bypass of the reset synchronizers, so steps 6 to 9 of the
   test-mode test use the rules of the specification instead, with pulses at
   rest and ``SHORT_PULSE``.
-- ``LANES = 1``. Every run uses the default of the top, 2 lanes.
+- ``LANES = 1`` in the locked testbench and the model, which are two-lane
+  only. The one-lane testbench covers it (section 5.4).
 - Other clock ratios, jitter and metastability in the crossings. The clocks
   run at one ratio, and the synchronizers are judged by the crossing check of
   sign-off.
 - The core copy of a configuration, which is seen only through the results of
   the cases. BUSY is not timed between a write and the end of its transfer,
   and a core reset during a transfer is seen only through BUSY.
-- The cases ``spacing``, ``gauge_sweep``, ``window_start`` and
-  ``core_alone`` in the bench and gate-level checks of sign-off, because the
-  bench has at most twelve runs. They run on the RTL as extra benches in the
-  coverage and mutant checks (section 4) and in the port trace.
-  ``gauge_sweep``, ``window_start`` and ``core_alone`` run on the flat final
-  netlists in ``make cases-flat``; ``spacing`` runs on no netlist.
+- The cases ``spacing``, ``gauge_sweep``, ``window_start``,
+  ``core_alone``, ``odd_pulses`` and ``lone_channel`` in the bench and
+  gate-level checks of sign-off, because the bench has at most twelve runs.
+  They run on the RTL as extra benches in the coverage and mutant checks
+  (section 4) and in the port trace. All but ``spacing`` run on the flat
+  final netlists in ``make cases-flat``; ``spacing`` runs on no netlist.
 - The frame error test in the sign-off bench and gate-level checks. It runs
   on the flat final netlists in ``make bench-flat`` instead (section 5.3).
 - ``resN_phase`` while ``resN_valid`` is low. The port trace compares it
