@@ -316,7 +316,7 @@ module phase_engine (
 
             clock_gate u_gate (
                 .clk       (clk),
-                .enable    (access_valid[s] & ~access_home & (access_pair[0] == 1'(k))),
+                .enable    (access_valid[s] & (~access_home | test_mode) & (access_pair[0] == 1'(k))),
                 .scan_en   (scan_en),
                 .gated_clk (read_clk)
             );
@@ -339,8 +339,10 @@ module phase_engine (
         logic [15:0] phase_step;
         logic [23:0] offset_sum;
 
+        // In test mode pair 0 takes the parked word of its bank, as every
+        // other channel there does
         always_comb begin
-            if (fetch_home) begin
+            if (fetch_home & ~test_mode) begin
                 fetched_word = home_word;
             end else if (fetch_pair[0]) begin
                 fetched_word = read_word[1];

@@ -1,4 +1,4 @@
 # ------------------------------------------------------------------------------
 # home_not_read.sed: pair 0 takes the word of bank 0
 # ------------------------------------------------------------------------------
-s/if (fetch_home) begin/if (1'b0) begin/
+s/if (fetch_home & ~test_mode) begin/if (1'b0) begin/
