@@ -491,8 +491,10 @@ release of the top's result path has no outcome at the result ports, because
 no partition gives a result beat within LAT cycles after the release; there
 only ``resN_valid``, which is low while ``rst_n`` is low, is defined. Every bank is
 parked: it is neither read nor written, and its read data keeps its last
-value. The home registers are not written either. The state in the banks and
-home registers is therefore unchanged while ``test_mode`` is high. The rest of the core domain carries on, so a pulse in test mode still
+value. The home registers are not written either, and pair 0 takes the
+parked read word of bank 0 or 2, as the other channels of those banks do. The
+state in the banks and home registers is therefore unchanged while
+``test_mode`` is high. The rest of the core domain carries on, so a pulse in test mode still
 moves the priming mark and can set ``SHORT_PULSE``. A channel that the mark
 passes in test mode is later updated from the word that its bank or home
 register already holds, as no word is written for it. Results given while
