@@ -842,29 +842,49 @@ The testbench judges results only where they are valid, so a change that
 moves a port in a cycle it does not judge would pass it. ``make port-trace``
 runs the locked testbench on release 1.2's function in RTL, taken from the
 history at commit ``e82032c``, and on ``rtl/``, with a dump of all 38 ports
-of ``das_top`` at both edges of clk. The dumps of the two are compared bit
-for bit, unknown bits included. The runs are every case folder except
+of ``das_top`` at both edges of clk. The runs are every case folder except
 ``test_mode``, which the test-mode test replays, and the three own tests,
-18 in all. All 18 were equal.
+20 in all.
 
-====================== ========== ====================== ==========
-Run                    Edges      Run                    Edges
-====================== ========== ====================== ==========
-``workload``           7,631      ``ring_reset``         3,947
-``average``            8,453      ``config_midpulse``    5,411
-``gauge``              3,661      ``spacing``            5,539
-``gaps``               6,529      ``gauge_sweep``        8,925
-``back_to_back``       6,445      ``window_start``       6,277
-``short_pulse``        3,411      ``test=ring``          30,287
-``priming``            11,289     ``test=test_mode``     30,559
-``reference``          9,071      ``test=frame_error``   32,377
-``core_reset``         4,317      ``core_alone``         8,443
-====================== ========== ====================== ==========
+Release 1.2 cancels a beat where a slot reads one bank in two consecutive
+cycles, and ``rtl/`` never does (Specification, section 4.4), so a result
+may differ where a dropped beat changed it, and nowhere else.
+``scripts/dropped_beats.py`` replays each case through the current model and
+through release 2.0's model (commit ``893c0e5``), whose cancel rule release
+1.2 shares. Each model must reproduce its own case folders byte for byte,
+and the beats where the two differ are listed with their edges. Release 1.2
+runs on the old model's folders, so that its bench passes and runs each case
+to its end. The dumps are then compared bit for bit, unknown bits included.
+At a listed beat the result ports may differ only if release 1.2 shows the
+old model's value and ``rtl/`` the new one's, and after such a beat
+``resN_phase`` may differ while ``resN_valid`` is low in both, each side
+holding its own last value. Every other port and cycle must be equal. All 20
+runs passed. The runs with listed beats are given below, and the other 13
+were equal at every edge.
 
-``make port-trace-fails`` loads the result phase of ``fiber_output`` on
-every clock instead of on a beat only, which the testbench passes. The
-comparison must fail on the ``resN_phase`` ports alone, with ``resN_valid``
-low at every difference.
+================ ============ ========================================================
+Run              Listed beats Why
+================ ============ ========================================================
+``back_to_back`` 119          93 last beats of odd pulses that the next start follows
+                              at once, and 26 results of channels whose update was lost
+``odd_pulses``   66           the last beat of every 33-beat pulse
+``lone_channel`` 26           results of channel 64, whose lone update is kept
+``average``      3            results on fiber 3
+``gaps``         2            last beats kept
+``spacing``      1            a last beat kept
+``ring_reset``   1            a result changed
+================ ============ ========================================================
+
+The cases ``config_midpulse``, ``gauge`` and ``gauge_sweep`` cancel beats in
+the old model that carry no result, and are equal at every edge.
+
+``make port-trace-fails`` has two plants. The first loads the result phase
+of ``fiber_output`` on every clock instead of on a beat only, which the
+testbench passes; every run must fail on the ``resN_phase`` ports alone,
+with ``resN_valid`` low at every difference. The second flips bit 0 of one
+result phase in a copy of the ``gaps`` dump of ``rtl/``, once at a listed
+beat and once at the next beat of that fiber, and each must fail on that
+phase alone.
 
 The port trace runs on the RTL only. The netlists are tied to the RTL by
 the equivalence proofs (Bixbyite-DAS Netlist Checks, section 5).
