@@ -55,7 +55,6 @@
       "tests/cases"
     ],
     "seconds": 20,
-    "defines": ["FIBER_NETLIST"],
     "instance": "dut.u_fiber0",
     "plusargs": [
       "+case=workload",

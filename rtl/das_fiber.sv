@@ -2,8 +2,12 @@
 // das_fiber.sv: one fiber's partition
 //------------------------------------------------------------------------------
 
+`ifndef DAS_LANES
+`define DAS_LANES 2
+`endif
+
 module das_fiber #(
-    parameter int LANES = 2
+    parameter int LANES = `DAS_LANES
 ) (
     input  logic                clk,
     input  logic                rst_n,

@@ -2,17 +2,14 @@
 // das_top.sv: Bixbyite-DAS top with four fiber partitions
 //------------------------------------------------------------------------------
 
-// The partition's own sign-off builds this module around the partition's
-// netlist, which has no parameters, and defines FIBER_NETLIST to leave the
-// lane count out. That build is two-lane only.
-`ifdef FIBER_NETLIST
-`define FIBER_LANES
-`else
-`define FIBER_LANES #(.LANES (LANES))
+// A hardened partition takes no parameter from the top, so the top and its
+// partitions share the lane count of the build
+`ifndef DAS_LANES
+`define DAS_LANES 2
 `endif
 
 module das_top #(
-    parameter int LANES = 2
+    parameter int LANES = `DAS_LANES
 ) (
     input  logic                clk,
     input  logic                rst_n,
@@ -125,7 +122,7 @@ module das_top #(
         .out_iq    (sample0_iq)
     );
 
-    das_fiber `FIBER_LANES u_fiber0 (
+    das_fiber u_fiber0 (
         .clk            (clk),
         .rst_n          (rst_n),
         .ring_clk       (ring_clk),
@@ -186,7 +183,7 @@ module das_top #(
         .out_iq    (sample1_iq)
     );
 
-    das_fiber `FIBER_LANES u_fiber1 (
+    das_fiber u_fiber1 (
         .clk            (clk),
         .rst_n          (rst_n),
         .ring_clk       (ring_clk),
@@ -247,7 +244,7 @@ module das_top #(
         .out_iq    (sample2_iq)
     );
 
-    das_fiber `FIBER_LANES u_fiber2 (
+    das_fiber u_fiber2 (
         .clk            (clk),
         .rst_n          (rst_n),
         .ring_clk       (ring_clk),
@@ -308,7 +305,7 @@ module das_top #(
         .out_iq    (sample3_iq)
     );
 
-    das_fiber `FIBER_LANES u_fiber3 (
+    das_fiber u_fiber3 (
         .clk            (clk),
         .rst_n          (rst_n),
         .ring_clk       (ring_clk),
@@ -386,6 +383,9 @@ module das_top #(
     // Chains 8 and 9 hold the top's own flops and are stitched in the layout
     assign scan_out[9:8] = 2'b00;
 
-endmodule
+    // A top whose LANES differs from its partitions' must not elaborate
+    // quietly: build both with DAS_LANES
+    initial assert (LANES == `DAS_LANES)
+        else $error("das_top: LANES is %0d, but the partitions have %0d lanes (DAS_LANES)", LANES, `DAS_LANES);
 
-`undef FIBER_LANES
+endmodule
