@@ -539,15 +539,23 @@ module phase_engine (
                 end
             end
 
-            // Address and data follow the bank enable, so they hold while the
-            // bank is idle.
+            // The address follows the bank enable and the data its writes, so
+            // both hold while the bank is idle and the data also on reads.
             logic pins_clk;
+            logic data_clk;
 
             clock_gate u_gate (
                 .clk       (clk),
                 .enable    (selected),
                 .scan_en   (scan_en),
                 .gated_clk (pins_clk)
+            );
+
+            clock_gate u_data_gate (
+                .clk       (clk),
+                .enable    (take_buffer | take_due),
+                .scan_en   (scan_en),
+                .gated_clk (data_clk)
             );
 
             always_ff @(posedge pins_clk) begin
@@ -558,6 +566,9 @@ module phase_engine (
                 end else begin
                     address <= due_pair[9:1];
                 end
+            end
+
+            always_ff @(posedge data_clk) begin
                 if (take_buffer) begin
                     write_data <= buffer_data;
                 end else begin
