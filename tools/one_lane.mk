@@ -23,7 +23,7 @@ define one_lane_run
 	   python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(2)/design.json \
 	       | sed 's|^|$(abspath $(2))/|'; \
 	   echo $(abspath $(ONE_LANE_BENCH)); } > $(1)/files.f
-	@cd $(1) && { timeout 600 poppy sim -f files.f --top one_lane_tb -nospecify --threads 1 --seed 1 \
+	@cd $(1) && { timeout 600 poppy sim -f files.f --top one_lane_tb -nospecify +define+DAS_LANES=1 --threads 1 --seed 1 \
 	                  > run.log 2>&1; echo $$? > exit; }
 endef
 
