@@ -43,156 +43,156 @@ The table gives every bus.
    * - samples_0
      - ports (58 ports, west edge): x 0 to 0, y 156 to 281
 
-       u_sample0 (58 registers): x 5 to 69, y 151 to 284
+       u_sample0 (58 registers): x 3 to 68, y 151 to 284
 
        u_fiber0 pins (58): x 91 to 91, y 156 to 281
-     - Metal2 10%, Metal3 86%, Metal4 4% of 6.0 mm
+     - Metal2 11%, Metal3 84%, Metal4 4%, Metal5 1% of 6.1 mm
      - 58
-     - setup 3.284 (slow), hold 0.086 (fast)
+     - setup 3.084 (slow), hold 0.123 (fast)
    * - results_0
      - u_fiber0 pins (34): x 5107 to 5107, y 55 to 125
 
-       u_result0 capture (33 registers): x 5110 to 5130, y 34 to 136
+       u_result0 capture (33 registers): x 5110 to 5131, y 34 to 132
 
-       u_result0 output (34 registers): x 5166 to 5194, y 30 to 147
+       u_result0 output (34 registers): x 5164 to 5194, y 30 to 140
 
        ports (34 ports, east edge): x 5212 to 5212, y 55 to 125
-     - Metal2 37%, Metal3 52%, Metal4 11% of 2.8 mm
-     - 57
-     - setup 3.893 (slow), hold 0.124 (fast)
+     - Metal2 40%, Metal3 55%, Metal4 3%, Metal5 2% of 2.8 mm
+     - 73
+     - setup 3.818 (slow), hold 0.118 (fast)
    * - samples_1
      - ports (58 ports, west edge): x 0 to 0, y 527 to 652
 
-       u_sample1 (58 registers): x 7 to 70, y 525 to 654
+       u_sample1 (58 registers): x 5 to 71, y 525 to 654
 
        u_fiber1 pins (58): x 91 to 91, y 527 to 652
-     - Metal2 10%, Metal3 80%, Metal4 4%, Metal5 5% of 6.1 mm
+     - Metal2 12%, Metal3 84%, Metal4 4% of 6.2 mm
      - 58
-     - setup 3.551 (slow), hold 0.086 (fast)
+     - setup 3.147 (slow), hold 0.120 (fast)
    * - results_1
      - u_fiber1 pins (34): x 5107 to 5107, y 425 to 496
 
-       u_result1 capture (33 registers): x 5110 to 5133, y 393 to 499
+       u_result1 capture (33 registers): x 5110 to 5135, y 393 to 503
 
-       u_result1 output (34 registers): x 5176 to 5194, y 386 to 507
+       u_result1 output (34 registers): x 5175 to 5194, y 389 to 507
 
        ports (34 ports, east edge): x 5212 to 5212, y 425 to 496
-     - Metal2 30%, Metal3 47%, Metal4 23% of 3.1 mm
-     - 57
-     - setup 3.865 (slow), hold 0.124 (fast)
+     - Metal2 32%, Metal3 46%, Metal4 22% of 3.2 mm
+     - 65
+     - setup 3.885 (slow), hold 0.136 (fast)
    * - samples_2
      - ports (58 ports, west edge): x 0 to 0, y 897 to 1022
 
-       u_sample2 (58 registers): x 5 to 68, y 892 to 1024
+       u_sample2 (58 registers): x 4 to 68, y 892 to 1021
 
        u_fiber2 pins (58): x 91 to 91, y 897 to 1022
-     - Metal2 10%, Metal3 83%, Metal4 5%, Metal5 3% of 6.1 mm
+     - Metal2 10%, Metal3 82%, Metal4 4%, Metal5 3% of 6.1 mm
      - 58
-     - setup 3.283 (slow), hold 0.076 (fast)
+     - setup 3.178 (slow), hold 0.103 (fast)
    * - results_2
      - u_fiber2 pins (34): x 5107 to 5107, y 795 to 866
 
-       u_result2 capture (33 registers): x 5110 to 5131, y 767 to 873
+       u_result2 capture (33 registers): x 5110 to 5159, y 828 to 953
 
-       u_result2 output (34 registers): x 5147 to 5194, y 631 to 869
+       u_result2 output (34 registers): x 5154 to 5194, y 824 to 1009
 
        ports (34 ports, east edge): x 5212 to 5212, y 795 to 866
-     - Metal2 36%, Metal3 51%, Metal4 13% of 2.9 mm
-     - 55
-     - setup 2.914 (slow), hold 0.128 (fast)
+     - Metal2 26%, Metal3 26%, Metal4 48% of 7.3 mm
+     - 63
+     - setup 3.676 (slow), hold 0.145 (fast)
    * - samples_3
      - ports (58 ports, west edge): x 0 to 0, y 1268 to 1393
 
-       u_sample3 (58 registers): x 7 to 70, y 1263 to 1395
+       u_sample3 (58 registers): x 2 to 68, y 1263 to 1395
 
        u_fiber3 pins (58): x 91 to 91, y 1268 to 1393
-     - Metal2 11%, Metal3 84%, Metal4 3%, Metal5 2% of 6.1 mm
-     - 58
-     - setup 3.278 (slow), hold 0.101 (fast)
+     - Metal2 11%, Metal3 84%, Metal4 4%, Metal5 1% of 6.1 mm
+     - 61
+     - setup 3.144 (slow), hold 0.087 (fast)
    * - results_3
      - u_fiber3 pins (34): x 5107 to 5107, y 1166 to 1236
 
-       u_result3 capture (33 registers): x 5110 to 5150, y 1168 to 1308
+       u_result3 capture (33 registers): x 5110 to 5144, y 1172 to 1263
 
-       u_result3 output (34 registers): x 5150 to 5194, y 1191 to 1308
+       u_result3 output (34 registers): x 5146 to 5193, y 1194 to 1312
 
        ports (34 ports, east edge): x 5212 to 5212, y 1166 to 1236
-     - Metal2 27%, Metal3 33%, Metal4 38%, Metal5 1% of 4.8 mm
-     - 56
-     - setup 3.716 (slow), hold 0.120 (fast)
+     - Metal2 32%, Metal3 41%, Metal4 27% of 5.1 mm
+     - 70
+     - setup 3.691 (slow), hold 0.113 (fast)
    * - raw_in
      - ports (232 ports, west edge): x 0 to 0, y 5 to 1484
 
-       station A (232 registers): x 2 to 71, y 4 to 1482
-     - Metal2 22%, Metal3 42%, Metal4 25%, Metal5 12% of 16.0 mm
-     - 238
-     - setup 2.441 (slow), hold 0.071 (fast)
+       station A (232 registers): x 4 to 71, y 4 to 1482
+     - Metal2 23%, Metal3 41%, Metal4 25%, Metal5 11% of 16.6 mm
+     - 241
+     - setup 2.290 (slow), hold 0.068 (fast)
    * - raw_a_to_b
-     - station A (232 registers): x 2 to 71, y 4 to 1482
+     - station A (232 registers): x 4 to 71, y 4 to 1482
 
-       station B (232 registers): x 5103 to 5194, y 4 to 1482
-     - Metal3 43%, Metal4 1%, Metal5 56% of 1202.5 mm
+       station B (232 registers): x 5100 to 5194, y 4 to 1482
+     - Metal3 41%, Metal4 1%, Metal5 58% of 1202.8 mm
      - 708
-     - setup 2.411 (slow), hold 0.719 (fast)
+     - setup 2.056 (slow), hold 0.702 (fast)
    * - raw_out
-     - station B (232 registers): x 5103 to 5194, y 4 to 1482
+     - station B (232 registers): x 5100 to 5194, y 4 to 1482
 
        ports (232 ports, east edge): x 5212 to 5212, y 5 to 1484
-     - Metal2 12%, Metal3 57%, Metal4 15%, Metal5 15% of 20.6 mm
-     - 238
-     - setup 2.463 (slow), hold 0.121 (fast)
+     - Metal2 12%, Metal3 57%, Metal4 15%, Metal5 16% of 21.0 mm
+     - 246
+     - setup 2.538 (slow), hold 0.108 (fast)
    * - ring_in
      - ports (9 ports, west edge): x 0 to 0, y 82 to 89
 
        u_fiber0 pins (9): x 91 to 91, y 82 to 89
-     - Metal2 3%, Metal3 97% of 0.8 mm
+     - Metal2 2%, Metal3 92%, Metal4 1%, Metal5 5% of 0.8 mm
      - 9
-     - setup 22.640 (slow), hold 0.137 (fast)
+     - setup 22.575 (slow), hold 0.197 (fast)
    * - ring_hop_1
      - u_fiber0 pins (9): x 91 to 91, y 296 to 302
 
        u_fiber1 pins (9): x 91 to 91, y 453 to 459
-     - Metal2 20%, Metal3 6%, Metal4 73% of 1.5 mm
+     - Metal2 45%, Metal3 5%, Metal4 49% of 1.5 mm
      - 0
-     - setup 38.022 (slow), hold 0.395 (fast)
+     - setup 37.674 (slow), hold 0.409 (fast)
    * - ring_hop_2
      - u_fiber1 pins (9): x 91 to 91, y 666 to 673
 
        u_fiber2 pins (9): x 91 to 91, y 823 to 830
-     - Metal2 37%, Metal3 6%, Metal4 57% of 1.5 mm
+     - Metal2 46%, Metal3 6%, Metal4 48% of 1.5 mm
      - 0
-     - setup 38.017 (slow), hold 0.368 (fast)
+     - setup 37.717 (slow), hold 0.375 (fast)
    * - ring_hop_3
      - u_fiber2 pins (9): x 91 to 91, y 1037 to 1043
 
        u_fiber3 pins (9): x 91 to 91, y 1194 to 1200
-     - Metal2 39%, Metal3 6%, Metal4 55% of 1.5 mm
+     - Metal2 38%, Metal3 7%, Metal4 53%, Metal5 1% of 1.6 mm
      - 0
-     - setup 38.017 (slow), hold 0.391 (fast)
+     - setup 37.622 (slow), hold 0.408 (fast)
    * - ring_return
      - u_fiber3 pins (9): x 91 to 91, y 1407 to 1414
 
-       u_ring_node (41 registers): x 5110 to 5194, y 1070 to 1278
-     - Metal2 1%, Metal3 85%, Metal4 7%, Metal5 6% of 49.7 mm
-     - 103
-     - setup 34.508 (slow), hold 1.225 (fast)
+       u_ring_node (41 registers): x 5110 to 5186, y 782 to 1312
+     - Metal2 1%, Metal3 84%, Metal4 8%, Metal5 7% of 50.0 mm
+     - 106
+     - setup 34.037 (slow), hold 1.183 (fast)
    * - ring_out
-     - u_ring_node output (9 registers): x 5171 to 5194, y 1142 to 1168
+     - u_ring_node output (9 registers): x 5139 to 5186, y 1096 to 1160
 
        ports (9 ports, east edge): x 5212 to 5212, y 1113 to 1117
-     - Metal2 14%, Metal3 35%, Metal4 48%, Metal5 3% of 0.7 mm
+     - Metal2 20%, Metal3 42%, Metal4 37%, Metal5 2% of 0.8 mm
      - 9
-     - setup 23.071 (slow), hold 0.128 (fast)
+     - setup 22.832 (slow), hold 0.120 (fast)
    * - clock_clk
      - port (1 ports, west edge): x 0 to 0, y 743 to 743
-     - Metal2 21%, Metal3 15%, Metal4 19%, Metal5 30%, TopMetal1 15% of 29.4 mm
-     - 241
-     - slow mean 2.689, off mean 0.236 ns; fast mean 1.097, off mean 0.070 ns
+     - Metal2 19%, Metal3 14%, Metal4 23%, Metal5 29%, TopMetal1 16% of 31.5 mm
+     - 257
+     - slow mean 2.778, off mean 0.229 ns; fast mean 1.124, off mean 0.108 ns
    * - clock_ring_clk
      - port (1 ports, west edge): x 0 to 0, y 743 to 743
-     - Metal2 6%, Metal3 4%, Metal4 16%, Metal5 62%, TopMetal1 11% of 12.9 mm
-     - 54
-     - slow mean 1.319, off mean 0.029 ns; fast mean 0.604, off mean 0.011 ns
+     - Metal2 7%, Metal3 6%, Metal4 11%, Metal5 63%, TopMetal1 13% of 11.9 mm
+     - 61
+     - slow mean 1.331, off mean 0.061 ns; fast mean 0.581, off mean 0.034 ns
 
 2. Control Nets
 ===============
@@ -251,48 +251,48 @@ The table gives every control net.
    * - rst_n
      - port (1 ports, west edge): x 0 to 0, y 744 to 744
 
-       u_core_reset_sync (2 registers): x 54 to 71, y 699 to 703
-     - 17.6
-     - Metal2 22%, Metal3 21%, Metal4 29%, Metal5 29%
-     - 152
+       u_core_reset_sync (2 registers): x 55 to 71, y 699 to 703
+     - 18.4
+     - Metal2 23%, Metal3 40%, Metal4 25%, Metal5 11%
+     - 147
      - 4 partition pins
 
        570 register resets (RESET_B), 10 west and 560 east
 
        3 register data (D, SCD), 3 west and 0 east
-     - setup 0.528 (slow), hold 0.187 (fast)
+     - setup 1.100 (slow), hold 0.176 (fast)
    * - ring_rst_n
      - port (1 ports, west edge): x 0 to 0, y 744 to 744
 
-       u_ring_reset_sync (2 registers): x 56 to 71, y 779 to 782
-     - 13.7
-     - Metal2 7%, Metal3 41%, Metal4 14%, Metal5 38%
-     - 85 (4 inverters)
+       u_ring_reset_sync (2 registers): x 52 to 71, y 703 to 707
+     - 14.8
+     - Metal2 6%, Metal3 33%, Metal4 18%, Metal5 43%
+     - 101
      - 4 partition pins
 
        105 register resets (RESET_B), 2 west and 103 east
 
        3 register data (D, SCD), 2 west and 1 east
-     - setup 6.964 (slow), hold 0.162 (fast)
+     - setup 7.108 (slow), hold 0.193 (fast)
    * - scan_en
      - port (1 ports, west edge): x 0 to 0, y 745 to 745
 
        no registers
-     - 26.4
-     - Metal2 37%, Metal3 49%, Metal4 13%, Metal5 1%
-     - 311 (53 inverters)
+     - 25.1
+     - Metal2 37%, Metal3 46%, Metal4 14%, Metal5 3%
+     - 293
      - 4 partition pins
 
        1420 scan enables (SCE), 468 west and 952 east
-     - setup 30.963 (slow), no hold check
+     - setup 24.024 (slow), no hold check
    * - test_mode
      - port (1 ports, west edge): x 0 to 0, y 745 to 745
 
        no registers
      - 1.3
-     - Metal2 22%, Metal3 5%, Metal4 64%, Metal5 8%
+     - Metal2 31%, Metal3 5%, Metal4 55%, Metal5 8%
      - 2
      - 4 partition pins
 
        2 test multiplexer selects (S), 2 west and 0 east
-     - setup 29.587 (slow), no hold check
+     - setup 30.511 (slow), no hold check
