@@ -518,16 +518,16 @@ alone.
 11.2 Number and spacing
 -----------------------
 
-The spares total about 1% of the partition's logic cells. Release 2.0's
-final layout has 44 clusters, or 440 spare cells and 176 tie cells against
-39,711 logic cells (1.11%); release 1.1 had 43 against 38,784. A change is
+The spares total about 1% of the partition's logic cells. Release 2.1's
+layout has 40 clusters, or 400 spare cells and 160 tie cells against
+40,413 logic cells (0.99%); release 2.0's had 44 against 39,711. A change is
 most likely in the phase engine (``u_engine``), the spatial averager
 (``u_average``) and the configuration registers (``u_regs``), so clusters
 are laid over those units on a 150 um grid, one in each grid square that
 holds their cells, and over the rest of the partition on a 300 um grid
 where no cluster is nearer. The stage that places them reports the worst
-Manhattan distance from a cell to its nearest cluster: 149 um for the
-cells of the three units and 291 um for every logic cell.
+Manhattan distance from a cell to its nearest cluster: 151 um for the
+cells of the three units and 296 um for every logic cell (release 2.1).
 
 The clusters are placed after detailed placement and before the clock
 tree, on free sites found by query, so that no placed cell moves. The

@@ -392,9 +392,9 @@ registers (``u_top_regs``) and the ring's top node (``u_ring_node``), so
 clusters lie on a 350 um grid over those cells and on a 600 um grid over
 the rest of the columns. In release 1.1 ten clusters (100 spare cells and
 40 tie cells, 1.1% of 9,138 logic cells) gave a worst Manhattan distance of 260 um from a
-cell of those units and 282 um from any cell in the columns. Release 2.0's
-final layout has 12 clusters (120 spare cells and 48 tie cells, 1.60% of
-7,512 logic cells). The channels
+cell of those units and 282 um from any cell in the columns. Release 2.1's
+layout has 11 clusters (110 spare cells and 44 tie cells, 1.49% of 7,388
+logic cells). The channels
 hold only repeaters and get no spares, so a repeater in mid-channel can be
 up to 2.7 mm from a cluster.
 
