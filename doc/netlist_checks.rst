@@ -261,8 +261,9 @@ Target                          Checks
 ``bench-flat``                  the testbench's ring, test-mode and frame error tests on
                                 the flat final netlists, every partition as its routed
                                 netlist
-``cases-flat``                  the cases ``gauge_sweep``, ``window_start`` and
-                                ``core_alone`` on the same flat final netlists
+``cases-flat``                  the cases ``gauge_sweep``, ``window_start``,
+                                ``core_alone``, ``odd_pulses`` and ``lone_channel``
+                                on the same flat final netlists
 ``*-fails``                     the same checks on the broken copies of sections 2 to 5
 =============================== ==========================================================
 
@@ -290,12 +291,13 @@ Step                        What it does or checks
 ``reset-sim``               four-state reset of the synthesized and final netlists (section 3)
 ``latency-sim``             fixed latencies of the flat final top (section 4)
 ``bench-flat``              the testbench's own tests on the flat final netlists
-``cases-flat``              the cases ``gauge_sweep``, ``window_start`` and ``core_alone``
-                            on the flat final netlists
+``cases-flat``              the cases ``gauge_sweep``, ``window_start``, ``core_alone``,
+                            ``odd_pulses`` and ``lone_channel`` on the flat final netlists
 ``own-mutants``             the testbench on one-line mutants of the lines that release 2.0
                             changed and of the ``FRAME_ERROR`` logic, each of which must fail
                             (Bixbyite-DAS Verification, section 9.4)
-``flat-timing``             timing across both levels, bus by bus, at both corners
+``flat-timing``             timing across both levels, bus by bus, at both corners, against
+                            the hand-off reference; any negative figure fails
 ``bus-plan``                the bus plan table from the flat run
 ``port-budgets``            the partition's port budgets against each of its four placed
                             copies, at both corners
