@@ -114,6 +114,44 @@ on spare cells. The table lists what changes for the ASIC.
      - Every layer is drawn again at both levels, so the GDS, the netlists,
        the parasitics and the timing views are new (section 9).
 
+1.2 Changes in Release 2.1
+--------------------------
+
+Release 2.1 is a full-layer revision of release 2.0 that updates every
+channel in every pulse. Release 2.0 lost the update of the last pair of a
+pulse of an odd number of beats that the next start followed at once, and
+of a lone last channel at M = 2 (Bixbyite-DAS Specification, sections 3.6,
+4.3 and 4.4). The table lists what changes for the ASIC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Item
+     - Release 2.1 against release 2.0
+   * - Function
+     - Every channel that reaches a partition's engine is updated. Results
+       differ from release 2.0's only where a dropped beat changed them:
+       the last beat of such pulses is now given, and later results of the
+       channels concerned follow the new updates. Every other port behaves
+       as in release 1.2, cycle for cycle.
+   * - Lanes
+     - A one-lane build defines ``DAS_LANES`` as 1 for both levels; the
+       top's LANES must equal it, or simulation stops on an assertion. The
+       two-lane block is unchanged.
+   * - Abstract
+     - No change: outline, pins, pin order, obstructions, supply straps and
+       port budgets are release 2.0's.
+   * - Power
+     - 77.27 mW a partition, 22.94 mW for the top's own part and 332.02
+       mW for the block, against bars of 80.0, 25.0 and 345.0 mW
+       (section 4.4).
+   * - Hand-off set
+     - Every layer is drawn again at both levels, so the GDS, the netlists,
+       the parasitics and the timing views are new (section 9). Flat timing
+       of both levels now judges every bus against the hand-off reference
+       of section 6.1.
+
 2. Pins
 =======
 
@@ -320,9 +358,9 @@ TopMetal2 straps, 1.08 um inside the strap's end (x 3.00 and x 5,209.32 um,
 196 points a net). The partition is fed over its TopMetal1 straps, which
 the top's TopMetal2 straps cross every 7.56 um. The drop of each net is
 measured at both levels at the typical corner and at the power of the
-workload of section 4.4: 0.065% on VDD and 0.055% on VSS in a partition,
-and 0.275% on VDD and 0.244% on VSS at the top (Run Record Release 2.0,
-runs N and O).
+workload of section 4.4: 0.041% on VDD and 0.039% on VSS in a partition,
+and 0.258% on VDD and 0.231% on VSS at the top (Run Record Release 2.1,
+runs R and S).
 
 The top's figure is optimistic. The sign-off command times the partitions
 at the top as blocks, and its drop analysis joins the supply pins of a block
@@ -358,19 +396,19 @@ streams channels at M = 1 in back-to-back pulses of 1,024 beats after a
 priming pulse. Glitch power is not included, because the activity comes
 from a simulation without cell delays.
 
-The release's whole runs give the figures below (Run Record Release 2.0,
-runs N and O).
+The release's whole runs give the figures below (Run Record Release 2.1,
+runs R and S).
 
 ================================ ========== ==========
 Part                             Power      Bar
 ================================ ========== ==========
-One partition                    79.83 mW   80.0 mW
-The top's own cells              22.96 mW   25.0 mW
-The block, four partitions       342.29 mW  345.0 mW
+One partition                    77.27 mW   80.0 mW
+The top's own cells              22.94 mW   25.0 mW
+The block, four partitions       332.02 mW  345.0 mW
 ================================ ========== ==========
 
-Of a partition's power the four banks take 21.80 mW, the flops 34.11 mW,
-the clock tree 11.00 mW and the other logic 12.92 mW.
+Of a partition's power the four banks take 21.10 mW, the flops 33.84 mW,
+the clock tree 9.37 mW and the other logic 12.96 mW.
 
 5. Clocks, Resets and Modes
 ===========================
@@ -557,12 +595,12 @@ on the ``ring_clk`` chain of its level. The shift simulation measures the
 length of every chain in the final netlists and compares it with the traced
 one (``make scan-sim``, Bixbyite-DAS Netlist Checks, section 2.3). The
 table gives the chains, with their lengths in the final netlists of
-release 2.0 (Run Record Release 2.0, section 7).
+release 2.1 (Run Record Release 2.1, section 7).
 
 ========== ============== =============== ========== ============ ===================
 Chain      Input          Output          Clock      Flops        Runs through
 ========== ============== =============== ========== ============ ===================
-2N         scan_in[2N]    scan_out[2N]    clk        6,023        u_fiberN, chain 0
+2N         scan_in[2N]    scan_out[2N]    clk        6,150        u_fiberN, chain 0
 2N + 1     scan_in[2N+1]  scan_out[2N+1]  ring_clk   94           u_fiberN, chain 1
 8          scan_in[8]     scan_out[8]     clk        1,258        the top's own flops
 9          scan_in[9]     scan_out[9]     ring_clk   162          the top's own flops

@@ -74,3 +74,6 @@ das_fiber,release_2_0_pins,fill extraction slow setup,0.297,,,,,
 das_fiber,release_2_0_pins,fill extraction fast hold,,,0.121,,,
 das_top,release_2_0_pins,fill extraction slow setup,1.019,,,,,
 das_top,release_2_0_pins,fill extraction fast hold,,,0.092,,,
+das_fiber,release_2_1_first,sign-off,-0.152,,0.103,0,0,761490
+das_fiber,release_2_1,sign-off,0.427,,0.116,0,0,755910
+das_top,release_2_1,sign-off,0.950,,0.099,0,0,162075

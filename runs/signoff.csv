@@ -1,18 +1,18 @@
 name,figure,value
 das_fiber,bench_fiber_channels_per_cycle,2
-das_fiber,cell_area_um2,745757
+das_fiber,cell_area_um2,755910
 das_fiber,core_area_um2,1.66756e+06
 das_fiber,die_area_um2,1.66884e+06
-das_fiber,excepted_endpoints,3342
+das_fiber,excepted_endpoints,3340
 das_fiber,exceptions,12
-das_fiber,hold_slack_ns,0.120442
+das_fiber,hold_slack_ns,0.11587
 das_fiber,max_delays_ns,8
 das_fiber,period_ns,8
-das_fiber,power_mw,79.832
-das_fiber,setup_slack_ns,0.533696
-das_fiber,synth_cells,36059
-das_fiber,timed_endpoints,28260
-das_fiber,wire_length_um,2.06795e+06
+das_fiber,power_mw,77.2682
+das_fiber,setup_slack_ns,0.427038
+das_fiber,synth_cells,36605
+das_fiber,timed_endpoints,28435
+das_fiber,wire_length_um,2.18049e+06
 das_fiber-eco1,bench_fiber_channels_per_cycle,2
 das_fiber-eco1,cell_area_um2,731405
 das_fiber-eco1,core_area_um2,1.66756e+06
@@ -42,19 +42,19 @@ das_fiber-extra,synth_cells,36059
 das_fiber-extra,timed_endpoints,28260
 das_fiber-extra,wire_length_um,2.15449e+06
 das_top,bench_fiber_channels_per_cycle,2
-das_top,cell_area_um2,162229
+das_top,cell_area_um2,162075
 das_top,core_area_um2,7.71772e+06
 das_top,die_area_um2,7.76281e+06
 das_top,excepted_endpoints,1662
 das_top,exceptions,12
-das_top,hold_slack_ns,0.110675
+das_top,hold_slack_ns,0.098984
 das_top,max_delays_ns,48
 das_top,period_ns,8
-das_top,power_mw,342.286
-das_top,setup_slack_ns,1.17315
-das_top,synth_cells,5127
+das_top,power_mw,332.015
+das_top,setup_slack_ns,0.950326
+das_top,synth_cells,5002
 das_top,timed_endpoints,8384
-das_top,wire_length_um,1.59661e+06
+das_top,wire_length_um,1.60745e+06
 das_top-eco1,bench_fiber_channels_per_cycle,2
 das_top-eco1,cell_area_um2,188785
 das_top-eco1,core_area_um2,7.71772e+06
