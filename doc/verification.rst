@@ -719,11 +719,11 @@ gauge_delay    8       ``+case=short_pulse``            write pointer, row enabl
                                                         and lanes read for the delayed copy
 cordic_atan    6       ``+case=window_start``           clock gates of the tag stages and their enables
 fiber_output   5       ``+case=window_start``           result phase gate and the held phase
-phase_engine   14      ``+case=window_start``, one on   stage gates, read words, write buffer, bank pins,
+phase_engine   15      ``+case=window_start``, one on   stage gates, read words, write buffer, bank pins,
                        ``back_to_back``, one on         bookkeeping at a start, priming mark and its
-                       ``core_reset``, one on           reset, the home register's read, write, gate
-                       ``average``, two on              and pair compare, pair 0 kept out of the banks
-                       ``odd_pulses`` and one on
+                       ``core_reset``, two on           reset, the home register's read, write, gate
+                       ``average``, two on              and pair compare, pair 0 kept out of the banks,
+                       ``odd_pulses`` and one on        the write data gate
                        ``+test=test_mode``
 conj_product   4       ``+case=config_midpulse``        tags of the term and product stages
 fiber_input    8       ``+case=config_midpulse``, three beat counter and configuration copy gates,
@@ -751,9 +751,9 @@ pattern, shows that no buffered write waits a second cycle. The mutant
 ``pins_without_buffer`` runs on ``average``, because ``window_start`` no
 longer buffers a write.
 
-60 of the 61 mutants in the set were caught, the listed equivalent one
-survived, and the unchanged RTL passed all 18 of its runs, 79 runs in 17 s
-with four at a time.
+61 of the 62 mutants in the set were caught, the listed equivalent one
+survived, and the unchanged RTL passed all 19 of its runs, 81 runs in
+under 20 s with four at a time.
 
 Three kinds of mutant are left out because no port can show them: enables
 widened so that a register reloads the value it holds, resets of registers
