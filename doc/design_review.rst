@@ -319,8 +319,10 @@ Verification document.
        one-lane sample was taken as lane 0 of a two-lane beat and a pulse
        flag 33 beats after a start was taken as a start.
      - serious
-     - The top passes LANES to its partitions, and the flow builds both
-       levels at one LANES.
+     - Both levels take their lane count from the define ``DAS_LANES``, since
+       a hardened partition takes no parameter from the top; an assertion
+       stops a top whose LANES differs, and the flow builds both levels at
+       one LANES.
      - One-lane testbench (``make one-lane``, with its failing twin on
        release 2.0's RTL).
    * - F4
