@@ -29,7 +29,10 @@ The parameter ``LANES`` sets the samples a cycle (1 or 2). This document is
 written for ``LANES = 2``, the planned value. With one lane the sample port
 keeps its lane 0 half only, the single arctangent lane serves both slots,
 channel c still goes to slot ``c mod 2``, and a result beat still carries a
-pair of channels.
+pair of channels. The top and its partitions take their default of
+``LANES`` from the define ``DAS_LANES`` (2 unless defined), because a
+hardened partition takes no parameter from the top, and a top whose
+``LANES`` differs from ``DAS_LANES`` stops simulation on an assertion.
 
 The units of a partition follow the data flow in this order.
 
