@@ -283,6 +283,10 @@ every failing twin               PASS     each refused its bad input
 ================================ ======== ======================================================
 
 
+CI (``make ci`` through ``.ci/run``) passed 49 of 49 checks at ``3e6f639`` in
+a fresh clone with an empty ``HOME``, in 16 minutes.
+
+
 8. Not done
 ===========
 

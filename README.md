@@ -26,7 +26,7 @@ reference and fails on any negative figure, and the bus plan is written
 from the flat run of this layout. Every other port behaves as in release
 1.2, cycle for cycle. The outline, pins, pin order and grids are release
 2.0's. The run record is `runs/release_2_1.rst`; release 2.0's is
-`runs/release_2_0.rst`. What is open is listed under Open items.
+`runs/release_2_0.rst`. CI passed 49 of 49 checks at `3e6f639` in a fresh clone with an empty `HOME` (16 minutes). What is open is listed under Open items.
 
 Earlier releases are rebuilt from their own commits: release 1.0 from
 `c4aad59`, release 1.1 from `184dcb8` (tag `v1.1`), release 1.2 from
