@@ -287,14 +287,31 @@ CI (``make ci`` through ``.ci/run``) passed 49 of 49 checks at ``3e6f639`` in
 a fresh clone with an empty ``HOME``, in 16 minutes.
 
 
-8. Not done
+8. Carried checks
+=================
+
+Run on the layout of runs R to U:
+
+- **The kit's extra rules**, top (run W, ``signoff run
+  signoff/das_top_extra.toml --only drc -j 2``): 3 of 3 items, 1,926 s, the
+  partitions as black boxes with run R. Partition (run V, ``signoff run
+  signoff/das_fiber_extra.toml --only drc -j 2``): 3 of 3 items, 4,598 s,
+  the banks as the kit's black boxes.
+- **Stricter antenna deck** (as ``signoff help closing`` gives it) on the
+  filled top GDS: no marker in 31 rule tables, 22 minutes.
+- **Fill as ground wire** (``make fill-timing-fiber fill-timing-top``), in
+  the flow's timing: partition setup 0.304 to 0.214 ns, hold 0.118 to
+  0.123 ns; top setup 0.851 to 0.709 ns, hold 0.027 to 0.024 ns. The top's
+  least hold here is on ``raw_in`` into station A, timed against the
+  flow's session reference; against the hand-off reference flat timing
+  reads +0.068 ns there (section 4).
+
+
+9. Not done
 ===========
 
-- The variants with the kit's extra rules (``signoff/das_fiber_extra.toml``,
-  ``signoff/das_top_extra.toml``) were not run on this layout, so their rows
-  in ``runs/signoff.csv`` are from release 2.0's earlier layout.
-- The stricter antenna deck and fill-as-ground timing were not run on this
-  layout.
+- The extra-rules variants were run with ``--only drc``, so their rows in
+  ``runs/signoff.csv`` are still those of release 2.0's earlier layout.
 - No own mutant covers the test-mode terms of pair 0's read select and read
   register gate. By reasoning they change only results inside the
   test-mode window, which the testbench does not judge and the port trace

@@ -104,15 +104,16 @@ whose SIGNOFF PASS alone counts as signed off. `build/` is the build folder.
 - `make signoff` runs the whole runs without `--record`, so after a layout
   change its `record` steps fail until each level is run once with
   `--record`, the partition before the top; runs R and S did that here.
-- The variants with the kit's extra DRC rules (`signoff/das_fiber_extra.toml`,
-  `signoff/das_top_extra.toml`) were not run on this layout; their rows in
-  `runs/signoff.csv` are from release 2.0's earlier layout (runs L and M),
-  so their next whole run needs `--record`. The kit's own runner (`make
-  drc-extra-top`) was not run either.
-- The stricter antenna deck (nets across a partition's edge, which the
-  sign-off command does not see) and the extraction with fill as ground
-  wire were run on release 2.0's layouts only (run record `release_2_0`,
-  sections 8 and 11), not on this one.
+- The kit's extra DRC rules, which the release configurations leave out,
+  passed on this layout's filled GDS at both levels with the variants'
+  `--only drc` (partition 3 of 3 in 4,598 s, top 3 of 3 in 1,926 s, run
+  record `release_2_1`, section 8). The variants' rows in
+  `runs/signoff.csv` are still from release 2.0's earlier layout (runs L
+  and M), so their next whole run needs `--record`.
+- Antennas on nets across a partition's edge are not seen by the sign-off
+  command. The kit's antenna deck, made stricter, found no marker in the
+  filled top GDS of this layout (31 rule tables, 22 minutes); that is the
+  project's own run, not a sign-off check.
 - The own mutant `buffer_on_every_write` survives and is listed as
   equivalent: with pair 0 in the home registers a buffered write always
   retires in the next cycle, which the model's search shows over every read
@@ -134,7 +135,10 @@ whose SIGNOFF PASS alone counts as signed off. `build/` is the build folder.
   in release 2.0 (1.65 mW less) but not taken, because the project's bus
   plan and latency checks do not follow a clock gate.
 - Fill is drawn into the GDS only, so the sign-off extraction does not see
-  it. Crosstalk through floating fill was not analysed.
+  it. An extraction with every fill shape as ground wire bounds its cost in
+  the flow's timing: partition setup 0.304 to 0.214 ns, top 0.851 to
+  0.709 ns, hold within 5 ps (`make fill-timing-fiber fill-timing-top`).
+  Crosstalk through floating fill was not analysed.
 - The kit's density deck judges no window of the partition at its own
   level, since every 800 um window reaches past its 333 um height; the
   top's run judges the windows of the merged die.
